@@ -1,0 +1,324 @@
+EVD engine interface
+====================
+
+The block ``evd`` takes real symmetric 4x4 matrices on an input stream and
+returns their eigenvalues and eigenvectors on an output stream. A ring node
+on a separate clock holds the iteration count and reports status and
+counters. This page gives everything that is seen at the ports and
+registers. The arithmetic that produces each result is defined in the
+specification, and the reference model computes it bit for bit.
+
+Ports
+-----
+
+Every signal is active high unless its name ends in ``_n``. Inputs of the
+``clk`` domain are sampled on the rising edge of ``clk``, and those of the
+``ring_clk`` domain on the rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 66
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - clk
+     - input beat valid
+   * - ``in_ready``
+     - out
+     - clk
+     - input beat accepted when high together with ``in_valid``
+   * - ``in_last``
+     - in
+     - clk
+     - marks the fourth and last row of a matrix
+   * - ``in_data[63:0]``
+     - in
+     - clk
+     - one matrix row, four elements
+   * - ``out_valid``
+     - out
+     - clk
+     - output beat valid
+   * - ``out_ready``
+     - in
+     - clk
+     - output beat taken when high together with ``out_valid``
+   * - ``out_last``
+     - out
+     - clk
+     - marks the fifth and last beat of a solution
+   * - ``out_data[63:0]``
+     - out
+     - clk
+     - eigenvalues or one eigenvector
+   * - ``ring_clk``
+     - in
+     -
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - ring_clk
+     - incoming flit valid
+   * - ``ring_in_ready``
+     - out
+     - ring_clk
+     - incoming flit accepted when high together with ``ring_in_valid``
+   * - ``ring_in_data[15:0]``
+     - in
+     - ring_clk
+     - incoming flit
+   * - ``ring_out_valid``
+     - out
+     - ring_clk
+     - outgoing flit valid
+   * - ``ring_out_ready``
+     - in
+     - ring_clk
+     - outgoing flit taken when high together with ``ring_out_valid``
+   * - ``ring_out_data[15:0]``
+     - out
+     - ring_clk
+     - outgoing flit
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - static
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in[16:0]``
+     - in
+     - clk, ring_clk
+     - scan chain inputs, chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+   * - ``scan_out[16:0]``
+     - out
+     - clk, ring_clk
+     - scan chain outputs, low in the RTL until the chains are stitched
+
+Number format
+-------------
+
+Every element on the streams is a 16-bit two's-complement fraction
+(Q1.15): the integer ``k`` stands for ``k / 32768``, so the range is -1.0 to
+1 - 2^-15. Element ``j`` (0 to 3) of a 64-bit word lies in bits
+``16j+15`` to ``16j``, so column 1 of a row is in the low bits.
+
+Input stream
+------------
+
+A transfer happens in every cycle in which ``in_valid`` and ``in_ready``
+are both high. A matrix is four transfers, rows 1 to 4 in order, and
+``in_last`` is high on the fourth. The sender must not make ``in_valid``
+depend on ``in_ready``. The matrix is taken to be real symmetric with unit
+trace. The engine reads all sixteen elements, so an asymmetric matrix
+gives the result that the reference model computes for it, without an
+error.
+
+Framing. The engine counts rows from the last ``in_last``. A matrix is
+kept when ``in_last`` comes exactly on its fourth row. Every other frame
+is dropped whole and counted once in ``DROP_COUNT``:
+
+* a frame that ends with ``in_last`` on its first, second or third row;
+* a frame whose fourth row lacks ``in_last``. That row and every row up
+  to and including the next ``in_last`` are dropped as one frame.
+
+``in_ready`` is low while the input buffer has no room for another row
+and while the core is in reset (see Resets). The input buffer holds two
+banks of 64 matrices. ``in_ready`` stays high while the bank being
+written has room, so a sender can place up to 64 matrices, and up to 128
+when the engine has emptied the other bank.
+
+Output stream
+-------------
+
+A solution is five beats, and ``out_last`` is high on the fifth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - beat
+     - contents, element j in bits 16j+15 to 16j
+   * - 1
+     - eigenvalues lambda_1 to lambda_4
+   * - 2 to 5
+     - eigenvector k = 1 to 4, components 1 to 4, belonging to lambda_k
+
+Solutions leave in the order in which their matrices were accepted, even
+when the iteration count changed between them and a later matrix finished
+first. ``out_valid`` stays high and ``out_data`` and ``out_last`` hold
+until the beat is taken. The output buffer holds 64 solutions. While it
+is full, admission of new matrices stops, then the input buffer fills and
+``in_ready`` falls. No result is lost when ``out_ready`` is held low for
+any time.
+
+Eigenvalues are not sorted. Each eigenvector has unit length to within
+the model's tolerance, and its sign is as the iteration leaves it.
+
+Ring node
+---------
+
+Flits are 16 bits on two valid/ready links. A message is always two
+flits, a header and then a data flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - header bits
+     - field
+   * - 15:12
+     - node address of the destination
+   * - 11:10
+     - opcode: 0 read, 1 write, 2 response, 3 reserved
+   * - 9:8
+     - 0
+   * - 7:0
+     - register address
+
+The engine's node address is 3. The ring master has address 0. A message
+whose address is not 3, or whose opcode is a response or reserved, is
+passed on to ``ring_out`` unchanged, both flits. A read or write addressed
+to 3 is consumed, and the engine sends a response to the master: header
+``{4'h0, 2'd2, 2'b00, register address}`` followed by the register's value
+after the access (for a read, its value; for a write, the value that was
+written, after clamping). The data flit of a read request is ignored.
+
+The node handles one message at a time. It takes both flits, then sends
+the two flits of the forwarded message or the response, and only then
+takes the next message, so ``ring_in_ready`` is low while it sends.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 10 58
+
+   * - addr
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x0E7D
+     - identifies the engine
+   * - 0x01
+     - ``ITER_COUNT``
+     - RW
+     - 16
+     - QR iterations per matrix. A written value below 8 is stored as 8,
+       above 32 as 32.
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 core out of reset, bit 1 a matrix is in the array, bit 2 the
+       input buffer holds a whole matrix, bit 3 the output buffer holds a
+       solution, bits 7:4 one bit for each busy matrix slot
+   * - 0x03
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - frames dropped for bad framing, stops at 0xFFFF
+   * - 0x04
+     - ``SAT_COUNT``
+     - RO
+     - 0
+     - solutions in which the rescale unit saturated an element of A or V,
+       stops at 0xFFFF
+   * - 0x05
+     - ``SOLVED_COUNT``
+     - RO
+     - 0
+     - solutions written to the output buffer, wraps at 0x10000
+
+Any other address reads as 0. A write to a read-only or unused address
+changes nothing, and its response carries the register's read value.
+
+Crossing timing. ``ITER_COUNT`` lives in the ring domain. The core holds a
+copy that a handshake keeps up to date and that is at most 12 ``ring_clk``
+cycles old. Each matrix takes the copy's value when it is admitted to the
+array, so a write changes only matrices admitted after that. ``STATUS``
+and the three counters live in the core domain, and the ring node reads a
+snapshot that is at most 12 ``ring_clk`` cycles old. A write to
+``ITER_COUNT`` followed by a read of it always returns the written value,
+because the read is answered from the ring domain.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, without
+regard to the clocks. Each is synchronized in its own domain, for
+assertion and for release, by two flip-flops, so it takes effect at the
+second rising edge of its clock after the pin changes. In that same cycle
+the handshake outputs of the domain (``in_ready`` and ``out_valid`` for the
+core, ``ring_in_ready`` and ``ring_out_valid`` for the ring) fall, and they
+stay low until the reset has been released and synchronized. A transfer
+that a port takes before that edge is taken by logic that is still
+running, and the reset then discards it with the rest of the state. With
+``test_mode`` high the synchronizers are bypassed and each reset acts at
+the next edge.
+
+``rst_n`` alone. Every matrix in the input buffer, the array and the
+output buffer is lost, the counters and ``STATUS`` return to 0, and the
+framing count restarts, so the first row after release is row 1. The ring
+node goes on answering. ``ITER_COUNT`` keeps its value, and the core
+picks up its copy again within the crossing time above. While the core
+is in reset ``STATUS`` reads with bit 0 low.
+
+``ring_rst_n`` alone. Any message in the ring node is lost, ``ITER_COUNT``
+returns to 16, and the core keeps running. Matrices already admitted keep
+their own count. Matrices admitted after the core's copy has followed the
+reset use 16.
+
+The first cycle after release. In the first ``clk`` cycle in which
+``in_ready`` is high again, a row is accepted and counted as row 1 of a
+matrix. In the first ``ring_clk`` cycle in which ``ring_in_ready`` is high
+again, a flit is accepted as a header.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two matrices finish in the same cycle, or a later one first
+     - output order is acceptance order
+   * - a ring write of ``ITER_COUNT`` in the cycle a matrix is admitted
+     - the matrix takes the old or the new value; which one is free. Every
+       matrix admitted after the crossing time takes the new value.
+   * - a forwarded message and a response both ready to send
+     - cannot happen: the node takes one message at a time
+   * - ``DROP_COUNT`` or ``SOLVED_COUNT`` incremented while a read is in
+       flight
+     - the read returns the snapshot, before or after the increment;
+       which one is free
+   * - input stream write and scheduler read of the input buffer
+     - never on one bank: the scheduler reads only the bank that is not
+       being written
+   * - output buffer write of a finished solution and stream read on one
+       bank
+     - the write goes first and the stream read waits one cycle

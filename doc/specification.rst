@@ -1,0 +1,337 @@
+EVD engine specification
+========================
+
+The engine computes the eigenvalues and eigenvectors of real symmetric 4x4
+covariance matrices by the QR iteration, with each QR decomposition done by
+squared Givens rotations (SGR) in a triangular systolic array, as in "An
+Architecture for Solving the Eigenvalue Problem on Embedded FPGAs" (Burger
+et al.), sections 3 and 4. It is one flat ASAP7 block, ``evd``, clocked at
+1.0 GHz. What is seen at the ports and registers is in the interface
+description. This document defines the arithmetic, the schedule and the
+memories. The reference model (``model/evd_model.py``) computes every result
+that is defined here, bit for bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - instance
+     - contents
+   * - input buffer
+     - ``u_ibuf``
+     - two ``fakeram_256x64`` banks, framing check, bank swap
+   * - scheduler and skew
+     - ``u_sched``
+     - frame timer, slot table, admission, iteration counters, buffer
+       reads, input conversion, row skew registers
+   * - triangular array
+     - ``u_array``
+     - boundary cells ``u_bc1`` to ``u_bc4``, internal cells ``u_ic12`` to
+       ``u_ic34``
+   * - deskew and rescale
+     - ``u_rescale``
+     - reciprocal square root, factor registers, column multipliers,
+       deskew, eigenvector accumulation, the R, Q and V buffers (three
+       ``fakeregfile_64x64``), solution read-out
+   * - output unit
+     - ``u_obuf``
+     - solution formatter, two ``fakeram_256x64`` banks, output stream
+   * - ring node
+     - ``u_ring``
+     - ring protocol, registers, counters, clock-domain crossings
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper
+(``evd_sram_sp``, ``evd_rf_1r1w``, ``evd_clock_gate``, ``evd_sync``).
+
+The iteration
+-------------
+
+Each matrix A_0 is loaded as B_0 = A_0/2 + mu I with mu = 2^-4, which keeps
+every diagonal element of R at least mu (design review, rank-deficient
+inputs). Iteration k factors B_k = Q_k R_k and forms B_k+1 = R_k Q_k and
+V_k+1 = V_k Q_k, with V_0 = I. After N iterations the engine returns
+lambda_m = 2 (b_mm - mu) for the diagonal of B_N and the columns of V_N.
+
+The array holds U = D R, where D is the diagonal of R, so that
+u_mm = r_mm^2 and u_mj = r_mm r_mj. An iteration streams three passes of
+four rows through it:
+
+1. A pass. The rows of B_k enter with weight 1 and the cells, which start
+   from zero, build U by squared Givens rotations.
+2. Q pass. The rows of B_k enter again with the cells frozen. The array
+   solves q R = b by forward substitution and the boundary cells emit Q_k.
+   Array row m uses r_mj = u_mj f_m with f_m = 1/sqrt(u_mm).
+3. R pass. The columns of Q_k enter. Array row m sums u_ml q_lj along
+   itself, which gives the columns of D R Q at the right edge. Lane m is
+   scaled by f_m, which gives B_k+1 = R Q. Column j is written back as row
+   j, since B_k+1 is symmetric.
+
+Squared Givens rotation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A row travels through array row m as elements v_j with a weight w, where
+the row that it stands for is sqrt(w) v. Boundary cell m takes v_m and
+updates its state u = u_mm; internal cell (m, j) takes v_j and updates
+u_mj:
+
+* boundary: u' = u + w v_m^2, rotation values p = w v_m and k = v_m / u,
+  outgoing weight w' = w u / u';
+* internal: u_mj' = u_mj + p v_j and v_j' = v_j - k u_mj.
+
+The row that leaves array row m has v_m' = 0 and goes on to array row m+1
+with weight w'. A boundary cell holds 1/u for the next row, so that k costs
+one multiply. The first row into an empty cell has u = 0, 1/u is defined as
+0, so k = 0 and w' = 0. Every later cell of that row then leaves its state
+unchanged. This is the rotation of a row into an empty row of R, and it
+needs no special case.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - quantity
+     - format
+     - range
+   * - A, B, Q, V, v, x, U elements
+     - Q1.15, 16-bit signed
+     - [-1, 1 - 2^-15]
+   * - weight w
+     - mantissa 16-bit unsigned Q1.15, exponent 0 to 15
+     - w = m 2^-e, m in [0x4000, 0x8000], or zero
+   * - 1/u, f
+     - mantissa 16-bit unsigned Q1.15, exponent
+     - value = m 2^e, m in (0x4000, 0x8000]
+   * - k
+     - mantissa Q1.15 signed, exponent of 1/u
+     - value = m 2^e
+   * - R-pass row sum
+     - exact product sum, then Q1.23, 24-bit signed
+     - [-1, 1 - 2^-23]
+
+Rounding. Every operation forms its products and sums exactly and rounds
+once, to nearest with ties to even, then saturates to its format. A
+product by a value with an exponent is shifted as part of that one
+rounding. The R-pass row sum is rounded to Q1.23 and then scaled by f
+with a second rounding, and the eigenvector product sum is rounded once.
+
+Tables
+~~~~~~
+
+Reciprocal, in each boundary cell. For u > 0, u is shifted left by s
+until bit 14 is set, and c = 2 (u << s) lies in [0x8000, 0xFFFE]. Bits 14
+to 9 of c index a 64-entry seed table, entry i = round(2^22 / (129 + 2i)),
+which is 1/c at the middle of the interval. One Newton step follows:
+n = 0x10000 - round(c y0 / 2^15), y = min(round(y0 n / 2^15), 0x8000), and
+1/u = y 2^(s+1).
+
+Reciprocal square root, in the rescale unit. For u > 0, u is shifted left
+by the even count s that brings it into [0x2000, 0x7FFF]. Bits 14 to 7 of
+the result index a 256-entry seed table (entries 64 to 255 are used),
+entry i = round(2^15 sqrt(128 / (2i + 1))). One Newton step follows:
+t = round(round(y0^2 / 2^15) (u << s) / 2^13), y = min(round(y0 (3 2^15 -
+t) / 2^16), 0x8000), and f = y 2^(s/2 + 1). u = 0 gives f = 0.
+
+Both tables are computed by constant functions in the RTL, from the
+same integer formulas as the model.
+
+Boundary cell, A pass
+~~~~~~~~~~~~~~~~~~~~~
+
+With the stored u and 1/u = (y, e), and the incoming v and w = (m_w, e_w):
+
+1. p = round(v m_w / 2^(15 + e_w)); k = (round(v y / 2^15), e).
+2. u' = sat(round((u 2^(30 + e_w) + v^2 m_w) / 2^(30 + e_w))).
+3. From u', the reciprocal seed y0, c and n as above, and the new 1/u'.
+4. The outgoing weight is formed beside the last Newton multiply, so that
+   the cell needs four multiplies in series: with u shifted left by s_u
+   into [0x4000, 0x7FFF], g = round(round(round(m_w (u << s_u) / 2^15) y0
+   / 2^15) n / 2^15), g is shifted left by l (0 to 2) into
+   [0x4000, 0x8000], and e_w' = e_w + s_u - (s' + 1) + l. If u = 0 or
+   u' = 0, w' = 0. An exponent below 0 gives w' = 1 (0x8000, 0) and one
+   above 15 gives w' = 0.
+
+Internal cell
+~~~~~~~~~~~~~
+
+A pass: v' = sat(round((v 2^(15-e) - m_k u) / 2^(15-e))) and
+u' = sat(round((u 2^15 + p v) / 2^15)), where k = (m_k, e).
+
+Q pass: the boundary emits q_m = sat(round(x_m y_f / 2^(15 - e_f))) for
+f_m = (y_f, e_f). The internal cell forms r = sat(round(u y_f /
+2^(15 - e_f))) and x' = sat(round((x 2^15 - q_m r) / 2^15)).
+
+R pass: each cell adds u q exactly to the row sum that passes it.
+
+Rescale
+~~~~~~~
+
+Column multiplier m: s = sat24(round(sum / 2^7)), then b = sat(round(s y_f
+/ 2^(23 - e_f))). Eigenvector accumulation: element (i, j) of V_k+1 is
+sat(round(sum_l v_il q_lj / 2^15)). On iteration 0 it is q_ij, since V_0 is
+the identity, which Q1.15 cannot hold. A saturation in either sets the
+solution's saturation flag, which ``SAT_COUNT`` counts.
+
+Input and output conversion. b_ij = sat(round(a_ij / 2) + mu
+[i = j]) with mu = 0x0800, and lambda_m = sat(2 (b_mm - 0x0800)).
+
+Schedule
+--------
+
+Four matrix slots are in flight: group 0 (slots 0 and 1) and group 1
+(slots 2 and 3). A frame is 96 cycles, six windows of 16, counted by the
+frame phase (0 to 95) in the scheduler:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (phase)
+     - 0-15
+     - 16-31
+     - 32-47
+     - 48-63
+     - 64-79
+     - 80-95
+   * - pass
+     - G0 A
+     - G1 R
+     - G0 Q
+     - G1 A
+     - G0 R
+     - G1 Q
+
+Within a window the group's two slots alternate rows every two cycles:
+row slot n (0 to 7) is read at phase 16w + 2n, for slot 2g + (n mod 2) and
+row or column n div 2. One row therefore enters the array every two cycles,
+and each cell returns to a given matrix's element every fourth cycle.
+
+Array timing. Counted from the read of a row, boundary m (0 to 3) starts
+its first stage at cycle 2 + 4m and internal cell (m, j) at 2 + 4m + (j - m).
+Column j of the array takes its input element j cycles after column 0.
+Every cell finds its slot, pass and row from the frame phase less its own
+offset, and a valid bit travels with the data. The A pass needs four
+stages in the boundary cell, the Q pass one and the R pass one.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - buffer
+     - macro
+     - words
+   * - input
+     - 2 x ``fakeram_256x64``
+     - bank of 64 matrices, word 4n + r holds row r of matrix n
+   * - R feedback
+     - ``fakeregfile_64x64``
+     - word 4s + r holds row r of B_k+1 of slot s
+   * - Q feedback
+     - ``fakeregfile_64x64``
+     - word 4s + j holds column j of Q_k of slot s
+   * - eigenvectors
+     - ``fakeregfile_64x64``
+     - word 8s + 4p + i holds row i of V of slot s, p = k mod 2
+   * - output
+     - 2 x ``fakeram_256x64``
+     - solution t in bank t mod 2, words 8 (t div 2) to 8 (t div 2) + 4
+
+Iteration 0 reads B_0 from the input buffer, converting it on the way, for
+both its A and Q passes, and later iterations read the R buffer. A matrix
+leaves the input buffer after its iteration-0 Q pass has read its last
+row. The Q pass writes a column of Q as soon as its boundary has emitted
+all four elements, the R pass writes a row of B_k+1 once its four lanes are
+deskewed, and the writes of the R and Q buffers use the whole word.
+
+Each buffer port is used in fixed windows, so no two requests meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - windows
+   * - R buffer read
+     - A and Q passes (0, 2, 3, 5); solution read-out (1 for group 0, 4 for
+       group 1)
+   * - Q buffer read
+     - R passes (4 for group 0, 1 for group 1); eigenvector accumulation
+       (5 and 0 for group 0, 2 and 3 for group 1)
+   * - V buffer read
+     - eigenvector accumulation; solution read-out
+
+Admission and flow
+~~~~~~~~~~~~~~~~~~
+
+A slot is free when it holds no matrix or when its matrix has just run its
+last R pass. At phase 94 (slot 0), 95 (slot 1), 46 (slot 2) and 47 (slot 3)
+the scheduler admits the next matrix into a free slot when the input
+buffer holds one and the output buffer has a solution's words free. It
+samples the iteration count then and reserves the next output entry, whose
+number travels with the slot. A solution is read out of the R and V buffers
+in the first free read-out window after its last eigenvector accumulation,
+formatted and written into its reserved entry. The output drains in entry
+order, which is acceptance order.
+
+Latency budgets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - loop
+     - bound
+     - measured from the read of row 0 of a slot's A pass
+   * - cell update
+     - 4
+     - read of a stored element to its write-back; for a boundary, the new
+       1/u too
+   * - step
+     - 96
+     - the write of the last row of B_k+1 of that slot
+   * - Q pass to R pass
+     - 16
+     - write of Q column j before the R pass reads it
+   * - R pass to A pass
+     - 32
+     - write of row j of B_k+1 before the next A pass reads it
+
+Throughput. A slot runs one iteration per frame, so four slots give a
+solution every 96 N / 4 = 24 N cycles, 384 cycles at N = 16, which is 2.6
+million solutions per second at 1.0 GHz.
+
+Clocks and resets
+-----------------
+
+``clk`` runs everything but the ring node's protocol side, which runs on
+``ring_clk``. Each reset is synchronized for assertion and for release by
+``evd_sync`` in its own domain, and every flip-flop uses it as a
+synchronous reset, because ASAP7's scan flip-flops have no asynchronous
+reset. The same synchronized reset gates the domain's handshake outputs,
+so no asynchronous path reaches a port. ``test_mode`` bypasses both
+synchronizers.
+
+Crossings. The iteration count goes from the ring domain to the core by a
+toggle handshake whose data is held stable while it crosses. The status
+bits and counters go from the core to the ring by a second handshake of the
+same kind, and the core's reset state by a plain synchronizer. Each
+handshake restarts as soon as it completes, so each side holds a copy that
+is a few cycles old. Each request and acknowledge passes ``evd_sync``, and
+the held data paths are bounded by set_max_delay.
+
+Clock gating. Each group's state in every cell is clocked through its own
+``evd_clock_gate``, enabled only in the cycles in which that group's A pass
+writes valid data there. Each macro's clock is gated by its own access
+enables. ``scan_en`` drives every gate's test enable.
+
+Scan. Sixteen chains on ``clk`` and one on ``ring_clk``, each under 1,000
+flip-flops, are inserted and stitched by the flow.

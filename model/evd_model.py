@@ -1,0 +1,341 @@
+"""EVD engine reference model, bit-exact."""
+
+MU = 0x0800
+ITER_MIN = 8
+ITER_MAX = 32
+ITER_RESET = 16
+WEIGHT_ONE = 0x8000
+WEIGHT_EXP_MAX = 15
+RECIP_TABLE_BITS = 6
+RSQRT_TABLE_BITS = 8
+SUM_BITS = 24
+
+
+# rounding and saturation
+
+def round_shift(value, shift):
+    """Divide by 2**shift, rounding half to even."""
+    if shift <= 0:
+        return value << (-shift)
+    quotient = value >> shift
+    remainder = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and (quotient & 1)):
+        quotient += 1
+    return quotient
+
+
+def saturate(value, bits=16):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    if value > high:
+        return high, True
+    if value < low:
+        return low, True
+    return value, False
+
+
+def sat16(value):
+    return saturate(value, 16)[0]
+
+
+def leading_shift(value, top_bit):
+    """Left shift that brings bit top_bit of a positive value to one."""
+    shift = 0
+    while not (value << shift) & (1 << top_bit):
+        shift += 1
+    return shift
+
+
+# seed tables
+
+def recip_seed(index):
+    """1/c at the middle of interval index of c in [1, 2), unsigned Q1.15."""
+    divisor = (1 << (RECIP_TABLE_BITS + 1)) + 2 * index + 1
+    return ((1 << (RECIP_TABLE_BITS + 17)) // divisor + 1) >> 1
+
+
+def isqrt(value):
+    root = 0
+    bit = 1 << ((value.bit_length() + 1) & ~1)
+    while bit:
+        if value >= root + bit:
+            value -= root + bit
+            root = (root >> 1) + bit
+        else:
+            root >>= 1
+        bit >>= 2
+    return root
+
+
+def rsqrt_seed(index):
+    """1/sqrt(x) at the middle of interval index of x = 4m in [1, 4), unsigned Q1.15.
+
+    The interval of m in [0.25, 1) is 2**-RSQRT_TABLE_BITS wide, so x is
+    (2 index + 1) / 2**(RSQRT_TABLE_BITS - 1) at its middle.
+    """
+    scaled = (1 << (2 * 15 + 2 + RSQRT_TABLE_BITS - 1)) // (2 * index + 1)
+    return (isqrt(scaled) + 1) >> 1
+
+
+RECIP_TABLE = [recip_seed(i) for i in range(1 << RECIP_TABLE_BITS)]
+RSQRT_TABLE = [rsqrt_seed(i) for i in range(1 << RSQRT_TABLE_BITS)]
+
+
+# reciprocal and reciprocal square root
+
+def normalize(u):
+    """u > 0 as (mantissa in [0x4000, 0x7FFF], shift)."""
+    shift = leading_shift(u, 14)
+    return u << shift, shift
+
+
+def recip_seed_of(u):
+    mantissa, shift = normalize(u)
+    c = mantissa << 1
+    index = (c >> (15 - RECIP_TABLE_BITS)) & ((1 << RECIP_TABLE_BITS) - 1)
+    return c, RECIP_TABLE[index], shift
+
+
+def newton_factor(c, seed):
+    """2 - c*seed as unsigned Q1.15 (about 0x8000)."""
+    return 0x10000 - round_shift(c * seed, 15)
+
+
+def reciprocal(u):
+    """1/u = mantissa * 2**exponent / 2**15, mantissa in (0x4000, 0x8000].
+
+    u = 0 gives (0, 0): the reciprocal of an empty cell is zero.
+    """
+    if u <= 0:
+        return 0, 0
+    c, seed, shift = recip_seed_of(u)
+    factor = newton_factor(c, seed)
+    mantissa = min(round_shift(seed * factor, 15), 0x8000)
+    return mantissa, shift + 1
+
+
+def rsqrt(u):
+    """1/sqrt(u) = mantissa * 2**exponent / 2**15, mantissa in (0x4000, 0x8000]."""
+    if u <= 0:
+        return 0, 0
+    shift = leading_shift(u, 14) & ~1
+    mantissa_u = u << shift
+    index = (mantissa_u >> (15 - RSQRT_TABLE_BITS)) & ((1 << RSQRT_TABLE_BITS) - 1)
+    seed = RSQRT_TABLE[index]
+    square = round_shift(seed * seed, 15)
+    product = round_shift(mantissa_u * square, 13)
+    factor = 3 * 0x8000 - product
+    mantissa = min(round_shift(seed * factor, 16), 0x8000)
+    return mantissa, shift // 2 + 1
+
+
+def scale(value, factor):
+    """value * factor for a (mantissa, exponent) factor, rounded, saturated."""
+    mantissa, exponent = factor
+    return saturate(round_shift(value * mantissa, 15 - exponent))
+
+
+# boundary and internal cells, A pass
+
+class Boundary:
+    def __init__(self):
+        self.u = 0
+        self.recip = (0, 0)
+
+    def clear(self):
+        self.u = 0
+        self.recip = (0, 0)
+
+    def update(self, v, weight):
+        """Absorb one row element v with weight (mantissa, exponent).
+
+        Returns the rotation values for the internal cells and the weight
+        of the row that leaves towards the next boundary.
+        """
+        weight_mantissa, weight_exponent = weight
+        u_old = self.u
+        square = v * v
+        p = round_shift(v * weight_mantissa, 15 + weight_exponent)
+        k = (round_shift(v * self.recip[0], 15), self.recip[1])
+
+        u_new = sat16(round_shift((u_old << (30 + weight_exponent)) + square * weight_mantissa,
+                                  30 + weight_exponent))
+
+        if u_old > 0 and weight_mantissa > 0 and u_new > 0:
+            old_mantissa, old_shift = normalize(u_old)
+            carried = round_shift(weight_mantissa * old_mantissa, 15)
+        else:
+            old_shift = 0
+            carried = 0
+
+        if u_new > 0:
+            c, seed, new_shift = recip_seed_of(u_new)
+            factor = newton_factor(c, seed)
+            recip_mantissa = min(round_shift(seed * factor, 15), 0x8000)
+            recip_exponent = new_shift + 1
+            partial = round_shift(carried * seed, 15)
+            ratio = round_shift(partial * factor, 15)
+        else:
+            recip_mantissa, recip_exponent = 0, 0
+            ratio = 0
+
+        if ratio > 0:
+            lift = leading_shift(ratio, 14) if ratio < 0x4000 else 0
+            exponent = weight_exponent + old_shift - recip_exponent + lift
+            mantissa = min(ratio << lift, 0x8000)
+            if exponent < 0:
+                out_weight = (WEIGHT_ONE, 0)
+            elif exponent > WEIGHT_EXP_MAX:
+                out_weight = (0, 0)
+            else:
+                out_weight = (mantissa, exponent)
+        else:
+            out_weight = (0, 0)
+
+        self.u = u_new
+        self.recip = (recip_mantissa, recip_exponent)
+        return p, k, out_weight
+
+
+def internal_update(u, v, p, k):
+    """One internal cell: returns (u', v')."""
+    k_mantissa, k_exponent = k
+    shift = 15 - k_exponent
+    v_new = sat16(round_shift((v << shift) - k_mantissa * u, shift))
+    u_new = sat16(round_shift((u << 15) + p * v, 15))
+    return u_new, v_new
+
+
+# the three passes of one iteration
+
+class Stats:
+    def __init__(self):
+        self.saturated = False
+
+
+def a_pass(rows):
+    """Build U = D R from the rows of A; returns U as a 4x4 upper triangle."""
+    boundaries = [Boundary() for _ in range(4)]
+    u = [[0] * 4 for _ in range(4)]
+    for row in rows:
+        v = list(row)
+        weight = (WEIGHT_ONE, 0)
+        for m in range(4):
+            p, k, out_weight = boundaries[m].update(v[m], weight)
+            for j in range(m + 1, 4):
+                u[m][j], v[j] = internal_update(u[m][j], v[j], p, k)
+            weight = out_weight
+    for m in range(4):
+        u[m][m] = boundaries[m].u
+    return u
+
+
+def factors(u):
+    return [rsqrt(u[m][m]) for m in range(4)]
+
+
+def q_pass(rows, u, f):
+    """Solve q R = a for every row a; returns Q as rows."""
+    q_rows = []
+    for row in rows:
+        x = list(row)
+        q = [0] * 4
+        for m in range(4):
+            q[m] = scale(x[m], f[m])[0]
+            for j in range(m + 1, 4):
+                r = scale(u[m][j], f[m])[0]
+                x[j] = sat16(round_shift((x[j] << 15) - q[m] * r, 15))
+        q_rows.append(q)
+    return q_rows
+
+
+def r_pass(q_rows, u, f, stats):
+    """Columns of D R Q, scaled by f; returns A_next as rows."""
+    result = [[0] * 4 for _ in range(4)]
+    for j in range(4):
+        for m in range(4):
+            total = 0
+            for l in range(m, 4):
+                total += u[m][l] * q_rows[l][j]
+            rounded, hit = saturate(round_shift(total, 30 - (SUM_BITS - 1)), SUM_BITS)
+            mantissa, exponent = f[m]
+            value, hit2 = saturate(round_shift(rounded * mantissa, SUM_BITS - 1 - exponent))
+            if hit or hit2:
+                stats.saturated = True
+            result[j][m] = value
+    return result
+
+
+def accumulate(v_rows, q_rows, first, stats):
+    """V Q, with V taken as the identity on the first iteration."""
+    if first:
+        return [list(r) for r in q_rows]
+    result = [[0] * 4 for _ in range(4)]
+    for i in range(4):
+        for j in range(4):
+            total = sum(v_rows[i][l] * q_rows[l][j] for l in range(4))
+            value, hit = saturate(round_shift(total, 15))
+            if hit:
+                stats.saturated = True
+            result[i][j] = value
+    return result
+
+
+# whole solution
+
+def load(matrix):
+    """B = A/2 + mu I as the array sees it on iteration 0."""
+    rows = []
+    for i in range(4):
+        row = []
+        for j in range(4):
+            value = round_shift(matrix[i][j], 1)
+            if i == j:
+                value += MU
+            row.append(sat16(value))
+        rows.append(row)
+    return rows
+
+
+def clamp_iterations(count):
+    return min(max(count, ITER_MIN), ITER_MAX)
+
+
+def solve(matrix, iterations=ITER_RESET, trace=None):
+    """Returns (eigenvalues, eigenvectors as columns, saturated) in Q1.15 integers."""
+    stats = Stats()
+    a = load(matrix)
+    v = None
+    for k in range(iterations):
+        u = a_pass(a)
+        f = factors(u)
+        q = q_pass(a, u, f)
+        a_next = r_pass(q, u, f, stats)
+        v = accumulate(v, q, k == 0, stats)
+        if trace is not None:
+            trace.append({"a": a, "u": u, "f": f, "q": q})
+        a = a_next
+    eigenvalues = [sat16(2 * (a[m][m] - MU)) for m in range(4)]
+    eigenvectors = [[v[i][k] for i in range(4)] for k in range(4)]
+    return eigenvalues, eigenvectors, stats.saturated
+
+
+def pack(elements):
+    word = 0
+    for j, value in enumerate(elements):
+        word |= (value & 0xFFFF) << (16 * j)
+    return word
+
+
+def unpack(word):
+    values = []
+    for j in range(4):
+        value = (word >> (16 * j)) & 0xFFFF
+        values.append(value - 0x10000 if value & 0x8000 else value)
+    return values
+
+
+def solution_beats(matrix, iterations=ITER_RESET):
+    eigenvalues, eigenvectors, _ = solve(matrix, iterations)
+    return [pack(eigenvalues)] + [pack(vector) for vector in eigenvectors]
