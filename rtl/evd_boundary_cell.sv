@@ -1,0 +1,563 @@
+// Array boundary cell
+
+module evd_boundary_cell
+  import evd_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [6:0]                  phase,
+
+  input  logic                        north_valid,
+  input  logic signed [15:0]          north_data,
+  input  logic [15:0]                 weight_mantissa,
+  input  logic [3:0]                  weight_exponent,
+  input  logic [3:0][15:0]            factor_mantissa,
+  input  logic [3:0][3:0]             factor_exponent,
+
+  output logic                        east_valid,
+  output logic signed [15:0]          east_rotation,
+  output logic signed [31:0]          east_k,
+  output logic signed [SUM_BITS-1:0]  east_sum,
+
+  output logic [15:0]                 next_weight_mantissa,
+  output logic [3:0]                  next_weight_exponent,
+
+  output logic                        q_valid,
+  output logic [1:0]                  q_slot,
+  output logic                        sum_valid,
+  output logic [1:0]                  sum_slot,
+  output logic                        diag_valid,
+  output logic [15:0]                 diag_data,
+  output logic [1:0]                  diag_slot
+);
+
+  localparam int OFFSET = ENTRY_DELAY + BOUNDARY_SPACING * ROW;
+  localparam logic [6:0] LEAD = 7'(OFFSET - 1);
+
+  typedef logic [63:0][14:0] seed_table_t;
+
+  function automatic seed_table_t recip_seed_table();
+    seed_table_t entries;
+    for (int index = 0; index < 64; index++) begin
+      entries[index] = 15'((((1 << 23) / (129 + 2 * index)) + 1) >> 1);
+    end
+    return entries;
+  endfunction
+
+  localparam seed_table_t RECIP_TABLE = recip_seed_table();
+
+  function automatic logic [1:0] pass_of(input logic [2:0] window);
+    case (window)
+      3'(WINDOW_G0_A), 3'(WINDOW_G1_A): pass_of = PASS_A;
+      3'(WINDOW_G0_Q), 3'(WINDOW_G1_Q): pass_of = PASS_Q;
+      default: pass_of = PASS_R;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] leading_shift(input logic [14:0] value);
+    leading_shift = 4'd0;
+    for (int b = 0; b < 15; b++) begin
+      if (value[b]) begin
+        leading_shift = 4'(14 - b);
+      end
+    end
+  endfunction
+
+  // Derive the local frame phase
+
+  logic [6:0] phase_next;
+  logic [6:0] phase_q;
+  logic [1:0] slot_now;
+  logic [1:0] pass_now;
+
+  always_comb begin
+    if (phase >= LEAD) begin
+      phase_next = phase - LEAD;
+    end else begin
+      phase_next = phase + 7'(FRAME_CYCLES) - LEAD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_q <= phase_next;
+  end
+
+  // Stages 1 and 2 of a row see the same phase bits above bit 0
+  assign slot_now = {phase_q[4], phase_q[1]};
+  assign pass_now = pass_of(phase_q[6:4]);
+
+  // Decode the next cycle
+
+  logic [1:0] pass_next;
+  logic [1:0] slot_next;
+  logic       first_next;
+  logic       zero_next;
+
+  assign pass_next = pass_of(phase_next[6:4]);
+  assign slot_next = {phase_next[4], phase_next[1]};
+  assign first_next = !phase_next[0];
+  assign zero_next = pass_next == PASS_A && phase_next[3:2] == 2'd0;
+
+  // Stages 1 and 3 run on even phases and stages 2 and 4 on odd ones, so each pair shares
+  // multipliers. Every shared multiplier has its own select register to keep the fanout low.
+  logic carried_select_q;
+  logic recip_select_q;
+  logic ratio_select_q;
+
+  always_ff @(posedge clk) begin
+    carried_select_q <= !first_next;
+    recip_select_q <= !first_next;
+    ratio_select_q <= !first_next;
+  end
+
+  // Hold the slot state behind the group clock gates
+
+  logic [1:0]  state_enable;
+  logic [1:0]  state_clk;
+  logic [14:0] u_state [SLOTS];
+  logic [15:0] recip_mantissa_state [SLOTS];
+  logic [3:0]  recip_exponent_state [SLOTS];
+  logic        u_write;
+  logic [14:0] u_new;
+  logic        recip_write;
+  logic [1:0]  recip_slot;
+  logic [15:0] recip_mantissa_new;
+  logic [3:0]  recip_exponent_new;
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    assign state_enable[group] = (u_write && slot_now[1] == 1'(group))
+                               || (recip_write && recip_slot[1] == 1'(group));
+
+    evd_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(state_enable[group]),
+      .test_enable(scan_en),
+      .gated_clk(state_clk[group])
+    );
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [14:0] u_value;
+    logic [15:0] recip_mantissa_value;
+    logic [3:0]  recip_exponent_value;
+
+    always_ff @(posedge state_clk[s / 2]) begin
+      if (u_write && slot_now == 2'(s)) begin
+        u_value <= u_new;
+      end
+      if (recip_write && recip_slot == 2'(s)) begin
+        recip_mantissa_value <= recip_mantissa_new;
+        recip_exponent_value <= recip_exponent_new;
+      end
+    end
+
+    assign u_state[s] = u_value;
+    assign recip_mantissa_state[s] = recip_mantissa_value;
+    assign recip_exponent_state[s] = recip_exponent_value;
+  end
+
+  // Read the stage 1 operands one cycle ahead
+
+  logic        recip_bypass;
+  logic [15:0] operand_q;
+  logic [3:0]  drop_q;
+  logic [3:0]  k_exponent_q;
+  logic [14:0] u_old_q;
+
+  // Stage 4 of the slot's previous row writes 1/u in this same cycle, so take it from there
+  assign recip_bypass = recip_write && recip_slot == slot_next;
+
+  always_ff @(posedge clk) begin
+    if (first_next) begin
+      case (pass_next)
+        PASS_A: begin
+          if (zero_next) begin
+            operand_q <= '0;
+            k_exponent_q <= '0;
+          end else if (recip_bypass) begin
+            operand_q <= recip_mantissa_new;
+            k_exponent_q <= recip_exponent_new;
+          end else begin
+            operand_q <= recip_mantissa_state[slot_next];
+            k_exponent_q <= recip_exponent_state[slot_next];
+          end
+          drop_q <= 4'd15;
+        end
+        PASS_Q: begin
+          operand_q <= factor_mantissa[slot_next];
+          drop_q <= 4'd15 - factor_exponent[slot_next];
+        end
+        default: begin
+          operand_q <= {1'b0, u_state[slot_next]};
+          drop_q <= 4'd0;
+        end
+      endcase
+      u_old_q <= zero_next ? '0 : u_state[slot_next];
+    end
+  end
+
+  // Form k, q or the first term of the row sum
+
+  logic [15:0]        half_1;
+  logic [15:0]        below_1;
+  logic signed [32:0] product_1;
+  logic signed [32:0] rounded_1;
+  logic signed [15:0] q_1;
+
+  assign half_1 = drop_q == 4'd0 ? 16'd0 : 16'd1 << (drop_q - 4'd1);
+  assign below_1 = ~(16'hffff << drop_q);
+
+  // Add the half into the product so that one sum rounds it
+  assign product_1 = north_data * $signed({1'b0, operand_q}) + $signed({17'd0, half_1});
+
+  // Drop the low bits and clear the last bit of a tie
+  always_comb begin
+    rounded_1 = product_1 >>> drop_q;
+    if (drop_q != 4'd0 && (product_1[15:0] & below_1) == '0) begin
+      rounded_1[0] = 1'b0;
+    end
+  end
+
+  // Saturate q
+  always_comb begin
+    if (rounded_1[32:15] == '0 || rounded_1[32:15] == '1) begin
+      q_1 = rounded_1[15:0];
+    end else if (rounded_1[32]) begin
+      q_1 = 16'sh8000;
+    end else begin
+      q_1 = 16'sh7fff;
+    end
+  end
+
+  // Share the weight multiplier between v m_w in stage 1 and the carried weight in stage 2
+
+  logic signed [15:0] weight_left;
+  logic [15:0]        weight_right;
+  logic signed [32:0] weight_product;
+  logic [15:0]        weight_mantissa_2;
+  logic [14:0]        old_mantissa_2;
+
+  assign weight_left = carried_select_q ? $signed({1'b0, old_mantissa_2}) : north_data;
+  assign weight_right = carried_select_q ? weight_mantissa_2 : weight_mantissa;
+  assign weight_product = weight_left * $signed({1'b0, weight_right})
+                        + (carried_select_q ? 33'sh4000 : 33'sd0);
+
+  // Round p = v m_w / 2^(15 + e_w)
+
+  logic [32:0]        p_below_1;
+  logic signed [17:0] p_quotient_1;
+  logic               p_round_1;
+  logic signed [15:0] p_1;
+
+  assign p_below_1 = ~({33{1'b1}} << (6'd14 + 6'(weight_exponent)));
+  assign p_quotient_1 = 18'(weight_product >>> (6'd15 + 6'(weight_exponent)));
+  assign p_round_1 = weight_product[6'd14 + 6'(weight_exponent)]
+                  && ((33'(weight_product) & p_below_1) != '0 || p_quotient_1[0]);
+  assign p_1 = 16'(p_quotient_1 + 18'(p_round_1));
+
+  // Normalize the old u for the carried weight
+
+  logic [3:0]  old_shift_1;
+  logic [14:0] old_mantissa_1;
+
+  assign old_shift_1 = leading_shift(u_old_q);
+  assign old_mantissa_1 = u_old_q << old_shift_1;
+
+  // Pass the row values east
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_valid <= 1'b0;
+    end else begin
+      east_valid <= north_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (north_valid) begin
+      case (pass_now)
+        PASS_A: begin
+          east_rotation <= p_1;
+          east_k <= 32'($signed(rounded_1[15:0])) <<< k_exponent_q;
+        end
+        PASS_Q: begin
+          east_rotation <= q_1;
+        end
+        default: begin
+          east_sum <= SUM_BITS'(product_1);
+        end
+      endcase
+    end
+  end
+
+  assign q_valid = east_valid && pass_now == PASS_Q;
+  assign q_slot = slot_now;
+  assign sum_valid = east_valid && pass_now == PASS_R;
+  assign sum_slot = slot_now;
+
+  // Register stage 2
+
+  logic               valid_2;
+  logic signed [15:0] v_2;
+  logic signed [31:0] weighted_2;
+  logic [3:0]         weight_exponent_2;
+  logic [14:0]        u_old_2;
+  logic [3:0]         old_shift_2;
+  logic               last_row_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= north_valid && pass_now == PASS_A;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (north_valid && pass_now == PASS_A) begin
+      v_2 <= north_data;
+      weighted_2 <= weight_product[31:0];
+      weight_mantissa_2 <= weight_mantissa;
+      weight_exponent_2 <= weight_exponent;
+      u_old_2 <= u_old_q;
+      old_shift_2 <= old_shift_1;
+      old_mantissa_2 <= old_mantissa_1;
+      last_row_2 <= phase_q[3:2] == 2'd3;
+    end
+  end
+
+  // Add w v^2 to u, with the half, and round at bit 30 + e_w
+
+  logic signed [47:0] square_2;
+  logic [60:0]        u_sum_2;
+  logic [44:0]        u_below_2;
+  logic [16:0]        u_rounded_2;
+
+  assign square_2 = weighted_2 * v_2;
+  assign u_sum_2 = 61'(square_2[46:0]) + (61'({u_old_2, 1'b1}) << (6'd29 + 6'(weight_exponent_2)));
+  assign u_below_2 = ~({45{1'b1}} << (6'd30 + 6'(weight_exponent_2)));
+
+  always_comb begin
+    u_rounded_2 = 17'(u_sum_2 >> (6'd30 + 6'(weight_exponent_2)));
+    if ((u_sum_2[44:0] & u_below_2) == '0) begin
+      u_rounded_2[0] = 1'b0;
+    end
+  end
+
+  assign u_new = u_rounded_2 > 17'h07fff ? 15'h7fff : u_rounded_2[14:0];
+  assign u_write = valid_2;
+
+  // Round the carried weight
+
+  logic [14:0] carried_2;
+
+  always_comb begin
+    carried_2 = weight_product[29:15];
+    if (weight_product[14:0] == '0) begin
+      carried_2[0] = 1'b0;
+    end
+  end
+
+  // Register stage 3
+
+  logic        valid_3;
+  logic [1:0]  slot_3;
+  logic        last_row_3;
+  logic [14:0] u_3;
+  logic [14:0] carried_3;
+  logic [4:0]  exponent_sum_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_2) begin
+      slot_3 <= slot_now;
+      last_row_3 <= last_row_2;
+      u_3 <= u_new;
+      carried_3 <= carried_2;
+      exponent_sum_3 <= 5'(weight_exponent_2) + 5'(old_shift_2);
+    end
+  end
+
+  assign diag_valid = valid_3 && last_row_3;
+  assign diag_data = {1'b0, u_3};
+  assign diag_slot = slot_3;
+
+  // Look up the reciprocal seed
+
+  logic [3:0]        new_shift_3;
+  logic [14:0]       new_mantissa_3;
+  logic [14:0]       seed_3;
+  logic signed [5:0] base_exponent_3;
+
+  assign new_shift_3 = leading_shift(u_3);
+  assign new_mantissa_3 = u_3 << new_shift_3;
+  assign seed_3 = RECIP_TABLE[new_mantissa_3[13:8]];
+  assign base_exponent_3 = $signed(6'(exponent_sum_3)) - $signed(6'(new_shift_3)) - 6'sd1;
+
+  // Share the Newton multiplier between n = 2 - c y0 in stage 3 and y0 n in stage 4
+
+  logic signed [17:0] newton_left;
+  logic [14:0]        newton_right;
+  logic signed [33:0] newton_product;
+  logic [15:0]        newton_3;
+  logic [15:0]        newton_4;
+  logic [14:0]        seed_4;
+
+  // Stage 3 adds (~c) y0 + y0, which is -c y0, with c = 2 (u << s)
+  assign newton_left = recip_select_q ? $signed({2'b0, newton_4}) : ~$signed({2'b0, new_mantissa_3, 1'b0});
+  assign newton_right = recip_select_q ? seed_4 : seed_3;
+  assign newton_product = newton_left * $signed({1'b0, newton_right})
+                        + (recip_select_q ? 34'sh4000 : 34'sh8000_4000 + $signed({19'd0, newton_right}));
+
+  always_comb begin
+    newton_3 = newton_product[30:15];
+    if (newton_product[14:0] == '0) begin
+      newton_3[0] = 1'b0;
+    end
+  end
+
+  // Share the ratio multiplier between the carried weight times y0 and that times n
+
+  logic [14:0] ratio_left;
+  logic [15:0] ratio_right;
+  logic [30:0] ratio_product;
+  logic [14:0] partial_3;
+  logic [14:0] partial_4;
+
+  assign ratio_left = ratio_select_q ? partial_4 : carried_3;
+  assign ratio_right = ratio_select_q ? newton_4 : {1'b0, seed_3};
+  assign ratio_product = ratio_left * ratio_right + 31'h4000;
+
+  always_comb begin
+    partial_3 = ratio_product[29:15];
+    if (ratio_product[14:0] == '0) begin
+      partial_3[0] = 1'b0;
+    end
+  end
+
+  // Register stage 4
+
+  logic              valid_4;
+  logic              u_zero_4;
+  logic [3:0]        new_shift_4;
+  logic signed [5:0] base_exponent_4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_3) begin
+      recip_slot <= slot_3;
+      u_zero_4 <= u_3 == '0;
+      new_shift_4 <= new_shift_3;
+      seed_4 <= seed_3;
+      newton_4 <= newton_3;
+      partial_4 <= partial_3;
+      base_exponent_4 <= base_exponent_3;
+    end
+  end
+
+  // Round the new 1/u
+
+  logic [15:0] recip_rounded_4;
+
+  always_comb begin
+    recip_rounded_4 = newton_product[30:15];
+    if (newton_product[14:0] == '0) begin
+      recip_rounded_4[0] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (u_zero_4) begin
+      recip_mantissa_new = '0;
+      recip_exponent_new = '0;
+    end else begin
+      recip_mantissa_new = recip_rounded_4 > 16'h8000 ? 16'h8000 : recip_rounded_4;
+      recip_exponent_new = new_shift_4 + 4'd1;
+    end
+  end
+
+  assign recip_write = valid_4;
+
+  // Round the weight ratio and normalize it
+
+  logic [15:0]       ratio_4;
+  logic [1:0]        lift_4;
+  logic signed [5:0] exponent_4;
+
+  always_comb begin
+    ratio_4 = ratio_product[30:15];
+    if (ratio_product[14:0] == '0) begin
+      ratio_4[0] = 1'b0;
+    end
+  end
+
+  // The ratio never falls below 0x1000, so a lift of two reaches bit 14
+  always_comb begin
+    if (ratio_4[14]) begin
+      lift_4 = 2'd0;
+    end else if (ratio_4[13]) begin
+      lift_4 = 2'd1;
+    end else begin
+      lift_4 = 2'd2;
+    end
+  end
+
+  assign exponent_4 = base_exponent_4 + $signed({4'd0, lift_4});
+
+  // Send the outgoing weight to the next boundary
+  always_ff @(posedge clk) begin
+    if (valid_4) begin
+      if (ratio_4 == '0 || exponent_4 > $signed(6'(WEIGHT_EXP_MAX))) begin
+        next_weight_mantissa <= '0;
+        next_weight_exponent <= '0;
+      end else if (exponent_4 < 6'sd0) begin
+        next_weight_mantissa <= WEIGHT_ONE;
+        next_weight_exponent <= '0;
+      end else begin
+        next_weight_mantissa <= ratio_4 << lift_4;
+        next_weight_exponent <= exponent_4[3:0];
+      end
+    end
+  end
+
+  // Check the cell loop
+
+  logic read_strobe;
+
+  assign read_strobe = north_valid && pass_now == PASS_A;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && north_valid) begin
+      assert (!phase_q[0])
+        else $error("boundary %0d: row on an odd phase", ROW + 1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(read_strobe, 3) |-> recip_write && recip_slot == $past(slot_now, 3))
+    else $error("boundary %0d: 1/u not written back within 4 cycles", ROW + 1);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    read_strobe |-> !($past(read_strobe, 1) && $past(slot_now, 1) == slot_now)
+                 && !($past(read_strobe, 2) && $past(slot_now, 2) == slot_now)
+                 && !($past(read_strobe, 3) && $past(slot_now, 3) == slot_now))
+    else $error("boundary %0d: slot %0d read before its write-back", ROW + 1, slot_now);
+
+endmodule

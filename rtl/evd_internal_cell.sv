@@ -1,0 +1,310 @@
+// Array internal cell
+
+module evd_internal_cell
+  import evd_pkg::*;
+#(
+  parameter int ROW = 0,
+  parameter int COLUMN = 1
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [6:0]                  phase,
+
+  input  logic                        north_valid,
+  input  logic signed [15:0]          north_data,
+  input  logic                        west_valid,
+  input  logic signed [15:0]          west_rotation,
+  input  logic signed [31:0]          west_k,
+  input  logic signed [SUM_BITS-1:0]  west_sum,
+  input  logic [3:0][15:0]            factor_mantissa,
+  input  logic [3:0][3:0]             factor_exponent,
+
+  output logic                        south_valid,
+  output logic signed [15:0]          south_data,
+  output logic                        east_valid,
+  output logic signed [15:0]          east_rotation,
+  output logic signed [31:0]          east_k,
+  output logic signed [SUM_BITS-1:0]  east_sum,
+
+  output logic                        sum_valid,
+  output logic [1:0]                  sum_slot
+);
+
+  localparam int OFFSET = ENTRY_DELAY + BOUNDARY_SPACING * ROW + (COLUMN - ROW);
+  localparam logic [6:0] LEAD = 7'(OFFSET - 1);
+
+  function automatic logic [1:0] pass_of(input logic [2:0] window);
+    case (window)
+      3'(WINDOW_G0_A), 3'(WINDOW_G1_A): pass_of = PASS_A;
+      3'(WINDOW_G0_Q), 3'(WINDOW_G1_Q): pass_of = PASS_Q;
+      default: pass_of = PASS_R;
+    endcase
+  endfunction
+
+  // Derive the local frame phase
+
+  logic [6:0] phase_next;
+  logic [6:0] phase_q;
+  logic [1:0] slot_now;
+  logic [1:0] pass_now;
+
+  always_comb begin
+    if (phase >= LEAD) begin
+      phase_next = phase - LEAD;
+    end else begin
+      phase_next = phase + 7'(FRAME_CYCLES) - LEAD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_q <= phase_next;
+  end
+
+  // A row takes the multiplier on an even phase and again on the odd one after it, and
+  // both cycles decode to the same slot and pass
+  assign slot_now = {phase_q[4], phase_q[1]};
+  assign pass_now = pass_of(phase_q[6:4]);
+
+  // Decode the next cycle
+
+  logic [1:0] pass_next;
+  logic [1:0] slot_next;
+  logic       first_next;
+  logic       zero_next;
+  logic       first_a_next;
+  logic       first_q_next;
+  logic       first_r_next;
+  logic       second_a_next;
+  logic       second_q_next;
+
+  assign pass_next = pass_of(phase_next[6:4]);
+  assign slot_next = {phase_next[4], phase_next[1]};
+  assign first_next = !phase_next[0];
+  assign zero_next = pass_next == PASS_A && phase_next[3:2] == 2'd0;
+  assign first_a_next = first_next && pass_next == PASS_A;
+  assign first_q_next = first_next && pass_next == PASS_Q;
+  assign first_r_next = first_next && pass_next == PASS_R;
+  assign second_a_next = !first_next && pass_next == PASS_A;
+  assign second_q_next = !first_next && pass_next == PASS_Q;
+
+  logic       first_r_q;
+  logic       second_a_q;
+  logic       second_q_q;
+
+  always_ff @(posedge clk) begin
+    first_r_q <= first_r_next;
+    second_a_q <= second_a_next;
+    second_q_q <= second_q_next;
+  end
+
+  // Give each operand mux its own copy of the selects to keep the fanout low
+
+  logic [3:0] multiplicand_select_q;
+  logic [2:0] multiplier_select_q;
+  logic [4:0] addend_select_q;
+  logic       subtract_q;
+
+  always_ff @(posedge clk) begin
+    multiplicand_select_q <= {!first_next, first_r_next, first_q_next, first_a_next};
+    multiplier_select_q <= {second_q_next, second_a_next, first_next};
+    addend_select_q <= {second_q_next, second_a_next, first_r_next, first_q_next, first_a_next};
+    subtract_q <= first_a_next || second_q_next;
+  end
+
+  // Hold the slot state behind the group clock gates
+
+  logic [1:0]  state_enable;
+  logic [1:0]  state_clk;
+  logic [15:0] u_state [SLOTS];
+  logic        held_valid;
+  logic        u_write;
+  logic signed [15:0] result;
+
+  assign u_write = held_valid && second_a_q;
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    assign state_enable[group] = u_write && slot_now[1] == 1'(group);
+
+    evd_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(state_enable[group]),
+      .test_enable(scan_en),
+      .gated_clk(state_clk[group])
+    );
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [15:0] u_value;
+
+    always_ff @(posedge state_clk[s / 2]) begin
+      if (u_write && slot_now == 2'(s)) begin
+        u_value <= result;
+      end
+    end
+
+    assign u_state[s] = u_value;
+  end
+
+  // Read the slot one cycle ahead, since its last write-back was two cycles earlier
+  logic signed [15:0] u_read_q;
+
+  always_ff @(posedge clk) begin
+    if (first_next) begin
+      u_read_q <= zero_next ? '0 : u_state[slot_next];
+    end
+  end
+
+  // Load the next row's factor, shifted by its exponent
+
+  logic signed [31:0] factor_q;
+
+  always_ff @(posedge clk) begin
+    if (first_next && pass_next == PASS_Q) begin
+      factor_q <= $signed({16'd0, factor_mantissa[slot_next]}) <<< factor_exponent[slot_next];
+    end
+  end
+
+  // Select the operands
+
+  logic               row_valid;
+  logic signed [15:0] held_data;
+  logic signed [15:0] first_result_q;
+  logic signed [31:0] multiplicand;
+  logic signed [15:0] multiplier;
+  logic signed [48:0] addend;
+
+  assign row_valid = north_valid && west_valid;
+
+  // The selects are exclusive, so each operand is a plain and-or
+  always_comb begin
+    multiplicand = ({32{multiplicand_select_q[0]}} & west_k)
+                 | ({32{multiplicand_select_q[1]}} & factor_q)
+                 | ({32{multiplicand_select_q[2]}} & 32'(north_data))
+                 | ({32{multiplicand_select_q[3]}} & 32'(east_rotation));
+    multiplier = ({16{multiplier_select_q[0]}} & u_read_q)
+               | ({16{multiplier_select_q[1]}} & held_data)
+               | ({16{multiplier_select_q[2]}} & first_result_q);
+    addend = ({49{addend_select_q[0]}} & {34'(north_data), 15'h4000})
+           | ({49{addend_select_q[1]}} & 49'h4000)
+           | ({49{addend_select_q[2]}} & 49'(west_sum))
+           | ({49{addend_select_q[3]}} & {34'(u_read_q), 15'h4000})
+           | ({49{addend_select_q[4]}} & {34'(held_data), 15'h4000});
+  end
+
+  // Multiply and add in one sum, rounding at bit 15 with ties to even
+
+  logic signed [31:0] signed_multiplicand;
+  logic signed [48:0] total;
+  logic signed [33:0] rounded;
+
+  // A subtraction adds (~m) u + u, which is -(m u)
+  assign signed_multiplicand = subtract_q ? ~multiplicand : multiplicand;
+  assign total = addend + signed_multiplicand * multiplier + (subtract_q ? 49'(multiplier) : 49'sd0);
+
+  // Clear the last bit of a tie
+  always_comb begin
+    rounded = total[48:15];
+    if (total[14:0] == '0) begin
+      rounded[0] = 1'b0;
+    end
+  end
+
+  // Saturate
+  always_comb begin
+    if (rounded[33:15] == '0 || rounded[33:15] == '1) begin
+      result = rounded[15:0];
+    end else if (rounded[33]) begin
+      result = 16'sh8000;
+    end else begin
+      result = 16'sh7fff;
+    end
+  end
+
+  // Keep the first result and pass the row east
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      east_valid <= 1'b0;
+    end else begin
+      held_valid <= row_valid;
+      east_valid <= west_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      held_data <= north_data;
+      if (first_r_q) begin
+        east_sum <= total[SUM_BITS-1:0];
+      end else begin
+        first_result_q <= result;
+        east_rotation <= west_rotation;
+        east_k <= west_k;
+      end
+    end
+  end
+
+  assign sum_valid = east_valid && pass_now == PASS_R;
+  assign sum_slot = slot_now;
+
+  // Send v', x' or q south
+
+  logic               down_valid;
+  logic signed [15:0] down_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      down_valid <= 1'b0;
+      south_valid <= 1'b0;
+    end else begin
+      down_valid <= held_valid;
+      south_valid <= down_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid) begin
+      if (second_a_q) begin
+        down_data <= first_result_q;
+      end else if (second_q_q) begin
+        down_data <= result;
+      end else begin
+        down_data <= held_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (down_valid) begin
+      south_data <= down_data;
+    end
+  end
+
+  // Check the cell loop
+
+  logic read_strobe;
+
+  assign read_strobe = row_valid && multiplicand_select_q[0];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (north_valid == west_valid)
+        else $error("cell %0d%0d: column and row valid disagree", ROW + 1, COLUMN + 1);
+      assert (!north_valid || !phase_q[0])
+        else $error("cell %0d%0d: row on an odd phase", ROW + 1, COLUMN + 1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    read_strobe |=> (u_write && slot_now == $past(slot_now)))
+    else $error("cell %0d%0d: u not written back in the cycle after its read", ROW + 1, COLUMN + 1);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    read_strobe |-> !($past(read_strobe, 1) && $past(slot_now, 1) == slot_now)
+                 && !($past(read_strobe, 2) && $past(slot_now, 2) == slot_now)
+                 && !($past(read_strobe, 3) && $past(slot_now, 3) == slot_now))
+    else $error("cell %0d%0d: slot %0d read before its write-back", ROW + 1, COLUMN + 1, slot_now);
+
+endmodule
