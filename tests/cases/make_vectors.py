@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Testbench vectors for the EVD engine."""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import evd_model  # noqa: E402
+
+OUT_DIR = os.path.join(ROOT, "tb", "vectors")
+COUNTS = (8, 16, 32)
+RANDOM_CASES = 128
+SEED = 20261
+ONE = 32768
+FULL = 0x7FFF
+NEGATIVE_FULL = -0x8000
+
+
+# matrix helpers
+
+def quantize(matrix):
+    """Q1.15 integers of a real symmetric matrix, saturated at full scale."""
+    result = [[0] * 4 for _ in range(4)]
+    for i in range(4):
+        for j in range(4):
+            value = int(round(matrix[i][j] * ONE))
+            result[i][j] = max(NEGATIVE_FULL, min(FULL, value))
+    return result
+
+
+def fix_trace(matrix):
+    """Move the rounding error of the trace onto the largest diagonal element."""
+    error = ONE - sum(matrix[i][i] for i in range(4))
+    largest = max(range(4), key=lambda i: matrix[i][i])
+    matrix[largest][largest] = max(NEGATIVE_FULL, min(FULL, matrix[largest][largest] + error))
+    return matrix
+
+
+def diagonal(values):
+    return [[values[i] if i == j else 0 for j in range(4)] for i in range(4)]
+
+
+def outer_sum(vectors, weights):
+    matrix = [[0.0] * 4 for _ in range(4)]
+    for vector, weight in zip(vectors, weights):
+        for i in range(4):
+            for j in range(4):
+                matrix[i][j] += weight * vector[i] * vector[j]
+    return matrix
+
+
+def normalized(vector):
+    length = math.sqrt(sum(x * x for x in vector))
+    return [x / length for x in vector]
+
+
+def random_orthogonal(rng):
+    """Gram-Schmidt on Gaussian columns, as rows of a 4x4 list."""
+    basis = []
+    while len(basis) < 4:
+        vector = [rng.gauss(0.0, 1.0) for _ in range(4)]
+        for other in basis:
+            dot = sum(a * b for a, b in zip(vector, other))
+            vector = [a - dot * b for a, b in zip(vector, other)]
+        if math.sqrt(sum(x * x for x in vector)) > 1e-6:
+            basis.append(normalized(vector))
+    return basis
+
+
+def with_spectrum(rng, eigenvalues):
+    return outer_sum(random_orthogonal(rng), eigenvalues)
+
+
+# radar covariances
+
+def steering(angle):
+    return [cmath.exp(1j * math.pi * n * math.sin(angle)) for n in range(4)]
+
+
+def real_covariance(rng, powers, snapshots, noise):
+    """Forward-backward averaged covariance after the unitary transform, unit trace."""
+    size = 4
+    covariance = [[0j] * size for _ in range(size)]
+    angles = [rng.uniform(-1.2, 1.2) for _ in powers]
+    for _ in range(snapshots):
+        sample = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) * math.sqrt(noise / 2) for _ in range(size)]
+        for power, angle in zip(powers, angles):
+            amplitude = cmath.exp(1j * rng.uniform(0, 2 * math.pi)) * math.sqrt(power)
+            sample = [s + amplitude * a for s, a in zip(sample, steering(angle))]
+        for i in range(size):
+            for j in range(size):
+                covariance[i][j] += sample[i] * sample[j].conjugate()
+
+    averaged = [[0j] * size for _ in range(size)]
+    for i in range(size):
+        for j in range(size):
+            flipped = covariance[size - 1 - i][size - 1 - j].conjugate()
+            averaged[i][j] = (covariance[i][j] + flipped) / 2
+
+    half = size // 2
+    root = 1 / math.sqrt(2)
+    unitary = [[0j] * size for _ in range(size)]
+    for i in range(half):
+        unitary[i][i] = root
+        unitary[i][size - 1 - i] = 1j * root
+        unitary[size - 1 - i][i] = root
+        unitary[size - 1 - i][size - 1 - i] = -1j * root
+
+    product = [[sum(unitary[k][i].conjugate() * averaged[k][l] * unitary[l][j]
+                    for k in range(size) for l in range(size))
+                for j in range(size)] for i in range(size)]
+    trace = sum(product[i][i].real for i in range(size))
+    real = [[product[i][j].real / trace for j in range(size)] for i in range(size)]
+    for i in range(size):
+        for j in range(i + 1, size):
+            real[j][i] = real[i][j]
+    return real
+
+
+def snr_case(rng, snr_db):
+    power = 10 ** (snr_db / 10)
+    return fix_trace(quantize(real_covariance(rng, [power], 64, 1.0)))
+
+
+# directed cases, in pool order
+
+def directed_cases(rng):
+    cases = []
+
+    def add(name, matrix):
+        cases.append((name, matrix))
+
+    add("quarter identity", diagonal([0x2000] * 4))
+    add("distinct diagonal", diagonal([13107, 9830, 6554, 3277]))
+    add("diagonal, one at full scale", diagonal([FULL, 0, 0, 0]))
+    add("diagonal, last at full scale", diagonal([0, 0, 0, FULL]))
+    add("diagonal, equal pair", diagonal([ONE // 2, ONE // 2, 0, 0]))
+    add("rank 1, random", fix_trace(quantize(outer_sum([normalized([rng.gauss(0, 1) for _ in range(4)])], [1.0]))))
+    add("rank 1, equal entries", quantize(outer_sum([[0.5] * 4], [1.0])))
+    add("rank 1, alternating signs", quantize(outer_sum([[0.5, -0.5, 0.5, -0.5]], [1.0])))
+    add("rank 2, single snapshot", fix_trace(quantize(real_covariance(rng, [10.0], 1, 0.1))))
+    add("rank 2, random", fix_trace(quantize(with_spectrum(rng, [0.7, 0.3, 0.0, 0.0]))))
+    add("zero matrix", diagonal([0] * 4))
+    add("repeated eigenvalue pairs", fix_trace(quantize(with_spectrum(rng, [0.3, 0.3, 0.2, 0.2]))))
+    add("repeated eigenvalue triple", fix_trace(quantize(with_spectrum(rng, [0.4, 0.2, 0.2, 0.2]))))
+    add("one target, 0 dB", snr_case(rng, 0))
+    add("one target, 20 dB", snr_case(rng, 20))
+    add("one target, 30 dB", snr_case(rng, 30))
+
+    full_positive = [[FULL if i != j else 0x2000 for j in range(4)] for i in range(4)]
+    add("unit trace, off-diagonal +1", full_positive)
+    full_negative = [[NEGATIVE_FULL if i != j else 0x2000 for j in range(4)] for i in range(4)]
+    add("unit trace, off-diagonal -1", full_negative)
+    mixed = diagonal([FULL, FULL, NEGATIVE_FULL, 1])
+    mixed[0][1] = mixed[1][0] = NEGATIVE_FULL
+    mixed[2][3] = mixed[3][2] = FULL
+    add("unit trace, entries at +-1", mixed)
+    add("all entries +1", [[FULL] * 4 for _ in range(4)])
+    add("all entries -1", [[NEGATIVE_FULL] * 4 for _ in range(4)])
+    checker = [[FULL if (i + j) % 2 == 0 else NEGATIVE_FULL for j in range(4)] for i in range(4)]
+    add("checkerboard at full scale", checker)
+
+    asymmetric = fix_trace(quantize(with_spectrum(rng, [0.4, 0.3, 0.2, 0.1])))
+    asymmetric[0][3] += 1500
+    asymmetric[2][1] -= 900
+    add("asymmetric", asymmetric)
+    add("indefinite", fix_trace(quantize(with_spectrum(rng, [0.75, 0.5, -0.25, 0.0]))))
+    return cases
+
+
+def random_cases(rng, count):
+    cases = []
+    for n in range(count):
+        kind = n % 4
+        if kind == 0:
+            powers = [10 ** (rng.uniform(0, 30) / 10)]
+        elif kind == 1:
+            powers = [10 ** (rng.uniform(0, 25) / 10) for _ in range(2)]
+        elif kind == 2:
+            powers = [10 ** (rng.uniform(-5, 20) / 10) for _ in range(3)]
+        else:
+            powers = []
+        snapshots = rng.choice([1, 2, 4, 16, 64])
+        matrix = fix_trace(quantize(real_covariance(rng, powers, snapshots, 1.0)))
+        cases.append(("random %d" % n, matrix))
+    return cases
+
+
+# hex files
+
+def write_hex(name, words, description):
+    path = os.path.join(OUT_DIR, name)
+    with open(path, "w") as handle:
+        handle.write("// generated by tests/cases/make_vectors.py, %s\n" % description)
+        for word in words:
+            handle.write("%016x\n" % word)
+    print("wrote %s, %d words" % (os.path.relpath(path, ROOT), len(words)))
+
+
+def main():
+    rng = random.Random(SEED)
+    directed = directed_cases(rng)
+    cases = directed + random_cases(rng, RANDOM_CASES)
+    os.makedirs(OUT_DIR, exist_ok=True)
+
+    # Print the directed cases so that the bench's indices can be read off
+    for index, (name, _) in enumerate(directed):
+        print("case %2d  %s" % (index, name))
+
+    rows = []
+    for _, matrix in cases:
+        rows.extend(evd_model.pack(row) for row in matrix)
+    write_hex("layout.hex", [len(directed), len(cases)], "directed cases, then all cases")
+    write_hex("matrices.hex", rows, "four input rows per case")
+
+    for count in COUNTS:
+        words = []
+        saturated = 0
+        for _, matrix in cases:
+            eigenvalues, eigenvectors, flag = evd_model.solve(matrix, count)
+            words.append(evd_model.pack(eigenvalues))
+            words.extend(evd_model.pack(vector) for vector in eigenvectors)
+            words.append(1 if flag else 0)
+            saturated += flag
+        print("%d iterations: %d of %d solutions saturate" % (count, saturated, len(cases)))
+        write_hex("expected_%02d.hex" % count, words,
+                  "five beats and the saturation flag per case, %d iterations" % count)
+
+
+if __name__ == "__main__":
+    main()
