@@ -107,7 +107,7 @@ Number formats
      - w = m 2^-e, m in [0x4000, 0x8000], or zero
    * - 1/u, f
      - mantissa 16-bit unsigned Q1.15, exponent
-     - value = m 2^e, m in (0x4000, 0x8000]
+     - value = m 2^e, m in [0x4000, 0x8000]
    * - k
      - mantissa Q1.15 signed, exponent of 1/u
      - value = m 2^e
@@ -215,7 +215,9 @@ Array timing. Counted from the read of a row, boundary m (0 to 3) starts
 its first stage at cycle 2 + 4m and internal cell (m, j) at 2 + 4m + (j - m).
 Column j of the array takes its input element j cycles after column 0.
 Every cell finds its slot, pass and row from the frame phase less its own
-offset, and a valid bit travels with the data. The A pass needs four
+offset, and a valid bit travels with the data. A cell samples f_m one
+cycle before its first Q-pass row of a slot, and the rescale unit writes
+f_m at least seven cycles before that. The A pass needs four
 stages in the boundary cell, the Q pass one and the R pass one.
 
 Memories
@@ -290,20 +292,27 @@ Latency budgets
 
    * - loop
      - bound
-     - measured from the read of row 0 of a slot's A pass
+     - from, to
    * - cell update
      - 4
-     - read of a stored element to its write-back; for a boundary, the new
+     - read of a stored element, its write-back; for a boundary, the new
        1/u too
    * - step
      - 96
-     - the write of the last row of B_k+1 of that slot
+     - read of row 0 of a slot's A pass, write of the last row of B_k+1
+       of that slot
    * - Q pass to R pass
      - 16
-     - write of Q column j before the R pass reads it
+     - read of Q-pass row 3, write of Q column j before the R pass reads
+       it
    * - R pass to A pass
      - 32
-     - write of row j of B_k+1 before the next A pass reads it
+     - read of R-pass column j, write of row j of B_k+1 before the next A
+       pass reads it
+
+The step is 95 cycles as built: the last R-pass column is read 76 cycles
+after the slot's first A-pass read, and its row is written 19 cycles
+later. The cell loop has no spare cycle either.
 
 Throughput. A slot runs one iteration per frame, so four slots give a
 solution every 96 N / 4 = 24 N cycles, 384 cycles at N = 16, which is 2.6

@@ -103,7 +103,7 @@ def newton_factor(c, seed):
 
 
 def reciprocal(u):
-    """1/u = mantissa * 2**exponent / 2**15, mantissa in (0x4000, 0x8000].
+    """1/u = mantissa * 2**exponent / 2**15, mantissa in [0x4000, 0x8000].
 
     u = 0 gives (0, 0): the reciprocal of an empty cell is zero.
     """
@@ -116,7 +116,7 @@ def reciprocal(u):
 
 
 def rsqrt(u):
-    """1/sqrt(u) = mantissa * 2**exponent / 2**15, mantissa in (0x4000, 0x8000]."""
+    """1/sqrt(u) = mantissa * 2**exponent / 2**15, mantissa in [0x4000, 0x8000]."""
     if u <= 0:
         return 0, 0
     shift = leading_shift(u, 14) & ~1
