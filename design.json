@@ -69,7 +69,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -539,25 +539,37 @@ module evd_boundary_cell
 
   // Check the cell loop
 
+`ifndef SYNTHESIS
+  // Arm the checks once the synchronized reset has been seen, so that
+  // unknown or random start states before it report nothing
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic read_strobe;
 
   assign read_strobe = north_valid && pass_now == PASS_A;
 
   always_ff @(posedge clk) begin
-    if (rst_n && north_valid) begin
+    if (checks_armed === 1'b1 && rst_n === 1'b1 && north_valid) begin
       assert (!phase_q[0])
         else $error("boundary %0d: row on an odd phase", ROW + 1);
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1)
     $past(read_strobe, 3) |-> recip_write && recip_slot == $past(slot_now, 3))
     else $error("boundary %0d: 1/u not written back within 4 cycles", ROW + 1);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1)
     read_strobe |-> !($past(read_strobe, 1) && $past(slot_now, 1) == slot_now)
                  && !($past(read_strobe, 2) && $past(slot_now, 2) == slot_now)
                  && !($past(read_strobe, 3) && $past(slot_now, 3) == slot_now))
     else $error("boundary %0d: slot %0d read before its write-back", ROW + 1, slot_now);
+`endif
 
 endmodule

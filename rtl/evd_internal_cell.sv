@@ -284,12 +284,23 @@ module evd_internal_cell
 
   // Check the cell loop
 
+`ifndef SYNTHESIS
+  // Arm the checks once the synchronized reset has been seen, so that
+  // unknown or random start states before it report nothing
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic read_strobe;
 
   assign read_strobe = row_valid && multiplicand_select_q[0];
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed === 1'b1 && rst_n === 1'b1) begin
       assert (north_valid == west_valid)
         else $error("cell %0d%0d: column and row valid disagree", ROW + 1, COLUMN + 1);
       assert (!north_valid || !phase_q[0])
@@ -297,14 +308,15 @@ module evd_internal_cell
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1)
     read_strobe |=> (u_write && slot_now == $past(slot_now)))
     else $error("cell %0d%0d: u not written back in the cycle after its read", ROW + 1, COLUMN + 1);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1)
     read_strobe |-> !($past(read_strobe, 1) && $past(slot_now, 1) == slot_now)
                  && !($past(read_strobe, 2) && $past(slot_now, 2) == slot_now)
                  && !($past(read_strobe, 3) && $past(slot_now, 3) == slot_now))
     else $error("cell %0d%0d: slot %0d read before its write-back", ROW + 1, COLUMN + 1, slot_now);
+`endif
 
 endmodule

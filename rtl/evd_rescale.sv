@@ -481,6 +481,7 @@ module evd_rescale
 `ifndef SYNTHESIS
   // Checks
 
+  logic            checks_armed;
   logic [15:0]     r_fresh;
   logic [15:0]     q_fresh;
   logic [3:0]      step_open;
@@ -498,11 +499,17 @@ module evd_rescale
   end
 
   always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_fresh <= '0;
       q_fresh <= '0;
       step_open <= '0;
-    end else begin
+    end else if (checks_armed === 1'b1 && rst_n === 1'b1) begin
       // Check port sharing and the array's offsets
       assert (!(rbuf_rd_en && own_r_enable))
         else $error("R buffer read by the scheduler and the read-out in one cycle");

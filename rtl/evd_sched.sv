@@ -284,8 +284,16 @@ module evd_sched
 `ifndef SYNTHESIS
   // Checks
 
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed === 1'b1 && rst_n === 1'b1) begin
       assert (phase_q < 7'(FRAME_CYCLES))
         else $error("frame phase %0d out of range", phase_q);
       assert (32'(ibuf_rd_en) + 32'(rbuf_rd_en) + 32'(qbuf_rd_en) <= 1)

@@ -106,6 +106,7 @@ module evd_tb;
   evd_tb_reset_window core_window (
     .clock    (clk),
     .reset_n  (rst_n),
+    .bypass   (test_mode),
     .hold_low (core_hold),
     .discard  (core_discard),
     .active   (core_active)
@@ -114,6 +115,7 @@ module evd_tb;
   evd_tb_reset_window ring_window (
     .clock    (ring_clk),
     .reset_n  (ring_rst_n),
+    .bypass   (test_mode),
     .hold_low (ring_hold),
     .discard  (ring_discard),
     .active   (ring_active)
@@ -164,6 +166,7 @@ module evd_tb;
   int iterations_now = 16;
   int iterations_old = 0;
   int old_until = 0;
+  int old_budget = 0;
   int frame_rows = 0;
   bit frame_long = 1'b0;
   bit frame_good = 1'b1;
@@ -230,7 +233,9 @@ module evd_tb;
       if (in_last) begin
         if (frame_rows == 4 && !frame_long && frame_good) begin
           if (!core_discard) begin
-            sink.expect_solution(int'(in_tag), iterations_now, (cycle <= old_until) ? iterations_old : 0, cycle);
+            sink.expect_solution(int'(in_tag), iterations_now,
+                                 (cycle <= old_until && old_budget > 0) ? iterations_old : 0, cycle);
+            old_budget--;
             kept_since_reset++;
           end
         end else if (frame_rows == 4 && !frame_long) begin
@@ -264,7 +269,7 @@ module evd_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
-  function automatic int ring_in_clk(int count);
+  function automatic int ring_cycles_in_clk(int count);
     return int'($ceil(count * RING_PERIOD / period_ns)) + 4;
   endfunction
 
@@ -290,22 +295,16 @@ module evd_tb;
   endfunction
 
   // resets
-  task automatic assert_core_reset();
-    @(posedge clk);
-    #(phase() * period_ns);
-    rst_n = 1'b0;
-    do @(posedge clk); while (!core_discard);
-    note("core reset taken");
-  endtask
-
   // A matrix admitted before the core's copy of ITER_COUNT is refreshed may
-  // take the copy's reset value, so such matrices are also allowed 16.
+  // take the copy's reset value, so such matrices are also allowed 16. Only
+  // the four that fill the empty slots can be admitted that early.
   task automatic release_core_reset();
     @(posedge clk);
     #(phase() * period_ns);
     rst_n = 1'b1;
     iterations_old = 16;
-    old_until = cycle + ring_in_clk(CROSSING + 2);
+    old_budget = 4;
+    old_until = cycle + ring_cycles_in_clk(CROSSING + 2);
     note("core reset released");
   endtask
 
@@ -341,6 +340,7 @@ module evd_tb;
     ring.expect_write(ADDR_ITER, 16'(value), 16'(stored), "ITER_COUNT");
     iterations_old = iterations_now;
     iterations_now = stored;
+    old_budget = FOREVER;
     old_until = FOREVER;
     wait_ring(CROSSING);
     old_until = cycle;
@@ -427,6 +427,8 @@ module evd_tb;
     read_register(ADDR_SAT, value);
     if (int'(value) < lowest || int'(value) > highest) begin
       error($sformatf("SAT_COUNT read %0d, expected %0d", value, lowest));
+    end else begin
+      note($sformatf("SAT_COUNT %0d", value));
     end
   endtask
 
@@ -686,6 +688,36 @@ module evd_tb;
     sink.set_ready(READY_RANDOM, 70);
     wait_checked(8000);
     check_idle();
+
+    // Reset with the synchronizers bypassed
+    note("reset with test_mode high");
+    #(phase() * period_ns);
+    test_mode = 1'b1;
+    source.set_idle(40);
+    sink.set_ready(READY_RANDOM, 60);
+    for (int n = 0; n < 4; n++) begin
+      source.push_matrix(random_case(74 + n));
+    end
+    wait_source_idle();
+    wait_clk(1000);
+    source.set_idle(60);
+    for (int n = 0; n < 2; n++) begin
+      source.push_matrix(random_case(78 + n));
+    end
+    wait_mid_transfer(1'b0);
+    rst_n = 1'b0;
+    do @(posedge clk); while (!core_discard);
+    @(posedge clk);
+    source.set_idle(0);
+    for (int n = 0; n < 4; n++) begin
+      source.push_matrix(random_case(80 + n));
+    end
+    wait_clk(10);
+    release_core_reset();
+    wait_checked(8000);
+    check_idle();
+    #(phase() * period_ns);
+    test_mode = 1'b0;
   endtask
 
   // ring_rst_n alone, in the middle of traffic and of a message
@@ -715,6 +747,7 @@ module evd_tb;
     wait_ring($urandom_range(2));
     iterations_old = iterations_now;
     iterations_now = 16;
+    old_budget = FOREVER;
     old_until = FOREVER;
     assert_ring_reset();
     @(posedge clk);
@@ -726,7 +759,7 @@ module evd_tb;
     background_read(ADDR_ITER, 16'd16, "ITER_COUNT after ring reset");
     wait_ring(2);
     release_ring_reset();
-    old_until = cycle + ring_in_clk(CROSSING + 2);
+    old_until = cycle + ring_cycles_in_clk(CROSSING + 2);
     wait (background_done);
 
     // Reset with a response waiting on the output link
@@ -734,7 +767,7 @@ module evd_tb;
     ring.set_ready(0);
     background_read(ADDR_ID, ID_VALUE, "ID");
     start = cycle;
-    while (!ring.owes_reply() && cycle - start < ring_in_clk(100)) begin
+    while (!ring.owes_reply() && cycle - start < ring_cycles_in_clk(100)) begin
       @(posedge clk);
     end
     if (!ring.owes_reply()) begin
@@ -756,6 +789,67 @@ module evd_tb;
       source.push_matrix(random_case(92 + n));
     end
     wait_checked(10000);
+    check_idle();
+
+    // Reset with the synchronizers bypassed
+    note("ring reset with test_mode high");
+    set_iterations(8);
+    #(phase() * RING_PERIOD);
+    test_mode = 1'b1;
+    ring.send_flit(ring.header(4'd3, 2'd1, ADDR_ITER), taken);
+    iterations_old = iterations_now;
+    iterations_now = 16;
+    old_budget = FOREVER;
+    old_until = FOREVER;
+    assert_ring_reset();
+    @(posedge clk);
+    for (int n = 0; n < 2; n++) begin
+      source.push_matrix(random_case(96 + n));
+    end
+    wait_ring(5);
+    background_read(ADDR_ITER, 16'd16, "ITER_COUNT after ring reset");
+    release_ring_reset();
+    old_until = cycle + ring_cycles_in_clk(CROSSING + 2);
+    wait (background_done);
+    wait_checked(8000);
+    check_idle();
+    #(phase() * RING_PERIOD);
+    test_mode = 1'b0;
+  endtask
+
+  // Random traffic with count changes, stalls and framing errors
+  task automatic run_random();
+    int counts [3] = '{8, 16, 32};
+    int bad_rows [6] = '{1, 2, 3, 5, 6, 7};
+    int batch;
+    int rows;
+    watchdog = 60000;
+    power_up(16);
+    for (int round = 0; round < 12; round++) begin
+      if ($urandom_range(2) == 0) begin
+        sink.set_ready(READY_RANDOM, 50);
+        wait_admitted();
+        set_iterations(counts[$urandom_range(2)]);
+      end
+      source.set_idle(20 * $urandom_range(3));
+      case ($urandom_range(2))
+        0: sink.set_ready(READY_HIGH);
+        1: sink.set_ready(READY_RANDOM, $urandom_range(10, 90));
+        default: sink.set_ready(READY_LOW);
+      endcase
+      batch = $urandom_range(1, 8);
+      note($sformatf("round %0d: %0d matrices at %0d iterations", round + 1, batch, iterations_now));
+      for (int n = 0; n < batch; n++) begin
+        if ($urandom_range(7) == 0) begin
+          rows = bad_rows[$urandom_range(5)];
+          source.push_frame(rows, rows);
+        end
+        source.push_matrix($urandom_range(vectors.cases - 1));
+      end
+      wait_clk($urandom_range(200, 1500));
+    end
+    sink.set_ready(READY_RANDOM, 80);
+    wait_checked(40000);
     check_idle();
   endtask
 
@@ -837,12 +931,14 @@ module evd_tb;
       source.push_matrix(random_case(100 + n));
     end
     wait_source_idle();
-    wait_ring(30);
+    wait_clk(250);
+    wait_ring(CROSSING);
     ring.expect_read(ADDR_STATUS, STATUS_UP | STATUS_ARRAY | STATUS_SLOTS, "STATUS with four slots busy");
     source.push_frame(3, 3);
     source.push_matrix(saturating_case(16));
     wait_source_idle();
-    wait_ring(30);
+    wait_clk(250);
+    wait_ring(CROSSING);
     ring.expect_read(ADDR_STATUS, STATUS_UP | STATUS_ARRAY | STATUS_INPUT | STATUS_SLOTS,
                      "STATUS with a matrix waiting");
     ring.expect_read(ADDR_DROP, 16'd1, "DROP_COUNT");
@@ -883,6 +979,7 @@ module evd_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
+      "random": run_random();
       default: error($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -3,6 +3,7 @@
 module evd_tb_reset_window (
   input  logic clock,
   input  logic reset_n,
+  input  logic bypass,
   output logic hold_low,
   output logic discard,
   output logic active
@@ -13,22 +14,19 @@ module evd_tb_reset_window (
   logic first = 1'b1;
   logic second = 1'b1;
   logic seen = 1'b0;
-  int resets = 0;
 
   // Mirror the design's two-flop synchronizer
   always @(posedge clock) begin
     first <= reset_n;
     second <= first;
-    if (second && !first) begin
-      resets <= resets + 1;
-    end
-    if (!second) begin
+    if (hold_low) begin
       seen <= 1'b1;
     end
   end
 
-  assign hold_low = !second;
-  assign discard = second && !first;
+  // With the synchronizers bypassed the pin itself resets the domain
+  assign hold_low = bypass ? !reset_n : !second;
+  assign discard = bypass ? first && !reset_n : second && !first;
   assign active = seen;
 
 endmodule

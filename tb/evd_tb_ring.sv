@@ -219,8 +219,8 @@ module evd_tb_ring (
   endtask
 
   // Queue a message and its reply without waiting, so that messages follow back to back
-  task automatic post(logic [15:0] head, logic [15:0] data, logic [15:0] reply, logic [15:0] reply_data);
-    expected.push_back({reply, reply_data, 1'b1});
+  task automatic post(logic [15:0] head, logic [15:0] data, logic [15:0] reply, logic [15:0] answer);
+    expected.push_back({reply, answer, 1'b1});
     outbox.push_back(head);
     outbox.push_back(data);
     messages++;

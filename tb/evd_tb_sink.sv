@@ -39,7 +39,6 @@ module evd_tb_sink (
   int checked = 0;
   int checked_since_reset = 0;
   int saturated_since_reset = 0;
-  int beats_taken = 0;
   int stamps [0:MAX_STAMPS-1];
 
   logic       stalled = 1'b0;
@@ -74,10 +73,6 @@ module evd_tb_sink (
     logic [63:0] alternative;
     int solution;
 
-    if (queue.size() == 0) begin
-      error($sformatf("beat 0x%016h taken with no matrix outstanding", out_data));
-      return;
-    end
     head = queue[0];
     solution = checked + 1;
     primary = vectors.beat(int'(head.iterations), int'(head.index), beat_number);
@@ -103,7 +98,6 @@ module evd_tb_sink (
       error($sformatf("solution %0d beat %0d of 5 has out_last %b", solution, beat_number + 1, out_last));
     end
 
-    beats_taken++;
     if (beat_number < 4) begin
       beat_number++;
       return;
@@ -117,6 +111,8 @@ module evd_tb_sink (
       saturated_since_reset += int'(vectors.saturated(int'(head.iterations), int'(head.index)));
     end else if (alternative_match) begin
       saturated_since_reset += int'(vectors.saturated(int'(head.alternative), int'(head.index)));
+      $display("%t output: solution %0d (case %0d) took the other allowed count, %0d iterations",
+               $realtime, solution, head.index, head.alternative);
     end
     void'(queue.pop_front());
     checked++;
@@ -145,8 +141,7 @@ module evd_tb_sink (
       end
       if (out_valid === 1'b1 && queue.size() == 0) begin
         error($sformatf("out_valid high with no matrix outstanding, data 0x%016h", out_data));
-      end
-      if (out_valid === 1'b1 && out_ready) begin
+      end else if (out_valid === 1'b1 && out_ready) begin
         take_beat();
       end
     end

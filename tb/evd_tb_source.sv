@@ -26,7 +26,6 @@ module evd_tb_source (
   beat_t queue [$];
   int waited = 0;
   int accepted_rows = 0;
-  int accepted_frames = 0;
   int idle_percent = 0;
   int last_accept_cycle = 0;
   int cycle = 0;
@@ -47,9 +46,6 @@ module evd_tb_source (
       void'(queue.pop_front());
       accepted_rows <= accepted_rows + 1;
       last_accept_cycle <= cycle;
-      if (in_last) begin
-        accepted_frames <= accepted_frames + 1;
-      end
     end
 
     if (discard) begin
@@ -120,10 +116,6 @@ module evd_tb_source (
 
   function automatic bit idle();
     return queue.size() == 0 && !in_valid;
-  endfunction
-
-  function automatic int pending_rows();
-    return queue.size();
   endfunction
 
 endmodule

@@ -46,8 +46,4 @@ module evd_tb_vectors;
     return word(iterations, index, BEATS) != 0;
   endfunction
 
-  function automatic bit known_count(int iterations);
-    return iterations == 8 || iterations == 16 || iterations == 32;
-  endfunction
-
 endmodule

@@ -15,6 +15,9 @@ import evd_model  # noqa: E402
 OUT_DIR = os.path.join(ROOT, "tb", "vectors")
 COUNTS = (8, 16, 32)
 RANDOM_CASES = 128
+
+# The testbench's tables hold this many cases
+MAX_CASES = 256
 SEED = 20261
 ONE = 32768
 FULL = 0x7FFF
@@ -206,6 +209,8 @@ def main():
     rng = random.Random(SEED)
     directed = directed_cases(rng)
     cases = directed + random_cases(rng, RANDOM_CASES)
+    if len(cases) > MAX_CASES:
+        sys.exit("%d cases do not fit the testbench's tables of %d" % (len(cases), MAX_CASES))
     os.makedirs(OUT_DIR, exist_ok=True)
 
     # Print the directed cases so that the bench's indices can be read off
