@@ -288,11 +288,18 @@ module evd_internal_cell
   // Arm the checks once the synchronized reset has been seen, so that
   // unknown or random start states before it report nothing
   logic checks_armed;
+  logic [2:0] reset_history;
 
   always_ff @(posedge clk) begin
     if (rst_n === 1'b0) begin
       checks_armed <= 1'b1;
     end
+  end
+
+  // Hold the loop checks off for three cycles after a reset, because their
+  // $past terms would look back across it
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n};
   end
 
   logic read_strobe;
@@ -308,11 +315,11 @@ module evd_internal_cell
     end
   end
 
-  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1 || reset_history !== 3'b111)
     read_strobe |=> (u_write && slot_now == $past(slot_now)))
     else $error("cell %0d%0d: u not written back in the cycle after its read", ROW + 1, COLUMN + 1);
 
-  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || rst_n !== 1'b1 || reset_history !== 3'b111)
     read_strobe |-> !($past(read_strobe, 1) && $past(slot_now, 1) == slot_now)
                  && !($past(read_strobe, 2) && $past(slot_now, 2) == slot_now)
                  && !($past(read_strobe, 3) && $past(slot_now, 3) == slot_now))

@@ -130,6 +130,44 @@ def snr_case(rng, snr_db):
     return fix_trace(quantize(real_covariance(rng, [power], 64, 1.0)))
 
 
+# rounding points of the boundary cells
+
+def boundary_inputs(matrix, cell):
+    """(v, weight, u, 1/u) that each row of the first A pass brings to one boundary cell."""
+    boundaries = [evd_model.Boundary() for _ in range(4)]
+    u = [[0] * 4 for _ in range(4)]
+    inputs = []
+    for row in evd_model.load(matrix):
+        v = list(row)
+        weight = (evd_model.WEIGHT_ONE, 0)
+        for m in range(4):
+            if m == cell:
+                inputs.append((v[m], weight, boundaries[m].u, boundaries[m].recip))
+            p, k, weight = boundaries[m].update(v[m], weight)
+            for j in range(m + 1, 4):
+                u[m][j], v[j] = evd_model.internal_update(u[m][j], v[j], p, k)
+    return inputs
+
+
+def rounds_from_half(value, shift):
+    """True when value / 2^shift is exactly a half above an even integer."""
+    return value % (1 << shift) == 1 << (shift - 1) and (value >> shift) % 2 == 0
+
+
+def rounds_near_half(value, shift):
+    """True when value / 2^shift is two LSBs above a half, over an even integer."""
+    return value % (1 << shift) == (1 << (shift - 1)) + 2 and (value >> shift) % 2 == 0
+
+
+def u44_tie(matrix):
+    return any(weight[0] and rounds_from_half((u << (30 + weight[1])) + v * v * weight[0], 30 + weight[1])
+               for v, weight, u, _ in boundary_inputs(matrix, 3))
+
+
+def k11_near_tie(matrix):
+    return any(rounds_near_half(v * recip[0], 15) for v, _, _, recip in boundary_inputs(matrix, 0))
+
+
 # directed cases, in pool order
 
 def directed_cases(rng):
@@ -173,6 +211,26 @@ def directed_cases(rng):
     asymmetric[2][1] -= 900
     add("asymmetric", asymmetric)
     add("indefinite", fix_trace(quantize(with_spectrum(rng, [0.75, 0.5, -0.25, 0.0]))))
+
+    # Row 4 of this matrix reaches the fourth boundary alone, with weight one, and b44 is an odd
+    # multiple of 2^-8, so u44 = b44^2 lies exactly between two codes and must round to even.
+    decoupled = [[0x2E00, 0x0B00, -0x0580, 0],
+                 [0x0B00, 0x2800, 0x0580, 0],
+                 [-0x0580, 0x0580, 0x1F00, 0],
+                 [0, 0, 0, 0x0B00]]
+    add("last row decoupled, u44 on a tie", decoupled)
+
+    # b21 is chosen so that the product b21 y behind k in the first boundary lies two LSBs
+    # above a tie, over an even quotient, so k must round up and not to even.
+    near_tie = [[9878, -6372, 1200, -800],
+                [-6372, 9000, 900, 500],
+                [1200, 900, 7000, -600],
+                [-800, 500, -600, 6890]]
+    add("first boundary k just above a tie", near_tie)
+
+    # Stop if a change of the model moves either case off its rounding point
+    if not u44_tie(decoupled) or not k11_near_tie(near_tie):
+        sys.exit("a boundary rounding case no longer reaches its rounding point")
     return cases
 
 
