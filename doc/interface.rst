@@ -110,7 +110,10 @@ Every signal is active high unless its name ends in ``_n``. Inputs of the
    * - ``scan_out[16:0]``
      - out
      - clk, ring_clk
-     - scan chain outputs, low in the RTL until the chains are stitched
+     - scan chain outputs, low in the RTL until the chains are stitched;
+       each shows the last flip-flop of its chain in every mode, so it is
+       defined in scan shift only and can be unknown after a functional
+       reset
 
 Number format
 -------------

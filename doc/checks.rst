@@ -1,0 +1,159 @@
+Project checks
+==============
+
+Sign-off covers the testbench, equivalence, timing, the power grid and the
+physical checks. Three more checks of the project's own cover what it does
+not: a scan shift through every chain of a netlist, the control outputs of
+the RTL and of a netlist through reset, and the figures of a placed or
+routed layout that the specification limits. Each prints its progress,
+ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
+missing input, a line it cannot read or an error of the tool it runs is a
+failure. ``tools/checks.mk`` holds the commands, and ``tools/README.rst``
+says which tool runs each one.
+
+Running the checks
+------------------
+
+You run every check from the project's root. By default they take the
+stitched netlist and its chain report, and the layout after detailed
+placement. You can point them at any other netlist or layout, for example
+``make check-scan CHECK_NETLIST=build/flow/final.v``. A netlist must be
+checked against the chain report of the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it runs
+   * - ``check-scan``
+     - scan shift of ``CHECK_NETLIST`` (``build/flow/stitch.v``) against
+       ``CHECK_SCAN_REPORT`` (``build/flow/scan_chains.rpt``)
+   * - ``check-reset``
+     - ``check-reset-rtl`` on ``rtl/files.f`` and ``check-reset-netlist``
+       on ``CHECK_NETLIST``
+   * - ``check-layout``
+     - layout figures of ``CHECK_DEF`` (``build/flow/detail.def``)
+   * - ``checks``
+     - all three
+   * - ``checks-bad``
+     - each check on its bad inputs, passing only when the check fails
+
+Each check writes its logs into its own folder under ``build/checks/``, and
+each log is named after the netlist or layout it checked.
+
+Scan shift
+----------
+
+``tests/scan/scan_chains.py`` reads the chain report, every line of it, and
+writes the chain constants (length, inversion parity, clock and scan ports)
+as a package for the testbench ``tests/scan/scan_tb.sv``. The report must
+list 17 chains that use each ``scan_in`` and ``scan_out`` bit once, and
+each chain's flop lines must agree with its declared length and inversion
+count.
+
+The testbench runs the netlist with the kit's cell models and without
+delays. ``scan_en`` and ``test_mode`` are held at 1, both resets are held
+released, and both clocks run at 10 ns. Every chain is shifted at once, and
+``scan_in`` is driven and ``scan_out`` sampled at the falling edge of the
+chain's clock. Chain n receives 8 + n zeros, a single one, and then 0011
+repeated, for the longest chain's length plus 65 cycles. Because the single
+one arrives one cycle later on each chain, a link crossed between two chains
+of equal length also shows.
+
+A chain passes when the single one leaves ``scan_out`` exactly its reported
+length after it entered, the output during the zeros shows the reported
+inversion parity, and every later output bit equals the input delayed by
+the length and inverted by the parity.
+
+Control outputs through reset
+-----------------------------
+
+``tests/reset/reset_tb.sv`` runs the design in functional mode with
+``clk`` at 1 ns and ``ring_clk`` at 10 ns, started 3.3 ns later. No input
+offers a transfer and both sinks are ready. Both resets are held low for
+80.4 ns and then released, and the run continues for 3,000 ``clk`` cycles.
+The same testbench runs on the RTL and on a netlist with the kit's cell
+models, starting from unknown register values.
+
+While a reset pin is low, from the second rising edge of its clock on,
+``in_ready`` and ``out_valid`` (core) and ``ring_in_ready`` and
+``ring_out_valid`` (ring) must be 0. From the release on, ``in_ready``,
+``out_valid``, ``out_last``, ``ring_in_ready``, ``ring_out_valid`` and
+every bit of ``scan_out`` must be neither X nor Z at any falling edge of
+``clk``. Each output that fails is listed with the number of cycles and
+the first time it was unknown.
+
+Layout figures
+--------------
+
+``tests/checks/layout_figures.tcl`` runs in the layout tool on a DEF and
+reports the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - how it is counted
+   * - SLVT share
+     - SLVT cells over all standard cells, tie cells included, taps and
+       fill left out. The check fails above 25%.
+   * - utilization
+     - standard cell and macro area over the core area, reported only
+   * - clock tree
+     - a clock has a tree when none of its register clock pins sits on the
+       port's own net and they spread over more than one net. Without a
+       tree the script says so and reports no latency or skew.
+   * - insertion delay
+     - earliest and latest clock arrival at the register and macro clock
+       pins at the slow corner, in functional mode, with propagated clocks
+       and wire loads estimated from the placement
+   * - skew
+     - the clock's worst setup skew at the slow corner and worst hold skew
+       at the fast corner, with uncertainty and pessimism removal included
+
+Bad inputs
+----------
+
+Netlists are never committed, so ``tests/cases/bad_inputs.py`` makes the
+bad netlists and the bad chain report from the current flow outputs, and
+the bad layout is the small hand-written ``tests/cases/slvt_bad.def``. Each
+``-bad`` target fails if the check passes or fails without the expected
+message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target
+     - bad input
+     - expected failure
+   * - ``check-scan-bad``
+     - chain report with chain 4 one flop short (its last flop line
+       dropped, length and inversions lowered to match)
+     - ``SCAN FAIL chain 4``
+   * - ``check-scan-bad``
+     - netlist with the scan inputs of the 201st flops of chains 5 and 6
+       exchanged, so both chains keep their length
+     - ``SCAN FAIL chain 5``
+   * - ``check-reset-bad``
+     - netlist with the reset input of the gate that feeds
+       ``u_obuf.queue_count_q[1]`` left open
+     - ``RESET FAIL out_valid``
+   * - ``check-layout-bad``
+     - ten cells, three of them SLVT
+     - ``LAYOUT FAIL SLVT share``
+
+What the checks do not cover
+----------------------------
+
+The netlist simulations run without delays, so the scan check proves the
+order and polarity of every link but not its timing. Shift timing, hold on
+the chain links included, is the shift mode of sign-off. The reset check
+sees only idle ports and one reset of both domains at once, and its
+unknowns are those of the kit's cell models. The bench covers each reset
+alone, in mid-traffic. The scan check does not capture or compare
+functional data, so it says nothing about test coverage. The layout
+figures come from estimated wire loads rather than extracted parasitics,
+and sign-off's own skew and latency figures take precedence.

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Faulty copies of the flow's outputs for the checks' own tests"""
+
+import argparse
+import collections
+import pathlib
+import re
+import sys
+
+INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+RESET_PORTS = ("rst_n", "ring_rst_n")
+CONE_DEPTH = 6
+
+
+class Fault(Exception):
+    pass
+
+
+def read_netlist(path):
+    text = path.read_text()
+    cells = {}
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).strip().lstrip("\\")
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(match.group(3))}
+        cells[name] = {"master": match.group(1), "pins": pins, "span": match.span(3)}
+    if not cells:
+        raise Fault(f"no cells found in {path}")
+    return text, cells
+
+
+def chain_flops(report, index):
+    flops = []
+    inside = False
+    for line in report.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["chain"]:
+            inside = int(words[1]) == index
+        elif inside and words[:1] == ["flop"]:
+            flops.append(words[1])
+    if not flops:
+        raise Fault(f"chain {index} not found in {report}")
+    return flops
+
+
+def reconnect(text, cells, changes):
+    """Apply (cell, pin, net) changes, last position first so earlier spans stay valid"""
+    edits = []
+    for name, pin, net in changes:
+        cell = cells[name]
+        start, end = cell["span"]
+        body = text[start:end]
+        found = re.search(rf"\.{pin}\(([^()]*)\)", body)
+        if not found:
+            raise Fault(f"{name} has no pin {pin}")
+        edits.append((start + found.start(), start + found.end(), f".{pin}({net})"))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
+def short_chain(options):
+    """Drop the last flop of one chain from the report, keeping the report consistent"""
+    lines = options.report.read_text().splitlines()
+    out = []
+    index = None
+    dropped = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["chain"]:
+            index = int(words[1])
+        following = lines[number + 1].split() if number + 1 < len(lines) else []
+        if index == options.chain and words[:1] == ["flop"] and following[:1] == ["port"]:
+            dropped = words
+            continue
+        out.append(line)
+    if dropped is None:
+        raise Fault(f"chain {options.chain} not found in {options.report}")
+    for number, line in enumerate(out):
+        words = line.split()
+        if words[:2] == ["chain", str(options.chain)]:
+            fields = dict(zip(words[2::2], words[3::2]))
+            fields["length"] = str(int(fields["length"]) - 1)
+            fields["inversions"] = str(int(fields["inversions"]) - (dropped[-1] == "inverting"))
+            out[number] = "chain " + words[1] + "".join(f" {key} {value}" for key, value in fields.items())
+            print(f"BAD chain {options.chain} reported as {fields['length']} flops, without {dropped[1]}")
+    options.out.write_text("\n".join(out) + "\n")
+
+
+def swap_links(options):
+    """Cross the scan inputs of the flops at one position of two chains"""
+    text, cells = read_netlist(options.netlist)
+    first = chain_flops(options.report, options.chains[0])[options.position]
+    second = chain_flops(options.report, options.chains[1])[options.position]
+    for name in (first, second):
+        if name not in cells or "SI" not in cells[name]["pins"]:
+            raise Fault(f"no scan flop {name} in {options.netlist}")
+    first_net = cells[first]["pins"]["SI"]
+    second_net = cells[second]["pins"]["SI"]
+    text = reconnect(text, cells, [(first, "SI", second_net), (second, "SI", first_net)])
+    options.out.write_text(text)
+    print(f"BAD swapped the scan inputs of {first} and {second}")
+
+
+def reset_tree(cells):
+    """Nets that carry a synchronized reset: the test-mode bypass outputs and their buffers"""
+    loads = collections.defaultdict(list)
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if pin not in OUTPUT_PINS:
+                loads[net].append(name)
+
+    # Follow each reset port through buffers to the bypass, the cell that also reads test_mode
+    sources = set()
+    for port in RESET_PORTS:
+        nets = {port}
+        pending = [port]
+        while pending:
+            for name in loads[pending.pop()]:
+                cell = cells[name]
+                output = next((net for pin, net in cell["pins"].items() if pin in OUTPUT_PINS), None)
+                if output is None:
+                    continue
+                if cell["master"].startswith("BUF") and output not in nets:
+                    nets.add(output)
+                    pending.append(output)
+                elif "test_mode" in cell["pins"].values():
+                    sources.add(output)
+    if not sources:
+        raise Fault("no reset bypass found")
+
+    tree = set(sources)
+    pending = list(sources)
+    while pending:
+        for name in loads[pending.pop()]:
+            cell = cells[name]
+            if cell["master"].startswith(("BUF", "INV")) and cell["pins"]["Y"] not in tree:
+                tree.add(cell["pins"]["Y"])
+                pending.append(cell["pins"]["Y"])
+    return tree
+
+
+def cut_reset(options):
+    """Leave open the reset input of the gate nearest one control flop's D"""
+    text, cells = read_netlist(options.netlist)
+    if options.flop not in cells:
+        raise Fault(f"no flop {options.flop} in {options.netlist}")
+    tree = reset_tree(cells)
+    drivers = {}
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+
+    # Search the D cone breadth first, stopping at flops
+    queue = collections.deque([(cells[options.flop]["pins"]["D"], 0)])
+    seen = set()
+    while queue:
+        net, depth = queue.popleft()
+        if net in seen or net not in drivers:
+            continue
+        seen.add(net)
+        name = drivers[net]
+        cell = cells[name]
+        if "SI" in cell["pins"]:
+            continue
+        for pin, source in cell["pins"].items():
+            if pin in OUTPUT_PINS:
+                continue
+            if source in tree:
+                options.out.write_text(reconnect(text, cells, [(name, pin, "")]))
+                print(f"BAD left {name}/{pin} ({cell['master']}) open, which carried {source} to {options.flop}")
+                return
+            if depth < CONE_DEPTH:
+                queue.append((source, depth + 1))
+    raise Fault(f"no reset input within {CONE_DEPTH} gates of {options.flop}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("short-chain")
+    command.add_argument("--report", required=True, type=pathlib.Path)
+    command.add_argument("--chain", required=True, type=int)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=short_chain)
+
+    command = commands.add_parser("swap-links")
+    command.add_argument("--netlist", required=True, type=pathlib.Path)
+    command.add_argument("--report", required=True, type=pathlib.Path)
+    command.add_argument("--chains", required=True, type=int, nargs=2)
+    command.add_argument("--position", required=True, type=int)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=swap_links)
+
+    command = commands.add_parser("cut-reset")
+    command.add_argument("--netlist", required=True, type=pathlib.Path)
+    command.add_argument("--flop", required=True)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=cut_reset)
+
+    options = parser.parse_args()
+    options.out.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        options.run(options)
+    except (Fault, OSError) as error:
+        print(f"BAD FAIL {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
