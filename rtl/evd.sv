@@ -179,6 +179,7 @@ module evd
 
   evd_rescale u_rescale (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_reset_n),
     .phase(phase),
     .slot_active(slot_active),

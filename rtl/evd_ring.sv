@@ -95,12 +95,20 @@ module evd_ring
                           drop_count_q, sat_count_q, solved_count_q};
 
   // The snapshot is held in reset while the core is, so it reads 0 until the
-  // core sends one taken after its reset.
+  // core sends one taken after its reset. The core's reset state is
+  // registered in its own domain first, so that only a flop drives the
+  // synchronizer.
+  logic core_alive_q;
+
+  always_ff @(posedge clk) begin
+    core_alive_q <= rst_n;
+  end
+
   evd_sync #(
     .STAGES(2)
   ) u_core_alive_sync (
     .clk(ring_clk),
-    .d(rst_n),
+    .d(core_alive_q),
     .q(core_alive)
   );
 
