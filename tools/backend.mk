@@ -1,0 +1,100 @@
+# Tool commands of the EVD back end: laypnr for the layout stages, KLayout for the GDS merge
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+STAMP ?= python3 flow/stamp.py
+FLOW_COMMON ?= flow/settings.tcl flow/setup.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+
+# Hooks with laypnr's own settings, which the stage scripts source
+FLOW_CTS_HOOK ?= tools/hooks/backend_cts.tcl
+FLOW_REPAIR_HOOK ?= tools/hooks/backend_repair.tcl
+export FLOW_BUILD FLOW_THREADS FLOW_CTS_HOOK FLOW_REPAIR_HOOK
+
+# The database that the GDS and the views come from: final, or eco once an ECO is wanted
+FLOW_FINAL ?= final
+
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BACKEND_HOOKS := $(FLOW_CTS_HOOK) $(FLOW_REPAIR_HOOK)
+BACKEND_LEFS := $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(BACKEND_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(BACKEND_PLATFORM)/lef/fakeram_256x64.lef $(BACKEND_PLATFORM)/lef/fakeregfile_64x64.lef
+BACKEND_CELL_GDS := $(foreach vt,R L SL,$(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Neither macro ships a layout, as in the kit's own flow
+BACKEND_EMPTY_CELLS := fake.*
+
+BACKEND_TARGETS := cts route finish gds views eco picture
+.PHONY: $(BACKEND_TARGETS) FORCE
+$(BACKEND_TARGETS): SHELL := /bin/bash
+$(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
+$(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.gds $(FLOW_BUILD)/%.png $(FLOW_BUILD)/views/%.lib: SHELL := /bin/bash
+$(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.gds $(FLOW_BUILD)/%.png $(FLOW_BUILD)/views/%.lib: .SHELLFLAGS := -o pipefail -c
+FORCE:
+
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/$(FLOW_FINAL).gds
+views: $(FLOW_BUILD)/views/evd_fast.lib
+eco: $(FLOW_BUILD)/eco.odb
+picture: $(FLOW_BUILD)/$(FLOW_FINAL).png
+
+# A layout stage: laypnr runs the stage's OpenROAD script
+define backend_layout
+	@echo "FLOW stage $(1)"
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(3) laypnr -exit $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | awk '/^FLOW|ERROR/ { print; fflush() }'
+endef
+
+# Record each stage's inputs by content
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/detail.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(BACKEND_HOOKS) $(FLOW_COMMON)
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(BACKEND_HOOKS) $(FLOW_COMMON)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< flow/finish.tcl $(FLOW_COMMON)
+
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(BACKEND_HOOKS) $(FLOW_COMMON) \
+	  $(if $(FLOW_ECO_PARASITICS),$(FLOW_ECO_PARASITICS)/SS.spef $(FLOW_ECO_PARASITICS)/FF.spef)
+
+$(FLOW_BUILD)/$(FLOW_FINAL).gds.inputs: $(FLOW_BUILD)/$(FLOW_FINAL).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/$(FLOW_FINAL).def flow/gds.py $(BACKEND_LEFS) $(BACKEND_CELL_GDS)
+
+$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/$(FLOW_FINAL).gds FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/views.tcl $(FLOW_COMMON)
+
+# Stages
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(call backend_layout,cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(call backend_layout,route,flow/route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
+	$(call backend_layout,finish,flow/finish.tcl)
+
+# The ECO reads sign-off's parasitics when FLOW_ECO_PARASITICS names the folder of a sign-off run's parasitics
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call backend_layout,eco,flow/eco.tcl,$(if $(FLOW_ECO_PARASITICS),FLOW_ECO_PARASITICS=$(FLOW_ECO_PARASITICS)))
+
+$(FLOW_BUILD)/$(FLOW_FINAL).gds: $(FLOW_BUILD)/$(FLOW_FINAL).gds.inputs
+	@echo "FLOW stage gds"
+	@mkdir -p $(FLOW_BUILD)/logs
+	python3 flow/gds.py --def $(FLOW_BUILD)/$(FLOW_FINAL).def --tech $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(BACKEND_LEFS)) $(addprefix --cells ,$(BACKEND_CELL_GDS)) \
+	  --allow-empty '$(BACKEND_EMPTY_CELLS)' --out $@ 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
+
+# Each corner's timing model comes from a session of its own
+$(FLOW_BUILD)/views/evd_fast.lib: $(FLOW_BUILD)/views.inputs
+	$(call backend_layout,views_slow,flow/views.tcl,FLOW_CORNER=slow FLOW_FINAL=$(FLOW_FINAL))
+	$(call backend_layout,views_fast,flow/views.tcl,FLOW_CORNER=fast FLOW_FINAL=$(FLOW_FINAL))
+	cp $(FLOW_BUILD)/$(FLOW_FINAL).gds $(FLOW_BUILD)/views/evd.gds
+
+# OpenROAD draws the picture without a display
+$(FLOW_BUILD)/$(FLOW_FINAL).png: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/layout_picture.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_FINAL=$(FLOW_FINAL) openroad -no_init -exit flow/layout_picture.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/picture.log | awk '/^PICTURE|ERROR/ { print; fflush() }'

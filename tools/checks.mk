@@ -1,0 +1,93 @@
+# Tool commands of the EVD checks: poppy and laypnr
+
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+CHECK_NETLIST ?= build/flow/stitch.v
+CHECK_SCAN_REPORT ?= build/flow/scan_chains.rpt
+CHECK_NAME ?= $(basename $(notdir $(CHECK_NETLIST)))
+CHECK_DEF ?= build/flow/detail.def
+CHECK_DEF_NAME ?= $(basename $(notdir $(CHECK_DEF)))
+
+CELL_MODELS := $(CHECKS_BUILD)/cells/cells.f
+MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v
+SCAN_PACKAGE := $(CHECKS_BUILD)/scan/$(CHECK_NAME)/scan_chains_pkg.sv
+BAD_INPUTS := python3 tests/cases/bad_inputs.py
+CHECKS_BAD := $(CHECKS_BUILD)/bad
+
+CHECK_TARGETS := checks checks-bad check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist \
+  check-reset-bad check-layout check-layout-bad $(CELL_MODELS)
+.PHONY: $(filter-out $(CELL_MODELS),$(CHECK_TARGETS))
+$(CHECK_TARGETS): SHELL := /bin/bash
+$(CHECK_TARGETS): .SHELLFLAGS := -o pipefail -c
+
+checks: check-scan check-reset check-layout
+checks-bad: check-scan-bad check-reset-bad check-layout-bad
+
+# Copy the kit cell models into every threshold flavor
+$(CELL_MODELS):
+	python3 tests/checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(dir $@)
+
+# Fail unless the file exists, so that a missing input never passes
+define checks_need
+	@test -f $(1) || { echo "CHECK FAIL missing $(1)"; exit 1; }
+endef
+
+# Run a check that must fail, and require its own failure message
+define checks_expect_failure
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1); then \
+	  echo "CHECK $(firstword $(1)) passed a bad input"; exit 1; \
+	fi
+	@grep -q '$(3)' $(2) || { echo "CHECK $(firstword $(1)) failed, but without '$(3)'"; exit 1; }
+	@echo "CHECK $(firstword $(1)) failed on the bad input, as it must"
+endef
+
+# Shift through every chain of a netlist
+check-scan: $(CELL_MODELS)
+	@echo "CHECK scan shift of $(CHECK_NETLIST) against $(CHECK_SCAN_REPORT)"
+	$(call checks_need,$(CHECK_NETLIST))
+	python3 tests/scan/scan_chains.py --report $(CHECK_SCAN_REPORT) --out $(SCAN_PACKAGE)
+	poppy sim -nospecify --top scan_tb --threads $(CHECKS_THREADS) -f $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(CHECK_NETLIST) $(SCAN_PACKAGE) tests/scan/scan_tb.sv 2>&1 | tee $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
+	@grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
+
+# Make a report with one chain a flop short and a netlist with a link crossed between two chains of equal length
+check-scan-bad: $(CELL_MODELS)
+	$(BAD_INPUTS) short-chain --report $(CHECK_SCAN_REPORT) --chain 4 --out $(CHECKS_BAD)/scan_chains_short.rpt
+	$(call checks_expect_failure,check-scan CHECK_NAME=bad_short CHECK_SCAN_REPORT=$(CHECKS_BAD)/scan_chains_short.rpt,$(CHECKS_BUILD)/scan/bad_short.log,SCAN FAIL chain 4:)
+	$(BAD_INPUTS) swap-links --netlist $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) --chains 5 6 --position 200 --out $(CHECKS_BAD)/swapped.v
+	$(call checks_expect_failure,check-scan CHECK_NAME=bad_swapped CHECK_NETLIST=$(CHECKS_BAD)/swapped.v,$(CHECKS_BUILD)/scan/bad_swapped.log,SCAN FAIL chain 5:)
+
+# Watch the control outputs through reset, on the RTL and on a netlist
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	@echo "CHECK control outputs through reset on the RTL"
+	@mkdir -p $(CHECKS_BUILD)/reset
+	poppy sim --top reset_tb --threads $(CHECKS_THREADS) -f rtl/macros.f -f rtl/files.f tests/reset/reset_tb.sv 2>&1 | \
+	  tee $(CHECKS_BUILD)/reset/rtl.log
+	@grep -q '^RESET PASS' $(CHECKS_BUILD)/reset/rtl.log
+
+check-reset-netlist: $(CELL_MODELS)
+	@echo "CHECK control outputs through reset on $(CHECK_NETLIST)"
+	$(call checks_need,$(CHECK_NETLIST))
+	@mkdir -p $(CHECKS_BUILD)/reset
+	poppy sim -nospecify --top reset_tb --threads $(CHECKS_THREADS) -f $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(CHECK_NETLIST) tests/reset/reset_tb.sv 2>&1 | tee $(CHECKS_BUILD)/reset/$(CHECK_NAME).log
+	@grep -q '^RESET PASS' $(CHECKS_BUILD)/reset/$(CHECK_NAME).log
+
+# Leave open the reset input of a flop behind out_valid
+check-reset-bad: $(CELL_MODELS)
+	$(BAD_INPUTS) cut-reset --netlist $(CHECK_NETLIST) --flop 'u_obuf.queue_count_q[1]$$_DFF_P_' --out $(CHECKS_BAD)/reset_cut.v
+	$(call checks_expect_failure,check-reset-netlist CHECK_NAME=bad_reset_cut CHECK_NETLIST=$(CHECKS_BAD)/reset_cut.v,$(CHECKS_BUILD)/reset/bad_reset_cut.log,RESET FAIL out_valid)
+
+# Report the threshold flavors, utilization and clock trees of a placed or routed layout
+check-layout:
+	@echo "CHECK layout figures of $(CHECK_DEF)"
+	$(call checks_need,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_BUILD)/layout
+	FLOW_BUILD=$(or $(FLOW_BUILD),build/flow) LAYOUT_DEF=$(CHECK_DEF) laypnr -exit tests/checks/layout_figures.tcl 2>&1 | \
+	  tee $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log | grep --line-buffered -E '^LAYOUT|Error|ERROR'
+	@grep -q '^LAYOUT PASS' $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log
+
+check-layout-bad:
+	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/slvt_bad.def,$(CHECKS_BUILD)/layout/slvt_bad.log,LAYOUT FAIL SLVT share)
