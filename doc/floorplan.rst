@@ -1,0 +1,165 @@
+EVD floorplan
+=============
+
+The block is a rectangle 1.6 times as tall as it is wide. The four
+``fakeram_256x64`` stand in one column against the west edge, the input
+buffer's pair in the north half and the output buffer's pair in the south
+half, with their pins facing east into the logic. The triangular array fills
+the middle, and the three ``fakeregfile_64x64`` stand in a column against the
+east edge from the north-east corner down, with their pins facing west, so
+that the rescale unit between the array and the register files closes the
+step loop in a short ring. Both streams enter on the west edge across the
+SRAMs, and the ring node, clocks, resets and scan ports sit on the south
+edge.
+
+``flow/floorplan.tcl`` builds all of this from the synthesized netlist, and
+``flow/check_floorplan.py`` holds every placed layout to it in CI.
+
+Outline
+-------
+
+The outline follows from the synthesized area, so you never type it. The
+floorplan stage sums the LEF area of every standard cell in the netlist and
+of the seven macros, divides by the utilization, and takes the width and
+height from the aspect ratio:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   W = \sqrt{A_{core} / 1.6}, \qquad H = 1.6\,W
+
+W is rounded to whole sites (0.054 um) and H to whole rows (0.270 um). The
+core sits 2.16 um inside the die on every side, which is a whole number of
+sites, rows and M4 tracks.
+
+The synthesis of the RTL at commit 47ef4f1 gave these figures (``make -f
+Makefile.flow floorplan``, written to ``build/flow/floorplan.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells
+     - 66,971, of which 7,249 registers
+   * - standard-cell area
+     - 8,804.6 um2
+   * - macro area (4 x 16.72 x 42.0 + 3 x 8.36 x 28.0)
+     - 3,511.2 um2
+   * - core
+     - 121.662 x 194.670 um
+   * - die
+     - 125.982 x 198.990 um
+   * - utilization at the floorplan
+     - 0.5200
+   * - height over width
+     - 1.6001
+
+These figures move with every change of the RTL. The layout's own figures
+(utilization after scan, repair and the clock tree) are larger, because scan
+flops and repair buffers are added after the core has been sized.
+
+Macros
+------
+
+A single SRAM column needs a core of 4 x 42.0 um plus three gaps of 1 um,
+which is 171 um. The floorplan stage compares this with H. When the core is
+tall enough, the input pair is stacked down from the north edge and the
+output pair up from the south edge, all in orientation MY (pins east). When
+it is not, each pair stands side by side in its corner, the west SRAM in MY
+and the east one in R0, so that both face a shared channel 18.2 um wide.
+
+Every macro is placed by its master and by the unit in its instance path, so
+the script holds for any hierarchical name that the RTL gives them. Macro
+y positions are on the 0.048 um M4 grid, so that their M4 pins lie on tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - keep-out, pin side only
+     - 2.0 um, hard, with the rows under it cut
+   * - gap between stacked macros
+     - 1.0 um, soft blockage
+   * - shared channel of an SRAM pair
+     - 18.2 um, soft blockage between the two keep-outs
+   * - shortest row kept
+     - 14 um, since shorter rows beside a macro get no tap
+   * - tap cells
+     - TAPCELL_ASAP7_75t_R every 25 um, and at every row end
+
+Pins
+----
+
+The 134 stream pins stand on the west edge in the stream switch's order,
+north to south: ``in_valid``, ``in_ready``, ``in_last``, ``in_data[63]``
+to ``in_data[0]``, then ``out_valid``, ``out_ready``, ``out_last``,
+``out_data[63]`` to ``out_data[0]``. The input pins are spread over the
+north half and the output pins over the south half. A pin whose track
+crosses an SRAM (or lies within 1 um of one) is on M6, since the SRAMs block
+M1 to M4 and M5 runs north to south. The others are on M4. The M6 tracks
+under the M6 supply straps are skipped, so every M6 pin has a free route
+across its SRAM.
+
+The other 76 signal pins stand on the south edge on M5, east of the SRAMs,
+west to east: ``scan_en``, ``test_mode``, ``scan_in[0]`` to
+``scan_in[16]``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, the ring's
+input link, its output link, and ``scan_out[0]`` to ``scan_out[16]``. The
+M5 tracks under M5 straps are skipped.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and the macro grid over each macro's M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh, the block's supply pins
+     - 1.6
+     - 21.6
+
+Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between
+M8 and M9 a pitch of 0.114 um, because the grid tool's default arrays break
+the via spacing rules above M6. Signals route on M2 to M7 only.
+
+Scan
+----
+
+Every flop is swapped for the SDFH scan flop of the same drive and flavor
+right after the floorplan. Until the chains are stitched, each scan input
+reads its own flop's output, which loads the flop as the chain will. After
+global placement the flops of each clock are cut into columns of equal
+count (16 on ``clk`` and one on ``ring_clk``), and each chain runs north
+through the west half of its column and back south through the east half,
+so that both ends lie near the south edge. The stages of a synchronizer
+stay together and in order, so that no chain ends on a first stage.
+
+SDFH has only an inverted output, so each link between two flops inverts,
+apart from links inside a synchronizer that pass an inverter.
+``build/flow/scan_chains.rpt`` lists every chain with its clock, length,
+ports and the polarity of each link, and the CI check reads it.

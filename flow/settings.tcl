@@ -1,0 +1,57 @@
+# EVD flow settings
+
+# Synthesis
+set synth_vt {L SL}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICG*}
+set synth_effort medium
+set synth_slvt_price 0.25
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.6
+set core_margin 2.16
+set sram_master fakeram_256x64
+set regfile_master fakeregfile_64x64
+set macro_spacing 1.0
+set pin_keepout 2.0
+set sram_channel 18.2
+set min_row_width 14.0
+set tap_distance 25
+
+# Pins
+set west_layers {M4 M6}
+set west_over_macro_layer M6
+set south_layers {M5 M7}
+set pin_depth 0.3
+
+# Power grid
+set strap_m5 {0.12 5.4}
+set strap_m6 {0.288 5.4}
+set strap_m7 {0.544 10.8}
+set strap_m8 {1.6 21.6}
+set strap_m9 {1.6 21.6}
+
+# Placement
+set place_density 0.62
+
+# Cloning
+set clone_patterns {u_sched *phase_q* u_rescale *factor_q*}
+set clone_fanout 16
+set clone_slack 100
+set clone_late_fanout 6
+
+# Scan
+set scan_core_chains 16
+set scan_ring_chains 1
+set scan_chain_limit 999
+set scan_sync_pattern *sync*
+
+# Repair
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4*}
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 0
+set hold_margin 0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7

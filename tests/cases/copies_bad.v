@@ -1,0 +1,28 @@
+module evd (clk,
+    d,
+    e,
+    scan_en,
+    y);
+ input clk;
+ input d;
+ input e;
+ input scan_en;
+ output y;
+
+ wire q;
+ wire q_copy;
+
+ SDFHx1_ASAP7_75t_L \u_sched.phase_q[0]$_DFF_P_  (.CLK(clk),
+    .D(d),
+    .QN(q),
+    .SE(scan_en),
+    .SI(q));
+ SDFHx1_ASAP7_75t_L \u_sched.phase_q[0]_copy1$_DFF_P_  (.CLK(clk),
+    .D(e),
+    .QN(q_copy),
+    .SE(scan_en),
+    .SI(q));
+ AND2x2_ASAP7_75t_L _1_ (.A(q),
+    .B(q_copy),
+    .Y(y));
+endmodule

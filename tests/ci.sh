@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Continuous-integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Check that the committed vectors are what the model gives
+step vectors bash -c 'python3 tests/cases/make_vectors.py && git diff --exit-code -- tb/vectors'
+
+step function make function
+step mutants make mutants
+step flow make ci-flow
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
