@@ -28,7 +28,11 @@ step vectors bash -c 'python3 tests/cases/make_vectors.py && git diff --exit-cod
 
 step function make function
 step mutants make mutants
+step coverage make coverage
 step flow make ci-flow
+step scan make check-scan
+step reset make check-reset
+step checks-bad make checks-bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
