@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, with the stage it
+reached and its figures from the flow's own reports (slow corner for setup,
+fast corner for hold, 5% derates, 30 ps setup uncertainty). Figures after
+routing are from the flow's extraction unless the row says sign-off. Paths
+that touch the SRAMs rest on their typical-only timing views and are
+estimates. The records beside this table say what each run decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 9 10 9 8 7 19
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area
+   * - first synthesis
+     - 87b52fe
+     - detailed placement
+     - -66.9
+     - -24,822
+     - +11.5
+     -
+     -
+     - 71,080; 8,850 um2 synthesized
+   * - first route
+     - 87b52fe
+     - routed, sign-off slack
+     - -16.4
+     - -1,300
+     - +6.9
+     - 0
+     - 4
+     - 79,484; 10,790 um2
+   * - reset bypass
+     - 47ef4f1
+     - detailed placement
+     - +16.6
+     - 0
+     - +11.7
+     -
+     -
+     - 72,896; 8,805 um2 synthesized
+   * - second route
+     - 47ef4f1
+     - routed
+     - -1.7
+     - -1.9
+     - +6.7
+     - 0
+     - 2
+     - 74,039; 10,264 um2
+
+Records
+-------
+
+- ``sizing.rst``: the first synthesis, the cell count against the plan and
+  the multiply-add setting
+- ``reset_bypass.rst``: the reset port timing into the reset tree, cause
+  and fix
+- ``first_route.rst``: the first layout through routing and its sign-off
+  slack
+- ``equivalence.rst``: how the cloned registers are proved
