@@ -77,7 +77,7 @@ check-reset-netlist: $(CELL_MODELS)
 
 # Leave open the reset input of a flop behind out_valid
 check-reset-bad: $(CELL_MODELS)
-	$(BAD_INPUTS) cut-reset --netlist $(CHECK_NETLIST) --flop 'u_obuf.queue_count_q[1]$$_DFF_P_' --out $(CHECKS_BAD)/reset_cut.v
+	$(BAD_INPUTS) cut-reset --netlist $(CHECK_NETLIST) --flop 'u_obuf.queue_count_q[1]' --out $(CHECKS_BAD)/reset_cut.v
 	$(call checks_expect_failure,check-reset-netlist CHECK_NAME=bad_reset_cut CHECK_NETLIST=$(CHECKS_BAD)/reset_cut.v,$(CHECKS_BUILD)/reset/bad_reset_cut.log,RESET FAIL out_valid)
 
 # Report the threshold flavors, utilization and clock trees of a placed or routed layout
