@@ -144,8 +144,11 @@ def reset_tree(cells):
 def cut_reset(options):
     """Leave open the reset input of the gate nearest one control flop's D"""
     text, cells = read_netlist(options.netlist)
-    if options.flop not in cells:
+    # Take the register by its RTL name, whatever suffix synthesis gave it
+    matches = sorted(name for name in cells if name == options.flop or name.startswith(options.flop + "$"))
+    if not matches:
         raise Fault(f"no flop {options.flop} in {options.netlist}")
+    options.flop = matches[0]
     tree = reset_tree(cells)
     drivers = {}
     for name, cell in cells.items():
