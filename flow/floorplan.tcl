@@ -163,11 +163,13 @@ proc cut_rows_under {x0 y0 x1 y1} {
 }
 foreach box $keepouts { cut_rows_under {*}$box }
 
-# Cut rows at the macros and drop pieces too short for taps
+# Cut rows at the macros and drop pieces too short for taps. The rows
+# within a row's height of a macro go too, because a supply rail that runs
+# along or ends at a macro edge breaks the M1 and M2 spacing rules there.
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0 -halo_width_y 0 \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo \
   -row_min_width $min_row_width
 
 

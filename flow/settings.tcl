@@ -13,6 +13,7 @@ set core_margin 2.16
 set sram_master fakeram_256x64
 set regfile_master fakeregfile_64x64
 set macro_spacing 1.0
+set macro_row_halo 0.27
 set pin_keepout 2.0
 set sram_channel 18.2
 set min_row_width 14.0
