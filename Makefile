@@ -4,7 +4,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/evd.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all vectors study function mutants coverage ci signoff
+.PHONY: all vectors study function mutants coverage ci signoff signoff-checks
 
 all: function flow
 
@@ -25,6 +25,15 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-coverage
+
+# Build the layout to GDS and its views, then run the whole sign-off and
+# the project's own checks on the final netlist and layout
+signoff: gds views picture
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	$(MAKE) checks CHECK_NETLIST=$(BUILD)/flow/final.v CHECK_DEF=$(BUILD)/flow/final.def
 
 # Run the continuous-integration steps
 ci:
