@@ -76,7 +76,9 @@ is not yet answered by the design and stands in ``signoff/pending`` or
      - medium
      - Each macro's clock is gated by its own access enables through
        ``evd_clock_gate``.
-     - sign-off ``power`` and ``ir`` on the workload (not yet run)
+     - sign-off ``power`` and ``ir`` on the workload: 49.3 mW, 2.77% drop
+       (runs, final sign-off; estimates, as the macros' views are typical
+       only)
    * - 8
      - Stream pins cannot cross the SRAMs on M5 or M7, which are vertical,
        and M1 to M4 are taken by the SRAMs' pins and obstructions.
@@ -127,7 +129,8 @@ is not yet answered by the design and stands in ``signoff/pending`` or
        product shares the Newton factor of the new reciprocal, so the
        boundary has four multiplies in series and the rows are four
        cycles apart. The step is then 76 + 19 = 95 cycles.
-     - RTL assertion of the step (96); synthesis timing of the boundary
+     - RTL assertion of the step (96) in every bench run; sign-off
+       ``slack`` on the routed layout
    * - 14
      - A combinational gate from the asynchronously asserted reset drives
        ``in_ready``, ``out_valid`` and ``ring_in_ready`` into running

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design, with the stage it
 reached and its figures from the flow's own reports (slow corner for setup,
 fast corner for hold, 5% derates, 30 ps setup uncertainty). Figures after
-routing are from the flow's extraction unless the row says sign-off. Paths
+routing are from the sign-off run where the row says so, else from the
+flow's extraction. The router's own marker count is in the DRC column. Paths
 that touch the SRAMs rest on their typical-only timing views and are
 estimates. The records beside this table say what each run decided.
 
@@ -50,13 +51,22 @@ estimates. The records beside this table say what each run decided.
      - 72,896; 8,805 um2 synthesized
    * - second route
      - 47ef4f1
-     - routed
-     - -1.7
-     - -1.9
-     - +6.7
+     - routed, sign-off slack
+     - +4.2
+     - 0
+     - +6.9
      - 0
      - 2
      - 74,039; 10,264 um2
+   * - final
+     - 47ef4f1
+     - SIGNOFF PASS
+     - +6.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 74,943; 10,324 um2
 
 Records
 -------
@@ -68,3 +78,5 @@ Records
 - ``first_route.rst``: the first layout through routing and its sign-off
   slack
 - ``equivalence.rst``: how the cloned registers are proved
+- ``final_signoff.rst``: the whole sign-off run and the project's checks
+  on the final layout
