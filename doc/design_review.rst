@@ -114,8 +114,8 @@ is not yet answered by the design and stands in ``signoff/pending`` or
      - With the shift mu = 2^-4, eigenvalues 0.985, 0.010, 0.0025, 0.0025
        become 0.0675 and 0.06375 for the second and third, a ratio of
        0.944, so 16 iterations leave the weak target's eigenvector far
-       from true. The model study shows 74 degrees at 16 iterations and 10
-       at 32 (46 and 16 for the same iteration in floating point).
+       from true. The model study (``python3 model/study.py --trials 20``)
+       shows 73.5 degrees at 16 iterations and 40.8 at 32.
      - high
      - Open. A block exponent for each U row, which allows mu near 2^-8,
        has not been designed yet.
