@@ -98,3 +98,9 @@ $(FLOW_BUILD)/$(FLOW_FINAL).png: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/layout_pic
 	@mkdir -p $(FLOW_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen FLOW_FINAL=$(FLOW_FINAL) openroad -no_init -exit flow/layout_picture.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/picture.log | awk '/^PICTURE|ERROR/ { print; fflush() }'
+
+# Worst setup slack per pipeline stage, for the hand-over
+.PHONY: stage-slack
+stage-slack: $(FLOW_BUILD)/$(FLOW_FINAL).odb
+	$(call backend_layout,stage_slack,flow/stage_slack.tcl,FLOW_FINAL=$(FLOW_FINAL))
+	cp $(FLOW_BUILD)/views/stage_slack.rst doc/stage_slack.rst
