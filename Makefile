@@ -28,7 +28,7 @@ coverage:
 
 # Build the layout to GDS and its views, then run the whole sign-off and
 # the project's own checks on the final netlist and layout
-signoff: gds views picture
+signoff: gds views picture stage-slack
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
 	$(MAKE) signoff-checks
 
