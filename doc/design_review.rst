@@ -7,8 +7,7 @@ its severity, the change that answers it, and the test or run that covers
 it. Rows 12 to 14 came from a second reading of the plan. A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
-is not yet answered by the design and stands in ``signoff/pending`` or
-``tb/pending``.
+is not yet answered by the design and stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,7 @@ with their versions and the step each runs in
 RTL freeze is declared at commit 47ef4f1. Every later RTL change must
 cite a report, a review finding or a failing test.
 
-Open, and listed in `signoff/pending` or `tb/pending`:
+Open, and listed in `signoff/pending`:
 
 - The diagonal shift mu = 2^-4 slows the separation of a weak target from
   the noise (design review, row 12). For eigenvalues 0.985, 0.010, 0.0025,
@@ -97,6 +97,6 @@ Open, and listed in `signoff/pending` or `tb/pending`:
   by a structural check before the equivalence proof (runs/equivalence.rst),
   so the copies themselves are not proved by the checker.
 - From a random two-state start, an RTL assertion can fire before the
-  reset has acted (tb/pending). Four-state runs and the netlist runs pass.
+  reset has acted. Four-state runs and the netlist runs pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
