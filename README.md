@@ -13,8 +13,9 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 **Status:** the whole sign-off run gives SIGNOFF PASS at 1.0 GHz in both
 modes at every corner, both fixed latencies hold, and the testbench
-measures 384 cycles per solution. One weakness of the number format stays
-open (see the last section).
+measures 384 cycles per solution. A weakness of the number format and a
+gap in the proof of the cloned registers stay open (see the last
+section).
 
 ## Targets and results
 
