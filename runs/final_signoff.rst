@@ -15,6 +15,11 @@ were not applicable. The run took 25 minutes. Its last lines:
    figures: bench_cycles_per_solution=384 synth_cells=66964 ... setup_slack_ns=0.006606 hold_slack_ns=0.005877
    SIGNOFF PASS evd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second whole run on the same layout, after the figures were recorded
+and the open items were gathered in ``signoff/pending``, gave ``SIGNOFF
+PASS evd: 29 passed`` with ``record`` passing 16 of 16 items against
+``runs/signoff.csv``.
+
 The run before it, on the same RTL with the floorplan of commit c990fac,
 passed every check but ``record``, which had no recorded figures yet. Its
 router left two spacing markers at an SRAM corner, which the flow's own
