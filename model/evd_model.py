@@ -1,6 +1,9 @@
 """EVD engine reference model, bit-exact."""
 
-MU = 0x0800
+MU = 0x0100
+LOAD_SHIFT = 5
+U_BITS = 24
+U_EXTRA = U_BITS - 16
 ITER_MIN = 8
 ITER_MAX = 32
 ITER_RESET = 16
@@ -85,9 +88,9 @@ RSQRT_TABLE = [rsqrt_seed(i) for i in range(1 << RSQRT_TABLE_BITS)]
 # reciprocal and reciprocal square root
 
 def normalize(u):
-    """u > 0 as (mantissa in [0x4000, 0x7FFF], shift)."""
-    shift = leading_shift(u, 14)
-    return u << shift, shift
+    """u > 0 in Q1.23 as (15-bit mantissa in [0x4000, 0x7FFF], shift); the low eight bits are dropped."""
+    shift = leading_shift(u, U_BITS - 2)
+    return (u << shift) >> U_EXTRA, shift
 
 
 def recip_seed_of(u):
@@ -103,7 +106,7 @@ def newton_factor(c, seed):
 
 
 def reciprocal(u):
-    """1/u = mantissa * 2**exponent / 2**15, mantissa in [0x4000, 0x8000].
+    """1/u for u in Q1.23: mantissa * 2**exponent / 2**15, mantissa in [0x4000, 0x8000].
 
     u = 0 gives (0, 0): the reciprocal of an empty cell is zero.
     """
@@ -116,11 +119,11 @@ def reciprocal(u):
 
 
 def rsqrt(u):
-    """1/sqrt(u) = mantissa * 2**exponent / 2**15, mantissa in [0x4000, 0x8000]."""
+    """1/sqrt(u) for u in Q1.23: mantissa * 2**exponent / 2**15, mantissa in [0x4000, 0x8000]."""
     if u <= 0:
         return 0, 0
-    shift = leading_shift(u, 14) & ~1
-    mantissa_u = u << shift
+    shift = leading_shift(u, U_BITS - 2) & ~1
+    mantissa_u = (u << shift) >> U_EXTRA
     index = (mantissa_u >> (15 - RSQRT_TABLE_BITS)) & ((1 << RSQRT_TABLE_BITS) - 1)
     seed = RSQRT_TABLE[index]
     square = round_shift(seed * seed, 15)
@@ -130,10 +133,10 @@ def rsqrt(u):
     return mantissa, shift // 2 + 1
 
 
-def scale(value, factor):
-    """value * factor for a (mantissa, exponent) factor, rounded, saturated."""
+def scale(value, factor, fraction=15):
+    """value * factor for a (mantissa, exponent) factor, rounded to Q1.15, saturated."""
     mantissa, exponent = factor
-    return saturate(round_shift(value * mantissa, 15 - exponent))
+    return saturate(round_shift(value * mantissa, fraction - exponent))
 
 
 # boundary and internal cells, A pass
@@ -159,8 +162,8 @@ class Boundary:
         p = round_shift(v * weight_mantissa, 15 + weight_exponent)
         k = (round_shift(v * self.recip[0], 15), self.recip[1])
 
-        u_new = sat16(round_shift((u_old << (30 + weight_exponent)) + square * weight_mantissa,
-                                  30 + weight_exponent))
+        u_new = saturate(round_shift((u_old << (22 + weight_exponent)) + square * weight_mantissa,
+                                     22 + weight_exponent), U_BITS)[0]
 
         if u_old > 0 and weight_mantissa > 0 and u_new > 0:
             old_mantissa, old_shift = normalize(u_old)
@@ -198,12 +201,16 @@ class Boundary:
         return p, k, out_weight
 
 
-def internal_update(u, v, p, k):
-    """One internal cell: returns (u', v')."""
+def k_operand(k):
+    """k as the internal cells' 32-bit multiplicand, m_k 2^e, saturated."""
     k_mantissa, k_exponent = k
-    shift = 15 - k_exponent
-    v_new = sat16(round_shift((v << shift) - k_mantissa * u, shift))
-    u_new = sat16(round_shift((u << 15) + p * v, 15))
+    return saturate(k_mantissa << k_exponent, 32)
+
+
+def internal_update(u, v, p, k):
+    """One internal cell, u in Q1.23: returns (u', v')."""
+    v_new = sat16(round_shift((v << 23) - k_operand(k)[0] * u, 23))
+    u_new = saturate(round_shift((u << 7) + p * v, 7), U_BITS)[0]
     return u_new, v_new
 
 
@@ -235,16 +242,36 @@ def factors(u):
     return [rsqrt(u[m][m]) for m in range(4)]
 
 
-def q_pass(rows, u, f):
+def q_factor(u, f):
+    """f (2 - u f^2) with a Q1.23 mantissa, so that the Q pass divides by exactly u f.
+
+    With f alone, the Q pass would divide by 1/f and the R pass multiply by u f, and
+    their ratio u f^2, off 1 by the rounding of f, would scale B by that much on every
+    iteration.
+    """
+    mantissa, exponent = f
+    if mantissa == 0:
+        return 0, 0
+    product = u * mantissa * mantissa
+    t = round_shift(product << (2 * exponent), 53 - 23)
+    correction = (2 << 23) - t
+    return round_shift(mantissa * correction, 15), exponent
+
+
+def q_factors(u, f):
+    return [q_factor(u[m][m], f[m]) for m in range(4)]
+
+
+def q_pass(rows, u, f, fq):
     """Solve q R = a for every row a; returns Q as rows."""
     q_rows = []
     for row in rows:
         x = list(row)
         q = [0] * 4
         for m in range(4):
-            q[m] = scale(x[m], f[m])[0]
+            q[m] = scale(x[m], fq[m], 23)[0]
             for j in range(m + 1, 4):
-                r = scale(u[m][j], f[m])[0]
+                r = scale(u[m][j], f[m], 23)[0]
                 x[j] = sat16(round_shift((x[j] << 15) - q[m] * r, 15))
         q_rows.append(q)
     return q_rows
@@ -258,7 +285,7 @@ def r_pass(q_rows, u, f, stats):
             total = 0
             for l in range(m, 4):
                 total += u[m][l] * q_rows[l][j]
-            rounded, hit = saturate(round_shift(total, 30 - (SUM_BITS - 1)), SUM_BITS)
+            rounded, hit = saturate(round_shift(total, 38 - (SUM_BITS - 1)), SUM_BITS)
             mantissa, exponent = f[m]
             value, hit2 = saturate(round_shift(rounded * mantissa, SUM_BITS - 1 - exponent))
             if hit or hit2:
@@ -285,17 +312,23 @@ def accumulate(v_rows, q_rows, first, stats):
 # whole solution
 
 def load(matrix):
-    """B = A/2 + mu I as the array sees it on iteration 0."""
+    """B = c A + mu I with c = 1 - 2^-5, as the array sees it on iteration 0."""
     rows = []
     for i in range(4):
         row = []
         for j in range(4):
-            value = round_shift(matrix[i][j], 1)
+            value = round_shift(matrix[i][j] * ((1 << LOAD_SHIFT) - 1), LOAD_SHIFT)
             if i == j:
                 value += MU
             row.append(sat16(value))
         rows.append(row)
     return rows
+
+
+def unload(value):
+    """lambda = (b - mu) / c, with 1/c taken as 1 + 2^-5 + 2^-10 + 2^-15."""
+    scale = sum(1 << (3 * LOAD_SHIFT - LOAD_SHIFT * n) for n in range(4))
+    return sat16(round_shift((value - MU) * scale, 3 * LOAD_SHIFT))
 
 
 def clamp_iterations(count):
@@ -310,13 +343,14 @@ def solve(matrix, iterations=ITER_RESET, trace=None):
     for k in range(iterations):
         u = a_pass(a)
         f = factors(u)
-        q = q_pass(a, u, f)
+        fq = q_factors(u, f)
+        q = q_pass(a, u, f, fq)
         a_next = r_pass(q, u, f, stats)
         v = accumulate(v, q, k == 0, stats)
         if trace is not None:
             trace.append({"a": a, "u": u, "f": f, "q": q})
         a = a_next
-    eigenvalues = [sat16(2 * (a[m][m] - MU)) for m in range(4)]
+    eigenvalues = [unload(a[m][m]) for m in range(4)]
     eigenvectors = [[v[i][k] for i in range(4)] for k in range(4)]
     return eigenvalues, eigenvectors, stats.saturated
 
