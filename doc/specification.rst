@@ -50,13 +50,23 @@ Every SRAM, clock gate and synchronizer stands behind a wrapper
 The iteration
 -------------
 
-Each matrix A_0 is loaded as B_0 = A_0/2 + mu I with mu = 2^-4, which keeps
-every diagonal element of R at least mu (design review, rank-deficient
-inputs). Iteration k factors B_k = Q_k R_k and forms B_k+1 = R_k Q_k and
-V_k+1 = V_k Q_k, with V_0 = I. After N iterations the engine returns
-lambda_m = 2 (b_mm - mu) for the diagonal of B_N and the columns of V_N.
+Each matrix A_0 is loaded as B_0 = c A_0 + mu I with c = 31/32 and
+mu = 2^-7. The shift keeps every diagonal element of R at least mu for a
+rank-deficient input, and c keeps the eigenvalues of B below c + mu, so
+below full scale, for a unit-trace input. Iteration k factors B_k = Q_k R_k
+and forms B_k+1 = R_k Q_k and V_k+1 = V_k Q_k, with V_0 = I. After N
+iterations the engine returns lambda_m = (b_mm - mu) / c for the diagonal of
+B_N and the columns of V_N.
 
-The array holds U = D R, where D is the diagonal of R, so that
+The shift slows the separation of close eigenvalues. Two eigenvalues of A
+with ratio rho converge in B at the ratio (c rho lambda + mu) / (c lambda +
+mu), which for the weak target of the numerics study (0.010 against noise
+at 0.0025) is 0.58 per iteration, against 0.944 for the shift 2^-4 on A/2
+that the first format used. A smaller shift raises the condition number of
+B, and the precision that R needs in the rows of the strong eigenvalues
+with it. That is why U is held to 24 bits (design review, row 12).
+
+The array holds U = D R in Q1.23, where D is the diagonal of R, so that
 u_mm = r_mm^2 and u_mj = r_mm r_mj. An iteration streams three passes of
 four rows through it:
 
@@ -64,7 +74,9 @@ four rows through it:
    from zero, build U by squared Givens rotations.
 2. Q pass. The rows of B_k enter again with the cells frozen. The array
    solves q R = b by forward substitution and the boundary cells emit Q_k.
-   Array row m uses r_mj = u_mj f_m with f_m = 1/sqrt(u_mm).
+   Array row m uses r_mj = u_mj f_m with f_m = 1/sqrt(u_mm), and its
+   boundary divides by u_mm f_m, the same diagonal that the R pass
+   multiplies by, through the factor g_m = f_m (2 - u_mm f_m^2).
 3. R pass. The columns of Q_k enter. Array row m sums u_ml q_lj along
    itself, which gives the columns of D R Q at the right edge. Lane m is
    scaled by f_m, which gives B_k+1 = R Q. Column j is written back as row
@@ -99,18 +111,25 @@ Number formats
    * - quantity
      - format
      - range
-   * - A, B, Q, V, v, x, U elements
+   * - A, B, Q, V, v, x, r elements
      - Q1.15, 16-bit signed
      - [-1, 1 - 2^-15]
+   * - U elements
+     - Q1.23, 24-bit signed (u_mm is never negative)
+     - [-1, 1 - 2^-23]
    * - weight w
      - mantissa 16-bit unsigned Q1.15, exponent 0 to 15
      - w = m 2^-e, m in [0x4000, 0x8000], or zero
    * - 1/u, f
      - mantissa 16-bit unsigned Q1.15, exponent
      - value = m 2^e, m in [0x4000, 0x8000]
+   * - g
+     - mantissa 24-bit unsigned Q1.23, exponent of f
+     - value = m 2^e, m in [0x400000, 0x800000]
    * - k
-     - mantissa Q1.15 signed, exponent of 1/u
-     - value = m 2^e
+     - mantissa Q1.15 signed, exponent of 1/u, as the 32-bit product
+       m 2^e, saturated
+     - [-2^16, 2^16 - 2^-15]
    * - R-pass row sum
      - exact product sum, then Q1.23, 24-bit signed
      - [-1, 1 - 2^-23]
@@ -124,19 +143,28 @@ with a second rounding, and the eigenvector product sum is rounded once.
 Tables
 ~~~~~~
 
-Reciprocal, in each boundary cell. For u > 0, u is shifted left by s
-until bit 14 is set, and c = 2 (u << s) lies in [0x8000, 0xFFFE]. Bits 14
-to 9 of c index a 64-entry seed table, entry i = round(2^22 / (129 + 2i)),
-which is 1/c at the middle of the interval. One Newton step follows:
-n = 0x10000 - round(c y0 / 2^15), y = min(round(y0 n / 2^15), 0x8000), and
-1/u = y 2^(s+1).
+Both tables take a 15-bit mantissa of u. For u > 0 in Q1.23, u is shifted
+left by s until bit 22 is set, and the mantissa m = (u << s) >> 8 lies in
+[0x4000, 0x7FFF]; the eight bits below are dropped.
 
-Reciprocal square root, in the rescale unit. For u > 0, u is shifted left
-by the even count s that brings it into [0x2000, 0x7FFF]. Bits 14 to 7 of
-the result index a 256-entry seed table (entries 64 to 255 are used),
-entry i = round(2^15 sqrt(128 / (2i + 1))). One Newton step follows:
-t = round(round(y0^2 / 2^15) (u << s) / 2^13), y = min(round(y0 (3 2^15 -
-t) / 2^16), 0x8000), and f = y 2^(s/2 + 1). u = 0 gives f = 0.
+Reciprocal, in each boundary cell. c = 2 m lies in [0x8000, 0xFFFE]. Bits
+14 to 9 of c index a 64-entry seed table, entry i = round(2^22 / (129 +
+2i)), which is 1/c at the middle of the interval. One Newton step follows:
+n = 0x10000 - round(c y0 / 2^15), y = min(round(y0 n / 2^15), 0x8000), and
+1/u = y 2^(s+1), with s + 1 up to 23.
+
+Reciprocal square root, in the rescale unit. Here s is the even count that
+brings u << s into [0x200000, 0x7FFFFF], and m = (u << s) >> 8 lies in
+[0x2000, 0x7FFF]. Bits 14 to 7 of m index a 256-entry seed table (entries
+64 to 255 are used), entry i = round(2^15 sqrt(128 / (2i + 1))). One
+Newton step follows: t = round(round(y0^2 / 2^15) m / 2^13), y =
+min(round(y0 (3 2^15 - t) / 2^16), 0x8000), and f = y 2^(s/2 + 1). u = 0
+gives f = 0.
+
+Q-pass factor, in the rescale unit. For f = (y, e), t = round(u y^2 2^(2e)
+/ 2^30) is u f^2 in Q1.23, and g = (round(y (2^24 - t) / 2^15), e). f = 0
+gives g = 0. The mantissa of g needs no saturation, since u f^2 lies
+within 2^-12 of 1 and m lies in [0x400000, 0x800000].
 
 Both tables are computed by constant functions in the RTL, from the
 same integer formulas as the model.
@@ -146,13 +174,14 @@ Boundary cell, A pass
 
 With the stored u and 1/u = (y, e), and the incoming v and w = (m_w, e_w):
 
-1. p = round(v m_w / 2^(15 + e_w)); k = (round(v y / 2^15), e).
-2. u' = sat(round((u 2^(30 + e_w) + v^2 m_w) / 2^(30 + e_w))).
+1. p = round(v m_w / 2^(15 + e_w)); k = (round(v y / 2^15), e), sent to
+   the internal cells as the 32-bit product sat(round(v y / 2^15) 2^e).
+2. u' = sat24(round((u 2^(22 + e_w) + v^2 m_w) / 2^(22 + e_w))).
 3. From u', the reciprocal seed y0, c and n as above, and the new 1/u'.
 4. The outgoing weight is formed beside the last Newton multiply, so that
-   the cell needs four multiplies in series: with u shifted left by s_u
-   into [0x4000, 0x7FFF], g = round(round(round(m_w (u << s_u) / 2^15) y0
-   / 2^15) n / 2^15), g is shifted left by l (0 to 2) into
+   the cell needs four multiplies in series: with m_u the 15-bit mantissa
+   of the old u and s_u its shift, h = round(round(round(m_w m_u / 2^15)
+   y0 / 2^15) n / 2^15), h is shifted left by l (0 to 2) into
    [0x4000, 0x8000], and e_w' = e_w + s_u - (s' + 1) + l. If u = 0 or
    u' = 0, w' = 0. An exponent below 0 gives w' = 1 (0x8000, 0) and one
    above 15 gives w' = 0.
@@ -160,26 +189,29 @@ With the stored u and 1/u = (y, e), and the incoming v and w = (m_w, e_w):
 Internal cell
 ~~~~~~~~~~~~~
 
-A pass: v' = sat(round((v 2^(15-e) - m_k u) / 2^(15-e))) and
-u' = sat(round((u 2^15 + p v) / 2^15)), where k = (m_k, e).
+A pass: v' = sat(round((v 2^23 - K u) / 2^23)) and u' = sat24(round((u
+2^7 + p v) / 2^7)), where K is the 32-bit product of k.
 
-Q pass: the boundary emits q_m = sat(round(x_m y_f / 2^(15 - e_f))) for
-f_m = (y_f, e_f). The internal cell forms r = sat(round(u y_f /
-2^(15 - e_f))) and x' = sat(round((x 2^15 - q_m r) / 2^15)).
+Q pass: the boundary emits q_m = sat(round(x_m y_g / 2^(23 - e_g))) for
+g_m = (y_g, e_g). The internal cell forms r = sat(round(u y_f /
+2^(23 - e_f))) for f_m = (y_f, e_f) and x' = sat(round((x 2^15 - q_m r) /
+2^15)).
 
-R pass: each cell adds u q exactly to the row sum that passes it.
+R pass: each cell adds u q exactly to the row sum that passes it, in
+units of 2^-38.
 
 Rescale
 ~~~~~~~
 
-Column multiplier m: s = sat24(round(sum / 2^7)), then b = sat(round(s y_f
-/ 2^(23 - e_f))). Eigenvector accumulation: element (i, j) of V_k+1 is
+Column multiplier m: s = sat24(round(sum / 2^15)), then b = sat(round(s
+y_f / 2^(23 - e_f))). Eigenvector accumulation: element (i, j) of V_k+1 is
 sat(round(sum_l v_il q_lj / 2^15)). On iteration 0 it is q_ij, since V_0 is
 the identity, which Q1.15 cannot hold. A saturation in either sets the
 solution's saturation flag, which ``SAT_COUNT`` counts.
 
-Input and output conversion. b_ij = sat(round(a_ij / 2) + mu
-[i = j]) with mu = 0x0800, and lambda_m = sat(2 (b_mm - 0x0800)).
+Input and output conversion. b_ij = sat(round(31 a_ij / 32) + mu [i = j])
+with mu = 0x0100, and lambda_m = sat(round((b_mm - 0x0100) (2^15 + 2^10 +
+2^5 + 1) / 2^15)), which divides by c to within 2^-20.
 
 Schedule
 --------
