@@ -69,13 +69,14 @@ module evd
   // Array
   logic [3:0][3:0][DATA_BITS-1:0] factor_mantissa;
   logic [3:0][3:0][EXP_BITS-1:0]  factor_exponent;
+  logic [3:0][3:0][23:0]          q_factor_mantissa;
   logic [3:0][DATA_BITS-1:0]      q_out;
   logic [3:0]                     q_valid;
   logic [3:0][1:0]                q_slot;
   logic [3:0][SUM_BITS-1:0]       sum_out;
   logic [3:0]                     sum_valid;
   logic [3:0][1:0]                sum_slot;
-  logic [3:0][DATA_BITS-1:0]      diag_out;
+  logic [3:0][U_BITS-1:0]         diag_out;
   logic [3:0]                     diag_valid;
   logic [3:0][1:0]                diag_slot;
 
@@ -166,6 +167,7 @@ module evd
     .col_valid(col_valid),
     .factor_mantissa(factor_mantissa),
     .factor_exponent(factor_exponent),
+    .q_factor_mantissa(q_factor_mantissa),
     .q_out(q_out),
     .q_valid(q_valid),
     .q_slot(q_slot),
@@ -195,6 +197,7 @@ module evd
     .diag_valid(diag_valid),
     .factor_mantissa(factor_mantissa),
     .factor_exponent(factor_exponent),
+    .q_factor_mantissa(q_factor_mantissa),
     .rbuf_rd_en(rbuf_rd_en),
     .rbuf_rd_addr(rbuf_rd_addr),
     .rbuf_rd_data(rbuf_rd_data),

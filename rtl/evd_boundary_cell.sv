@@ -14,7 +14,7 @@ module evd_boundary_cell
   input  logic signed [15:0]          north_data,
   input  logic [15:0]                 weight_mantissa,
   input  logic [3:0]                  weight_exponent,
-  input  logic [3:0][15:0]            factor_mantissa,
+  input  logic [3:0][23:0]            q_factor_mantissa,
   input  logic [3:0][3:0]             factor_exponent,
 
   output logic                        east_valid,
@@ -30,7 +30,7 @@ module evd_boundary_cell
   output logic                        sum_valid,
   output logic [1:0]                  sum_slot,
   output logic                        diag_valid,
-  output logic [15:0]                 diag_data,
+  output logic [U_BITS-1:0]           diag_data,
   output logic [1:0]                  diag_slot
 );
 
@@ -57,11 +57,11 @@ module evd_boundary_cell
     endcase
   endfunction
 
-  function automatic logic [3:0] leading_shift(input logic [14:0] value);
-    leading_shift = 4'd0;
-    for (int b = 0; b < 15; b++) begin
+  function automatic logic [4:0] leading_shift(input logic [22:0] value);
+    leading_shift = 5'd0;
+    for (int b = 0; b < 23; b++) begin
       if (value[b]) begin
-        leading_shift = 4'(14 - b);
+        leading_shift = 5'(22 - b);
       end
     end
   endfunction
@@ -117,15 +117,15 @@ module evd_boundary_cell
 
   logic [1:0]  state_enable;
   logic [1:0]  state_clk;
-  logic [14:0] u_state [SLOTS];
+  logic [22:0] u_state [SLOTS];
   logic [15:0] recip_mantissa_state [SLOTS];
-  logic [3:0]  recip_exponent_state [SLOTS];
+  logic [4:0]  recip_exponent_state [SLOTS];
   logic        u_write;
-  logic [14:0] u_new;
+  logic [22:0] u_new;
   logic        recip_write;
   logic [1:0]  recip_slot;
   logic [15:0] recip_mantissa_new;
-  logic [3:0]  recip_exponent_new;
+  logic [4:0]  recip_exponent_new;
 
   for (genvar group = 0; group < 2; group++) begin : g_group
     assign state_enable[group] = (u_write && slot_now[1] == 1'(group))
@@ -140,9 +140,9 @@ module evd_boundary_cell
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [14:0] u_value;
+    logic [22:0] u_value;
     logic [15:0] recip_mantissa_value;
-    logic [3:0]  recip_exponent_value;
+    logic [4:0]  recip_exponent_value;
 
     always_ff @(posedge state_clk[s / 2]) begin
       if (u_write && slot_now == 2'(s)) begin
@@ -162,10 +162,10 @@ module evd_boundary_cell
   // Read the stage 1 operands one cycle ahead
 
   logic        recip_bypass;
-  logic [15:0] operand_q;
-  logic [3:0]  drop_q;
-  logic [3:0]  k_exponent_q;
-  logic [14:0] u_old_q;
+  logic [23:0] operand_q;
+  logic [4:0]  drop_q;
+  logic [4:0]  k_exponent_q;
+  logic [22:0] u_old_q;
 
   // Stage 4 of the slot's previous row writes 1/u in this same cycle, so take it from there
   assign recip_bypass = recip_write && recip_slot == slot_next;
@@ -178,21 +178,21 @@ module evd_boundary_cell
             operand_q <= '0;
             k_exponent_q <= '0;
           end else if (recip_bypass) begin
-            operand_q <= recip_mantissa_new;
+            operand_q <= 24'(recip_mantissa_new);
             k_exponent_q <= recip_exponent_new;
           end else begin
-            operand_q <= recip_mantissa_state[slot_next];
+            operand_q <= 24'(recip_mantissa_state[slot_next]);
             k_exponent_q <= recip_exponent_state[slot_next];
           end
-          drop_q <= 4'd15;
+          drop_q <= 5'd15;
         end
         PASS_Q: begin
-          operand_q <= factor_mantissa[slot_next];
-          drop_q <= 4'd15 - factor_exponent[slot_next];
+          operand_q <= q_factor_mantissa[slot_next];
+          drop_q <= 5'd23 - 5'(factor_exponent[slot_next]);
         end
         default: begin
           operand_q <= {1'b0, u_state[slot_next]};
-          drop_q <= 4'd0;
+          drop_q <= 5'd0;
         end
       endcase
       u_old_q <= zero_next ? '0 : u_state[slot_next];
@@ -201,14 +201,14 @@ module evd_boundary_cell
 
   // Form k, q or the first term of the row sum
 
-  logic [15:0]        half_1;
-  logic [15:0]        below_1;
-  logic signed [32:0] product_1;
-  logic signed [32:0] rounded_1;
+  logic [23:0]        half_1;
+  logic [23:0]        below_1;
+  logic signed [40:0] product_1;
+  logic signed [40:0] rounded_1;
   logic signed [15:0] q_1;
 
-  assign half_1 = drop_q == 4'd0 ? 16'd0 : 16'd1 << (drop_q - 4'd1);
-  assign below_1 = ~(16'hffff << drop_q);
+  assign half_1 = drop_q == 5'd0 ? 24'd0 : 24'd1 << (drop_q - 5'd1);
+  assign below_1 = ~(24'hffffff << drop_q);
 
   // Add the half into the product so that one sum rounds it
   assign product_1 = north_data * $signed({1'b0, operand_q}) + $signed({17'd0, half_1});
@@ -216,19 +216,35 @@ module evd_boundary_cell
   // Drop the low bits and clear the last bit of a tie
   always_comb begin
     rounded_1 = product_1 >>> drop_q;
-    if (drop_q != 4'd0 && (product_1[15:0] & below_1) == '0) begin
+    if (drop_q != 5'd0 && (product_1[23:0] & below_1) == '0) begin
       rounded_1[0] = 1'b0;
     end
   end
 
   // Saturate q
   always_comb begin
-    if (rounded_1[32:15] == '0 || rounded_1[32:15] == '1) begin
+    if (rounded_1[40:15] == '0 || rounded_1[40:15] == '1) begin
       q_1 = rounded_1[15:0];
-    end else if (rounded_1[32]) begin
+    end else if (rounded_1[40]) begin
       q_1 = 16'sh8000;
     end else begin
       q_1 = 16'sh7fff;
+    end
+  end
+
+  // Scale k by its exponent and saturate the product to 32 bits
+  logic signed [47:0] k_wide_1;
+  logic signed [31:0] k_1;
+
+  assign k_wide_1 = 48'($signed(rounded_1[15:0])) <<< k_exponent_q;
+
+  always_comb begin
+    if (k_wide_1[47:31] == '0 || k_wide_1[47:31] == '1) begin
+      k_1 = k_wide_1[31:0];
+    end else if (k_wide_1[47]) begin
+      k_1 = 32'sh8000_0000;
+    end else begin
+      k_1 = 32'sh7fff_ffff;
     end
   end
 
@@ -260,11 +276,13 @@ module evd_boundary_cell
 
   // Normalize the old u for the carried weight
 
-  logic [3:0]  old_shift_1;
+  logic [4:0]  old_shift_1;
+  logic [22:0] old_normal_1;
   logic [14:0] old_mantissa_1;
 
   assign old_shift_1 = leading_shift(u_old_q);
-  assign old_mantissa_1 = u_old_q << old_shift_1;
+  assign old_normal_1 = u_old_q << old_shift_1;
+  assign old_mantissa_1 = old_normal_1[22:8];
 
   // Pass the row values east
 
@@ -281,7 +299,7 @@ module evd_boundary_cell
       case (pass_now)
         PASS_A: begin
           east_rotation <= p_1;
-          east_k <= 32'($signed(rounded_1[15:0])) <<< k_exponent_q;
+          east_k <= k_1;
         end
         PASS_Q: begin
           east_rotation <= q_1;
@@ -304,8 +322,8 @@ module evd_boundary_cell
   logic signed [15:0] v_2;
   logic signed [31:0] weighted_2;
   logic [3:0]         weight_exponent_2;
-  logic [14:0]        u_old_2;
-  logic [3:0]         old_shift_2;
+  logic [22:0]        u_old_2;
+  logic [4:0]         old_shift_2;
   logic               last_row_2;
 
   always_ff @(posedge clk) begin
@@ -329,25 +347,25 @@ module evd_boundary_cell
     end
   end
 
-  // Add w v^2 to u, with the half, and round at bit 30 + e_w
+  // Add w v^2 to u, with the half, and round at bit 22 + e_w
 
   logic signed [47:0] square_2;
   logic [60:0]        u_sum_2;
   logic [44:0]        u_below_2;
-  logic [16:0]        u_rounded_2;
+  logic [25:0]        u_rounded_2;
 
   assign square_2 = weighted_2 * v_2;
-  assign u_sum_2 = 61'(square_2[46:0]) + (61'({u_old_2, 1'b1}) << (6'd29 + 6'(weight_exponent_2)));
-  assign u_below_2 = ~({45{1'b1}} << (6'd30 + 6'(weight_exponent_2)));
+  assign u_sum_2 = 61'(square_2[46:0]) + (61'({u_old_2, 1'b1}) << (6'd21 + 6'(weight_exponent_2)));
+  assign u_below_2 = ~({45{1'b1}} << (6'd22 + 6'(weight_exponent_2)));
 
   always_comb begin
-    u_rounded_2 = 17'(u_sum_2 >> (6'd30 + 6'(weight_exponent_2)));
+    u_rounded_2 = 26'(u_sum_2 >> (6'd22 + 6'(weight_exponent_2)));
     if ((u_sum_2[44:0] & u_below_2) == '0) begin
       u_rounded_2[0] = 1'b0;
     end
   end
 
-  assign u_new = u_rounded_2 > 17'h07fff ? 15'h7fff : u_rounded_2[14:0];
+  assign u_new = u_rounded_2 > 26'h07fffff ? 23'h7fffff : u_rounded_2[22:0];
   assign u_write = valid_2;
 
   // Round the carried weight
@@ -366,9 +384,9 @@ module evd_boundary_cell
   logic        valid_3;
   logic [1:0]  slot_3;
   logic        last_row_3;
-  logic [14:0] u_3;
+  logic [22:0] u_3;
   logic [14:0] carried_3;
-  logic [4:0]  exponent_sum_3;
+  logic [5:0]  exponent_sum_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -384,7 +402,7 @@ module evd_boundary_cell
       last_row_3 <= last_row_2;
       u_3 <= u_new;
       carried_3 <= carried_2;
-      exponent_sum_3 <= 5'(weight_exponent_2) + 5'(old_shift_2);
+      exponent_sum_3 <= 6'(weight_exponent_2) + 6'(old_shift_2);
     end
   end
 
@@ -394,15 +412,17 @@ module evd_boundary_cell
 
   // Look up the reciprocal seed
 
-  logic [3:0]        new_shift_3;
+  logic [4:0]        new_shift_3;
+  logic [22:0]       new_normal_3;
   logic [14:0]       new_mantissa_3;
   logic [14:0]       seed_3;
-  logic signed [5:0] base_exponent_3;
+  logic signed [6:0] base_exponent_3;
 
   assign new_shift_3 = leading_shift(u_3);
-  assign new_mantissa_3 = u_3 << new_shift_3;
+  assign new_normal_3 = u_3 << new_shift_3;
+  assign new_mantissa_3 = new_normal_3[22:8];
   assign seed_3 = RECIP_TABLE[new_mantissa_3[13:8]];
-  assign base_exponent_3 = $signed(6'(exponent_sum_3)) - $signed(6'(new_shift_3)) - 6'sd1;
+  assign base_exponent_3 = $signed(7'(exponent_sum_3)) - $signed(7'(new_shift_3)) - 7'sd1;
 
   // Share the Newton multiplier between n = 2 - c y0 in stage 3 and y0 n in stage 4
 
@@ -449,8 +469,8 @@ module evd_boundary_cell
 
   logic              valid_4;
   logic              u_zero_4;
-  logic [3:0]        new_shift_4;
-  logic signed [5:0] base_exponent_4;
+  logic [4:0]        new_shift_4;
+  logic signed [6:0] base_exponent_4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -489,7 +509,7 @@ module evd_boundary_cell
       recip_exponent_new = '0;
     end else begin
       recip_mantissa_new = recip_rounded_4 > 16'h8000 ? 16'h8000 : recip_rounded_4;
-      recip_exponent_new = new_shift_4 + 4'd1;
+      recip_exponent_new = new_shift_4 + 5'd1;
     end
   end
 
@@ -499,7 +519,7 @@ module evd_boundary_cell
 
   logic [15:0]       ratio_4;
   logic [1:0]        lift_4;
-  logic signed [5:0] exponent_4;
+  logic signed [6:0] exponent_4;
 
   always_comb begin
     ratio_4 = ratio_product[30:15];
@@ -519,15 +539,15 @@ module evd_boundary_cell
     end
   end
 
-  assign exponent_4 = base_exponent_4 + $signed({4'd0, lift_4});
+  assign exponent_4 = base_exponent_4 + $signed({5'd0, lift_4});
 
   // Send the outgoing weight to the next boundary
   always_ff @(posedge clk) begin
     if (valid_4) begin
-      if (ratio_4 == '0 || exponent_4 > $signed(6'(WEIGHT_EXP_MAX))) begin
+      if (ratio_4 == '0 || exponent_4 > $signed(7'(WEIGHT_EXP_MAX))) begin
         next_weight_mantissa <= '0;
         next_weight_exponent <= '0;
-      end else if (exponent_4 < 6'sd0) begin
+      end else if (exponent_4 < 7'sd0) begin
         next_weight_mantissa <= WEIGHT_ONE;
         next_weight_exponent <= '0;
       end else begin

@@ -1,11 +1,13 @@
 // Column multiplier
 
-module evd_column_multiplier (
+module evd_column_multiplier
+  import evd_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        in_valid,
-  input  logic [33:0] in_sum,
+  input  logic [SUM_BITS-1:0] in_sum,
   input  logic [15:0] in_mantissa,
   input  logic [3:0]  in_exponent,
 
@@ -38,8 +40,8 @@ module evd_column_multiplier (
   logic [15:0]        short_mantissa;
   logic [3:0]         short_exponent;
 
-  assign sum_high = in_sum[33:7];
-  assign sum_round = in_sum[6] & (in_sum[7] | |in_sum[5:0]);
+  assign sum_high = in_sum[SUM_BITS-1:15];
+  assign sum_round = in_sum[14] & (in_sum[15] | |in_sum[13:0]);
   assign sum_rounded = 28'(sum_high) + 28'(sum_round);
 
   always_ff @(posedge clk) begin

@@ -116,10 +116,11 @@ module evd_internal_cell
 
   logic [1:0]  state_enable;
   logic [1:0]  state_clk;
-  logic [15:0] u_state [SLOTS];
+  logic [U_BITS-1:0] u_state [SLOTS];
   logic        held_valid;
   logic        u_write;
   logic signed [15:0] result;
+  logic signed [U_BITS-1:0] u_result;
 
   assign u_write = held_valid && second_a_q;
 
@@ -135,11 +136,11 @@ module evd_internal_cell
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [15:0] u_value;
+    logic [U_BITS-1:0] u_value;
 
     always_ff @(posedge state_clk[s / 2]) begin
       if (u_write && slot_now == 2'(s)) begin
-        u_value <= result;
+        u_value <= u_result;
       end
     end
 
@@ -147,7 +148,7 @@ module evd_internal_cell
   end
 
   // Read the slot one cycle ahead, since its last write-back was two cycles earlier
-  logic signed [15:0] u_read_q;
+  logic signed [U_BITS-1:0] u_read_q;
 
   always_ff @(posedge clk) begin
     if (first_next) begin
@@ -171,8 +172,8 @@ module evd_internal_cell
   logic signed [15:0] held_data;
   logic signed [15:0] first_result_q;
   logic signed [31:0] multiplicand;
-  logic signed [15:0] multiplier;
-  logic signed [48:0] addend;
+  logic signed [U_BITS-1:0] multiplier;
+  logic signed [56:0] addend;
 
   assign row_valid = north_valid && west_valid;
 
@@ -182,31 +183,37 @@ module evd_internal_cell
                  | ({32{multiplicand_select_q[1]}} & factor_q)
                  | ({32{multiplicand_select_q[2]}} & 32'(north_data))
                  | ({32{multiplicand_select_q[3]}} & 32'(east_rotation));
-    multiplier = ({16{multiplier_select_q[0]}} & u_read_q)
-               | ({16{multiplier_select_q[1]}} & held_data)
-               | ({16{multiplier_select_q[2]}} & first_result_q);
-    addend = ({49{addend_select_q[0]}} & {34'(north_data), 15'h4000})
-           | ({49{addend_select_q[1]}} & 49'h4000)
-           | ({49{addend_select_q[2]}} & 49'(west_sum))
-           | ({49{addend_select_q[3]}} & {34'(u_read_q), 15'h4000})
-           | ({49{addend_select_q[4]}} & {34'(held_data), 15'h4000});
+    multiplier = ({U_BITS{multiplier_select_q[0]}} & u_read_q)
+               | ({U_BITS{multiplier_select_q[1]}} & {held_data, 8'd0})
+               | ({U_BITS{multiplier_select_q[2]}} & {first_result_q, 8'd0});
+    addend = ({57{addend_select_q[0]}} & {34'(north_data), 23'h400000})
+           | ({57{addend_select_q[1]}} & 57'h400000)
+           | ({57{addend_select_q[2]}} & 57'(west_sum))
+           | ({57{addend_select_q[3]}} & {42'(u_read_q), 15'h4000})
+           | ({57{addend_select_q[4]}} & {34'(held_data), 23'h400000});
   end
 
-  // Multiply and add in one sum, rounding at bit 15 with ties to even
+  // Multiply and add in one sum in units of 2^-38, rounding with ties to even at bit 23
+  // for Q1.15 results and at bit 15 for the Q1.23 state
 
   logic signed [31:0] signed_multiplicand;
-  logic signed [48:0] total;
+  logic signed [56:0] total;
   logic signed [33:0] rounded;
+  logic signed [41:0] u_rounded;
 
   // A subtraction adds (~m) u + u, which is -(m u)
   assign signed_multiplicand = subtract_q ? ~multiplicand : multiplicand;
-  assign total = addend + signed_multiplicand * multiplier + (subtract_q ? 49'(multiplier) : 49'sd0);
+  assign total = addend + signed_multiplicand * multiplier + (subtract_q ? 57'(multiplier) : 57'sd0);
 
   // Clear the last bit of a tie
   always_comb begin
-    rounded = total[48:15];
-    if (total[14:0] == '0) begin
+    rounded = total[56:23];
+    if (total[22:0] == '0) begin
       rounded[0] = 1'b0;
+    end
+    u_rounded = total[56:15];
+    if (total[14:0] == '0) begin
+      u_rounded[0] = 1'b0;
     end
   end
 
@@ -218,6 +225,16 @@ module evd_internal_cell
       result = 16'sh8000;
     end else begin
       result = 16'sh7fff;
+    end
+  end
+
+  always_comb begin
+    if (u_rounded[41:23] == '0 || u_rounded[41:23] == '1) begin
+      u_result = u_rounded[23:0];
+    end else if (u_rounded[41]) begin
+      u_result = 24'sh800000;
+    end else begin
+      u_result = 24'sh7fffff;
     end
   end
 

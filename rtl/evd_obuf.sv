@@ -98,17 +98,25 @@ module evd_obuf
   logic [7:0]  bank1_address;
   logic [63:0] bank1_read_data;
 
-  // Eigenvalue from a diagonal element of B
+  // Eigenvalue (b - mu) / c from a diagonal element of B, with 1/c as 1 + 2^-5 + 2^-10 + 2^-15
+  localparam logic [15:0] UNLOAD_SCALE = 16'd33825;
+
   function automatic logic [15:0] eigenvalue(input logic signed [15:0] diagonal);
-    logic signed [17:0] doubled;
-    doubled = (18'(diagonal) - 18'(MU)) <<< 1;
-    if (doubled > 18'sd32767) begin
+    logic signed [16:0] shifted;
+    logic signed [33:0] product;
+    logic signed [18:0] quotient;
+    logic               round_up;
+    shifted = 17'(diagonal) - 17'(MU);
+    product = 34'(shifted) * $signed({1'b0, UNLOAD_SCALE});
+    round_up = product[14] && (product[13:0] != '0 || product[15]);
+    quotient = 19'(product[33:15]) + 19'(round_up);
+    if (quotient > 19'sd32767) begin
       return 16'h7FFF;
     end
-    if (doubled < -18'sd32768) begin
+    if (quotient < -19'sd32768) begin
       return 16'h8000;
     end
-    return doubled[15:0];
+    return quotient[15:0];
   endfunction
 
   // Column of V from its four rows

@@ -29,9 +29,11 @@ package evd_pkg;
   // number formats
   localparam int DATA_BITS = 16;
   localparam int EXP_BITS = 4;
-  localparam int SUM_BITS = 34;
+  localparam int U_BITS = 24;
+  localparam int SUM_BITS = 42;
   localparam int SCALED_SUM_BITS = 24;
-  localparam logic signed [15:0] MU = 16'sh0800;
+  localparam logic signed [15:0] MU = 16'sh0100;
+  localparam int LOAD_SHIFT = 5;
   localparam logic [15:0] WEIGHT_ONE = 16'h8000;
   localparam int WEIGHT_EXP_MAX = 15;
 

@@ -24,13 +24,14 @@ module evd_rescale
 
   input  logic [3:0][15:0]      q_out,
   input  logic [3:0]            q_valid,
-  input  logic [3:0][33:0]      sum_out,
+  input  logic [3:0][SUM_BITS-1:0] sum_out,
   input  logic [3:0]            sum_valid,
-  input  logic [3:0][15:0]      diag_out,
+  input  logic [3:0][U_BITS-1:0] diag_out,
   input  logic [3:0]            diag_valid,
 
   output logic [3:0][3:0][15:0] factor_mantissa,
   output logic [3:0][3:0][3:0]  factor_exponent,
+  output logic [3:0][3:0][23:0] q_factor_mantissa,
 
   output logic                  fin_valid,
   output logic [5:0]            fin_tag,
@@ -121,7 +122,7 @@ module evd_rescale
 
   logic [3:0][6:0] diag_phase;
   logic            diag_any;
-  logic [15:0]     diag_value;
+  logic [U_BITS-1:0] diag_value;
   logic [3:0]      diag_target;
 
   always_comb begin
@@ -142,6 +143,7 @@ module evd_rescale
   logic        root_valid;
   logic [15:0] root_mantissa;
   logic [3:0]  root_exponent;
+  logic [22:0] root_normal;
   logic [3:0]  root_target;
 
   evd_rsqrt u_rsqrt (
@@ -153,6 +155,7 @@ module evd_rescale
     .out_valid    (root_valid),
     .out_mantissa (root_mantissa),
     .out_exponent (root_exponent),
+    .out_normal   (root_normal),
     .out_target   (root_target)
   );
 
@@ -168,6 +171,73 @@ module evd_rescale
 
   assign factor_mantissa = factor_q_mantissa;
   assign factor_exponent = factor_q_exponent;
+
+  // Q-pass factor g = f (2 - u f^2), three stages behind f. With u = n 2^-2s for the
+  // shifted value n and f = y 2^(s+1), u f^2 is n y^2 / 2^28 in Q1.23.
+
+  logic        square_valid;
+  logic [31:0] factor_square;
+  logic [15:0] square_mantissa;
+  logic [22:0] square_normal;
+  logic [3:0]  square_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= root_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    factor_square <= root_mantissa * root_mantissa;
+    square_mantissa <= root_mantissa;
+    square_normal <= root_normal;
+    square_target <= root_target;
+  end
+
+  logic        check_valid;
+  logic [54:0] check_full;
+  logic [15:0] check_mantissa;
+  logic [3:0]  check_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_full <= square_normal * factor_square;
+    check_mantissa <= square_mantissa;
+    check_target <= square_target;
+  end
+
+  logic [26:0] check_rounded;
+  logic        check_up;
+  logic [25:0] correction;
+  logic [41:0] corrected_full;
+  logic        corrected_up;
+  logic [23:0] corrected;
+
+  assign check_up = check_full[27] && (check_full[26:0] != '0 || check_full[28]);
+  assign check_rounded = check_full[54:28] + 27'(check_up);
+  assign correction = 26'(27'd1 << 24) - 26'(check_rounded);
+  assign corrected_full = check_mantissa * correction;
+  assign corrected_up = corrected_full[14] && (corrected_full[13:0] != '0 || corrected_full[15]);
+  assign corrected = 24'(corrected_full[41:15]) + 24'(corrected_up);
+
+  logic [3:0][3:0][23:0] q_factor_q;
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      q_factor_q[check_target[1:0]][check_target[3:2]] <= corrected;
+    end
+  end
+
+  assign q_factor_mantissa = q_factor_q;
 
   // Collect each column of Q over the four rows of a slot
 

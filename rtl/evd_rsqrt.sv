@@ -5,12 +5,13 @@ module evd_rsqrt (
   input  logic        rst_n,
 
   input  logic        in_valid,
-  input  logic [15:0] in_value,
+  input  logic [23:0] in_value,
   input  logic [3:0]  in_target,
 
   output logic        out_valid,
   output logic [15:0] out_mantissa,
   output logic [3:0]  out_exponent,
+  output logic [22:0] out_normal,
   output logic [3:0]  out_target
 );
 
@@ -18,7 +19,7 @@ module evd_rsqrt (
 
   typedef logic [14:0] seed_table_t [256];
 
-  // Entries below 64 are left at zero, because the shifted value always has bit 14 or bit 13 set.
+  // Entries below 64 are left at zero, because the shifted value always has bit 22 or bit 21 set.
   function automatic seed_table_t build_seed_table();
     seed_table_t table_value;
     for (int index = 0; index < 256; index++) begin
@@ -57,7 +58,7 @@ module evd_rsqrt (
 
   // Capture the input
 
-  logic [15:0] value;
+  logic [23:0] value;
   logic [3:0]  target [9];
 
   always_ff @(posedge clk) begin
@@ -71,48 +72,37 @@ module evd_rsqrt (
     end
   end
 
-  // Shift by an even count into [0x2000, 0x7fff]
+  // Shift by an even count into [0x200000, 0x7fffff] and keep the top 15 bits
 
-  logic [2:0]  pair_shift;
-  logic [14:0] normal;
+  logic [3:0]  pair_shift;
+  logic [22:0] normal;
   logic        normal_zero;
   logic [3:0]  normal_exponent;
 
   always_comb begin
-    casez (value[14:0])
-      15'b1??_????_????_????: pair_shift = 3'd0;
-      15'b01?_????_????_????: pair_shift = 3'd0;
-      15'b001_????_????_????: pair_shift = 3'd1;
-      15'b000_1???_????_????: pair_shift = 3'd1;
-      15'b000_01??_????_????: pair_shift = 3'd2;
-      15'b000_001?_????_????: pair_shift = 3'd2;
-      15'b000_0001_????_????: pair_shift = 3'd3;
-      15'b000_0000_1???_????: pair_shift = 3'd3;
-      15'b000_0000_01??_????: pair_shift = 3'd4;
-      15'b000_0000_001?_????: pair_shift = 3'd4;
-      15'b000_0000_0001_????: pair_shift = 3'd5;
-      15'b000_0000_0000_1???: pair_shift = 3'd5;
-      15'b000_0000_0000_01??: pair_shift = 3'd6;
-      15'b000_0000_0000_001?: pair_shift = 3'd6;
-      default: pair_shift = 3'd7;
-    endcase
+    pair_shift = 4'd11;
+    for (int p = 10; p >= 0; p--) begin
+      if (value[22 - 2 * p] || value[21 - 2 * p]) begin
+        pair_shift = 4'(p);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    normal <= value[14:0] << {pair_shift, 1'b0};
-    normal_zero <= value[15] || value[14:0] == '0;
-    normal_exponent <= {1'b0, pair_shift} + 4'd1;
+    normal <= value[22:0] << {pair_shift, 1'b0};
+    normal_zero <= value[23] || value[22:0] == '0;
+    normal_exponent <= pair_shift + 4'd1;
   end
 
   // Look up the seed
 
   logic [14:0] seed;
-  logic [14:0] seed_normal;
+  logic [22:0] seed_normal;
   logic        seed_zero;
   logic [3:0]  seed_exponent;
 
   always_ff @(posedge clk) begin
-    seed <= SEED_TABLE[normal[14:7]];
+    seed <= SEED_TABLE[normal[22:15]];
     seed_normal <= normal;
     seed_zero <= normal_zero;
     seed_exponent <= normal_exponent;
@@ -122,7 +112,7 @@ module evd_rsqrt (
 
   logic [29:0] square_full;
   logic [14:0] square_seed;
-  logic [14:0] square_normal;
+  logic [22:0] square_normal;
   logic        square_zero;
   logic [3:0]  square_exponent;
 
@@ -139,7 +129,7 @@ module evd_rsqrt (
   logic        square_round;
   logic [15:0] square;
   logic [14:0] rounded_seed;
-  logic [14:0] rounded_normal;
+  logic [22:0] rounded_normal;
   logic        rounded_zero;
   logic [3:0]  rounded_exponent;
 
@@ -153,16 +143,18 @@ module evd_rsqrt (
     rounded_exponent <= square_exponent;
   end
 
-  // Multiply by the shifted value
+  // Multiply by the shifted value, its top 15 bits
 
   logic [30:0] scaled_full;
   logic [14:0] scaled_seed;
+  logic [22:0] scaled_normal;
   logic        scaled_zero;
   logic [3:0]  scaled_exponent;
 
   always_ff @(posedge clk) begin
-    scaled_full <= rounded_normal * square;
+    scaled_full <= rounded_normal[22:8] * square;
     scaled_seed <= rounded_seed;
+    scaled_normal <= rounded_normal;
     scaled_zero <= rounded_zero;
     scaled_exponent <= rounded_exponent;
   end
@@ -173,6 +165,7 @@ module evd_rsqrt (
   logic [17:0] scaled;
   logic [16:0] newton;
   logic [14:0] newton_seed;
+  logic [22:0] newton_normal;
   logic        newton_zero;
   logic [3:0]  newton_exponent;
 
@@ -182,6 +175,7 @@ module evd_rsqrt (
   always_ff @(posedge clk) begin
     newton <= 17'(18'd98304 - scaled);
     newton_seed <= scaled_seed;
+    newton_normal <= scaled_normal;
     newton_zero <= scaled_zero;
     newton_exponent <= scaled_exponent;
   end
@@ -189,11 +183,13 @@ module evd_rsqrt (
   // Refine the seed
 
   logic [31:0] refined_full;
+  logic [22:0] refined_normal;
   logic        refined_zero;
   logic [3:0]  refined_exponent;
 
   always_ff @(posedge clk) begin
     refined_full <= newton_seed * newton;
+    refined_normal <= newton_normal;
     refined_zero <= newton_zero;
     refined_exponent <= newton_exponent;
   end
@@ -207,6 +203,7 @@ module evd_rsqrt (
   assign refined = {1'b0, refined_full[31:16]} + 17'(refined_round);
 
   always_ff @(posedge clk) begin
+    out_normal <= refined_normal;
     if (refined_zero) begin
       out_mantissa <= '0;
       out_exponent <= '0;

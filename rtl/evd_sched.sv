@@ -219,12 +219,17 @@ module evd_sched
   end
 
   logic [3:0][15:0] element;
+  logic [3:0][20:0] scaled;
+  logic [3:0]       scaled_up;
   logic [3:0][16:0] converted;
 
+  // Form round(31 a / 32) + mu on the diagonal, with ties to even
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       element[j] = return_data[16 * j +: 16];
-      converted[j] = {{2{element[j][15]}}, element[j][15:1]} + 17'(element[j][0] & element[j][1]);
+      scaled[j] = (21'($signed(element[j])) <<< LOAD_SHIFT) - 21'($signed(element[j]));
+      scaled_up[j] = scaled[j][LOAD_SHIFT-1] && (scaled[j][LOAD_SHIFT-2:0] != '0 || scaled[j][LOAD_SHIFT]);
+      converted[j] = 17'($signed(scaled[j][20:LOAD_SHIFT])) + 17'(scaled_up[j]);
       if (return_row == 2'(j)) begin
         converted[j] = converted[j] + 17'(MU);
       end

@@ -160,7 +160,7 @@ def rounds_near_half(value, shift):
 
 
 def u44_tie(matrix):
-    return any(weight[0] and rounds_from_half((u << (30 + weight[1])) + v * v * weight[0], 30 + weight[1])
+    return any(weight[0] and rounds_from_half((u << (22 + weight[1])) + v * v * weight[0], 22 + weight[1])
                for v, weight, u, _ in boundary_inputs(matrix, 3))
 
 
@@ -213,7 +213,7 @@ def directed_cases(rng):
     add("indefinite", fix_trace(quantize(with_spectrum(rng, [0.75, 0.5, -0.25, 0.0]))))
 
     # Row 4 of this matrix reaches the fourth boundary alone, with weight one, and b44 is an odd
-    # multiple of 2^-8, so u44 = b44^2 lies exactly between two codes and must round to even.
+    # multiple of 2^-12, so u44 = b44^2 lies exactly between two Q1.23 codes and must round to even.
     decoupled = [[0x2E00, 0x0B00, -0x0580, 0],
                  [0x0B00, 0x2800, 0x0580, 0],
                  [-0x0580, 0x0580, 0x1F00, 0],
@@ -222,15 +222,22 @@ def directed_cases(rng):
 
     # b21 is chosen so that the product b21 y behind k in the first boundary lies two LSBs
     # above a tie, over an even quotient, so k must round up and not to even.
-    near_tie = [[9878, -6372, 1200, -800],
-                [-6372, 9000, 900, 500],
+    near_tie = [[9915, -6658, 1200, -800],
+                [-6658, 9000, 900, 500],
                 [1200, 900, 7000, -600],
-                [-800, 500, -600, 6890]]
+                [-800, 500, -600, 6853]]
     add("first boundary k just above a tie", near_tie)
 
     # Stop if a change of the model moves either case off its rounding point
     if not u44_tie(decoupled) or not k11_near_tie(near_tie):
         sys.exit("a boundary rounding case no longer reaches its rounding point")
+
+    add("weak target beside a strong one", fix_trace(quantize(with_spectrum(rng, [0.985, 0.010, 0.0025, 0.0025]))))
+    exact_rank_2 = [[0x2000, 0x2000, 0, 0],
+                    [0x2000, 0x2000, 0, 0],
+                    [0, 0, 0x2000, -0x2000],
+                    [0, 0, -0x2000, 0x2000]]
+    add("rank 2, exact", exact_rank_2)
     return cases
 
 
