@@ -285,20 +285,27 @@ module evd_internal_cell
   // Check the cell loop
 
 `ifndef SYNTHESIS
-  // Arm the checks once the synchronized reset has been seen, so that
-  // unknown or random start states before it report nothing
+  // Arm the checks at the third edge in a row with the synchronized reset
+  // low. The synchronizer's own random start can show it low at the first
+  // two edges, before the reset pin has reached it, so only three lows in a
+  // row prove a reset. Both flags start at fixed values for the same reason.
   logic checks_armed;
   logic [2:0] reset_history;
 
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+  initial begin
+    checks_armed = 1'b0;
+    reset_history = 3'b111;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_history[1:0] === 2'b00) begin
       checks_armed <= 1'b1;
     end
   end
 
   // Hold the loop checks off for three cycles after a reset, because their
   // $past terms would look back across it
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     reset_history <= {reset_history[1:0], rst_n};
   end
 

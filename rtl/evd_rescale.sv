@@ -482,6 +482,7 @@ module evd_rescale
   // Checks
 
   logic            checks_armed;
+  logic [1:0]      reset_history;
   logic [15:0]     r_fresh;
   logic [15:0]     q_fresh;
   logic [3:0]      step_open;
@@ -498,8 +499,17 @@ module evd_rescale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+  // Arm the checks at the third edge in a row with the synchronized reset
+  // low, because a random start of the synchronizer can show it low at the
+  // first two edges, before the reset pin has reached it
+  initial begin
+    checks_armed = 1'b0;
+    reset_history = 2'b11;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (rst_n === 1'b0 && reset_history === 2'b00) begin
       checks_armed <= 1'b1;
     end
   end

@@ -284,10 +284,20 @@ module evd_sched
 `ifndef SYNTHESIS
   // Checks
 
+  // Arm the checks at the third edge in a row with the synchronized reset
+  // low, because a random start of the synchronizer can show it low at the
+  // first two edges, before the reset pin has reached it
   logic checks_armed;
+  logic [1:0] reset_history;
 
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+  initial begin
+    checks_armed = 1'b0;
+    reset_history = 2'b11;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (rst_n === 1'b0 && reset_history === 2'b00) begin
       checks_armed <= 1'b1;
     end
   end
