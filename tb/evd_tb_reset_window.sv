@@ -15,6 +15,14 @@ module evd_tb_reset_window (
   logic second = 1'b1;
   logic seen = 1'b0;
 
+  // Open the window one edge early with +early_window. This is a bad input
+  // for the random-start runs, which must then fail.
+  initial begin
+    if ($test$plusargs("early_window")) begin
+      first = 1'b0;
+    end
+  end
+
   // Mirror the design's two-flop synchronizer
   always @(posedge clock) begin
     first <= reset_n;
