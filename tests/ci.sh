@@ -27,6 +27,8 @@ step() {
 step vectors bash -c 'python3 tests/cases/make_vectors.py && git diff --exit-code -- tb/vectors'
 
 step function make function
+step random-start make random-start
+step random-start-bad make random-start-bad
 step mutants make mutants
 step coverage make coverage
 step flow make ci-flow
