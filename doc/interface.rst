@@ -299,6 +299,15 @@ The first cycle after release. In the first ``clk`` cycle in which
 matrix. In the first ``ring_clk`` cycle in which ``ring_in_ready`` is high
 again, a flit is accepted as a header.
 
+Power-up. The state of a domain, its reset synchronizer included, is
+undefined until its reset has acted, so you must assert both resets at
+power-up. For two cycles of the domain's clock after the pin is asserted,
+every output of the domain is undefined, and a sample at the first or the
+second rising edge can read any value, a handshake output high included.
+From the third rising edge on, the handshake outputs read low as for any
+other reset, and the rest of the state is reset at that edge. A transfer
+that a port takes in those two cycles is discarded by the reset.
+
 Ordering where requests meet
 ----------------------------
 
