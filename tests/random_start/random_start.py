@@ -74,8 +74,12 @@ def main():
         command = arguments.build.format(**fields)
         print(f"RANDOM-START build: {command}", flush=True)
         build_log = arguments.out / "build.log"
-        with build_log.open("w") as log:
-            result = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT)
+        try:
+            with build_log.open("w") as log:
+                result = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT)
+        except OSError as fault:
+            print(f"RANDOM-START FAIL build cannot start: {fault}")
+            return 1
         if result.returncode != 0:
             print(f"RANDOM-START FAIL build, exit code {result.returncode}, see {build_log}")
             return 1
@@ -109,6 +113,9 @@ def main():
                 returncode = result.returncode
             except subprocess.TimeoutExpired:
                 returncode = None
+            except OSError as fault:
+                log.write(f"cannot start the run: {fault}\n")
+                returncode = 127
         seconds = time.monotonic() - began
         log_text = log_path.read_text(errors="replace")
         log_text = log_text.split("\n", 1)[1] if "\n" in log_text else ""
