@@ -40,7 +40,7 @@ random-start: random-start-verilator random-start-simulator
 random-start-bad: random-start-verilator-bad random-start-simulator-bad
 
 # Build the model without C++ optimization, which takes the build from
-# 95 s to 26 s and costs under a second a run
+# 95 s to 26 s, while no run takes much over a second
 VERILATOR_RANDOM_MODEL := $(RANDOM_START_BUILD)/verilator/obj
 VERILATOR_RANDOM_BUILD := verilator --binary --timing --timescale {timescale} -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups $(RANDOM_START_JOBS) \
