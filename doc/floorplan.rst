@@ -18,9 +18,15 @@ edge.
 Outline
 -------
 
-The outline follows from the synthesized area, so you never type it. The
-floorplan stage sums the LEF area of every standard cell in the netlist and
-of the seven macros, divides by the utilization, and takes the width and
+The outline is frozen with the RTL. ``flow/settings.tcl`` gives it as fixed
+numbers: a core of 121.662 x 194.670 um (2,253 sites by 721 rows) in a die
+of 125.982 x 198.990 um. The margin of 2.16 um on every side is a whole
+number of sites, rows and M4 tracks. The sign-off limits hold the die to
+25,070 um2, and the floorplan check fails on any other core or die.
+
+The outline was derived once, from the synthesis of the RTL at commit
+47ef4f1, by summing the LEF area of every standard cell and of the seven
+macros, dividing by the starting utilization, and taking the width and
 height from the aspect ratio:
 
 .. math::
@@ -28,12 +34,8 @@ height from the aspect ratio:
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
    W = \sqrt{A_{core} / 1.6}, \qquad H = 1.6\,W
 
-W is rounded to whole sites (0.054 um) and H to whole rows (0.270 um). The
-core sits 2.16 um inside the die on every side, which is a whole number of
-sites, rows and M4 tracks.
-
-The synthesis of the RTL at commit 47ef4f1 gave these figures (``make -f
-Makefile.flow floorplan``, written to ``build/flow/floorplan.rpt``):
+W was rounded to whole sites (0.054 um) and H to whole rows (0.270 um).
+That synthesis gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -49,15 +51,19 @@ Makefile.flow floorplan``, written to ``build/flow/floorplan.rpt``):
    * - core
      - 121.662 x 194.670 um
    * - die
-     - 125.982 x 198.990 um
+     - 125.982 x 198.990 um (25,069.2 um2)
    * - utilization at the floorplan
      - 0.5200
    * - height over width
      - 1.6001
 
-These figures move with every change of the RTL. The layout's own figures
-(utilization after scan, repair and the clock tree) are larger, because scan
-flops and repair buffers are added after the core has been sized.
+The floorplan stage still sums the area of the netlist it reads, and
+``build/flow/floorplan.rpt`` and the stage log give the utilization that it
+reaches in the frozen outline, beside the 0.52 of the freeze. That figure
+moves with every change of the RTL, and the check reports it without
+failing on it. The layout's own figures (utilization after scan, repair and
+the clock tree) are larger, because scan flops and repair buffers are added
+after the floorplan.
 
 Macros
 ------

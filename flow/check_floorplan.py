@@ -6,10 +6,10 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 STREAM_ORDER = (["in_valid", "in_ready", "in_last"] + [f"in_data[{bit}]" for bit in range(63, -1, -1)]
                 + ["out_valid", "out_ready", "out_last"] + [f"out_data[{bit}]" for bit in range(63, -1, -1)])
-UTILIZATION = 0.52
 ASPECT = 1.6
 TOP_SIGNAL_LAYER = "M7"
 TOP_SUPPLY_LAYER = "M9"
@@ -149,10 +149,11 @@ def main():
     parser.add_argument("--scan", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True)
     options = parser.parse_args()
     check = Check()
 
-    for path in (options.definition, options.scan, options.floorplan, options.settings):
+    for path in (options.definition, options.scan, options.floorplan, options.settings, options.limits):
         if not os.path.isfile(path):
             print(f"CHECK FAIL  missing {path}")
             sys.exit(1)
@@ -163,11 +164,14 @@ def main():
     sizes = read_lef_sizes(os.path.join(platform, name) for name in lef_names)
     design = read_def(options.definition)
     outline = read_report(options.floorplan)
+    with open(options.limits, "rb") as handle:
+        goals = {goal["figure"]: goal for goal in tomllib.load(handle).get("goal", [])}
 
     # Settings
     print("CHECK settings", flush=True)
-    check.expect(abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-6, f"utilization setting {settings['core_utilization']}")
-    check.expect(abs(float(settings["core_aspect"]) - ASPECT) < 1e-6, f"aspect setting {settings['core_aspect']}")
+    frozen_width, frozen_height = float(settings["core_width"]), float(settings["core_height"])
+    check.expect(abs(frozen_height / frozen_width - ASPECT) < 0.01, f"frozen core {frozen_width} x {frozen_height} um, "
+                 f"height over width {frozen_height / frozen_width:.4f}")
     check.expect(settings["max_routing_layer"] == TOP_SIGNAL_LAYER, f"top signal layer {settings['max_routing_layer']}")
     check.expect(set(settings["west_layers"]) <= {"M4", "M6"}, f"west pin layers {settings['west_layers']}")
     check.expect(set(settings["south_layers"]) <= {"M5", "M7"}, f"south pin layers {settings['south_layers']}")
@@ -181,13 +185,23 @@ def main():
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + row_height)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+    check.expect(abs(core_width - frozen_width) < 0.06 and abs(core_height - frozen_height) < 0.3,
+                 f"core {core_width:.3f} x {core_height:.3f} um as frozen")
     check.expect(abs(core_width - float(outline["core_width_um"])) < 0.06
                  and abs(core_height - float(outline["core_height_um"])) < 0.3,
-                 f"core {core_width:.3f} x {core_height:.3f} um as derived")
+                 "core as the floorplan report gives it")
     check.expect(abs(core_height / core_width - ASPECT) < 0.01, f"height over width {core_height / core_width:.4f}")
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    margin = float(settings["core_margin"])
+    check.expect(abs(die[2] - die[0] - frozen_width - 2 * margin) < 0.002
+                 and abs(die[3] - die[1] - frozen_height - 2 * margin) < 0.002,
+                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {margin} um around the core")
+    if check.expect("die_area_um2" in goals, "die area goal in the limits"):
+        check.expect(die_area <= goals["die_area_um2"]["max"], f"die area {die_area:.1f} um2 within {goals['die_area_um2']['max']}")
     used = float(outline["cell_area_um2"]) + float(outline["macro_area_um2"])
-    utilization = used / (core_width * core_height)
-    check.expect(abs(utilization - UTILIZATION) < 0.005, f"utilization at the floorplan {utilization:.4f}")
+    print(f"CHECK info  utilization at the floorplan {used / (core_width * core_height):.4f}, "
+          f"{settings['freeze_utilization']} at the freeze", flush=True)
     short = [row for row in rows if row[2] - row[0] < float(settings["min_row_width"]) - 1e-6]
     check.expect(not short, f"no row under {settings['min_row_width']} um ({len(short)} found)")
 
@@ -268,7 +282,6 @@ def main():
 
     # Pins
     print("CHECK pins", flush=True)
-    die = design["die"]
     pins = design["pins"]
     missing = [name for name in STREAM_ORDER if name not in pins or "y" not in pins[name]]
     check.expect(not missing, f"stream pins placed ({len(missing)} missing)")

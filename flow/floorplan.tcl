@@ -27,10 +27,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive the outline from the utilization and the aspect ratio
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+# Lay out the frozen outline, which must fall on whole sites and rows
+foreach {length step} [list $core_width $site_width $core_height $row_height $core_margin $site_width $core_margin $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} { flow_fail "outline length $length is not a whole number of $step um steps" }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -44,8 +44,8 @@ set core_bottom [flow_um [$core yMin]]
 set core_right [flow_um [$core xMax]]
 set core_top [flow_um [$core yMax]]
 set utilization [expr {($cell_area + $macro_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]
-puts [format "FLOW outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.4f" \
-  $cell_area $macro_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $utilization]
+puts [format "FLOW outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.4f (%.4f at the freeze)" \
+  $cell_area $macro_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $utilization $freeze_utilization]
 
 # Find the macros by master and unit
 set srams [flow_macros $sram_master]
@@ -335,6 +335,8 @@ puts $report [format "cell_area_um2 %.3f" $cell_area]
 puts $report [format "macro_area_um2 %.3f" $macro_area]
 puts $report [format "core_width_um %.3f" [expr {$core_right - $core_left}]]
 puts $report [format "core_height_um %.3f" [expr {$core_top - $core_bottom}]]
+puts $report [format "die_width_um %.3f" $die_width]
+puts $report [format "die_height_um %.3f" $die_height]
 puts $report [format "utilization %.4f" $utilization]
 puts $report "sram_layout $sram_layout"
 close $report

@@ -6,10 +6,11 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICG
 set synth_effort medium
 set synth_slvt_price 0.25
 
-# Floorplan
-set core_utilization 0.52
-set core_aspect 1.6
+# Floorplan, with the outline frozen with the RTL
+set core_width 121.662
+set core_height 194.670
 set core_margin 2.16
+set freeze_utilization 0.52
 set sram_master fakeram_256x64
 set regfile_master fakeregfile_64x64
 set macro_spacing 1.0

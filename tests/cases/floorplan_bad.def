@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN evd ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100000 150000 ) ;
+DIEAREA ( 0 0 ) ( 100000 251000 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1772 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 50000 FS DO 1772 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 20000 100000 N DO 185 BY 1 STEP 54 0 ;
