@@ -78,3 +78,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_solution"
 max = 384
+
+# outline frozen with the RTL: the die that 52% starting utilization gave at 1.6:1 (125.982 x 198.990 um)
+[[goal]]
+figure = "die_area_um2"
+max = 25070
