@@ -401,14 +401,15 @@ def trace_table(args):
     # run one iteration past 32 so that the trace holds B_32
     trace = []
     evd_model.solve(quantized, 33, trace)
-    print(f"{'N':>3s} {'b(strong, weak)':>15s} {'b(weak, strong)':>15s} {'weak':>6s} {'orthog':>7s}")
+    print(f"{'N':>3s} {'b(strong)':>9s} {'b(weak)':>7s} {'b(strong, weak)':>15s} {'b(weak, strong)':>15s} "
+          f"{'weak':>6s} {'orthog':>7s}")
     for count in range(1, 33):
         b = trace[count]["a"]
         strong, weak = sorted(range(4), key=lambda m: -b[m][m])[:2]
         values, vectors, _ = engine(quantized, (count,))[count]
         _, angle, _, orthogonality, _ = measure(reference, values, vectors, single_target)
-        print(f"{count:3d} {b[strong][weak]:15d} {b[weak][strong]:15d} {angle:6.2f} {orthogonality:7.1e}",
-              flush=True)
+        print(f"{count:3d} {b[strong][strong]:9d} {b[weak][weak]:7d} {b[strong][weak]:15d} {b[weak][strong]:15d} "
+              f"{angle:6.2f} {orthogonality:7.1e}", flush=True)
 
 
 def main():
