@@ -168,12 +168,13 @@ weak target is 1.11 degrees off at 16 iterations, within its aim of 3. No
 solution of any case saturates.
 
 In rank 1 the eigenvalue error stays at 5.2e-4 from 16 iterations on,
-while floating point reaches 1.3e-5 at 32. The emulation of the
-weak-target case below shows a likely cause when it rounds q alone (an
+while floating point reaches 1.3e-5 at 32. The emulation of the weak-
+target case below shows a likely cause when it rounds q alone (an
 eigenvalue error of 4.58e-4 at 16 iterations and 9.42e-4 at 32). The
 diagonal of Q saturates just below one (1 - 2^-15), and the strong
-eigenvalue loses about one LSB per iteration. In the engine the loss stops after a few iterations, since the
-figure is the same at 16 and 32. This case has no aim.
+eigenvalue loses about one LSB per iteration. In the engine the loss stops
+after a few iterations, since the figure is the same at 16 and 32. This
+case has no aim.
 
 Comparison with floating point
 ------------------------------
@@ -552,20 +553,20 @@ weak-target case. Every row except "engine" and "engine wide-u"
 is the emulation.
 
 The row exponents were rejected because in the emulation a single target
-at 30 dB comes out up to 18 degrees off. ``python3 model/study.py --trials 20 --sources
---format row-exponent --case one`` puts nearly all of it on the storage of
-U, with 19.30 degrees at 30 dB and 2.51 at 10 dB from that rounding alone.
-A row with a large pivot holds its off-diagonal elements only to 2^-16
-absolute in 16 bits, and against the small pivots of the rows below
-(a condition number of up to 0.5 / 2^-8 = 128) that is too coarse. The
-block exponent cannot help a row whose own pivot is large.
+at 30 dB comes out up to 18 degrees off. ``python3 model/study.py --trials
+20 --sources --format row-exponent --case one`` puts nearly all of it on
+the storage of U, with 19.30 degrees at 30 dB and 2.51 at 10 dB from that
+rounding alone. A row with a large pivot holds its off-diagonal elements
+only to 2^-16 absolute in 16 bits, and against the small pivots of the
+rows below (a condition number of up to 0.5 / 2^-8 = 128) that is too
+coarse. The block exponent cannot help a row whose own pivot is large.
 
-The wide U removes that error (0.79 degrees in the bit-exact model), but the weak target misses
-its aim in the bit-exact model with 3.79 degrees at 16 iterations, and
-reaches 10.73 at 32. The emulation of the same format gives 2.09 and 6.17,
-so it understates this format's error. The committed format meets every
-aim in the bit-exact model, and in this table its emulation agrees with
-the engine to within 0.31 degrees.
+The wide U removes that error (0.79 degrees in the bit-exact model), but
+the weak target misses its aim in the bit-exact model with 3.79 degrees at
+16 iterations, and reaches 10.73 at 32. The emulation of the same format
+gives 2.09 and 6.17, so it understates this format's error. The committed
+format meets every aim in the bit-exact model, and in this table its
+emulation agrees with the engine to within 0.31 degrees.
 
 Limitations
 -----------
