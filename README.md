@@ -87,6 +87,10 @@ with their versions and the step each runs in
 RTL freeze is declared at commit 47ef4f1. Every later RTL change must
 cite a report, a review finding or a failing test.
 
+Closed since the freeze: the bench runs from random two-state starts
+(`make random-start`, eight seeds in each simulator, in CI); the RTL
+assertions arm only once each domain's synchronized reset has been seen.
+
 Open, and listed in `signoff/pending`:
 
 - The diagonal shift mu = 2^-4 slows the separation of a weak target from
@@ -97,7 +101,5 @@ Open, and listed in `signoff/pending`:
 - The register copies of the clone stage are folded into their originals
   by a structural check before the equivalence proof (runs/equivalence.rst),
   so the copies themselves are not proved by the checker.
-- From a random two-state start, an RTL assertion can fire before the
-  reset has acted. Four-state runs and the netlist runs pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
