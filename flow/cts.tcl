@@ -27,15 +27,26 @@ set tree_options {}
 if {[info exists ::env(FLOW_CTS_HOOK)]} { source $::env(FLOW_CTS_HOOK) }
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size $clock_cluster \
   -apply_ndr root_only {*}$tree_options
-detailed_placement
 
-# Fix each root where it stands, by its pin on the south edge
+# Move each root over its pin on the south edge, since the tree builder places it by its loads
 set root_reach 25.0
+set roots {}
 foreach port {clk ring_clk} {
   set bterm [$block findBTerm $port]
   set loads [[$bterm getNet] getITerms]
   if {[llength $loads] != 1} { flow_fail "$port drives [llength $loads] pins, not one root buffer" }
   set root [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set width [[$root getMaster] getWidth]
+  set core [$block getCoreArea]
+  $root setLocation [expr {([$pin xMin] + [$pin xMax] - $width) / 2}] [$core yMin]
+  lappend roots $port $root
+}
+detailed_placement
+
+# Fix each root where it stands
+foreach {port root} $roots {
+  set bterm [$block findBTerm $port]
   $root setPlacementStatus FIRM
   set pin [$bterm getBBox]
   set cell [$root getBBox]
