@@ -263,16 +263,16 @@ def q_factors(u, f):
 
 
 def q_pass(rows, u, f, fq):
-    """Solve q R = a for every row a; returns Q as rows."""
+    """Solve q R = a for every row a; returns Q as rows, in Q2.14 so that it holds 1."""
     q_rows = []
     for row in rows:
         x = list(row)
         q = [0] * 4
         for m in range(4):
-            q[m] = scale(x[m], fq[m], 23)[0]
+            q[m] = scale(x[m], fq[m], 24)[0]
             for j in range(m + 1, 4):
                 r = scale(u[m][j], f[m], 23)[0]
-                x[j] = sat16(round_shift((x[j] << 15) - q[m] * r, 15))
+                x[j] = sat16(round_shift((x[j] << 15) - 2 * q[m] * r, 15))
         q_rows.append(q)
     return q_rows
 
@@ -285,7 +285,7 @@ def r_pass(q_rows, u, f, stats):
             total = 0
             for l in range(m, 4):
                 total += u[m][l] * q_rows[l][j]
-            rounded, hit = saturate(round_shift(total, 38 - (SUM_BITS - 1)), SUM_BITS)
+            rounded, hit = saturate(round_shift(total, 37 - (SUM_BITS - 1)), SUM_BITS)
             mantissa, exponent = f[m]
             value, hit2 = saturate(round_shift(rounded * mantissa, SUM_BITS - 1 - exponent))
             if hit or hit2:
@@ -295,14 +295,14 @@ def r_pass(q_rows, u, f, stats):
 
 
 def accumulate(v_rows, q_rows, first, stats):
-    """V Q, with V taken as the identity on the first iteration."""
+    """V Q in Q2.14, with V taken as the identity on the first iteration."""
     if first:
         return [list(r) for r in q_rows]
     result = [[0] * 4 for _ in range(4)]
     for i in range(4):
         for j in range(4):
             total = sum(v_rows[i][l] * q_rows[l][j] for l in range(4))
-            value, hit = saturate(round_shift(total, 15))
+            value, hit = saturate(round_shift(total, 14))
             if hit:
                 stats.saturated = True
             result[i][j] = value
@@ -326,9 +326,9 @@ def load(matrix):
 
 
 def unload(value):
-    """lambda = (b - mu) / c, with 1/c taken as 1 + 2^-5 + 2^-10 + 2^-15."""
-    scale = sum(1 << (3 * LOAD_SHIFT - LOAD_SHIFT * n) for n in range(4))
-    return sat16(round_shift((value - MU) * scale, 3 * LOAD_SHIFT))
+    """lambda = (b - mu) / c, with 1/c taken as 1 + 2^-5 + 2^-10 + 2^-15 + 2^-20."""
+    scale = sum(1 << (4 * LOAD_SHIFT - LOAD_SHIFT * n) for n in range(5))
+    return sat16(round_shift((value - MU) * scale, 4 * LOAD_SHIFT))
 
 
 def clamp_iterations(count):
@@ -351,7 +351,7 @@ def solve(matrix, iterations=ITER_RESET, trace=None):
             trace.append({"a": a, "u": u, "f": f, "q": q})
         a = a_next
     eigenvalues = [unload(a[m][m]) for m in range(4)]
-    eigenvectors = [[v[i][k] for i in range(4)] for k in range(4)]
+    eigenvectors = [[sat16(v[i][k] << 1) for i in range(4)] for k in range(4)]
     return eigenvalues, eigenvectors, stats.saturated
 
 

@@ -28,28 +28,28 @@ module evd_array
   // Connect the cells
 
   logic                       bc1_east_valid;
-  logic signed [15:0]         bc1_east_rotation;
+  logic signed [16:0]         bc1_east_rotation;
   logic signed [31:0]         bc1_east_k;
   logic signed [SUM_BITS-1:0] bc1_east_sum;
   logic [15:0]                bc1_weight_mantissa;
   logic [3:0]                 bc1_weight_exponent;
 
   logic                       bc2_east_valid;
-  logic signed [15:0]         bc2_east_rotation;
+  logic signed [16:0]         bc2_east_rotation;
   logic signed [31:0]         bc2_east_k;
   logic signed [SUM_BITS-1:0] bc2_east_sum;
   logic [15:0]                bc2_weight_mantissa;
   logic [3:0]                 bc2_weight_exponent;
 
   logic                       bc3_east_valid;
-  logic signed [15:0]         bc3_east_rotation;
+  logic signed [16:0]         bc3_east_rotation;
   logic signed [31:0]         bc3_east_k;
   logic signed [SUM_BITS-1:0] bc3_east_sum;
   logic [15:0]                bc3_weight_mantissa;
   logic [3:0]                 bc3_weight_exponent;
 
   logic                       bc4_east_valid;
-  logic signed [15:0]         bc4_east_rotation;
+  logic signed [16:0]         bc4_east_rotation;
   logic signed [31:0]         bc4_east_k;
   logic signed [SUM_BITS-1:0] bc4_east_sum;
   logic [15:0]                bc4_weight_mantissa;
@@ -60,21 +60,21 @@ module evd_array
   logic                       ic12_south_valid;
   logic signed [15:0]         ic12_south_data;
   logic                       ic12_east_valid;
-  logic signed [15:0]         ic12_east_rotation;
+  logic signed [16:0]         ic12_east_rotation;
   logic signed [31:0]         ic12_east_k;
   logic signed [SUM_BITS-1:0] ic12_east_sum;
 
   logic                       ic13_south_valid;
   logic signed [15:0]         ic13_south_data;
   logic                       ic13_east_valid;
-  logic signed [15:0]         ic13_east_rotation;
+  logic signed [16:0]         ic13_east_rotation;
   logic signed [31:0]         ic13_east_k;
   logic signed [SUM_BITS-1:0] ic13_east_sum;
 
   logic                       ic14_south_valid;
   logic signed [15:0]         ic14_south_data;
   logic                       ic14_east_valid;
-  logic signed [15:0]         ic14_east_rotation;
+  logic signed [16:0]         ic14_east_rotation;
   logic signed [31:0]         ic14_east_k;
   logic signed [SUM_BITS-1:0] ic14_east_sum;
   logic                       ic14_sum_valid;
@@ -83,14 +83,14 @@ module evd_array
   logic                       ic23_south_valid;
   logic signed [15:0]         ic23_south_data;
   logic                       ic23_east_valid;
-  logic signed [15:0]         ic23_east_rotation;
+  logic signed [16:0]         ic23_east_rotation;
   logic signed [31:0]         ic23_east_k;
   logic signed [SUM_BITS-1:0] ic23_east_sum;
 
   logic                       ic24_south_valid;
   logic signed [15:0]         ic24_south_data;
   logic                       ic24_east_valid;
-  logic signed [15:0]         ic24_east_rotation;
+  logic signed [16:0]         ic24_east_rotation;
   logic signed [31:0]         ic24_east_k;
   logic signed [SUM_BITS-1:0] ic24_east_sum;
   logic                       ic24_sum_valid;
@@ -99,7 +99,7 @@ module evd_array
   logic                       ic34_south_valid;
   logic signed [15:0]         ic34_south_data;
   logic                       ic34_east_valid;
-  logic signed [15:0]         ic34_east_rotation;
+  logic signed [16:0]         ic34_east_rotation;
   logic signed [31:0]         ic34_east_k;
   logic signed [SUM_BITS-1:0] ic34_east_sum;
   logic                       ic34_sum_valid;
@@ -383,7 +383,8 @@ module evd_array
 
   // Collect the results
 
-  assign q_out = {bc4_east_rotation, bc3_east_rotation, bc2_east_rotation, bc1_east_rotation};
+  // q leaves each boundary doubled, as the internal cells take it
+  assign q_out = {bc4_east_rotation[16:1], bc3_east_rotation[16:1], bc2_east_rotation[16:1], bc1_east_rotation[16:1]};
   assign sum_out = {bc4_east_sum, ic34_east_sum, ic24_east_sum, ic14_east_sum};
   assign sum_valid = {bc4_sum_valid, ic34_sum_valid, ic24_sum_valid, ic14_sum_valid};
   assign sum_slot = {bc4_sum_slot, ic34_sum_slot, ic24_sum_slot, ic14_sum_slot};

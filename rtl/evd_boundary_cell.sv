@@ -18,7 +18,7 @@ module evd_boundary_cell
   input  logic [3:0][3:0]             factor_exponent,
 
   output logic                        east_valid,
-  output logic signed [15:0]          east_rotation,
+  output logic signed [16:0]          east_rotation,
   output logic signed [31:0]          east_k,
   output logic signed [SUM_BITS-1:0]  east_sum,
 
@@ -101,16 +101,12 @@ module evd_boundary_cell
   assign first_next = !phase_next[0];
   assign zero_next = pass_next == PASS_A && phase_next[3:2] == 2'd0;
 
-  // Stages 1 and 3 run on even phases and stages 2 and 4 on odd ones, so each pair shares
-  // multipliers. Every shared multiplier has its own select register to keep the fanout low.
+  // Stages 1 and 2 run on even and odd phases and share the weight multiplier, with a select
+  // register of its own to keep the fanout low
   logic carried_select_q;
-  logic recip_select_q;
-  logic ratio_select_q;
 
   always_ff @(posedge clk) begin
     carried_select_q <= !first_next;
-    recip_select_q <= !first_next;
-    ratio_select_q <= !first_next;
   end
 
   // Hold the slot state behind the group clock gates
@@ -163,7 +159,8 @@ module evd_boundary_cell
 
   logic        recip_bypass;
   logic [23:0] operand_q;
-  logic [4:0]  drop_q;
+  logic [4:0]  q_drop_q;
+  logic [23:0] half_q;
   logic [4:0]  k_exponent_q;
   logic [22:0] u_old_q;
 
@@ -184,15 +181,18 @@ module evd_boundary_cell
             operand_q <= 24'(recip_mantissa_state[slot_next]);
             k_exponent_q <= recip_exponent_state[slot_next];
           end
-          drop_q <= 5'd15;
+          q_drop_q <= 5'd7;
+          half_q <= 24'h4000;
         end
         PASS_Q: begin
           operand_q <= q_factor_mantissa[slot_next];
-          drop_q <= 5'd23 - 5'(factor_exponent[slot_next]);
+          q_drop_q <= 5'd16 - 5'(factor_exponent[slot_next]);
+          half_q <= 24'h800000 >> factor_exponent[slot_next];
         end
         default: begin
           operand_q <= {1'b0, u_state[slot_next]};
-          drop_q <= 5'd0;
+          q_drop_q <= 5'd0;
+          half_q <= '0;
         end
       endcase
       u_old_q <= zero_next ? '0 : u_state[slot_next];
@@ -201,31 +201,34 @@ module evd_boundary_cell
 
   // Form k, q or the first term of the row sum
 
-  logic [23:0]        half_1;
-  logic [23:0]        below_1;
   logic signed [40:0] product_1;
-  logic signed [40:0] rounded_1;
+  logic signed [32:0] q_rounded_1;
+  logic signed [15:0] k_rounded_1;
   logic signed [15:0] q_1;
 
-  assign half_1 = drop_q == 5'd0 ? 24'd0 : 24'd1 << (drop_q - 5'd1);
-  assign below_1 = ~(24'hffffff << drop_q);
+  // Add the half into the product so that one sum rounds it. The half is that of
+  // bit 15 for k in the A pass and of bit 24 - e for q, in Q2.14, in the Q pass, and
+  // none for the row sum of the R pass.
+  assign product_1 = north_data * $signed({1'b0, operand_q}) + $signed({17'd0, half_q});
 
-  // Add the half into the product so that one sum rounds it
-  assign product_1 = north_data * $signed({1'b0, operand_q}) + $signed({17'd0, half_1});
-
-  // Drop the low bits and clear the last bit of a tie
+  // Drop the low bits and clear the last bit of a tie. The Q pass drops 8 + (16 - e)
+  // bits, since its exponent is at most 12.
   always_comb begin
-    rounded_1 = product_1 >>> drop_q;
-    if (drop_q != 5'd0 && (product_1[23:0] & below_1) == '0) begin
-      rounded_1[0] = 1'b0;
+    q_rounded_1 = 33'(product_1 >>> 8) >>> q_drop_q;
+    if ((product_1[24:0] & ~(25'h1ffffff << (5'd8 + q_drop_q))) == '0) begin
+      q_rounded_1[0] = 1'b0;
+    end
+    k_rounded_1 = product_1[30:15];
+    if (product_1[14:0] == '0) begin
+      k_rounded_1[0] = 1'b0;
     end
   end
 
   // Saturate q
   always_comb begin
-    if (rounded_1[40:15] == '0 || rounded_1[40:15] == '1) begin
-      q_1 = rounded_1[15:0];
-    end else if (rounded_1[40]) begin
+    if (q_rounded_1[32:15] == '0 || q_rounded_1[32:15] == '1) begin
+      q_1 = q_rounded_1[15:0];
+    end else if (q_rounded_1[32]) begin
       q_1 = 16'sh8000;
     end else begin
       q_1 = 16'sh7fff;
@@ -236,7 +239,7 @@ module evd_boundary_cell
   logic signed [47:0] k_wide_1;
   logic signed [31:0] k_1;
 
-  assign k_wide_1 = 48'($signed(rounded_1[15:0])) <<< k_exponent_q;
+  assign k_wide_1 = 48'(k_rounded_1) <<< k_exponent_q;
 
   always_comb begin
     if (k_wide_1[47:31] == '0 || k_wide_1[47:31] == '1) begin
@@ -298,11 +301,11 @@ module evd_boundary_cell
     if (north_valid) begin
       case (pass_now)
         PASS_A: begin
-          east_rotation <= p_1;
+          east_rotation <= 17'(p_1);
           east_k <= k_1;
         end
         PASS_Q: begin
-          east_rotation <= q_1;
+          east_rotation <= {q_1, 1'b0};
         end
         default: begin
           east_sum <= SUM_BITS'(product_1);
@@ -347,23 +350,24 @@ module evd_boundary_cell
     end
   end
 
-  // Add w v^2 to u, with the half, and round at bit 22 + e_w
+  // Add w v^2 to u, rounded at bit 22 + e_w. Since u is whole at that bit, the square is
+  // shifted and rounded alone and u is added after the shift, to a tie's even result.
 
   logic signed [47:0] square_2;
-  logic [60:0]        u_sum_2;
-  logic [44:0]        u_below_2;
+  logic [5:0]         drop_2;
+  logic [24:0]        square_high_2;
+  logic               square_half_2;
+  logic               square_sticky_2;
+  logic               square_up_2;
   logic [25:0]        u_rounded_2;
 
   assign square_2 = weighted_2 * v_2;
-  assign u_sum_2 = 61'(square_2[46:0]) + (61'({u_old_2, 1'b1}) << (6'd21 + 6'(weight_exponent_2)));
-  assign u_below_2 = ~({45{1'b1}} << (6'd22 + 6'(weight_exponent_2)));
-
-  always_comb begin
-    u_rounded_2 = 26'(u_sum_2 >> (6'd22 + 6'(weight_exponent_2)));
-    if ((u_sum_2[44:0] & u_below_2) == '0) begin
-      u_rounded_2[0] = 1'b0;
-    end
-  end
+  assign drop_2 = 6'd22 + 6'(weight_exponent_2);
+  assign square_high_2 = 25'(square_2[46:0] >> drop_2);
+  assign square_half_2 = square_2[drop_2 - 6'd1];
+  assign square_sticky_2 = (square_2[46:0] & ~({47{1'b1}} << (drop_2 - 6'd1))) != '0;
+  assign square_up_2 = square_half_2 && (square_sticky_2 || (u_old_2[0] ^ square_high_2[0]));
+  assign u_rounded_2 = 26'(u_old_2) + 26'(square_high_2) + 26'(square_up_2);
 
   assign u_new = u_rounded_2 > 26'h07fffff ? 23'h7fffff : u_rounded_2[22:0];
   assign u_write = valid_2;
@@ -424,43 +428,36 @@ module evd_boundary_cell
   assign seed_3 = RECIP_TABLE[new_mantissa_3[13:8]];
   assign base_exponent_3 = $signed(7'(exponent_sum_3)) - $signed(7'(new_shift_3)) - 7'sd1;
 
-  // Share the Newton multiplier between n = 2 - c y0 in stage 3 and y0 n in stage 4
+  // Form n = 2 - c y0 in stage 3, with c = 2 (u << s). The Newton steps of stages 3 and 4
+  // have multipliers of their own, so that no path runs from stage 3 through stage 4's product.
 
-  logic signed [17:0] newton_left;
-  logic [14:0]        newton_right;
-  logic signed [33:0] newton_product;
+  logic signed [33:0] newton_product_3;
   logic [15:0]        newton_3;
   logic [15:0]        newton_4;
   logic [14:0]        seed_4;
 
-  // Stage 3 adds (~c) y0 + y0, which is -c y0, with c = 2 (u << s)
-  assign newton_left = recip_select_q ? $signed({2'b0, newton_4}) : ~$signed({2'b0, new_mantissa_3, 1'b0});
-  assign newton_right = recip_select_q ? seed_4 : seed_3;
-  assign newton_product = newton_left * $signed({1'b0, newton_right})
-                        + (recip_select_q ? 34'sh4000 : 34'sh8000_4000 + $signed({19'd0, newton_right}));
+  // Add (~c) y0 + y0, which is -c y0
+  assign newton_product_3 = ~$signed({2'b0, new_mantissa_3, 1'b0}) * $signed({1'b0, seed_3})
+                          + 34'sh8000_4000 + $signed({19'd0, seed_3});
 
   always_comb begin
-    newton_3 = newton_product[30:15];
-    if (newton_product[14:0] == '0) begin
+    newton_3 = newton_product_3[30:15];
+    if (newton_product_3[14:0] == '0) begin
       newton_3[0] = 1'b0;
     end
   end
 
-  // Share the ratio multiplier between the carried weight times y0 and that times n
+  // Multiply the carried weight by y0
 
-  logic [14:0] ratio_left;
-  logic [15:0] ratio_right;
-  logic [30:0] ratio_product;
+  logic [30:0] ratio_product_3;
   logic [14:0] partial_3;
   logic [14:0] partial_4;
 
-  assign ratio_left = ratio_select_q ? partial_4 : carried_3;
-  assign ratio_right = ratio_select_q ? newton_4 : {1'b0, seed_3};
-  assign ratio_product = ratio_left * ratio_right + 31'h4000;
+  assign ratio_product_3 = carried_3 * {1'b0, seed_3} + 31'h4000;
 
   always_comb begin
-    partial_3 = ratio_product[29:15];
-    if (ratio_product[14:0] == '0) begin
+    partial_3 = ratio_product_3[29:15];
+    if (ratio_product_3[14:0] == '0) begin
       partial_3[0] = 1'b0;
     end
   end
@@ -492,13 +489,16 @@ module evd_boundary_cell
     end
   end
 
-  // Round the new 1/u
+  // Round the new 1/u = y0 n
 
+  logic [33:0] newton_product_4;
   logic [15:0] recip_rounded_4;
 
+  assign newton_product_4 = newton_4 * seed_4 + 34'h4000;
+
   always_comb begin
-    recip_rounded_4 = newton_product[30:15];
-    if (newton_product[14:0] == '0) begin
+    recip_rounded_4 = newton_product_4[30:15];
+    if (newton_product_4[14:0] == '0) begin
       recip_rounded_4[0] = 1'b0;
     end
   end
@@ -517,13 +517,16 @@ module evd_boundary_cell
 
   // Round the weight ratio and normalize it
 
+  logic [30:0]       ratio_product_4;
   logic [15:0]       ratio_4;
   logic [1:0]        lift_4;
   logic signed [6:0] exponent_4;
 
+  assign ratio_product_4 = partial_4 * newton_4 + 31'h4000;
+
   always_comb begin
-    ratio_4 = ratio_product[30:15];
-    if (ratio_product[14:0] == '0) begin
+    ratio_4 = ratio_product_4[30:15];
+    if (ratio_product_4[14:0] == '0) begin
       ratio_4[0] = 1'b0;
     end
   end

@@ -32,23 +32,23 @@ module evd_column_multiplier
 
   // Round the row sum to Q1.23
 
-  logic signed [26:0] sum_high;
+  logic signed [SUM_BITS-15:0] sum_high;
   logic               sum_round;
-  logic signed [27:0] sum_rounded;
+  logic signed [SUM_BITS-14:0] sum_rounded;
   logic [23:0]        short_sum;
   logic               short_saturated;
   logic [15:0]        short_mantissa;
   logic [3:0]         short_exponent;
 
-  assign sum_high = in_sum[SUM_BITS-1:15];
-  assign sum_round = in_sum[14] & (in_sum[15] | |in_sum[13:0]);
-  assign sum_rounded = 28'(sum_high) + 28'(sum_round);
+  assign sum_high = in_sum[SUM_BITS-1:14];
+  assign sum_round = in_sum[13] & (in_sum[14] | |in_sum[12:0]);
+  assign sum_rounded = (SUM_BITS-13)'(sum_high) + (SUM_BITS-13)'(sum_round);
 
   always_ff @(posedge clk) begin
-    if (sum_rounded > 28'sh07fffff) begin
+    if (sum_rounded > (SUM_BITS-13)'(24'sh7fffff)) begin
       short_sum <= 24'h7fffff;
       short_saturated <= 1'b1;
-    end else if (sum_rounded < -28'sh0800000) begin
+    end else if (sum_rounded < (SUM_BITS-13)'(24'sh800000)) begin
       short_sum <= 24'h800000;
       short_saturated <= 1'b1;
     end else begin

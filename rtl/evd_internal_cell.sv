@@ -14,7 +14,7 @@ module evd_internal_cell
   input  logic                        north_valid,
   input  logic signed [15:0]          north_data,
   input  logic                        west_valid,
-  input  logic signed [15:0]          west_rotation,
+  input  logic signed [16:0]          west_rotation,
   input  logic signed [31:0]          west_k,
   input  logic signed [SUM_BITS-1:0]  west_sum,
   input  logic [3:0][15:0]            factor_mantissa,
@@ -23,7 +23,7 @@ module evd_internal_cell
   output logic                        south_valid,
   output logic signed [15:0]          south_data,
   output logic                        east_valid,
-  output logic signed [15:0]          east_rotation,
+  output logic signed [16:0]          east_rotation,
   output logic signed [31:0]          east_k,
   output logic signed [SUM_BITS-1:0]  east_sum,
 
@@ -98,18 +98,26 @@ module evd_internal_cell
     second_q_q <= second_q_next;
   end
 
-  // Give each operand mux its own copy of the selects to keep the fanout low
+  // Give each byte of each operand mux its own copy of the selects to keep the fanout low
 
-  logic [3:0] multiplicand_select_q;
-  logic [2:0] multiplier_select_q;
-  logic [4:0] addend_select_q;
-  logic       subtract_q;
+  logic [3:0][3:0] multiplicand_select_q;
+  logic [2:0][2:0] multiplier_select_q;
+  logic [7:0][4:0] addend_select_q;
+  logic [6:0]      subtract_q;
 
   always_ff @(posedge clk) begin
-    multiplicand_select_q <= {!first_next, first_r_next, first_q_next, first_a_next};
-    multiplier_select_q <= {second_q_next, second_a_next, first_next};
-    addend_select_q <= {second_q_next, second_a_next, first_r_next, first_q_next, first_a_next};
-    subtract_q <= first_a_next || second_q_next;
+    for (int copy = 0; copy < 4; copy++) begin
+      multiplicand_select_q[copy] <= {!first_next, first_r_next, first_q_next, first_a_next};
+    end
+    for (int copy = 0; copy < 3; copy++) begin
+      multiplier_select_q[copy] <= {second_q_next, second_a_next, first_next};
+    end
+    for (int copy = 0; copy < 8; copy++) begin
+      addend_select_q[copy] <= {second_q_next, second_a_next, first_r_next, first_q_next, first_a_next};
+    end
+    for (int copy = 0; copy < 7; copy++) begin
+      subtract_q[copy] <= first_a_next || second_q_next;
+    end
   end
 
   // Hold the slot state behind the group clock gates
@@ -177,20 +185,44 @@ module evd_internal_cell
 
   assign row_valid = north_valid && west_valid;
 
+  logic signed [31:0] north_wide;
+  logic signed [31:0] rotation_wide;
+  logic signed [23:0] held_wide;
+  logic signed [23:0] result_wide;
+  logic signed [56:0] north_addend;
+  logic signed [56:0] sum_addend;
+  logic signed [56:0] u_addend;
+  logic signed [56:0] held_addend;
+
+  assign north_wide = 32'(north_data);
+  assign rotation_wide = 32'(east_rotation);
+  assign held_wide = {held_data, 8'd0};
+  assign result_wide = {first_result_q, 8'd0};
+  assign north_addend = {34'(north_data), 23'h400000};
+  assign sum_addend = 57'(west_sum);
+  assign u_addend = {42'(u_read_q), 15'h4000};
+  assign held_addend = {34'(held_data), 23'h400000};
+
   // The selects are exclusive, so each operand is a plain and-or
   always_comb begin
-    multiplicand = ({32{multiplicand_select_q[0]}} & west_k)
-                 | ({32{multiplicand_select_q[1]}} & factor_q)
-                 | ({32{multiplicand_select_q[2]}} & 32'(north_data))
-                 | ({32{multiplicand_select_q[3]}} & 32'(east_rotation));
-    multiplier = ({U_BITS{multiplier_select_q[0]}} & u_read_q)
-               | ({U_BITS{multiplier_select_q[1]}} & {held_data, 8'd0})
-               | ({U_BITS{multiplier_select_q[2]}} & {first_result_q, 8'd0});
-    addend = ({57{addend_select_q[0]}} & {34'(north_data), 23'h400000})
-           | ({57{addend_select_q[1]}} & 57'h400000)
-           | ({57{addend_select_q[2]}} & 57'(west_sum))
-           | ({57{addend_select_q[3]}} & {42'(u_read_q), 15'h4000})
-           | ({57{addend_select_q[4]}} & {34'(held_data), 23'h400000});
+    for (int b = 0; b < 32; b++) begin
+      multiplicand[b] = (multiplicand_select_q[b / 8][0] & west_k[b])
+                      | (multiplicand_select_q[b / 8][1] & factor_q[b])
+                      | (multiplicand_select_q[b / 8][2] & north_wide[b])
+                      | (multiplicand_select_q[b / 8][3] & rotation_wide[b]);
+    end
+    for (int b = 0; b < U_BITS; b++) begin
+      multiplier[b] = (multiplier_select_q[b / 8][0] & u_read_q[b])
+                    | (multiplier_select_q[b / 8][1] & held_wide[b])
+                    | (multiplier_select_q[b / 8][2] & result_wide[b]);
+    end
+    for (int b = 0; b < 57; b++) begin
+      addend[b] = (addend_select_q[b / 8][0] & north_addend[b])
+                | (addend_select_q[b / 8][1] & (b == 22))
+                | (addend_select_q[b / 8][2] & sum_addend[b])
+                | (addend_select_q[b / 8][3] & u_addend[b])
+                | (addend_select_q[b / 8][4] & held_addend[b]);
+    end
   end
 
   // Multiply and add in one sum in units of 2^-38, rounding with ties to even at bit 23
@@ -202,8 +234,19 @@ module evd_internal_cell
   logic signed [41:0] u_rounded;
 
   // A subtraction adds (~m) u + u, which is -(m u)
-  assign signed_multiplicand = subtract_q ? ~multiplicand : multiplicand;
-  assign total = addend + signed_multiplicand * multiplier + (subtract_q ? 57'(multiplier) : 57'sd0);
+  logic signed [56:0] correction;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      signed_multiplicand[b] = multiplicand[b] ^ subtract_q[b / 8];
+    end
+    correction = 57'(multiplier);
+    for (int b = 0; b < 57; b++) begin
+      correction[b] = correction[b] & subtract_q[4 + (b < 8 ? 0 : (b < 16 ? 1 : 2))];
+    end
+  end
+
+  assign total = addend + signed_multiplicand * multiplier + correction;
 
   // Clear the last bit of a tie
   always_comb begin
@@ -328,7 +371,7 @@ module evd_internal_cell
 
   logic read_strobe;
 
-  assign read_strobe = row_valid && multiplicand_select_q[0];
+  assign read_strobe = row_valid && multiplicand_select_q[0][0];
 
   always_ff @(posedge clk) begin
     if (checks_armed === 1'b1 && rst_n === 1'b1) begin

@@ -98,18 +98,19 @@ module evd_obuf
   logic [7:0]  bank1_address;
   logic [63:0] bank1_read_data;
 
-  // Eigenvalue (b - mu) / c from a diagonal element of B, with 1/c as 1 + 2^-5 + 2^-10 + 2^-15
-  localparam logic [15:0] UNLOAD_SCALE = 16'd33825;
+  // Eigenvalue (b - mu) / c from a diagonal element of B, with 1/c as
+  // 1 + 2^-5 + 2^-10 + 2^-15 + 2^-20
+  localparam logic [20:0] UNLOAD_SCALE = 21'd1082401;
 
   function automatic logic [15:0] eigenvalue(input logic signed [15:0] diagonal);
     logic signed [16:0] shifted;
-    logic signed [33:0] product;
+    logic signed [38:0] product;
     logic signed [18:0] quotient;
     logic               round_up;
     shifted = 17'(diagonal) - 17'(MU);
-    product = 34'(shifted) * $signed({1'b0, UNLOAD_SCALE});
-    round_up = product[14] && (product[13:0] != '0 || product[15]);
-    quotient = 19'(product[33:15]) + 19'(round_up);
+    product = 39'(shifted) * $signed({1'b0, UNLOAD_SCALE});
+    round_up = product[19] && (product[18:0] != '0 || product[20]);
+    quotient = 19'(product[38:20]) + 19'(round_up);
     if (quotient > 19'sd32767) begin
       return 16'h7FFF;
     end
@@ -119,11 +120,19 @@ module evd_obuf
     return quotient[15:0];
   endfunction
 
+  // Q1.15 eigenvector element from V in Q2.14, saturated
+  function automatic logic [15:0] vector_element(input logic signed [15:0] value);
+    if (value[15] != value[14]) begin
+      return value[15] ? 16'h8000 : 16'h7FFF;
+    end
+    return {value[14:0], 1'b0};
+  endfunction
+
   // Column of V from its four rows
   function automatic logic [63:0] column(input logic [3:0][63:0] rows, input logic [1:0] index);
     logic [63:0] word;
     for (int row = 0; row < 4; row++) begin
-      word[16*row +: 16] = rows[row][16*index +: 16];
+      word[16*row +: 16] = vector_element(rows[row][16*index +: 16]);
     end
     return word;
   endfunction

@@ -172,68 +172,79 @@ module evd_rescale
   assign factor_mantissa = factor_q_mantissa;
   assign factor_exponent = factor_q_exponent;
 
-  // Q-pass factor g = f (2 - u f^2), three stages behind f. With u = n 2^-2s for the
+  // Q-pass factor g = f (2 - u f^2), five stages behind f. With u = n 2^-2s for the
   // shifted value n and f = y 2^(s+1), u f^2 is n y^2 / 2^28 in Q1.23.
 
-  logic        square_valid;
-  logic [31:0] factor_square;
-  logic [15:0] square_mantissa;
-  logic [22:0] square_normal;
-  logic [3:0]  square_target;
+  logic [4:0]       g_valid;
+  logic [4:0][3:0]  g_target;
+  logic [3:0][15:0] g_mantissa;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
+      g_valid <= '0;
     end else begin
-      square_valid <= root_valid;
+      g_valid <= {g_valid[3:0], root_valid};
     end
   end
+
+  always_ff @(posedge clk) begin
+    g_target <= {g_target[3:0], root_target};
+    g_mantissa <= {g_mantissa[2:0], root_mantissa};
+  end
+
+  // Square y
+  logic [31:0] factor_square;
+  logic [22:0] square_normal;
 
   always_ff @(posedge clk) begin
     factor_square <= root_mantissa * root_mantissa;
-    square_mantissa <= root_mantissa;
     square_normal <= root_normal;
-    square_target <= root_target;
   end
 
-  logic        check_valid;
+  // Multiply by n in two halves
+  logic [42:0] check_low;
+  logic [42:0] check_high;
+
+  always_ff @(posedge clk) begin
+    check_low <= square_normal[11:0] * factor_square;
+    check_high <= square_normal[22:12] * factor_square;
+  end
+
   logic [54:0] check_full;
-  logic [15:0] check_mantissa;
-  logic [3:0]  check_target;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_valid <= 1'b0;
-    end else begin
-      check_valid <= square_valid;
-    end
+    check_full <= 55'(check_low) + (55'(check_high) << 12);
   end
 
-  always_ff @(posedge clk) begin
-    check_full <= square_normal * factor_square;
-    check_mantissa <= square_mantissa;
-    check_target <= square_target;
-  end
-
+  // Round u f^2 to Q1.23 and subtract it from 2
   logic [26:0] check_rounded;
   logic        check_up;
   logic [25:0] correction;
+
+  assign check_up = check_full[27] && (check_full[26:0] != '0 || check_full[28]);
+  assign check_rounded = check_full[54:28] + 27'(check_up);
+
+  always_ff @(posedge clk) begin
+    correction <= 26'(27'd1 << 24) - 26'(check_rounded);
+  end
+
+  // Multiply by y and round to Q1.23
   logic [41:0] corrected_full;
   logic        corrected_up;
   logic [23:0] corrected;
 
-  assign check_up = check_full[27] && (check_full[26:0] != '0 || check_full[28]);
-  assign check_rounded = check_full[54:28] + 27'(check_up);
-  assign correction = 26'(27'd1 << 24) - 26'(check_rounded);
-  assign corrected_full = check_mantissa * correction;
+  always_ff @(posedge clk) begin
+    corrected_full <= g_mantissa[3] * correction;
+  end
+
   assign corrected_up = corrected_full[14] && (corrected_full[13:0] != '0 || corrected_full[15]);
   assign corrected = 24'(corrected_full[41:15]) + 24'(corrected_up);
 
   logic [3:0][3:0][23:0] q_factor_q;
 
   always_ff @(posedge clk) begin
-    if (check_valid) begin
-      q_factor_q[check_target[1:0]][check_target[3:2]] <= corrected;
+    if (g_valid[4]) begin
+      q_factor_q[g_target[4][1:0]][g_target[4][3:2]] <= corrected;
     end
   end
 

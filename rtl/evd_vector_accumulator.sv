@@ -59,7 +59,7 @@ module evd_vector_accumulator #(
 
   // Form the four products
 
-  // V_0 is the identity, which Q1.15 cannot hold, so the first iteration passes q_ij through as q_ij 2^15.
+  // V_0 is the identity, so the first iteration passes q_ij through as q_ij 2^14.
   logic signed [31:0] product [4];
 
   always_ff @(posedge clk) begin
@@ -67,7 +67,7 @@ module evd_vector_accumulator #(
       if (!first) begin
         product[l] <= $signed(vector[16 * l +: 16]) * $signed(column[16 * l +: 16]);
       end else if (row == 2'(l)) begin
-        product[l] <= 32'($signed(column[16 * l +: 16])) <<< 15;
+        product[l] <= 32'($signed(column[16 * l +: 16])) <<< 14;
       end else begin
         product[l] <= '0;
       end
@@ -82,19 +82,19 @@ module evd_vector_accumulator #(
     total <= 34'(product[0]) + 34'(product[1]) + 34'(product[2]) + 34'(product[3]);
   end
 
-  // Round to Q1.15 and saturate
+  // Round to Q2.14 and saturate
 
   logic               total_round;
-  logic signed [18:0] total_rounded;
+  logic signed [19:0] total_rounded;
 
-  assign total_round = total[14] & (total[15] | |total[13:0]);
-  assign total_rounded = 19'(total[33:15]) + 19'(total_round);
+  assign total_round = total[13] & (total[14] | |total[12:0]);
+  assign total_rounded = 20'(total[33:14]) + 20'(total_round);
 
   always_ff @(posedge clk) begin
-    if (total_rounded > 19'sh07fff) begin
+    if (total_rounded > 20'sh07fff) begin
       out_value <= 16'h7fff;
       out_saturated <= 1'b1;
-    end else if (total_rounded < -19'sh08000) begin
+    end else if (total_rounded < -20'sh08000) begin
       out_value <= 16'h8000;
       out_saturated <= 1'b1;
     end else begin
