@@ -111,17 +111,23 @@ Number formats
    * - quantity
      - format
      - range
-   * - A, B, Q, V, v, x, r elements
+   * - A, B, v, x, r elements, eigenvectors at the output
      - Q1.15, 16-bit signed
      - [-1, 1 - 2^-15]
+   * - Q and V elements
+     - Q2.14, 16-bit signed, so that they hold 1
+     - [-2, 2 - 2^-14]
    * - U elements
      - Q1.23, 24-bit signed (u_mm is never negative)
      - [-1, 1 - 2^-23]
    * - weight w
      - mantissa 16-bit unsigned Q1.15, exponent 0 to 15
      - w = m 2^-e, m in [0x4000, 0x8000], or zero
-   * - 1/u, f
-     - mantissa 16-bit unsigned Q1.15, exponent
+   * - 1/u
+     - mantissa 16-bit unsigned Q1.15, exponent 1 to 23 (0 for u = 0)
+     - value = m 2^e, m in [0x4000, 0x8000]
+   * - f
+     - mantissa 16-bit unsigned Q1.15, exponent 1 to 12 (0 for u = 0)
      - value = m 2^e, m in [0x4000, 0x8000]
    * - g
      - mantissa 24-bit unsigned Q1.23, exponent of f
@@ -131,14 +137,23 @@ Number formats
        m 2^e, saturated
      - [-2^16, 2^16 - 2^-15]
    * - R-pass row sum
-     - exact product sum, then Q1.23, 24-bit signed
+     - exact sum in units of 2^-37 (42 bits), then Q1.23, 24-bit signed
      - [-1, 1 - 2^-23]
 
 Rounding. Every operation forms its products and sums exactly and rounds
 once, to nearest with ties to even, then saturates to its format. A
 product by a value with an exponent is shifted as part of that one
-rounding. The R-pass row sum is rounded to Q1.23 and then scaled by f
-with a second rounding, and the eigenvector product sum is rounded once.
+rounding. Three steps round twice, as stated below: the R-pass row sum is
+rounded to Q1.23 and then scaled by f; k is rounded to Q1.15 and then
+shifted by its exponent; and the weight ratio h is rounded after each of
+its three products. The tables take the top 15 bits of u and drop the
+rest. These are approximations inside the factorization, which the model
+defines bit for bit.
+
+The formats are wider than the 16 bits of the data inside the array (U,
+g, k and the row sum) because a 16-bit U limits the precision of R
+against the small pivots that the shift 2^-7 allows (design review, row
+12). Every value that crosses a port or a buffer is 16 bits wide.
 
 Tables
 ~~~~~~
@@ -161,8 +176,9 @@ Newton step follows: t = round(round(y0^2 / 2^15) m / 2^13), y =
 min(round(y0 (3 2^15 - t) / 2^16), 0x8000), and f = y 2^(s/2 + 1). u = 0
 gives f = 0.
 
-Q-pass factor, in the rescale unit. For f = (y, e), t = round(u y^2 2^(2e)
-/ 2^30) is u f^2 in Q1.23, and g = (round(y (2^24 - t) / 2^15), e). f = 0
+Q-pass factor, in the rescale unit, five stages behind f. For f = (y, e),
+t = round(u y^2 2^(2e) / 2^30) is u f^2 in Q1.23, and g = (round(y (2^24 -
+t) / 2^15), e). f = 0
 gives g = 0. The mantissa of g needs no saturation, since u f^2 lies
 within 2^-12 of 1 and m lies in [0x400000, 0x800000].
 
@@ -192,26 +208,35 @@ Internal cell
 A pass: v' = sat(round((v 2^23 - K u) / 2^23)) and u' = sat24(round((u
 2^7 + p v) / 2^7)), where K is the 32-bit product of k.
 
-Q pass: the boundary emits q_m = sat(round(x_m y_g / 2^(23 - e_g))) for
-g_m = (y_g, e_g). The internal cell forms r = sat(round(u y_f /
-2^(23 - e_f))) for f_m = (y_f, e_f) and x' = sat(round((x 2^15 - q_m r) /
-2^15)).
+Q pass: the boundary emits q_m = sat(round(x_m y_g / 2^(24 - e_g))) in
+Q2.14 for g_m = (y_g, e_g). The internal cell forms r = sat(round(u y_f /
+2^(23 - e_f))) for f_m = (y_f, e_f) and x' = sat(round((x 2^15 - 2 q_m r)
+/ 2^15)).
 
 R pass: each cell adds u q exactly to the row sum that passes it, in
-units of 2^-38.
+units of 2^-37.
 
 Rescale
 ~~~~~~~
 
-Column multiplier m: s = sat24(round(sum / 2^15)), then b = sat(round(s
+Column multiplier m: s = sat24(round(sum / 2^14)), then b = sat(round(s
 y_f / 2^(23 - e_f))). Eigenvector accumulation: element (i, j) of V_k+1 is
-sat(round(sum_l v_il q_lj / 2^15)). On iteration 0 it is q_ij, since V_0 is
-the identity, which Q1.15 cannot hold. A saturation in either sets the
+sat(round(sum_l v_il q_lj / 2^14)) in Q2.14. On iteration 0 it is q_ij,
+since V_0 is the identity. A saturation in either sets the
 solution's saturation flag, which ``SAT_COUNT`` counts.
 
 Input and output conversion. b_ij = sat(round(31 a_ij / 32) + mu [i = j])
-with mu = 0x0100, and lambda_m = sat(round((b_mm - 0x0100) (2^15 + 2^10 +
-2^5 + 1) / 2^15)), which divides by c to within 2^-20.
+with mu = 0x0100, and lambda_m = sat(round((b_mm - 0x0100) (2^20 + 2^15 +
+2^10 + 2^5 + 1) / 2^20)), which rounds (b_mm - mu) / c correctly for every
+b_mm. An eigenvector element v leaves as sat(2 v) in Q1.15. Neither
+conversion sets the saturation flag: a rank-1 unit-trace input has lambda
+= 1, which leaves as 0x7FFF.
+
+The inputs are covariance matrices, positive semidefinite with unit
+trace, so every leading block of B is positive definite and no boundary
+meets a zero pivot. Saturations inside the array (u, v, k, x, r) are not
+flagged. For other inputs, which the port accepts, the results are not
+defined by this specification beyond the model's bit-exact values.
 
 Schedule
 --------
@@ -247,9 +272,11 @@ Array timing. Counted from the read of a row, boundary m (0 to 3) starts
 its first stage at cycle 2 + 4m and internal cell (m, j) at 2 + 4m + (j - m).
 Column j of the array takes its input element j cycles after column 0.
 Every cell finds its slot, pass and row from the frame phase less its own
-offset, and a valid bit travels with the data. A cell samples f_m one
-cycle before its first Q-pass row of a slot, and the rescale unit writes
-f_m at least seven cycles before that. The A pass needs four
+offset, and a valid bit travels with the data. A cell samples f_m and g_m one
+cycle before its first Q-pass row of a slot. The rescale unit writes f_m
+at least seven cycles before that and g_m five cycles after f_m, so two
+cycles are spare; a late g would give the previous iteration's q, which
+the bit-exact bench runs would show. The A pass needs four
 stages in the boundary cell, the Q pass one and the R pass one.
 
 Memories
