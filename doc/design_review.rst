@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row gives a failing case that they showed,
 its severity, the change that answers it, and the test or run that covers
-it. Rows 12 to 14 came from a second reading of the plan. A run named in
+it. Rows 12 to 14 came from a second reading of the plan, and rows 15 to
+22 from a review of the changed number format (U in Q1.23, B = 31/32 A +
+2^-7 I, the Q-pass factor g), by a reviewer who had only the
+requirements and the changed specification. A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
 is not yet answered by the design and stands in ``signoff/pending``.
@@ -31,9 +34,10 @@ is not yet answered by the design and stands in ``signoff/pending``.
        near 0.2 LSB, so the fourth eigenvalue and eigenvector are lost. A
        rank-2 covariance has r_33 = r_44 = 0.
      - high
-     - The array works on B = A/2 + mu I with mu = 2^-4, so r_mm >= mu,
-       u >= 2^-8 and f <= 16 for every input, and the output is
-       2 (lambda - mu).
+     - The array works on B = c A + mu I, so r_mm >= mu for every input.
+       With mu = 2^-4 and c = 1/2 at first; now mu = 2^-7 and c = 31/32
+       with U in Q1.23 (row 12), so u >= 2^-14 and f <= 128, and the
+       output is (b - mu) / c.
      - model study (0, 10, 20, 30 dB, rank 1 and 2, at 8, 16 and 32
        iterations); bench ``directed`` (rank 1, rank 2, zero matrix)
    * - 3
@@ -116,9 +120,17 @@ is not yet answered by the design and stands in ``signoff/pending``.
        from true. The model study (``python3 model/study.py --trials 20``)
        shows 73.5 degrees at 16 iterations and 40.8 at 32.
      - high
-     - Open. A block exponent for each U row, which allows mu near 2^-8,
-       has not been designed yet.
-     - open; model study row "0.985 0.010 0.0025 0.0025"
+     - Fixed in the third of three attempts (doc/numerics.rst). A block
+       exponent per U row with a 16-bit U and mu = 2^-8 left single targets
+       up to 18 degrees off, because a 16-bit row with a large pivot holds
+       its off-diagonal elements too coarsely for the small pivots below.
+       U in Q1.23 with A/2 + 2^-8 I left the weak target 3.79 degrees off.
+       U in Q1.23 with B = 31/32 A + 2^-7 I, and the Q pass dividing by
+       exactly u f through g = f (2 - u f^2), gives 1.03 degrees at 16
+       iterations and 1.30 at 32.
+     - model study (``python3 model/study.py --trials 20``); bench
+       ``directed`` (weak target beside a strong one, rank 2 exact),
+       bit-exact with the model
    * - 13
      - Döhler's outgoing weight w u_old / u_new needs a fifth multiply in
        the boundary, so each array row takes five cycles and the step
@@ -141,3 +153,69 @@ is not yet answered by the design and stands in ``signoff/pending``.
        as it resets the logic. No reset timing exception remains.
      - bench ``core_reset`` and ``ring_reset``; sign-off ``constrained``
        and ``crossings``
+   * - 15
+     - Q cannot hold +1. For A = diag(0, 0, 0, 0x7FFF), q_33 saturates at
+       1 - 2^-15 in every Q pass, so lambda_4 falls to 32706 at 16
+       iterations and 32651 at 32; 120 of 300 random diagonal inputs are
+       off by more than 2 LSB, and V shrinks by one LSB per iteration.
+     - high
+     - Q and V are held in Q2.14, and eigenvectors leave as sat(2 v) in
+       Q1.15. Diagonal inputs now come out within a few LSB.
+     - bench ``directed`` (diagonal cases, quarter identity), bit-exact;
+       model study (diagonal inputs)
+   * - 16
+     - With the condition number of B near 125, V's orthogonality is
+       about three times worse than with the shift 2^-4 on the same
+       arithmetic, and 3 of 600 legal inputs saturated a V sum.
+     - medium
+     - The accuracy targets (5e-4 and 1 degree for single targets, 3
+       degrees for the weak target) are met, and with V in Q2.14 (row 15)
+       no case of the study saturates. A wider vector path was not taken,
+       since it would widen every cell's data buses.
+     - model study, orthogonality column
+   * - 17
+     - 1/c as 1 + 2^-5 + 2^-10 + 2^-15 is 2^-20 short, so 992 codes of b
+       round one LSB low.
+     - medium
+     - A fifth term, 2^-20, with the rounding at bit 20, rounds every
+       16-bit b correctly.
+     - bench, bit-exact with the model
+   * - 18
+     - U, g, k and the row sum are wider than 16 bits, and four steps
+       round twice or truncate.
+     - medium
+     - Stated in the specification (number formats and rounding). Every
+       value at a port or buffer stays 16 bits, and the wider internal
+       state is the fix of row 12.
+     - specification; model, bit-exact
+   * - 19
+     - Saturations inside the array are not flagged, so a non-PSD input
+       can give wrong eigenvalues with no flag.
+     - medium
+     - The specification states that results are defined only for
+       covariance (positive semidefinite, unit-trace) inputs and that array
+       saturations are not flagged.
+     - specification (input and output conversion)
+   * - 20
+     - A zero pivot (b_11 = 0, only possible for a negative diagonal
+       element) drops every later row, since w' = 0 when u = u' = 0.
+     - medium
+     - Not changed: for a covariance input every leading block of B is
+       positive definite, so no pivot is zero. Stated in the
+       specification.
+     - specification; bench ``directed`` (zero matrix, rank 1, rank 2
+       exact)
+   * - 21
+     - g adds three multiplies after f, and the cycles from the last A-pass
+       update to the Q-pass sample were not shown.
+     - medium
+     - g is written five cycles after f, which leaves two of the seven
+       cycles that f had. A late g would give stale q and fail the
+       bit-exact runs. The step stays 95 cycles.
+     - every bench run, bit-exact; RTL step assertion (96)
+   * - 22
+     - Exponent ranges of f (1 to 12) and 1/u (1 to 23), the 42-bit row
+       sum and the unflagged lambda = 1 of a rank-1 input were missing.
+     - low
+     - Added to the specification.
+     - specification
