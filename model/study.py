@@ -4,7 +4,7 @@ import argparse
 import math
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 from unittest import mock
 
@@ -171,6 +171,11 @@ class Format:
     exact_q_divide: bool
     first_shift: float = None
     row_exponents: bool = False
+    qv_fraction: int = 15
+
+    @property
+    def qv_limit(self):
+        return 2.0 ** (15 - self.qv_fraction)
 
 
 FORMATS = {
@@ -178,7 +183,8 @@ FORMATS = {
     "row-exponent": Format("A/2 + 2^-8 I, U Q1.15, row exponents", 0.5, 2 ** -8, 15, False,
                            first_shift=2 ** -4, row_exponents=True),
     "wide-u": Format("A/2 + 2^-8 I, U Q1.23", 0.5, 2 ** -8, 23, True),
-    "committed": Format("31/32 A + 2^-7 I, U Q1.23", 31 / 32, 2 ** -7, 23, True),
+    "committed": Format("31/32 A + 2^-7 I, U Q1.23, Q and V Q2.14", 31 / 32, 2 ** -7, 23, True,
+                        qv_fraction=14),
 }
 
 ROUNDINGS = ("B", "vector", "p", "U", "k", "weight", "f", "r", "x", "q", "V")
@@ -190,11 +196,11 @@ class Rounding:
     def __init__(self, names):
         self.names = set(names)
 
-    def fixed(self, value, name, fraction=15):
+    def fixed(self, value, name, fraction=15, limit=1.0):
         if name not in self.names:
             return value
         step = 2.0 ** -fraction
-        return min(max(round(value / step) * step, -1.0), 1.0 - step)
+        return min(max(round(value / step) * step, -limit), limit - step)
 
     def mantissa(self, value, name):
         if name not in self.names or value == 0:
@@ -253,7 +259,7 @@ def emulate(matrix, iterations, form, names):
         for i, row in enumerate(b):
             x = [value * scales[0] for value in row]
             for m in range(4):
-                q[i][m] = fixed(x[m] * divide[m], "q")
+                q[i][m] = fixed(x[m] * divide[m], "q", form.qv_fraction, form.qv_limit)
                 for j in range(m + 1, 4):
                     r = fixed(u[m][j] * f[m], "r")
                     x[j] = fixed((x[j] - q[i][m] * r) * steps[m], "x")
@@ -266,7 +272,8 @@ def emulate(matrix, iterations, form, names):
         if accumulated is None:
             accumulated = [list(row) for row in q]
         else:
-            accumulated = [[fixed(sum(accumulated[i][l] * q[l][j] for l in range(4)), "V")
+            accumulated = [[fixed(sum(accumulated[i][l] * q[l][j] for l in range(4)), "V",
+                                  form.qv_fraction, form.qv_limit)
                             for j in range(4)] for i in range(4)]
 
         # lower the shift after the first iteration
@@ -279,9 +286,11 @@ def emulate(matrix, iterations, form, names):
             exponents = [row_exponent(max(abs(b[i][j]) for i in range(4) for j in range(m, 4)))
                          for m in range(4)]
 
+        # send V out in Q1.15, which saturates a Q2.14 one just below one
         if count in iterations:
             values = (np.array([b[m][m] for m in range(4)]) - shift) / form.gain
-            results[count] = values, np.array(accumulated), None
+            vectors = [[fixed(value, "V") for value in row] for row in accumulated]
+            results[count] = values, np.array(vectors), None
     return results
 
 
@@ -384,6 +393,56 @@ def formats_table(args):
                 print(f"{name:26s} {count:3d} {label:13s} {line[count]}", flush=True)
 
 
+def diagonal_table(args):
+    """Worst errors in LSB over random unit-trace diagonal inputs, whose eigenvectors are the unit vectors."""
+    rng = np.random.default_rng(args.seed)
+    matrices = []
+    for _ in range(args.trials):
+        values = rng.uniform(size=4)
+        matrices.append(np.diag(values / values.sum()))
+    committed = FORMATS["committed"]
+    solvers = [("engine", engine_solver),
+               ("committed", emulation_solver(committed, ROUNDINGS)),
+               ("Q, V Q1.15", emulation_solver(replace(committed, qv_fraction=15), ROUNDINGS))]
+    iterations = (16, 32)
+    print(f"{args.trials} diagonal matrices of unit trace, seed {args.seed}, errors in LSB of Q1.15")
+    print(f"{'solver':13s} {'N':>3s} {'eigenvalue':>10s} {'length':>6s} {'cross':>5s} {'sat':>3s}")
+    longest = None
+    for label, solver in solvers:
+        worst = {count: [0.0, 0.0, 0.0, 0] for count in iterations}
+        for matrix in matrices:
+            quantized = to_q15(matrix)
+            exact = np.array(quantized) / SCALE
+            axes = np.argsort(np.diag(exact))
+            for count, (values, vectors, saturated) in solver(quantized, exact, iterations).items():
+                ranked = np.argsort(values)
+                errors = worst[count]
+                errors[0] = max(errors[0], np.max(np.abs(values[ranked] - np.diag(exact)[axes])) * SCALE)
+                for column, axis in zip(ranked, axes):
+                    vector = np.abs(vectors[:, column])
+                    length_error = abs(vector[axis] - 1) * SCALE
+                    errors[1] = max(errors[1], length_error)
+                    errors[2] = max(errors[2], np.max(np.delete(vector, axis)) * SCALE)
+                    last = label == "engine" and count == iterations[-1]
+                    if last and (longest is None or length_error > longest[0]):
+                        longest = length_error, axis, quantized
+                errors[3] += 1 if saturated else 0
+        for count in iterations:
+            value_error, length_error, cross, saturated = worst[count]
+            flags = str(saturated) if label == "engine" else "-"
+            print(f"{label:13s} {count:3d} {value_error:10.1f} {length_error:6.1f} {cross:5.1f} {flags:>3s}",
+                  flush=True)
+
+    # show the diagonal of Q for the engine's worst eigenvector length
+    length_error, axis, quantized = longest
+    trace = []
+    evd_model.solve(quantized, iterations[-1], trace)
+    diagonal = [quantized[m][m] for m in range(4)]
+    q_diagonal = [trace[-1]["q"][m][m] for m in range(4)]
+    print(f"engine, longest miss at N = {iterations[-1]}: input diagonal {diagonal}, "
+          f"q diagonal {q_diagonal} in Q2.14, row {axis}")
+
+
 def trace_table(args):
     """Follow the weak-target matrix with the worst angle at 32 iterations, one iteration at a time."""
     name, matrices, single_target = next(selected_cases(args))
@@ -401,15 +460,30 @@ def trace_table(args):
     # run one iteration past 32 so that the trace holds B_32
     trace = []
     evd_model.solve(quantized, 33, trace)
-    print(f"{'N':>3s} {'b(strong)':>9s} {'b(weak)':>7s} {'b(strong, weak)':>15s} {'b(weak, strong)':>15s} "
-          f"{'weak':>6s} {'orthog':>7s}")
+
+    # name the rows from B_32 and follow the noise row most coupled to the targets
+    last = trace[32]["a"]
+    strong, weak, *noise = sorted(range(4), key=lambda m: -last[m][m])
+    coupling = [sum(abs(trace[k]["a"][i][n]) + abs(trace[k]["a"][n][i])
+                    for k in (31, 32) for i in (strong, weak)) for n in noise]
+    other = noise[int(np.argmax(coupling))]
+    print(f"strong row {strong}, weak row {weak}, noise row {other}; B in LSB of Q1.15, Q in LSB of Q2.14")
+
+    pairs = [(strong, other), (other, strong), (weak, other), (other, weak)]
+    labels = ["s,n", "n,s", "w,n", "n,w"]
+    print(f"{'N':>3s} {'b(s)':>6s} {'b(w)':>5s} {'b(n)':>5s} "
+          + " ".join(f"{'b(' + label + ')':>7s}" for label in labels) + " "
+          + " ".join(f"{'q(' + label + ')':>7s}" for label in labels[2:])
+          + f" {'weak':>6s} {'orthog':>7s}")
     for count in range(1, 33):
         b = trace[count]["a"]
-        strong, weak = sorted(range(4), key=lambda m: -b[m][m])[:2]
+        q = trace[count - 1]["q"]
         values, vectors, _ = engine(quantized, (count,))[count]
         _, angle, _, orthogonality, _ = measure(reference, values, vectors, single_target)
-        print(f"{count:3d} {b[strong][strong]:9d} {b[weak][weak]:7d} {b[strong][weak]:15d} {b[weak][strong]:15d} "
-              f"{angle:6.2f} {orthogonality:7.1e}", flush=True)
+        print(f"{count:3d} {b[strong][strong]:6d} {b[weak][weak]:5d} {b[other][other]:5d} "
+              + " ".join(f"{b[i][j]:7d}" for i, j in pairs) + " "
+              + " ".join(f"{q[i][j]:7d}" for i, j in pairs[2:])
+              + f" {angle:6.2f} {orthogonality:7.1e}", flush=True)
 
 
 def main():
@@ -422,6 +496,8 @@ def main():
                         help="emulate the array in each candidate format")
     parser.add_argument("--trace", action="store_true",
                         help="follow the worst weak-target matrix through the iterations")
+    parser.add_argument("--diagonal", action="store_true",
+                        help="errors in LSB on random diagonal inputs of unit trace")
     parser.add_argument("--format", action="append", choices=list(FORMATS),
                         help="format for --sources or --formats (repeatable)")
     parser.add_argument("--case", action="append",
@@ -437,6 +513,8 @@ def main():
         trace_table(args)
     elif args.formats:
         formats_table(args)
+    elif args.diagonal:
+        diagonal_table(args)
     else:
         main_table(args)
     print(f"done in {time.monotonic() - start:.1f} s")
