@@ -4,17 +4,23 @@ Numerics
 The engine runs the QR iteration on a scaled and shifted copy of the input
 matrix, B = c A + mu I, with c = 31/32 and mu = 2^-7 (0x0100 in Q1.15).
 Each eigenvalue is returned as lambda = (b - mu) / c, where 1/c is taken as
-1 + 2^-5 + 2^-10 + 2^-15, which is within 1e-6 of 32/31. The array holds
-its state U = D R (u_mm = r_mm^2, u_mj = r_mm r_mj) with eight more
-fraction bits than the rest of the datapath.
+1 + 2^-5 + 2^-10 + 2^-15 + 2^-20. That constant is 32/31 x 2^-25 short of
+32/31, and it rounds every output code correctly. The fraction of the
+exact quotient (b - mu) 32/31 is a multiple of 1/31, so it lies at least
+1/62 LSB from a rounding boundary, and the short constant moves it by at
+most 1e-3 LSB. The array holds its state U = D R (u_mm = r_mm^2, u_mj =
+r_mm r_mj) with eight more fraction bits than the 16-bit words, and it
+holds Q and V in Q2.14.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - format
-   * - A, B_k, Q, V, eigenvalues
+   * - A, B_k, eigenvalues, eigenvectors at the output
      - Q1.15
+   * - Q, V
+     - Q2.14
    * - U, in storage and as a multiply operand
      - Q1.23
    * - k, row weight, f = 1/sqrt(u), 1/u
@@ -22,7 +28,7 @@ fraction bits than the rest of the datapath.
    * - Q-pass divisor f (2 - u f^2)
      - 24-bit mantissa with the shift count of f
 
-The sizes follow from three observations.
+The sizes follow from four observations.
 
 * Every element of a covariance matrix of unit trace is at most 1 in
   magnitude, and every iterate B_k has the eigenvalues of B. No element of
@@ -35,6 +41,10 @@ The sizes follow from three observations.
   the third-largest to the second-largest eigenvalue of B. For eigenvalues
   0.010 and 0.0025 that ratio is (0.0025 c + mu) / (0.010 c + mu) = 0.585
   per iteration, against 0.25 for A itself.
+* A diagonal or converged input gives q_mm = 1 on every iteration, and V
+  starts from the first Q, so Q and V must hold one. Q1.15 saturates it
+  to 1 - 2^-15 (design review, row 15). In Q2.14 one is exact, and the
+  eigenvectors leave the engine in Q1.15, where one becomes 0x7FFF.
 
 The Q pass divides by exactly u f. With f alone it would divide by 1/f
 while the R pass multiplies by u f, and their ratio u f^2, off 1 by the
@@ -46,7 +56,8 @@ Running the study
 The study script compares the bit-exact model of the engine with a
 floating-point QR iteration on the same quantized inputs. Every option
 prints its table as it runs and ends with its run time. The times below
-were measured on the build machine with the default of 20 trials.
+were measured in one run on the build machine while other jobs shared it,
+with the default of 20 trials except where the command says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -56,17 +67,21 @@ were measured on the build machine with the default of 20 trials.
      - time
    * - ``python3 model/study.py --trials 20`` (``make study``)
      - the engine, QR on A and QR on B, every case, N = 8, 16, 32
-     - 3.9 s
+     - 2.8 s
    * - ``python3 model/study.py --trials 20 --trace``
      - the worst weak-target matrix, one iteration at a time
-     - 0.8 s
+     - 0.3 s
    * - ``python3 model/study.py --trials 20 --sources``
      - the emulated array with one rounding at a time, in the previous and
        the committed format
-     - 4.8 s
+     - 2.7 s
    * - ``python3 model/study.py --trials 20 --formats``
      - the emulated array in every candidate format, every case
-     - 8.5 s
+     - 8.0 s
+   * - ``python3 model/study.py --diagonal --trials 300``
+     - the engine and the emulation on random diagonal inputs, errors in
+       LSB
+     - 8.3 s
 
 You can restrict a run to the cases whose name contains a text with
 ``--case TEXT``, and the emulation to one format with ``--format NAME``
@@ -137,44 +152,42 @@ From ``python3 model/study.py --trials 20``, the engine rows:
 .. csv-table::
    :header: case, N, eigenvalue, weak, signal, orthog, grouped, sat
 
-   one target 0 dB, 8, 7.64e-05, -, -, 1.2e-03, 0.03, 0
-   one target 0 dB, 16, 7.64e-05, -, -, 1.8e-03, 0.03, 0
-   one target 0 dB, 32, 7.64e-05, -, -, 2.9e-03, 0.03, 0
-   one target 10 dB, 8, 5.40e-05, -, -, 2.8e-03, 0.12, 0
-   one target 10 dB, 16, 5.40e-05, -, -, 3.5e-03, 0.12, 0
-   one target 10 dB, 32, 5.40e-05, -, -, 4.9e-03, 0.12, 0
-   one target 20 dB, 8, 6.38e-05, -, -, 8.2e-03, 0.36, 0
-   one target 20 dB, 16, 6.38e-05, -, -, 1.1e-02, 0.36, 0
-   one target 20 dB, 32, 6.38e-05, -, -, 2.0e-02, 0.36, 0
-   one target 30 dB, 8, 7.94e-05, -, -, 1.1e-02, 0.39, 0
-   one target 30 dB, 16, 7.94e-05, -, -, 1.1e-02, 0.40, 0
-   one target 30 dB, 32, 7.94e-05, -, -, 1.9e-02, 0.40, 0
-   two targets 20 dB, 8, 7.32e-03, 26.13, 0.54, 1.4e-02, 26.13, 0
-   two targets 20 dB, 16, 1.76e-02, 28.20, 0.54, 1.5e-02, 28.23, 0
-   two targets 20 dB, 32, 3.59e-03, 28.90, 0.53, 1.6e-02, 28.90, 0
-   rank 1, 8, 1.06e-03, 7.13, 0.46, 2.0e-02, 7.13, 0
-   rank 1, 16, 5.16e-04, 2.43, 0.45, 2.0e-02, 2.43, 0
-   rank 1, 32, 5.16e-04, 0.31, 0.46, 2.0e-02, 0.44, 0
-   rank 2, 8, 2.33e-02, 21.14, 0.58, 1.2e-02, 21.15, 0
-   rank 2, 16, 1.73e-04, 1.18, 0.43, 1.3e-02, 1.18, 0
-   rank 2, 32, 2.06e-04, 0.32, 0.43, 2.9e-02, 1.48, 0
-   0.985 0.010 0.0025 0.0025, 8, 3.33e-04, 11.53, 11.53, 1.6e-02, 11.53, 0
-   0.985 0.010 0.0025 0.0025, 16, 9.52e-05, 1.11, 1.12, 1.9e-02, 1.11, 0
-   0.985 0.010 0.0025 0.0025, 32, 9.52e-05, 1.48, 1.48, 2.7e-02, 2.03, 0
+   one target 0 dB, 8, 1.07e-04, -, -, 1.1e-03, 0.03, 0
+   one target 0 dB, 16, 1.07e-04, -, -, 3.1e-03, 0.03, 0
+   one target 0 dB, 32, 1.07e-04, -, -, 7.1e-03, 0.06, 0
+   one target 10 dB, 8, 1.01e-04, -, -, 3.2e-03, 0.09, 0
+   one target 10 dB, 16, 1.01e-04, -, -, 4.4e-03, 0.09, 0
+   one target 10 dB, 32, 1.01e-04, -, -, 7.0e-03, 0.09, 0
+   one target 20 dB, 8, 8.46e-05, -, -, 9.9e-03, 0.36, 0
+   one target 20 dB, 16, 8.46e-05, -, -, 1.5e-02, 0.36, 0
+   one target 20 dB, 32, 8.46e-05, -, -, 2.4e-02, 0.37, 0
+   one target 30 dB, 8, 1.06e-04, -, -, 1.4e-02, 0.32, 0
+   one target 30 dB, 16, 1.06e-04, -, -, 2.2e-02, 0.32, 0
+   one target 30 dB, 32, 1.06e-04, -, -, 3.8e-02, 0.33, 0
+   two targets 20 dB, 8, 7.29e-03, 26.11, 0.43, 1.4e-02, 26.12, 0
+   two targets 20 dB, 16, 1.76e-02, 28.16, 0.43, 2.0e-02, 28.19, 0
+   two targets 20 dB, 32, 3.41e-03, 28.34, 0.43, 3.2e-02, 28.34, 0
+   rank 1, 8, 1.06e-03, 7.14, 0.50, 1.9e-02, 7.14, 0
+   rank 1, 16, 1.41e-04, 2.46, 0.51, 1.9e-02, 2.47, 0
+   rank 1, 32, 1.41e-04, 0.40, 0.51, 1.7e-02, 0.44, 0
+   rank 2, 8, 2.33e-02, 21.14, 0.57, 1.1e-02, 21.15, 0
+   rank 2, 16, 9.65e-05, 1.18, 0.32, 1.2e-02, 1.18, 0
+   rank 2, 32, 9.65e-05, 0.26, 0.31, 1.9e-02, 0.97, 0
+   0.985 0.010 0.0025 0.0025, 8, 2.94e-04, 11.45, 11.45, 2.0e-02, 11.45, 0
+   0.985 0.010 0.0025 0.0025, 16, 1.08e-04, 1.03, 1.03, 2.3e-02, 1.03, 0
+   0.985 0.010 0.0025 0.0025, 32, 1.08e-04, 1.30, 1.32, 3.0e-02, 1.53, 0
 
 Every single-target case meets its aims at 8, 16 and 32 iterations, with
-eigenvalue errors up to 7.9e-5 and grouped angles up to 0.40 degrees. The
-weak target is 1.11 degrees off at 16 iterations, within its aim of 3. No
+eigenvalue errors up to 1.07e-4 and grouped angles up to 0.37 degrees. The
+weak target is 1.03 degrees off at 16 iterations, within its aim of 3. No
 solution of any case saturates.
 
-In rank 1 the eigenvalue error stays at 5.2e-4 from 16 iterations on,
-while floating point reaches 1.3e-5 at 32. The emulation of the weak-
-target case below shows a likely cause when it rounds q alone (an
-eigenvalue error of 4.58e-4 at 16 iterations and 9.42e-4 at 32). The
-diagonal of Q saturates just below one (1 - 2^-15), and the strong
-eigenvalue loses about one LSB per iteration. In the engine the loss stops
-after a few iterations, since the figure is the same at 16 and 32. This
-case has no aim.
+In rank 1 the eigenvalue error stays at 1.41e-4 (4.6 LSB) from 16
+iterations on, while floating point reaches 1.3e-5 at 32. This case has no
+aim. ``python3 model/study.py --trials 20 --sources --case "rank 1"
+--format committed`` spreads the error over several roundings. At 32
+iterations the emulation gives 1.3e-5 without rounding, 4.9e-5 to 6.1e-5
+when it rounds q, B or x alone, and 1.63e-4 with every rounding.
 
 Comparison with floating point
 ------------------------------
@@ -199,7 +212,7 @@ is the loss from fixed point.
    * - one target 10 dB
      - 0.00
      - 0.00
-     - 0.12
+     - 0.09
    * - one target 20 dB
      - 0.00
      - 0.00
@@ -207,15 +220,15 @@ is the loss from fixed point.
    * - one target 30 dB
      - 0.00
      - 0.00
-     - 0.40
+     - 0.32
    * - two targets 20 dB
      - 29.26
      - 28.28
-     - 28.23
+     - 28.19
    * - rank 1
      - 2.33
      - 2.42
-     - 2.43
+     - 2.47
    * - rank 2
      - 1.07
      - 1.18
@@ -223,7 +236,7 @@ is the loss from fixed point.
    * - 0.985 0.010 0.0025 0.0025
      - 0.00
      - 0.16
-     - 1.11
+     - 1.03
 
 .. list-table:: weak-target case, weak angle in degrees
    :header-rows: 1
@@ -235,56 +248,71 @@ is the loss from fixed point.
    * - 8
      - 0.01
      - 11.46
-     - 11.53
+     - 11.45
    * - 16
      - 0.00
      - 0.16
-     - 1.11
+     - 1.03
    * - 32
      - 0.00
      - 0.00
-     - 1.48
+     - 1.30
 
 On A the weak target converges in 8 iterations. The shift stretches the
 iteration count by about log 0.25 / log 0.585 = 2.6, and QR on B is within
-0.16 degrees at 16 iterations. At 16 iterations
-fixed point adds at most 0.40 degrees to a single target and 0.95 degrees
-to the weak target. The orthogonality of V in floating point stays below
-1.5e-14 in every case, against 1.9e-2 at 16 iterations in the engine.
+0.16 degrees at 16 iterations. At 16 iterations fixed point adds at most
+0.36 degrees to a single target and 0.87 degrees to the weak target. The
+orthogonality of V in floating point stays below 1.5e-14 in every case,
+against 2.3e-2 at 16 iterations in the engine.
 
 The weak target at 32 iterations
 --------------------------------
 
-The engine's weak angle is 1.48 degrees at 32 iterations against 1.11 at
+The engine's weak angle is 1.30 degrees at 32 iterations against 1.03 at
 16, while QR on B goes to zero. ``python3 model/study.py --trials 20
---trace`` follows the worst matrix (trial 15) and shows why:
+--trace`` follows the worst matrix (trial 16). It names the strong (s),
+weak (w) and noise (n) rows from B_32, taking the noise row that is most
+coupled to the other two, and prints B as the next iteration reads it, in
+LSB of Q1.15, and two elements of Q in LSB of Q2.14:
 
 .. code-block:: text
 
-     N b(strong) b(weak) b(strong, weak) b(weak, strong)   weak  orthog
-     4     31524     572              -1              58   4.82 6.7e-03
-     5     31524     573               1             -55   3.08 9.0e-03
-     6     31524     573              -1              55   2.15 8.8e-03
-     7     31524     573               1             -55   1.52 8.6e-03
-    ...
-    15     31524     573               1             -55   0.90 8.9e-03
-    16     31524     573              -1              55   1.11 9.4e-03
-    ...
-    31     31524     573               1             -55   1.14 1.6e-02
-    32     31524     573              -1              55   1.48 1.7e-02
+      N   b(s)  b(w)  b(n)  b(s,n)  b(n,s)  b(w,n)  b(n,w)  q(w,n)  q(n,w)   weak  orthog
+      4  31526   567   334       2    -189      11       8    -540     527   8.89 5.0e-03
+      5  31526   571   334      -2     189       5       7    -245     231   5.07 5.7e-03
+      6  31526   572   334       2    -189       4       2    -196     201   3.07 4.1e-03
+      7  31526   572   334      -2     189       1       3     -49      57   1.65 4.4e-03
+      8  31526   572   334       2    -189       2      -1     -98      86   1.02 3.7e-03
+     ...
+     13  31526   572   334      -2     189      -1       3      49     -57   0.14 2.8e-03
+     14  31526   572   334       2    -189       2      -2     -98      86   0.43 2.8e-03
+     15  31526   572   334      -2     189      -1       3      49     -57   0.17 3.0e-03
+     16  31526   572   334       2    -189       2      -2     -98      86   0.52 3.6e-03
+     ...
+     31  31526   572   334      -2     189      -1       3      49     -57   0.98 1.4e-02
+     32  31526   572   334       2    -189       2      -2     -98      86   1.30 1.5e-02
 
-From iteration 5 on, these elements repeat with a period of two
-iterations. The R pass computes both triangles of R Q, and they are
-rounded separately. The element in the strong target's row and the weak
-target's column is the weak pivot times the rotation, 573 x 55 / 31524 =
-0.9997 LSB, which rounds to one LSB instead of decaying. On the next
-iteration that element is multiplied by the strong pivot over the weak one
-and comes back as 55 LSB in the mirror element. Each Q pass therefore
-turns V by about 55/31524 rad (0.1 degrees), one way and then back, and
-the pairs do not cancel exactly. The weak angle grows from 1.10 degrees at
-10 iterations to 1.48 at 32, and it is lower at odd counts (1.14 at 31).
-In the emulation the errors from the rounding of B and of x in the Q pass
-grow in the same way (next section).
+From iteration 10 on, every element repeats with a period of two
+iterations. The R pass computes both triangles of R Q and rounds them
+separately, and the next iteration reads R Q by columns. Take a row with
+pivot b_1 above a row with a smaller pivot b_2, and rho = b_2 / b_1. The
+symmetric part of their pair (b(1,2), b(2,1)) decays by rho per iteration,
+as in floating point, but a pair of the form (-rho e, e) only changes
+sign. In floating point B stays symmetric and that form never arises. Here
+the separate roundings start it, and nothing damps it. The strong row
+carries the pair (2, -189), where rho = 334/31526, and the weak row
+carries pairs of 1 to 3 LSB.
+
+The Q pass divides the elements of the noise row by the noise pivot of 334
+LSB, so one LSB of B becomes about 49 LSB of q (0.17 degrees). The weak
+row's rotations alternate between -98 and 49 in q(w,n) and between 86 and
+-57 in q(n,w). The two halves of each period differ, so V turns by about
+0.1 degree every two iterations. The weak angle is lowest at 13 iterations
+(0.14 degrees) and rises to 1.30 at 32, lower at odd counts (0.98 at 31),
+while orthog grows from 2.8e-3 to 1.5e-2. Before Q was held in Q2.14 the
+same cycle ran on the pair between the strong and the weak row. In the
+emulation the errors from the rounding of B and of x in the Q pass grow in
+the same way (next section).
 
 Where the errors come from
 --------------------------
@@ -316,9 +344,11 @@ k or weight is chosen. The quantities are:
    * - x
      - the partial row of the Q pass, to Q1.15
    * - q
-     - the elements of Q, to Q1.15 with saturation below one
+     - the elements of Q, to Q2.14 in the committed format and to Q1.15,
+       saturating below one, in the others
    * - V
-     - the elements of V, to Q1.15
+     - the elements of V, in the format of q, and the eigenvectors at the
+       output to Q1.15
 
 The single-rounding figures do not add up to the row with every rounding,
 and you should read them as a ranking of the sources.
@@ -390,23 +420,24 @@ lost orthogonality by about 6e-3 per iteration.
    * - q
      - 8.4e-04
      - 1.8e-03
-     - 2.0e-03
-     - 3.0e-03
+     - 2.9e-03
+     - 2.9e-03
    * - V
      - 2.1e-04
      - 3.8e-04
-     - 2.2e-04
-     - 3.9e-04
+     - 3.6e-04
+     - 1.2e-03
    * - all
      - 9.3e-02
      - 2.0e-01
      - 1.5e-02
-     - 2.4e-02
+     - 2.7e-02
 
 In the previous format the storage of U alone gives 8.5e-2 of the 9.3e-2
 seen with every rounding. Holding U in Q1.23 brings that share to 1.3e-2
-and the whole emulation to 1.5e-2 at 16 iterations, close to the engine's
-1.9e-2. The rounding of V itself contributes about 2e-4.
+and the whole emulation to 1.5e-2 at 16 iterations, against the engine's
+2.3e-2. The rounding of V itself contributes 3.6e-4 at 16 iterations and
+1.2e-3 at 32 in Q2.14, against 2.1e-4 and 3.8e-4 in Q1.15.
 
 The weak target
 ~~~~~~~~~~~~~~~
@@ -461,12 +492,12 @@ without rounding to within 0.02 degrees and are left out.
      - 5.46
    * - q
      - 0.20
-     - 0.08
+     - 0.12
      - 0.13
      - 0.05
    * - all
-     - 0.80
-     - 1.62
+     - 0.96
+     - 1.80
      - 2.09
      - 6.17
 
@@ -478,10 +509,15 @@ word, and it halves both sources.
 The formats that were tried
 ---------------------------
 
-Three formats were tried after the previous one, in this order.
+Three formats were tried after the previous one, in this order, all with
+Q and V in Q1.15. The design review of the committed format then showed
+that q could not hold one (design review, row 15), and Q and V were moved
+to Q2.14 after the three attempts. The committed format below includes
+that change, and the other formats keep Q1.15 as they were tried.
 ``python3 model/study.py --trials 20 --formats`` emulates each of them
-with every rounding on, and also runs the bit-exact model with the load
-A/2 + 2^-8 I in place of its own (row "engine wide-u").
+with every rounding on. It also runs the bit-exact model with the load
+A/2 + 2^-8 I in place of its own (row "engine wide-u"), which holds Q and
+V in Q2.14 like the rest of the current model.
 
 .. list-table::
    :header-rows: 1
@@ -489,23 +525,28 @@ A/2 + 2^-8 I in place of its own (row "engine wide-u").
    * - name
      - load
      - U
+     - Q and V
      - other
    * - previous
      - A/2 + 2^-4 I
      - Q1.15
+     - Q1.15
      - Q pass divides by 1/f
    * - row-exponent
      - A/2 + 2^-4 I, then 2^-8 I after iteration 0
+     - Q1.15
      - Q1.15
      - rows entering array row m scaled by 2^e_m from the column maxima of
        B_k, U row m held scaled by 4^e_m, Q pass divides by 1/f
    * - wide-u
      - A/2 + 2^-8 I
      - Q1.23
+     - Q1.15
      - Q pass divides by u f
    * - committed
      - 31/32 A + 2^-7 I
      - Q1.23
+     - Q2.14
      - Q pass divides by u f
 
 .. list-table:: worst angles in degrees from ``--formats``
@@ -532,20 +573,20 @@ A/2 + 2^-8 I in place of its own (row "engine wide-u").
      - 2.09
      - 6.17
    * - engine wide-u
-     - 0.79
-     - 0.80
-     - 3.79
-     - 10.73
+     - 0.60
+     - 0.61
+     - 2.38
+     - 8.91
    * - committed
-     - 0.35
-     - 0.35
-     - 0.80
-     - 1.62
+     - 0.29
+     - 0.29
+     - 0.96
+     - 1.80
    * - engine
-     - 0.40
-     - 0.40
-     - 1.11
-     - 1.48
+     - 0.36
+     - 0.37
+     - 1.03
+     - 1.30
 
 The single-target columns give the grouped angle over the four
 single-target cases, and the weak columns the weak angle of the
@@ -561,12 +602,72 @@ only to 2^-16 absolute in 16 bits, and against the small pivots of the
 rows below (a condition number of up to 0.5 / 2^-8 = 128) that is too
 coarse. The block exponent cannot help a row whose own pivot is large.
 
-The wide U removes that error (0.79 degrees in the bit-exact model), but
-the weak target misses its aim in the bit-exact model with 3.79 degrees at
-16 iterations, and reaches 10.73 at 32. The emulation of the same format
-gives 2.09 and 6.17, so it understates this format's error. The committed
-format meets every aim in the bit-exact model, and in this table its
-emulation agrees with the engine to within 0.31 degrees.
+The wide U removes that error. When it was tried, with Q and V still in
+Q1.15, the bit-exact model missed the weak target's aim with 3.79 degrees
+at 16 iterations and reached 10.73 at 32, while the emulation of the
+format gives 2.09 and 6.17 and so understates its error. The current model
+with this load gives 2.38 and 8.91. With Q in Q2.14 it would meet the aim
+at 16 iterations, but its angle grows with N far more than that of the
+committed load. The committed format meets every aim in the bit-exact
+model, and in this table its emulation agrees with the engine to within
+0.50 degrees.
+
+Diagonal inputs
+---------------
+
+A diagonal input is already converged, so every Q should be the identity
+and every eigenvalue should come back unchanged. ``python3 model/study.py
+--diagonal --trials 300`` draws 300 diagonal matrices of unit trace from
+seed 1. It runs the engine, the emulation of the committed format with
+every rounding, and the same emulation with Q and V in Q1.15. The errors
+are in LSB of Q1.15. The length column gives the largest error in the
+length of an eigenvector, and the cross column the largest element off its
+axis.
+
+.. list-table:: diagonal inputs, worst of 300, in LSB
+   :header-rows: 1
+
+   * - solver
+     - eigenvalue, 16
+     - eigenvalue, 32
+     - length, 16
+     - length, 32
+     - cross
+   * - engine
+     - 1.0
+     - 1.0
+     - 96
+     - 192
+     - 0
+   * - emulation, committed
+     - 0.5
+     - 0.5
+     - 160
+     - 320
+     - 0
+   * - emulation, Q and V in Q1.15
+     - 16.5
+     - 33.0
+     - 144
+     - 288
+     - 0
+
+The engine returns every eigenvalue within 1 LSB at 16 and 32 iterations.
+With Q in Q1.15, q_mm saturates below one, and the worst eigenvalue loses
+one LSB per iteration (33.0 LSB at 32).
+
+The eigenvectors stay on their axes, but their lengths drift. The Q pass
+gives q_mm = b_mm / (u_mm f_m), and u_mm and f_m are rounded, so q_mm can
+settle a few LSB of Q2.14 away from one. V is scaled by it on every
+iteration, while the R pass forms b_mm again as f_m u_mm q_mm and leaves
+the eigenvalue in place. A small pivot suffers most, because its u_mm has
+few significant bits. In the worst case an eigenvalue of 141 LSB (b_mm =
+393 LSB, so u_mm is about 1200 LSB of Q1.23) gives q_mm = 16381, which is
+1 - 3 x 2^-14, and its eigenvector comes out 192 LSB short at 32
+iterations. The same scaling is one reason why the orthog column grows
+with N in every case, as the U row of the orthogonality table does. The
+angles in this document are taken on normalized vectors and do not include
+it.
 
 Limitations
 -----------
@@ -574,10 +675,10 @@ Limitations
 Two targets of equal power have nearly equal eigenvalues, and no count in
 the range 8 to 32 separates their eigenvectors, in floating point as well
 (28 to 29 degrees in all three solvers). The engine finds their common
-subspace to within 0.54 degrees.
+subspace to within 0.43 degrees.
 
 The weak target's angle rises slowly beyond 16 iterations because of the
 limit cycle above, and stays below its aim at 32. The emulation has no seed
 tables or Newton steps, so its figures rank sources and formats and do not
-replace the bit-exact model. Only the seed 1 draws with 20 trials
-were run for this document.
+replace the bit-exact model. Only the seed 1 draws were run for this
+document, with 20 trials for each case and 300 diagonal matrices.
