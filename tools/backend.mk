@@ -99,8 +99,26 @@ $(FLOW_BUILD)/$(FLOW_FINAL).png: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/layout_pic
 	QT_QPA_PLATFORM=offscreen FLOW_FINAL=$(FLOW_FINAL) openroad -no_init -exit flow/layout_picture.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/picture.log | awk '/^PICTURE|ERROR/ { print; fflush() }'
 
+# Timing of a sign-off run's own netlist and parasitics. OpenROAD times it, because it is the timer that
+# sign-off runs, and laypnr's read 0.5 ps less on the worst path of the same run (tools/logs/stage_slack_laypnr.log).
+SIGNOFF_OUT ?= build/signoff/evd
+define signoff_timing
+	@echo "FLOW $(1) from $(SIGNOFF_OUT)"
+	@mkdir -p $(FLOW_BUILD)/logs
+	SIGNOFF_OUT=$(SIGNOFF_OUT) $(3) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(2) 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/$(1).log | awk '/^FLOW|ERROR/ { print; fflush() }'
+endef
+
 # Worst setup slack per pipeline stage, for the hand-over
-.PHONY: stage-slack
-stage-slack: $(FLOW_BUILD)/$(FLOW_FINAL).odb
-	$(call backend_layout,stage_slack,flow/stage_slack.tcl,FLOW_FINAL=$(FLOW_FINAL))
-	cp $(FLOW_BUILD)/views/stage_slack.rst doc/stage_slack.rst
+.PHONY: stage-slack macro-slack
+stage-slack macro-slack: SHELL := /bin/bash
+stage-slack macro-slack: .SHELLFLAGS := -o pipefail -c
+stage-slack:
+	$(call signoff_timing,stage_slack,flow/stage_slack.tcl,FLOW_CORNER=slow)
+	cp $(FLOW_BUILD)/stage_slack.rst doc/stage_slack.rst
+
+# Slack into and out of each macro, setup and hold at the slow corner and hold at the fast one
+macro-slack:
+	$(call signoff_timing,macro_slack_slow,flow/macro_slack.tcl,FLOW_CORNER=slow)
+	$(call signoff_timing,macro_slack_fast,flow/macro_slack.tcl,FLOW_CORNER=fast)
+	cat $(FLOW_BUILD)/macro_slack_slow.rpt $(FLOW_BUILD)/macro_slack_fast.rpt
