@@ -26,10 +26,12 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-coverage
 
-# Build the layout to GDS and its views, then run the whole sign-off and
-# the project's own checks on the final netlist and layout
-signoff: gds views picture stage-slack
+# Build the layout to GDS and its views, then run the whole sign-off, the
+# stage table from its timing and the project's own checks on the final
+# netlist and layout
+signoff: gds views picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
+	$(MAKE) stage-slack SIGNOFF_OUT=$(BUILD)/signoff/evd
 	$(MAKE) signoff-checks
 
 signoff-checks:
