@@ -80,3 +80,5 @@ Records
 - ``equivalence.rst``: how the cloned registers are proved
 - ``final_signoff.rst``: the whole sign-off run and the project's checks
   on the final layout
+- ``macro_clocks.rst``: the clock arrival and slack at the macros, which
+  left the clock tree as it is
