@@ -35,13 +35,15 @@ read_liberty $platform/lib/NLDM/$regfile_master.lib
 
 read_verilog $signoff_netlist
 link_design evd
-set ::clock_tree_built 1
-flow_read_sdc constraints/evd_func.sdc
 
 # Stop at parasitics that name nets or pins the netlist lacks, since they come from another layout
 tee -variable messages -quiet [list read_spef $signoff_parasitics]
 puts -nonewline $messages
 if {[regexp -line {^.*(not found|WARNING).*$} $messages line]} { flow_fail "the parasitics do not fit the netlist: $line" }
+
+# Read the constraints after the parasitics, as sign-off does, because the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+flow_read_sdc constraints/evd_func.sdc
 set_propagated_clock [all_clocks]
 puts "FLOW timed $signoff_netlist with $signoff_parasitics at the $corner corner"
 
@@ -57,3 +59,16 @@ if {![regexp {"[^"]*final\.def": "([0-9a-f]{12})} $report_text -> signoff_layout
   flow_fail "the sign-off report names no final.def"
 }
 if {![regexp {"verdict": "([A-Z]+)"} $report_text -> signoff_verdict]} { flow_fail "the sign-off report gives no verdict" }
+
+# The figures must agree with the run, or they are not the sign-off figures
+set signoff_worst [dict create]
+foreach {check figure} {max setup min hold} {
+  set own [worst_slack -$check]
+  set reported [expr {1000.0 * [signoff_figure ${figure}_slack_func_${tag}_ns]}]
+  dict set signoff_worst $figure $reported
+  puts [format "FLOW worst %s slack %.2f ps, %.2f ps in the sign-off report" $figure $own $reported]
+  if {abs($own - $reported) > 0.05} {
+    flow_fail [format "worst %s slack %.2f ps differs from the sign-off figure %.2f ps" $figure $own $reported]
+  }
+}
+
