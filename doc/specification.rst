@@ -387,17 +387,17 @@ register file has separate write and read clocks, given in that order.
      - 242.8
      - 174.4
      - 179.2
-     - 110.4
+     - 110.9
      - 217.5
-     - 26.1
+     - 26.3
      - 202.9
    * - ``u_ibuf.u_bank1.u_mem``
      - 242.3
      - 158.2
      - 172.5
-     - 111.4
+     - 111.9
      - 220.8
-     - 28.2
+     - 28.5
      - 204.5
    * - ``u_obuf.u_bank0.u_mem``
      - 237.3
