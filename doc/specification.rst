@@ -351,9 +351,9 @@ Macro clocks
 Each macro clock pin is driven by the macro's own clock gate, and the clock
 tree builds that gated clock as part of the register tree, balanced to the
 same insertion delay. No useful skew is intended at the macros. At SS the
-macro clock pins arrive 236.7 to 245.5 ps after the ``clk`` edge, inside
-the spread of the register clock pins (238.1 to 258.3 ps, median
-245.4 ps), so a macro is clocked up to 9 ps ahead of the median register.
+macro clock pins arrive 236.7 to 245.5 ps after the ``clk`` edge and the
+register clock pins 238.1 to 258.3 ps (median 245.4 ps), so a macro is
+clocked between 9 ps ahead of the median register and level with it.
 
 Moving a macro clock would only trade slack between its two sides. A later
 clock gives the write and address paths into the macro more time and the

@@ -17,7 +17,8 @@ that late clock is useful skew or a defect of the tree.
 
 The sign-off run's own netlist and parasitics were timed again with ``make
 macro-slack SIGNOFF_OUT=build/signoff-final``. The macro clock pins arrive
-within the registers' spread, slightly ahead of the median:
+at the early end of the registers' spread, at most 9 ps ahead of the
+median register:
 
 .. code-block:: text
 
