@@ -65,7 +65,7 @@ signoff: gds views picture
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	$(MAKE) checks CHECK_NETLIST=$(BUILD)/flow/final.v CHECK_DEF=$(BUILD)/flow/final.def
+	$(MAKE) checks CHECK_NETLIST=$(BUILD)/flow/$(FLOW_FINAL).v CHECK_DEF=$(BUILD)/flow/$(FLOW_FINAL).def
 
 # Run the continuous-integration steps
 ci:

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/evd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/eco.def"
+gds = "build/flow/eco.gds"
 
 # Functional mode, with scan_en and test_mode held at 0
 [[mode]]
