@@ -10,8 +10,8 @@ FLOW_CTS_HOOK ?= tools/hooks/backend_cts.tcl
 FLOW_REPAIR_HOOK ?= tools/hooks/backend_repair.tcl
 export FLOW_BUILD FLOW_THREADS FLOW_CTS_HOOK FLOW_REPAIR_HOOK
 
-# The database that the GDS and the views come from: final, or eco once an ECO is wanted
-FLOW_FINAL ?= final
+# The database that the GDS and the views come from: the scripted ECO on the routed database
+FLOW_FINAL ?= eco
 
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
 BACKEND_HOOKS := $(FLOW_CTS_HOOK) $(FLOW_REPAIR_HOOK)
