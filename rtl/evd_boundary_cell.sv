@@ -57,6 +57,11 @@ module evd_boundary_cell
     endcase
   endfunction
 
+  // u leaves stage 2 unsaturated, with up to three bits above Q1.23, and is saturated where it is read
+  function automatic logic [22:0] saturated(input logic [25:0] value);
+    return value[25:23] != '0 ? 23'h7fffff : value[22:0];
+  endfunction
+
   function automatic logic [4:0] leading_shift(input logic [22:0] value);
     leading_shift = 5'd0;
     for (int b = 0; b < 23; b++) begin
@@ -113,11 +118,11 @@ module evd_boundary_cell
 
   logic [1:0]  state_enable;
   logic [1:0]  state_clk;
-  logic [22:0] u_state [SLOTS];
+  logic [25:0] u_state [SLOTS];
   logic [15:0] recip_mantissa_state [SLOTS];
   logic [4:0]  recip_exponent_state [SLOTS];
   logic        u_write;
-  logic [22:0] u_new;
+  logic [25:0] u_new;
   logic        recip_write;
   logic [1:0]  recip_slot;
   logic [15:0] recip_mantissa_new;
@@ -136,7 +141,7 @@ module evd_boundary_cell
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [22:0] u_value;
+    logic [25:0] u_value;
     logic [15:0] recip_mantissa_value;
     logic [4:0]  recip_exponent_value;
 
@@ -190,12 +195,12 @@ module evd_boundary_cell
           half_q <= 24'h800000 >> factor_exponent[slot_next];
         end
         default: begin
-          operand_q <= {1'b0, u_state[slot_next]};
+          operand_q <= {1'b0, saturated(u_state[slot_next])};
           q_drop_q <= 5'd0;
           half_q <= '0;
         end
       endcase
-      u_old_q <= zero_next ? '0 : u_state[slot_next];
+      u_old_q <= zero_next ? '0 : saturated(u_state[slot_next]);
     end
   end
 
@@ -369,7 +374,7 @@ module evd_boundary_cell
   assign square_up_2 = square_half_2 && (square_sticky_2 || (u_old_2[0] ^ square_high_2[0]));
   assign u_rounded_2 = 26'(u_old_2) + 26'(square_high_2) + 26'(square_up_2);
 
-  assign u_new = u_rounded_2 > 26'h07fffff ? 23'h7fffff : u_rounded_2[22:0];
+  assign u_new = u_rounded_2;
   assign u_write = valid_2;
 
   // Round the carried weight
@@ -388,7 +393,7 @@ module evd_boundary_cell
   logic        valid_3;
   logic [1:0]  slot_3;
   logic        last_row_3;
-  logic [22:0] u_3;
+  logic [25:0] u_3;
   logic [14:0] carried_3;
   logic [5:0]  exponent_sum_3;
 
@@ -411,7 +416,7 @@ module evd_boundary_cell
   end
 
   assign diag_valid = valid_3 && last_row_3;
-  assign diag_data = {1'b0, u_3};
+  assign diag_data = {1'b0, saturated(u_3)};
   assign diag_slot = slot_3;
 
   // Look up the reciprocal seed
@@ -422,8 +427,9 @@ module evd_boundary_cell
   logic [14:0]       seed_3;
   logic signed [6:0] base_exponent_3;
 
-  assign new_shift_3 = leading_shift(u_3);
-  assign new_normal_3 = u_3 << new_shift_3;
+  // A saturated u normalizes to itself, so the overflow bits only override the shifter's result
+  assign new_shift_3 = u_3[25:23] != '0 ? 5'd0 : leading_shift(u_3[22:0]);
+  assign new_normal_3 = u_3[25:23] != '0 ? 23'h7fffff : u_3[22:0] << new_shift_3;
   assign new_mantissa_3 = new_normal_3[22:8];
   assign seed_3 = RECIP_TABLE[new_mantissa_3[13:8]];
   assign base_exponent_3 = $signed(7'(exponent_sum_3)) - $signed(7'(new_shift_3)) - 7'sd1;
