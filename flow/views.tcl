@@ -1,13 +1,15 @@
-# EVD hand-off views
+# EVD timing model
 
 source flow/settings.tcl
 source flow/common.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
 set final [expr {[info exists ::env(FLOW_FINAL)] ? $::env(FLOW_FINAL) : "final"}]
-set views $build/views
-file mkdir $views
+set handoff $build/handoff
+set work $build/views
+file mkdir $handoff $work
 
 # Read technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -17,8 +19,8 @@ foreach vt {R L SL} {
 read_lef $platform/lef/$sram_master.lef
 read_lef $platform/lef/$regfile_master.lef
 
-# Read timing at this corner alone. With both corners loaded, the fast model takes the slow clock-to-output.
-set tag [dict get {slow SS fast FF} $corner]
+# Read timing at this corner alone. With two corners loaded, the fast model takes the slow clock-to-output.
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {R L SL} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib.gz
@@ -31,7 +33,7 @@ read_liberty $platform/lib/NLDM/$regfile_master.lib
 flow_load $final
 
 # Copy the constraints without their driving cells, which a timing model would count into every input arc
-set copies $views/constraints
+set copies $work/constraints_${corner}_$mode
 file mkdir $copies
 foreach path [glob constraints/*.sdc] {
   set handle [open $path]
@@ -42,23 +44,14 @@ foreach path [glob constraints/*.sdc] {
   close $handle
 }
 set ::clock_tree_built 1
-flow_read_sdc $copies/evd_func.sdc
+flow_read_sdc $copies/evd_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/${final}_$corner.spef
 
-# Write the timing model of this corner
-write_timing_model -library_name evd_$corner -cell_name evd $views/evd_$corner.lib
-puts "FLOW wrote $views/evd_$corner.lib"
+# The kit has one set of extraction rules, so the typical corner reads the same wires as the slow one.
+set parasitics [dict get {slow slow typical slow fast fast} $corner]
+read_spef $build/${final}_$parasitics.spef
 
-# Write the views that no corner changes once, in the slow session
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/evd.lef
-  write_verilog -remove_cells {TAPCELL* FILLER*} $views/evd.v
-  write_verilog -include_pwr_gnd -remove_cells {FILLER*} $views/evd_pg.v
-  file copy -force $build/$final.sdc $views/evd_func.sdc
-  file copy -force $build/scan_chains.rpt $views/evd_scan_chains.rpt
-  foreach name {slow fast} {
-    file copy -force $build/${final}_$name.spef $views/evd_$name.spef
-  }
-  puts "FLOW wrote the LEF abstract, netlists, constraints, scan chains and parasitics in $views"
-}
+# Write the timing model of this corner and mode
+set name evd_${mode}_[string tolower $tag]
+write_timing_model -library_name $name -cell_name evd $handoff/$name.lib
+puts "FLOW wrote $handoff/$name.lib"
