@@ -23,19 +23,19 @@ BACKEND_CELL_GDS := $(foreach vt,R L SL,$(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$
 # Neither macro ships a layout, as in the kit's own flow
 BACKEND_EMPTY_CELLS := fake.*
 
-BACKEND_TARGETS := cts route finish gds views eco picture
+BACKEND_TARGETS := cts route finish gds views views-sdc-bad eco picture
 .PHONY: $(BACKEND_TARGETS) FORCE
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
-$(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.gds $(FLOW_BUILD)/%.png $(FLOW_BUILD)/views/%.lib: SHELL := /bin/bash
-$(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.gds $(FLOW_BUILD)/%.png $(FLOW_BUILD)/views/%.lib: .SHELLFLAGS := -o pipefail -c
+$(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.gds $(FLOW_BUILD)/%.png $(FLOW_BUILD)/handoff/%: SHELL := /bin/bash
+$(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.gds $(FLOW_BUILD)/%.png $(FLOW_BUILD)/handoff/%: .SHELLFLAGS := -o pipefail -c
 FORCE:
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/$(FLOW_FINAL).gds
-views: $(FLOW_BUILD)/views/evd_fast.lib
+views: $(FLOW_BUILD)/handoff/MANIFEST.rst
 eco: $(FLOW_BUILD)/eco.odb
 picture: $(FLOW_BUILD)/$(FLOW_FINAL).png
 
@@ -63,8 +63,9 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/final.odb FORCE
 $(FLOW_BUILD)/$(FLOW_FINAL).gds.inputs: $(FLOW_BUILD)/$(FLOW_FINAL).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/$(FLOW_FINAL).def flow/gds.py $(BACKEND_LEFS) $(BACKEND_CELL_GDS)
 
-$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/$(FLOW_FINAL).gds FORCE
-	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/views.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/$(FLOW_FINAL).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/$(FLOW_FINAL)_slow.spef $(FLOW_BUILD)/$(FLOW_FINAL)_fast.spef \
+	  $(FLOW_BUILD)/scan_chains.rpt flow/views.tcl flow/views_layout.tcl flow/views_sdc.tcl $(FLOW_COMMON)
 
 # Stages
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
@@ -87,11 +88,59 @@ $(FLOW_BUILD)/$(FLOW_FINAL).gds: $(FLOW_BUILD)/$(FLOW_FINAL).gds.inputs
 	  $(addprefix --lef ,$(BACKEND_LEFS)) $(addprefix --cells ,$(BACKEND_CELL_GDS)) \
 	  --allow-empty '$(BACKEND_EMPTY_CELLS)' --out $@ 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
 
-# Each corner's timing model comes from a session of its own
-$(FLOW_BUILD)/views/evd_fast.lib: $(FLOW_BUILD)/views.inputs
-	$(call backend_layout,views_slow,flow/views.tcl,FLOW_CORNER=slow FLOW_FINAL=$(FLOW_FINAL))
-	$(call backend_layout,views_fast,flow/views.tcl,FLOW_CORNER=fast FLOW_FINAL=$(FLOW_FINAL))
-	cp $(FLOW_BUILD)/$(FLOW_FINAL).gds $(FLOW_BUILD)/views/evd.gds
+# The hand-off views: the abstract, netlists and scan chains in one session, and a timing model and plain
+# constraints for each mode and corner, each corner in sessions of its own
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := ss:slow tt:typical ff:fast
+HANDOFF_MODES := func shift
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/evd_$(mode)_$(firstword $(subst :, ,$(corner))).lib $(HANDOFF)/evd_$(mode)_$(firstword $(subst :, ,$(corner))).sdc))
+HANDOFF_PARASITICS := $(HANDOFF)/evd_ss.spef $(HANDOFF)/evd_tt.spef $(HANDOFF)/evd_ff.spef
+
+$(HANDOFF)/evd.lef: $(FLOW_BUILD)/views.inputs
+	$(call backend_layout,views_layout,flow/views_layout.tcl,FLOW_FINAL=$(FLOW_FINAL))
+
+# Timing model and constraints of one mode ($(1)) at one corner ($(2), in the flow's name $(3))
+define backend_handoff_timing
+$(HANDOFF)/evd_$(1)_$(2).lib: $(FLOW_BUILD)/views.inputs
+	$$(call backend_layout,views_$(1)_$(2),flow/views.tcl,FLOW_CORNER=$(3) FLOW_MODE=$(1) FLOW_FINAL=$(FLOW_FINAL))
+
+$(HANDOFF)/evd_$(1)_$(2).sdc: $(FLOW_BUILD)/views.inputs
+	$$(call backend_layout,sdc_$(1)_$(2),flow/views_sdc.tcl,FLOW_CORNER=$(3) FLOW_MODE=$(1) FLOW_FINAL=$(FLOW_FINAL))
+	$$(call backend_layout,sdc_check_$(1)_$(2),flow/views_sdc.tcl,FLOW_CORNER=$(3) FLOW_MODE=$(1) FLOW_FINAL=$(FLOW_FINAL) FLOW_SDC_CHECK=$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call backend_handoff_timing,$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner)))))))
+
+$(HANDOFF)/evd.gds: $(FLOW_BUILD)/$(FLOW_FINAL).gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The kit has one set of extraction rules, so every corner gets the same parasitics
+$(HANDOFF)/evd_ss.spef $(HANDOFF)/evd_tt.spef: $(FLOW_BUILD)/views.inputs
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/$(FLOW_FINAL)_slow.spef $@
+
+$(HANDOFF)/evd_ff.spef: $(FLOW_BUILD)/views.inputs
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/$(FLOW_FINAL)_fast.spef $@
+
+$(HANDOFF)/MANIFEST.rst: $(HANDOFF)/evd.lef $(HANDOFF)/evd.gds $(HANDOFF_TIMING) $(HANDOFF_PARASITICS) \
+    doc/stage_slack.rst flow/handoff_manifest.py
+	cp doc/stage_slack.rst $(HANDOFF)/stage_slack.rst
+	python3 flow/handoff_manifest.py --folder $(HANDOFF) --layout $(FLOW_FINAL)
+
+# The check of the plain constraints must fail on a copy that lost the setup budget of in_valid
+views-sdc-bad: $(HANDOFF)/evd_func_ss.sdc
+	grep -v -e '^set_input_delay .* -max .*{in_valid}' $< > $(FLOW_BUILD)/views/evd_func_ss_bad.sdc
+	@if FLOW_CORNER=slow FLOW_MODE=func FLOW_FINAL=$(FLOW_FINAL) FLOW_SDC_CHECK=$(FLOW_BUILD)/views/evd_func_ss_bad.sdc \
+	    laypnr -exit flow/views_sdc.tcl > $(FLOW_BUILD)/logs/sdc_check_bad.log 2>&1; then \
+	  echo "FLOW the constraints check passed a copy without the in_valid budget"; exit 1; \
+	fi
+	@grep -q 'loses timing' $(FLOW_BUILD)/logs/sdc_check_bad.log || \
+	  { echo "FLOW the constraints check failed the bad copy, but not on its timing"; exit 1; }
+	@grep -m3 '^FLOW' $(FLOW_BUILD)/logs/sdc_check_bad.log | tail -2
+	@echo "FLOW the constraints check failed the copy without the in_valid budget, as it must"
 
 # OpenROAD draws the picture without a display
 $(FLOW_BUILD)/$(FLOW_FINAL).png: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/layout_picture.tcl
