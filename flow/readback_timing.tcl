@@ -50,7 +50,7 @@ foreach line [split $messages \n] {
   if {![regexp {fakeram_256x64|fakeregfile_64x64} $line]} { readback_fail "constraint message: $line" }
   incr macro_messages
 }
-puts "READBACK $view: evd_$view.sdc read, no message but $macro_messages on the macros' derates"
+puts "READBACK $view: evd_$view.sdc read, with $macro_messages warnings and all on the macros' derates"
 if {![check_setup -unconstrained_endpoints -no_clock]} { readback_fail "unconstrained endpoints" }
 
 # Report the worst paths through the model

@@ -121,6 +121,9 @@ set output {}
 foreach line $lines {
   if {[regexp {^# (generated-by|libraries):} $line]} continue
 
+  # Leave the design unnamed, so that the constraints also read on a wrapper whose ports are the block's
+  if {[string match {current_design *} $line]} continue
+
   # Name the driving cell without its library, so that it reads at every corner
   if {[string match {set_driving_cell *} $line]} {
     regsub { -library \S+} $line {} line
