@@ -311,9 +311,13 @@ which no port path takes.
 ``make views-readback`` reads the views back as you would. It puts the
 LEF and each model into a wrapper netlist with OpenROAD, times it with
 the plain SDC, and compares every port's slack with the block's own on
-its netlist and parasitics. It also holds the GDS to the LEF's outline and
-to every pin shape, label and layer with KLayout. runs/views.rst records
-its results.
+its netlist and parasitics. It times ``evd.v`` with its SPEF and SDC in
+OpenSTA at SS and FF, traces every chain of the table in ``evd.v``, and
+holds the GDS to the LEF's outline and to every pin shape, label and
+layer with KLayout. runs/views.rst records its results. Note that OpenSTA
+reads up to 15 ps more hold slack than the layout tool at one ring output
+(``ring_out_data[8]`` at SS), where the two timers take different
+conditional arcs of an AO32.
 
 Accuracy
 --------

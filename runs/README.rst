@@ -80,3 +80,5 @@ Records
 - ``equivalence.rst``: how the cloned registers are proved
 - ``final_signoff.rst``: the whole sign-off run and the project's checks
   on the final layout
+- ``views.rst``: the hand-off views, how their constraints are resolved,
+  and what reading them back showed
