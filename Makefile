@@ -27,8 +27,9 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-coverage
 
 # Build the layout to GDS and its views, then run the whole sign-off and
-# the project's own checks on the final netlist and layout
-signoff: gds views picture stage-slack
+# the project's own checks on the final netlist and layout. The stage slack
+# table comes before the views, which carry a copy of it.
+signoff: gds stage-slack views picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
 	$(MAKE) signoff-checks
 
