@@ -75,7 +75,7 @@ set summary [timing_summary]
 # launching register shares with the reference pin, so an output port may read worse by up to the reference
 # pin's spread of early and late arrival. Every other figure must match.
 if {$checked ne ""} {
-  set handle [open $work/$name.plain.summary w]
+  set handle [open $work/[file rootname [file tail $checked]].plain.summary w]
   puts $handle $summary
   close $handle
 
