@@ -56,12 +56,13 @@ random-start-verilator-bad:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator-bad --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)" \
 	  --only test=ring --plusarg +early_window --expect-failure 'in reset'
 
-# Build the layout to GDS and its views, then run the whole sign-off, the
-# stage table from its timing and the project's own checks on the final
-# netlist and layout
-signoff: gds views picture
+# Build the layout to GDS, run the whole sign-off, then the stage table from
+# its timing, the hand-off views, which carry a copy of that table, and the
+# project's own checks on the final netlist and layout
+signoff: gds picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
 	$(MAKE) stage-slack SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) views
 	$(MAKE) signoff-checks
 
 signoff-checks:
