@@ -82,3 +82,5 @@ Records
   on the final layout
 - ``macro_clocks.rst``: the clock arrival and slack at the macros, which
   left the clock tree as it is
+- ``views.rst``: the hand-off views, how their constraints are resolved,
+  and what reading them back showed
