@@ -322,26 +322,49 @@ conditional arcs of an AO32.
 Accuracy
 --------
 
-.. note::
-
-   Placeholder for the accuracy table of the numerics study at 8, 16 and
-   32 iterations, to be filled in from doc/numerics.rst.
+The figures below are the worst of 20 random bases for each case, from
+``python3 model/study.py --trials 20`` on the bit-exact model, which the
+RTL matches. Eigenvalue errors are absolute, on eigenvalues that sum to 1.
+Angles are between an eigenvector and the floating-point one, with equal
+eigenvalues taken as one subspace.
 
 .. list-table::
    :header-rows: 1
 
-   * - iterations
+   * - case
+     - iterations
      - eigenvalue error
-     - eigenvector error
-   * - 8
-     - to be filled in
-     - to be filled in
-   * - 16
-     - to be filled in
-     - to be filled in
-   * - 32
-     - to be filled in
-     - to be filled in
+     - eigenvector error (degrees)
+   * - one target, 0 to 30 dB above the noise
+     - 8, 16, 32
+     - 1.1e-4
+     - 0.37
+   * - weak target: 0.985, 0.010, 0.0025, 0.0025
+     - 8
+     - 2.9e-4
+     - 11.45
+   * - weak target
+     - 16
+     - 1.1e-4
+     - 1.03
+   * - weak target
+     - 32
+     - 1.1e-4
+     - 1.30
+   * - rank 2 (two snapshots)
+     - 16
+     - 9.7e-5
+     - 1.18 (signal subspace 0.32)
+   * - two targets of equal power at 20 dB
+     - 16
+     - 1.8e-2
+     - 28 (signal subspace 0.43)
+
+Use 16 iterations or more where a weak target must be separated from the
+noise: at 8 it is not yet resolved. Two targets of nearly equal power are
+not separated from each other in this range of iterations, in floating
+point either, but their common signal subspace is found to within half a
+degree. doc/numerics.rst gives the cases and the causes.
 
 What was not checked
 --------------------
