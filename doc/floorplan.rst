@@ -61,7 +61,9 @@ The floorplan stage still sums the area of the netlist it reads, and
 ``build/flow/floorplan.rpt`` and the stage log give the utilization that it
 reaches in the frozen outline, beside the 0.52 of the freeze. That figure
 moves with every change of the RTL, and the check reports it without
-failing on it. The layout's own figures (utilization after scan, repair and
+failing on it. The RTL of commit 00c9ced, with U in Q1.23, synthesizes to
+10,952.5 um2 of standard cells and fills 0.6107 of the frozen core at the
+floorplan and 72.6% of it after routing. The layout's own figures (utilization after scan, repair and
 the clock tree) are larger, because scan flops and repair buffers are added
 after the floorplan.
 
