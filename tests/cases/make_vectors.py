@@ -238,6 +238,10 @@ def directed_cases(rng):
                     [0, 0, 0x2000, -0x2000],
                     [0, 0, -0x2000, 0x2000]]
     add("rank 2, exact", exact_rank_2)
+
+    # b11 = 96 LSB, so u11 = 72 in Q1.23 has its leading one at bit 6, where the reciprocal
+    # square root's even shift reaches 16; no covariance input has a pivot this small
+    add("small first pivot", diagonal([-165, 0x4000, 0x2000, 0x2000]))
     return cases
 
 
