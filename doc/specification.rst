@@ -410,24 +410,24 @@ Macro clocks
 Each macro clock pin is driven by the macro's own clock gate, and the clock
 tree builds that gated clock as part of the register tree, balanced to the
 same insertion delay. No useful skew is intended at the macros. At SS the
-macro clock pins arrive 236.7 to 245.5 ps after the ``clk`` edge and the
-register clock pins 238.1 to 258.3 ps (median 245.4 ps), so a macro is
-clocked between 9 ps ahead of the median register and level with it.
+macro clock pins arrive 246.8 to 273.8 ps after the ``clk`` edge and the
+register clock pins 260.1 to 273.3 ps (median 266.9 ps), so a macro is
+clocked between 20 ps ahead of the median register and 7 ps after it.
 
 Moving a macro clock would only trade slack between its two sides. A later
 clock gives the write and address paths into the macro more time and the
 read path out of it less, and an earlier clock does the opposite. No such
-trade is needed: every macro path has at least 116 ps of setup slack at SS,
-against 6.6 ps for the worst register path, and at least 17 ps of hold
-slack at FF, against 5.9 ps. The tightest macro paths are the reads of the
+trade is needed: every macro path has at least 35 ps of setup slack at SS,
+against 12.8 ps for the worst register path, and at least 14 ps of hold
+slack at FF, against 6.7 ps. The tightest macro paths are the reads of the
 Q and R feedback buffers, which a later clock would shorten.
 
 The table gives the worst slack into and out of each macro in functional
 mode, in ps, with the 30 ps setup and 8 ps hold uncertainty and the 5%
 derates. The figures are estimates, because the macros have typical-only
 timing views, which the constraints derate by 10% either way. They come
-from ``make macro-slack SIGNOFF_OUT=build/signoff-final``, on the whole
-sign-off run of the layout built from commit 1b97a03 (RTL 47ef4f1). A
+from ``make macro-slack``, on the whole sign-off run of the layout that
+make builds from the RTL of commit 00c9ced (``runs/final_signoff.rst``). A
 register file has separate write and read clocks, given in that order.
 
 .. list-table::
@@ -443,58 +443,58 @@ register file has separate write and read clocks, given in that order.
      - hold in, FF
      - hold out, FF
    * - ``u_ibuf.u_bank0.u_mem``
-     - 242.8
-     - 174.4
-     - 179.2
-     - 110.9
-     - 217.5
-     - 26.3
-     - 202.9
+     - 252.2
+     - 134.2
+     - 47.9
+     - 117.1
+     - 253.2
+     - 21.9
+     - 221.6
    * - ``u_ibuf.u_bank1.u_mem``
-     - 242.3
-     - 158.2
-     - 172.5
-     - 111.9
-     - 220.8
-     - 28.5
-     - 204.5
+     - 246.8
+     - 205.3
+     - 50.2
+     - 95.8
+     - 250.4
+     - 14.9
+     - 219.7
    * - ``u_obuf.u_bank0.u_mem``
-     - 237.3
-     - 286.4
-     - 529.5
-     - 93.8
-     - 199.2
-     - 17.3
-     - 186.1
+     - 266.9
+     - 290.5
+     - 513.0
+     - 100.7
+     - 204.9
+     - 19.0
+     - 186.0
    * - ``u_obuf.u_bank1.u_mem``
-     - 236.7
-     - 282.1
-     - 518.9
-     - 100.2
-     - 188.7
-     - 19.2
-     - 178.8
-   * - ``u_rescale.u_qbuf.u_mem`` (Q feedback)
-     - 241.3, 245.1
-     - 434.6
-     - 116.3
-     - 92.6
-     - 165.5
-     - 17.3
-     - 176.4
-   * - ``u_rescale.u_rbuf.u_mem`` (R feedback)
-     - 245.5, 245.4
-     - 442.8
-     - 118.7
-     - 102.6
-     - 215.0
-     - 21.1
-     - 203.1
-   * - ``u_rescale.u_vbuf.u_mem`` (eigenvectors)
-     - 244.4, 239.6
-     - 398.7
-     - 583.3
-     - 96.8
-     - 161.4
-     - 17.5
-     - 169.5
+     - 273.8
+     - 320.7
+     - 498.7
+     - 110.5
+     - 206.3
+     - 21.7
+     - 191.5
+   * - ``u_rescale.u_qbuf.u_mem``
+     - 264.1, 263.8
+     - 452.0
+     - 35.5
+     - 97.0
+     - 158.3
+     - 15.9
+     - 167.7
+   * - ``u_rescale.u_rbuf.u_mem``
+     - 260.2, 262.3
+     - 457.7
+     - 36.9
+     - 89.4
+     - 195.9
+     - 14.4
+     - 189.3
+   * - ``u_rescale.u_vbuf.u_mem``
+     - 248.8, 248.8
+     - 314.6
+     - 601.2
+     - 97.2
+     - 145.9
+     - 15.8
+     - 162.9

@@ -34,7 +34,7 @@ set count [llength $arrivals]
 set path $build/macro_slack_$corner.rpt
 file mkdir [file dirname $path]
 set handle [open $path w]
-puts $handle "# sign-off run $signoff_out, verdict $signoff_verdict, final.def $signoff_layout, $tag corner, ps"
+puts $handle "# sign-off run $signoff_out, verdict $signoff_verdict, $layout_name.def $signoff_layout, $tag corner, ps"
 puts $handle [format "registers %d clock late arrival min %.1f median %.1f max %.1f" $count \
   [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
 

@@ -9,7 +9,7 @@ if {$corner ne "slow"} { flow_fail "the stage table is timed at the slow corner"
 set stages {
   {boundary cell} {
     {frame phase and multiplier selects} {phase_q *_select_q}
-    {operand read for stage 1} {operand_q k_exponent_q drop_q u_old_q}
+    {operand read for stage 1} {operand_q k_exponent_q q_drop_q half_q u_old_q}
     {stage 1: p, k, q and row sum} {east_* *_2}
     {stage 2: new u} {*_3 g_slot.u_value}
     {stage 3: reciprocal seed and n} {*_4 recip_slot}
@@ -23,7 +23,12 @@ set stages {
     {row passed east and south} {held_* east_valid east_rotation east_k down_valid south_*}
   }
   {rescale unit} {
-    {factor registers} {factor_q_*}
+    {factor registers} {factor_q_* q_factor_q}
+    {Q-pass factor: square of f and delay line} {factor_square square_normal g_mantissa g_target g_valid}
+    {Q-pass factor: product with u} {check_low check_high}
+    {Q-pass factor: sum of the halves} {check_full}
+    {Q-pass factor: 2 - u f^2} {correction}
+    {Q-pass factor: product with f} {corrected_full}
     {square root: input} {u_rsqrt.value u_rsqrt.target u_rsqrt.stage_valid}
     {square root: normalize} {u_rsqrt.normal*}
     {square root: seed} {u_rsqrt.seed*}
@@ -113,7 +118,7 @@ puts $handle "through the SRAMs are estimates, because their timing views are ty
 puts $handle "only."
 puts $handle ""
 puts $handle "``make stage-slack`` (``flow/stage_slack.tcl``) generates this file from"
-puts $handle "the sign-off run in ``$signoff_out`` (verdict $signoff_verdict, ``final.def`` with"
+puts $handle "the sign-off run in ``$signoff_out`` (verdict $signoff_verdict, ``$layout_name.def`` with"
 puts $handle "SHA-256 prefix $signoff_layout). It times the routed netlist that the run"
 puts $handle "read with the run's own slow-corner parasitics, and it stops unless its"
 puts $handle "worst slack over the whole design equals the run's worst functional setup"
