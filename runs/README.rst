@@ -68,6 +68,34 @@ estimates. The records beside this table say what each run decided.
      - 0
      - 74,943; 10,324 um2
 
+   * - number format, first route
+     - 5dc85da
+     - routed, flow extraction
+     - -24.8
+     - -4,601
+     - +5.8
+     - 0
+     - 0
+     - 93,619; 12,856 um2
+   * - number format, second route
+     - ea28bb7
+     - ECO, flow extraction
+     - -7.2
+     - -85
+     - +7.0
+     - 0
+     - 0
+     - 92,273; 12,898 um2
+   * - number format, final
+     - 00c9ced
+     - SIGNOFF PASS
+     - +12.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 97,225; 13,598 um2
+
 Records
 -------
 
@@ -84,3 +112,7 @@ Records
   left the clock tree as it is
 - ``views.rst``: the hand-off views, how their constraints are resolved,
   and what reading them back showed
+- ``number_format.rst``: the weak target, the format that fixed it, and
+  the layout runs of the new RTL
+- ``closure_signoff.rst``: the whole sign-off run on the new RTL in the
+  frozen outline, before and after
