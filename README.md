@@ -11,43 +11,46 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 ![routed layout, drawn by make picture](doc/layout.png)
 
-**Status:** the whole sign-off run gives SIGNOFF PASS at 1.0 GHz in both
-modes at every corner, both fixed latencies hold, and the testbench
-measures 384 cycles per solution. A weakness of the number format and a
-gap in the proof of the cloned registers stay open (see the last
-section).
+**Status:** the whole sign-off run on the RTL of commit 00c9ced, in the
+outline frozen with the RTL, gives SIGNOFF PASS at 1.0 GHz in both modes at
+every corner, both fixed latencies hold, and the testbench measures 384
+cycles per solution. The number format now separates a weak target from
+the noise (1.03 degrees at 16 iterations). See the last section for what
+stays open.
 
 ## Targets and results
 
 Figures are from the sign-off run `signoff run signoff/evd.toml --record`
-on the layout that `make` builds from commit 1b97a03 (RTL frozen at
-47ef4f1), recorded in `runs/signoff.csv`, unless the last column names
-another run. Paths that touch the SRAMs and the macros' power rest on
-their typical-only views and are estimates.
+on the layout that `make` builds from the RTL of commit 00c9ced
+(runs/closure_signoff.rst), recorded in `runs/signoff.csv`, unless the
+last column names another run. Paths that touch the SRAMs and the macros'
+power rest on their typical-only views and are estimates.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +6.6 ps (func, SS), +551 ps (shift, SS) | `slack` |
-| hold | at SS and FF, 8 ps uncertainty | +5.9 ps (FF), +23.0 ps (SS) | `slack` |
+| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +12.8 ps (func, SS), +592 ps (shift, SS) | `slack` |
+| hold | at SS and FF, 8 ps uncertainty | +6.7 ps (FF), +23.4 ps (SS) | `slack` |
 | throughput at 16 iterations | at most 384 cycles per solution | 384 | bench `+test=workload` |
 | step loop | at most 96 cycles | 95, RTL assertion in every run | `bench` |
 | cell loop | within the four-cycle revisit | 4, RTL assertion in every cell | `bench` |
-| stream ports | 380 ps input and output delay | met, port skew 7.4 ps | `sdc`, `slack`, `clocks` |
+| stream ports | 380 ps input and output delay | met, port skew 6.0 ps | `sdc`, `slack`, `clocks` |
 | ring ports | 4.5 ns | met | `sdc`, `slack` |
-| size | about 50,000 placed cells | 66,964 synthesized, 74,943 placed (runs/sizing.rst) | `size` |
-| outline | rectangle, 1.6:1 tall | core 121.662 x 194.670 um (1.600), die 125.982 x 198.990 um | doc/floorplan.rst |
-| utilization at the floorplan | 52% | 52.0% at the floorplan, 58.8% placed | floorplan report, `placement` |
+| size | about 50,000 placed cells | 81,189 synthesized, 97,225 placed (runs/sizing.rst, runs/number_format.rst) | `size` |
+| outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | core 121.662 x 194.670 um (1.600), die 125.982 x 198.990 um (25,069 um2) | `goals`, doc/floorplan.rst |
+| utilization at the floorplan | 52% at the freeze | 61.1% of the frozen core at the floorplan, 72.6% after routing | floorplan report, `placement` |
 | SLVT share | at most 25% of cells | 14.1% | `make check-layout` |
 | fanout | at most 32 | met | `electrical` |
-| static IR drop | 3% per rail | 2.77% (19.4 mV), estimate: macros by typical views and the specification's figures | `ir` |
-| power on the workload | | 49.3 mW, of which 20.2 mW macros (estimate) | `power` |
-| clock tree | | insertion 228 ps, skew 18.4 ps, slew 32.4 ps at typical | `clocks` |
+| static IR drop | 3% per rail | 2.84% (19.9 mV), estimate: macros by typical views and the specification's figures | `ir` |
+| power on the workload | | 53.5 mW, of which 20.2 mW macros (estimate) | `power` |
+| clock tree | | insertion 247 ps, skew 13.5 ps, slew 29.1 ps at typical | `clocks` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | `routing`, `grid` |
 | DRC, LVS | no error class beyond a stock block's | 0 violations; LVS traced (no ASAP7 LVS deck) | `drc`, `lvs` |
-| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 446 to 447 flops, one of 111; shift passes through all 17 | `make check-scan` on `final.v` |
-| reset | no control output unknown after reset | passes on the RTL and on `final.v` | `make check-reset` |
-| coverage | 90% lines and branches | 99.5% lines, 98.7% branches | `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 100% and 85% | `mutants` |
+| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 566 to 567 flops, one of 111; shift passes through all 17 | `make check-scan` on `eco.v` |
+| reset | no control output unknown after reset | passes on the RTL and on `eco.v` | `make check-reset` |
+| coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% and 80% (survivors in tb/README.rst) | `mutants` |
+| accuracy, one target | | eigenvalues within 1.1e-4, eigenvectors within 0.37 degrees at 8, 16 and 32 iterations | `make study` |
+| accuracy, weak target | eigenvector within 3 degrees at 16 iterations | 1.03 degrees at 16, 1.30 at 32 (eigenvalues 0.985, 0.010, 0.0025, 0.0025) | `make study` |
 
 ## Using the repository
 
@@ -59,7 +62,9 @@ their typical-only views and are estimates.
 | `make ci-flow` | synthesis through scan stitching, the floorplan check, equivalence and the early sign-off |
 | `make finish gds views picture` | the rest of the layout, the GDS and the hand-off views in `build/flow/handoff/`, listed in its `MANIFEST.rst` |
 | `make views-readback` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (runs/views.rst) |
-| `make signoff` | the whole sign-off run on the built layout |
+| `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, the stage table, the hand-off views and the project's checks |
+| `make random-start` | every bench run from random two-state starts, in Verilator and the simulator |
+| `make stage-slack`, `make macro-slack` | the stage table and the macro slack, from the sign-off run in `build/signoff/evd` |
 | `make checks` | the project's own scan, reset and layout checks (see doc/checks.rst) |
 | `make study` | the numerics study of the model |
 
@@ -86,20 +91,25 @@ with their versions and the step each runs in
 
 ## Closed and open
 
-RTL freeze is declared at commit 47ef4f1. Every later RTL change must
-cite a report, a review finding or a failing test.
+RTL freeze is declared again at commit 00c9ced, after the number format
+was changed for weak targets (design review, row 12). The first freeze was
+at 47ef4f1. Every later RTL change must cite a report, a review finding or
+a failing test.
 
-Closed since the freeze: the bench runs from random two-state starts
-(`make random-start`, eight seeds in each simulator, in CI); the RTL
-assertions arm only once each domain's synchronized reset has been seen.
+Closed since the first freeze:
+
+- A weak target beside a strong one is separated from the noise: U is held
+  in Q1.23, B = 31/32 A + 2^-7 I, the Q pass divides by exactly u f, and Q
+  and V are held in Q2.14 (doc/numerics.rst, runs/number_format.rst).
+- The bench runs from random two-state starts (`make random-start`, eight
+  seeds in each simulator, in CI); the RTL assertions arm only once each
+  domain's synchronized reset has been seen.
+- The floorplan takes the frozen outline as fixed numbers, and the stage
+  table and the macro clock figures come from the sign-off run's own
+  extraction (`make stage-slack`, `make macro-slack`).
 
 Open, and listed in `signoff/pending`:
 
-- The diagonal shift mu = 2^-4 slows the separation of a weak target from
-  the noise (design review, row 12). For eigenvalues 0.985, 0.010, 0.0025,
-  0.0025 the weak target's eigenvector is 73.5 degrees off at 16 iterations
-  and 40.8 at 32 in the model study. A block exponent for each U row,
-  which would allow mu near 2^-8, is not designed yet.
 - The register copies of the clone stage are folded into their originals
   by a structural check before the equivalence proof (runs/equivalence.rst),
   so the copies themselves are not proved by the checker.
