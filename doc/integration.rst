@@ -184,8 +184,9 @@ Power
 -----
 
 The figures below are from the whole sign-off run of
-runs/final_signoff.rst, on the layout of commit 1b97a03. They follow the
-layout, so take the current run's figures before you budget.
+runs/closure_signoff.rst, on the layout that make builds from the RTL of
+commit 00c9ced. They follow the layout, so take the current run's figures
+before you budget.
 
 .. list-table::
    :header-rows: 1
@@ -193,9 +194,9 @@ layout, so take the current run's figures before you budget.
    * - figure
      - value
    * - power on the testbench's sustained workload
-     - 49.3 mW, of which 20.2 mW in the SRAM macros (estimate)
+     - 53.5 mW, of which 20.2 mW in the SRAM macros (estimate)
    * - static IR drop, worst rail
-     - 2.77% (19.4 mV), against the block's limit of 3%
+     - 2.84% (19.9 mV), against the block's limit of 3%
 
 The macros are counted at 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
 for each ``fakeregfile_64x64`` on top of their Liberty power, and their
@@ -206,7 +207,7 @@ Scan
 ----
 
 The block is full scan. Sixteen chains run on ``clk``
-(``scan_in[15:0]`` to ``scan_out[15:0]``, 446 or 447 flip-flops each) and
+(``scan_in[15:0]`` to ``scan_out[15:0]``, 566 or 567 flip-flops each) and
 one on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 111 flip-flops).
 
 .. list-table::
