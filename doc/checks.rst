@@ -17,7 +17,7 @@ Running the checks
 You run every check from the project's root. By default they take the
 stitched netlist and its chain report, and the layout after detailed
 placement. You can point them at any other netlist or layout, for example
-``make check-scan CHECK_NETLIST=build/flow/final.v``. A netlist must be
+``make check-scan CHECK_NETLIST=build/flow/eco.v``. A netlist must be
 checked against the chain report of the run that made it.
 
 .. list-table::
