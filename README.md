@@ -38,7 +38,7 @@ power rest on their typical-only views and are estimates.
 | size | about 50,000 placed cells | 81,189 synthesized, 97,225 placed (runs/sizing.rst, runs/number_format.rst) | `size` |
 | outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | core 121.662 x 194.670 um (1.600), die 125.982 x 198.990 um (25,069 um2) | `goals`, doc/floorplan.rst |
 | utilization at the floorplan | 52% at the freeze | 61.1% of the frozen core at the floorplan, 72.6% after routing | floorplan report, `placement` |
-| SLVT share | at most 25% of cells | 14.1% | `make check-layout` |
+| SLVT share | at most 25% of cells | 8.6% | `make check-layout` on `eco.def` |
 | fanout | at most 32 | met | `electrical` |
 | static IR drop | 3% per rail | 2.84% (19.9 mV), estimate: macros by typical views and the specification's figures | `ir` |
 | power on the workload | | 53.5 mW, of which 20.2 mW macros (estimate) | `power` |
