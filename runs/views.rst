@@ -166,3 +166,21 @@ Not read back
 was not run. The GDS was compared with the LEF only, not run through DRC
 or LVS here. The shift mode was timed in the wrapper only, not on the
 netlist. No flat timing with a top-level clock tree was run.
+
+On the layout of the new number format
+--------------------------------------
+
+``make views`` and ``make views-readback`` ran again on the layout that
+make builds from the RTL of commit 00c9ced, through the ECO stage, whose
+sign-off run passed (runs/closure_signoff.rst). The read-back passed:
+
+.. code-block:: text
+
+   READBACK func_ss netlist: worst setup slack 8.0 ps, 7.8 ps in the layout tool
+   READBACK func_ff netlist: worst hold slack 5.6 ps, 5.6 ps in the layout tool
+   READBACK func_ss netlist: 412 port slacks compared, largest difference +16.2 ps (ring_out_data[8] hold)
+   READBACK PASS: the GDS matches the abstract, the chain table the netlist, and every view reads and times
+
+The chain table now traces 17 chains and 9,174 flip-flops. The views carry
+the flow's own extraction, so their slacks are a few picoseconds below the
+sign-off run's (+12.8 ps of setup at SS).
