@@ -14,3 +14,6 @@ estimate_parasitics -placement
 flow_report_timing place
 flow_check_constrained
 flow_save place
+
+# Write the netlist before cloning, which the copies are proved against
+write_verilog -remove_cells {TAPCELL*} $build/place.v
