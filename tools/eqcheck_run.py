@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove a layout netlist of evd equal to the RTL with eqcheck, scan held off and scan outputs left out."""
+"""Prove a layout netlist of evd equal to the RTL or to an earlier netlist with eqcheck, scan held off."""
 
 import argparse
 import os
@@ -95,29 +95,23 @@ def fold_copies(source, target):
     return len(copies)
 
 
-def run_job(work, name, golden, candidate, options):
+def job_lines(name, options):
     libs = ", ".join(f"'{lib}'" for lib in options.lib)
-    lines = [
-        "input_paths:",
-        f"  - ['{golden}', 'ref/ref.v.boxes']",
-        f"  - ['{candidate}', 'ref/ref.v.boxes']",
+    return [
         "verilog_design1_top: 'evd'",
         "verilog_design2_top: 'evd'",
         f"liberty_files: [{libs}]",
-        "mode: replace",
-        f"golden_x: {options.golden_x}",
         "clock: ['clk', 'ring_clk']",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "reset: {rst_n: 0, ring_rst_n: 0}",
-        "reset_cycles: 4",
         f"threads: {options.threads}",
         f"budget_wall_s: {options.wall}",
         f"report_json: '{name}.json'",
         f"log_file: '{name}.log'",
-        "coarse_cells: true",
-        "hints: ['stages']",
     ]
+
+
+def run_job(work, name, lines, golden, candidate):
     with open(os.path.join(work, name + ".yaml"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"EQCHECK proving {candidate} against {golden}", flush=True)
@@ -127,27 +121,14 @@ def run_job(work, name, golden, candidate, options):
     return result.returncode
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--fold-only", action="store_true", help="only check and fold the register copies")
-    parser.add_argument("--synth")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--rtl-files")
-    parser.add_argument("--threads", default="8")
-    parser.add_argument("--wall", default="3600")
-    parser.add_argument("--lib", action="append", default=[])
-    options = parser.parse_args()
+def count_copies(path):
+    with open(path) as handle:
+        return len(re.findall(r"^ \w+ \\?\S+_copy\d+(\$_[A-Z0-9_]+_)?\s+\(", handle.read(), re.M))
 
-    work = os.path.realpath(options.work)
-    if options.fold_only:
-        os.makedirs(work, exist_ok=True)
-        copies = fold_copies(options.netlist, os.path.join(work, "single.v"))
-        print(f"EQCHECK {copies} register copies share their originals' inputs", flush=True)
-        return
-    shutil.rmtree(work, ignore_errors=True)
+
+def prove_against_rtl(work, options):
+    """Prove a netlist without register copies against the RTL, after reset"""
     os.makedirs(os.path.join(work, "ref"))
-    os.makedirs(os.path.join(work, "net"))
     shutil.copytree(os.path.realpath(os.path.join(options.synth, "stages")), os.path.join(work, "stages"))
 
     print("EQCHECK writing the reference from the RTL", flush=True)
@@ -161,22 +142,72 @@ def main():
     subprocess.run(command + files, check=True)
 
     # An x, an undriven net or a full or parallel case of the RTL lets the netlist take any value there
-    options.golden_x = "free"
+    golden_x = "free"
     with open(os.path.join(work, "ref", "findings.txt")) as handle:
         for line in handle:
             kind = line.split(" ", 1)[0]
             if kind in ("x", "undriven", "full_case", "parallel_case"):
                 print("EQCHECK the reference holds " + line.strip(), flush=True)
-                options.golden_x = "dont_care"
+                golden_x = "dont_care"
 
     print("EQCHECK copying the netlist without scan_out", flush=True)
     drop_output_port(options.netlist, os.path.join(work, "net", "net.v"), "scan_out")
+    lines = [
+        "input_paths:",
+        "  - ['ref/ref.v', 'ref/ref.v.boxes']",
+        "  - ['net/net.v', 'ref/ref.v.boxes']",
+        "mode: replace",
+        f"golden_x: {golden_x}",
+        "reset: {rst_n: 0, ring_rst_n: 0}",
+        "reset_cycles: 4",
+        "coarse_cells: true",
+        "hints: ['stages']",
+    ] + job_lines("rtl", options)
+    return run_job(work, "rtl", lines, "ref/ref.v", "net/net.v")
 
-    # The search for a relation to the RTL does not follow register copies, so each copy that layout adds is
-    # checked to share its original's inputs and is then folded into it.
-    copies = fold_copies(os.path.join(work, "net", "net.v"), os.path.join(work, "net", "single.v"))
-    print(f"EQCHECK {copies} register copies share their originals' inputs and are folded into them", flush=True)
-    result = run_job(work, "rtl", "ref/ref.v", "net/single.v", options)
+
+def prove_against_netlist(work, options):
+    """Prove a netlist against an earlier one of the same registers, register by register from any state"""
+    shutil.copyfile(options.golden_netlist, os.path.join(work, "net", "golden.v"))
+    shutil.copyfile(options.netlist, os.path.join(work, "net", "net.v"))
+    lines = ["input_paths: ['net/golden.v', 'net/net.v']"] + job_lines("netlist", options)
+    return run_job(work, "netlist", lines, "net/golden.v", "net/net.v")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--fold-only", action="store_true", help="only check and fold the register copies")
+    parser.add_argument("--golden-netlist", help="prove against this netlist instead of the RTL")
+    parser.add_argument("--synth")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--rtl-files")
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--wall", default="3600")
+    parser.add_argument("--lib", action="append", default=[])
+    options = parser.parse_args()
+
+    work = os.path.realpath(options.work)
+    if options.fold_only:
+        os.makedirs(work, exist_ok=True)
+        copies = fold_copies(options.netlist, os.path.join(work, "single.v"))
+        print(f"EQCHECK {copies} register copies share their originals' inputs", flush=True)
+        return
+    for path in [options.netlist, options.golden_netlist or options.rtl_files] + options.lib:
+        if not path or not os.path.isfile(path):
+            sys.exit(f"EQCHECK missing input {path}")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(os.path.join(work, "net"))
+
+    if options.golden_netlist:
+        result = prove_against_netlist(work, options)
+    else:
+        # The search for a relation to the RTL does not follow the register copies of the clone stage, so the
+        # RTL is proved against the netlist before cloning, and the copies by the sequential check.
+        copies = count_copies(options.netlist)
+        if copies:
+            sys.exit(f"EQCHECK {options.netlist} holds {copies} register copies: prove the netlist before cloning")
+        result = prove_against_rtl(work, options)
     print(f"EQCHECK {options.netlist}: {'equivalent' if result == 0 else 'not proved'}", flush=True)
     sys.exit(result)
 

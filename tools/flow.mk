@@ -25,17 +25,31 @@ define flow_layout
 	  awk '/^FLOW|ERROR/ { print; fflush() }'
 endef
 
-# Equivalence of a layout netlist with the RTL, scan held off and scan outputs left out.
+# Equivalence with the RTL of the netlist before cloning, scan held off and scan outputs left out.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with inputs one level down.
-.PHONY: equivalence equivalence-stitch equivalence-copies-bad
-equivalence: $(FLOW_BUILD)/detail.odb
-	$(call flow_eqcheck,detail,3600)
+.PHONY: equivalence equivalence-stitch equivalence-place equivalence-layout copies-structure equivalence-copies-bad
+
+# The RTL to the netlist before cloning, then the register copies to the stitched netlist
+equivalence-stitch: copies-structure equivalence-place clone-equivalence
+
+# The same chain, on to the routed netlist
+equivalence: equivalence-stitch equivalence-layout
 
 # CI gives the proof a quarter of an hour, since a healthy netlist proves in two minutes.
-equivalence-stitch: $(FLOW_BUILD)/stitch.odb
-	$(call flow_eqcheck,stitch,900)
+equivalence-place: $(FLOW_BUILD)/place.v
+	$(call flow_eqcheck,place,900)
 
-# A register copy with inputs of its own must stop the proof before eqcheck runs
+# The routed netlist keeps the stitched netlist's registers, copies included, so eqcheck pairs them one to one
+equivalence-layout:
+	@echo "FLOW equivalence of the $(FLOW_FINAL) netlist with the stitched netlist"
+	python3 tools/eqcheck_run.py --golden-netlist $(FLOW_BUILD)/stitch.v --netlist $(FLOW_BUILD)/$(FLOW_FINAL).v \
+	  --work $(FLOW_BUILD)/eqcheck_layout --threads $(FLOW_THREADS) --wall 1800 $(addprefix --lib ,$(EQCHECK_LIBS))
+
+# Check the copies by structure first, which takes seconds and names a faulty copy
+copies-structure: $(FLOW_BUILD)/stitch.odb
+	python3 tools/eqcheck_run.py --fold-only --netlist $(FLOW_BUILD)/stitch.v --work $(FLOW_BUILD)/copies_structure
+
+# The structural check must reject a copy with inputs of its own
 equivalence-copies-bad:
 	@if python3 tools/eqcheck_run.py --fold-only --netlist tests/cases/copies_bad.v --work $(FLOW_BUILD)/copies_bad; then \
 	  echo "FLOW a copy with other inputs was folded"; exit 1; \
