@@ -57,8 +57,9 @@ random-start-verilator-bad:
 	  --only test=ring --plusarg +early_window --expect-failure 'in reset'
 
 # Build the layout to GDS, run the whole sign-off, then the stage table from
-# its timing, the hand-off views, which carry a copy of that table, and the
-# project's own checks on the final netlist and layout
+# its timing, the hand-off views, which carry a copy of that table, the
+# project's own checks on the final netlist and layout, and the equivalence
+# chain from the RTL to the final netlist
 signoff: gds picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
 	$(MAKE) stage-slack SIGNOFF_OUT=$(BUILD)/signoff/evd
@@ -67,6 +68,7 @@ signoff: gds picture
 
 signoff-checks:
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/flow/$(FLOW_FINAL).v CHECK_DEF=$(BUILD)/flow/$(FLOW_FINAL).def
+	$(MAKE) equivalence
 
 # Run the continuous-integration steps
 ci:

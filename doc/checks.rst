@@ -9,7 +9,8 @@ routed layout that the specification limits. Each prints its progress,
 ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
 missing input, a line it cannot read or an error of the tool it runs is a
 failure. ``tools/checks.mk`` holds the commands, and ``tools/README.rst``
-says which tool runs each one.
+says which tool runs each one. A fourth check, the sequential equivalence
+of the register copies, runs with the flow and is described last.
 
 Running the checks
 ------------------
@@ -113,12 +114,87 @@ reports the following:
      - the clock's worst setup skew at the slow corner and worst hold skew
        at the fast corner, with uncertainty and pessimism removal included
 
+Register copies
+---------------
+
+The clone stage copies the scheduler's frame-phase registers by location
+after global placement. The equivalence checker's proof against the RTL
+does not follow such copies, so the proof is a chain of three links:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - proves
+     - by
+   * - ``equivalence-place``
+     - the netlist before cloning (``place.v``) against the RTL, after
+       reset
+     - the equivalence checker
+   * - ``clone-equivalence``
+     - the stitched netlist (``stitch.v``) against ``place.v``
+     - ``flow/sequential_equivalence.py``
+   * - ``equivalence-layout``
+     - the routed netlist (``FLOW_FINAL``, the ECO's ``eco.v`` by default)
+       against ``stitch.v``, register by register from any state
+     - the equivalence checker
+
+``make equivalence-stitch`` runs the first two in CI, and
+``make equivalence``, which ``make signoff`` calls, runs all three. Each
+link holds ``scan_en`` at 0.
+
+``flow/sequential_equivalence.py`` writes each netlist as an AIG with
+Yosys and proves the two equal with ABC's ``dsec``, an inductive
+sequential check that finds the matching registers itself. Both netlists
+are read with the kit's slow-corner Liberty of all three threshold
+flavors and are modelled alike:
+
+- Macros and clock gates, whose Liberty gives no function, are cut out.
+  Each of their output pins becomes an input named ``instance/pin``, and
+  each input pin an output, so both netlists must drive every macro and
+  clock gate pin alike.
+- A register takes D in a step where its clock net is high. Clocks, gated
+  ones included, are inputs like any other, so a register moved to
+  another clock or clock gate shows as a difference.
+- ``scan_en`` is held at 0 and ``scan_out`` is left out.
+- Every register starts at 0.
+
+The inputs and outputs of the two AIGs must match by name before the
+proof starts. The script prints ``SEC`` lines as it runs and ends with a
+``PASS`` or ``FAIL`` line. Its exit status tells the outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - exit
+     - outcome
+   * - 0
+     - ``dsec`` answered that the networks are equivalent
+   * - 1
+     - ``dsec`` found a difference
+   * - 2
+     - anything else: a missing file, a Yosys error, inputs or outputs
+       that differ by name, no answer or an undecided one, or no answer
+       within ``--timeout`` (900 s by default)
+
+Because every register starts at 0 in both netlists, the proof does not
+cover a copy that powers up unlike its original. Each copy takes its
+original's synchronous reset, so the two agree once the reset has acted.
+The latch inside a clock gate and the contents of the SRAMs are not
+modelled, only their pins. Proving the routed netlist against ``place.v``
+directly gave no answer in 15 minutes, which is why the chain passes
+through the stitched netlist (``runs/equivalence.rst``).
+
 Bad inputs
 ----------
 
-Netlists are never committed, so ``tests/cases/bad_inputs.py`` makes the
-bad netlists and the bad chain report from the current flow outputs, and
-the bad layout is the small hand-written ``tests/cases/slvt_bad.def``. Each
+Flow netlists are never committed, so ``tests/cases/bad_inputs.py`` makes
+the bad netlists and the bad chain report from the current flow outputs.
+The bad layout is the small hand-written ``tests/cases/slvt_bad.def``, and
+the bad register copy is the hand-written pair
+``tests/cases/copies_before.v`` and ``tests/cases/copies_bad.v``. Each
 ``-bad`` target fails if the check passes or fails without the expected
 message.
 
@@ -144,6 +220,10 @@ message.
    * - ``check-layout-bad``
      - ten cells, three of them SLVT
      - ``LAYOUT FAIL SLVT share``
+   * - ``clone-equivalence-bad``
+     - one phase register before cloning, and after it with a copy that
+       takes D from another input
+     - exit 1, a difference
 
 What the checks do not cover
 ----------------------------
