@@ -108,10 +108,12 @@ Closed since the first freeze:
   table and the macro clock figures come from the sign-off run's own
   extraction (`make stage-slack`, `make macro-slack`).
 
-Open, and listed in `signoff/pending`:
+- The clone stage's register copies are proved by a sequential
+  equivalence check of the stitched netlist against the netlist before
+  cloning, chained to the proofs of that netlist against the RTL and of the
+  routed netlist against the stitched one (`make equivalence`,
+  runs/equivalence.rst).
 
-- The register copies of the clone stage are folded into their originals
-  by a structural check before the equivalence proof (runs/equivalence.rst),
-  so the copies themselves are not proved by the checker.
+Nothing is listed in `signoff/pending`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
