@@ -15,8 +15,8 @@ sets the iteration count (8 to 32) and reports status and counters.
 outline frozen with the RTL, gives SIGNOFF PASS at 1.0 GHz in both modes at
 every corner, both fixed latencies hold, and the testbench measures 384
 cycles per solution. The number format now separates a weak target from
-the noise (1.03 degrees at 16 iterations). See the last section for what
-stays open.
+the noise (1.03 degrees at 16 iterations), and no item stays open (see the
+last section).
 
 ## Targets and results
 
