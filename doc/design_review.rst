@@ -210,8 +210,10 @@ is not yet answered by the design and stands in ``signoff/pending``.
        update to the Q-pass sample were not shown.
      - medium
      - g is written five cycles after f, which leaves two of the seven
-       cycles that f had. A late g would give stale q and fail the
-       bit-exact runs. The step stays 95 cycles.
+       cycles that f had. A late g gives stale q and fails the bit-exact
+       runs: with g delayed by two more cycles every bench run passed, and
+       by three every run failed (a trial on a copy of the RTL). The step
+       stays 95 cycles.
      - every bench run, bit-exact; RTL step assertion (96)
    * - 22
      - Exponent ranges of f (1 to 12) and 1/u (1 to 23), the 42-bit row
