@@ -116,3 +116,4 @@ Records
   the layout runs of the new RTL
 - ``closure_signoff.rst``: the whole sign-off run on the new RTL in the
   frozen outline, before and after
+- ``release_1.0.rst``: the release run from a clean clone, ``make signoff``

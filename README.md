@@ -11,19 +11,21 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 ![routed layout, drawn by make picture](doc/layout.png)
 
-**Status:** the whole sign-off run on the RTL of commit 00c9ced, in the
-outline frozen with the RTL, gives SIGNOFF PASS at 1.0 GHz in both modes at
-every corner, both fixed latencies hold, and the testbench measures 384
-cycles per solution. The number format now separates a weak target from
+**Release 1.0** is commit 0f993d7. From a clean clone, `make signoff`
+rebuilt the layout to GDS, gave SIGNOFF PASS at 1.0 GHz in both modes at
+every corner, and passed the project's own checks (runs/release_1.0.rst).
+Both fixed latencies hold, and the testbench measures 384 cycles per
+solution. The RTL is that of commit 00c9ced, in the outline frozen with
+the RTL. The number format now separates a weak target from
 the noise (1.03 degrees at 16 iterations), and no item stays open (see the
 last section).
 
 ## Targets and results
 
-Figures are from the sign-off run `signoff run signoff/evd.toml --record`
-on the layout that `make` builds from the RTL of commit 00c9ced
-(runs/closure_signoff.rst), recorded in `runs/signoff.csv`, unless the
-last column names another run. Paths that touch the SRAMs and the macros'
+Figures are from the release run's sign-off (`make signoff` on commit
+0f993d7, runs/release_1.0.rst), which equals the recorded run in
+`runs/signoff.csv` (runs/closure_signoff.rst), unless the last column names
+another run. Paths that touch the SRAMs and the macros'
 power rest on their typical-only views and are estimates.
 
 | target | specification | measured | check |
@@ -48,7 +50,7 @@ power rest on their typical-only views and are estimates.
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 566 to 567 flops, one of 111; shift passes through all 17 | `make check-scan` on `eco.v` |
 | reset | no control output unknown after reset | passes on the RTL and on `eco.v` | `make check-reset` |
 | coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 96.7% and 80% (survivors in tb/README.rst) | `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 80% (survivors in tb/README.rst) | `mutants` |
 | accuracy, one target | | eigenvalues within 1.1e-4, eigenvectors within 0.37 degrees at 8, 16 and 32 iterations | `make study` |
 | accuracy, weak target | eigenvector within 3 degrees at 16 iterations | 1.03 degrees at 16, 1.30 at 32 (eigenvalues 0.985, 0.010, 0.0025, 0.0025) | `make study` |
 
@@ -114,6 +116,15 @@ Closed since the first freeze:
   routed netlist against the stitched one (`make equivalence`,
   runs/equivalence.rst).
 
-Nothing is listed in `signoff/pending`.
+- The hand-off views (`make views`, listed in `build/flow/handoff/MANIFEST.rst`)
+  were read back with OpenROAD, OpenSTA and KLayout on the release layout
+  (`make views-readback`, runs/views.rst).
+
+Nothing is listed in `signoff/pending`. Limits of this release, which
+doc/integration.rst gives in full: the abstract has supply pins on M9
+only, where the grid takes power from the top, and M8 is internal to the
+block's mesh; LVS was traced without an ASAP7 deck; the SRAMs have
+typical-only views, so their paths and power are estimates; and the TT
+views are written but not signed off.
 
 The block is flat, so flat timing across a hierarchy does not apply.
