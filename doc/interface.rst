@@ -247,8 +247,10 @@ Registers
      - ``SAT_COUNT``
      - RO
      - 0
-     - solutions in which the rescale unit saturated an element of A or V,
-       stops at 0xFFFF
+     - solutions whose saturation flag is set, counted as they are written
+       to the output buffer, stops at 0xFFFF. The flag is set by any
+       saturation in the array or the rescale unit (specification,
+       saturation flag).
    * - 0x05
      - ``SOLVED_COUNT``
      - RO

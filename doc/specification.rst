@@ -222,21 +222,107 @@ Rescale
 Column multiplier m: s = sat24(round(sum / 2^14)), then b = sat(round(s
 y_f / 2^(23 - e_f))). Eigenvector accumulation: element (i, j) of V_k+1 is
 sat(round(sum_l v_il q_lj / 2^14)) in Q2.14. On iteration 0 it is q_ij,
-since V_0 is the identity. A saturation in either sets the
-solution's saturation flag, which ``SAT_COUNT`` counts.
+since V_0 is the identity.
 
 Input and output conversion. b_ij = sat(round(31 a_ij / 32) + mu [i = j])
 with mu = 0x0100, and lambda_m = sat(round((b_mm - 0x0100) (2^20 + 2^15 +
 2^10 + 2^5 + 1) / 2^20)), which rounds (b_mm - mu) / c correctly for every
-b_mm. An eigenvector element v leaves as sat(2 v) in Q1.15. Neither
-conversion sets the saturation flag: a rank-1 unit-trace input has lambda
-= 1, which leaves as 0x7FFF.
+b_mm. An eigenvector element v leaves as sat(2 v) in Q1.15.
 
 The inputs are covariance matrices, positive semidefinite with unit
 trace, so every leading block of B is positive definite and no boundary
-meets a zero pivot. Saturations inside the array (u, v, k, x, r) are not
-flagged. For other inputs, which the port accepts, the results are not
-defined by this specification beyond the model's bit-exact values.
+meets a zero pivot. For other inputs, which the port accepts, the results
+are not defined by this specification beyond the model's bit-exact values,
+and the saturation flag tells the integrator that a solution left its
+formats.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+Each solution carries a saturation flag. It is set when any of the
+saturation points below saturates a value that belongs to the solution's
+matrix, in any iteration, and ``SAT_COUNT`` counts the solutions whose
+flag is set. A point saturates when the value rounded at that point lies
+outside its format, so that the saturated value differs from the rounded
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - point
+     - unit
+     - pass
+     - value
+   * - ``boundary.k``
+     - boundaries 1 to 3
+     - A
+     - K = sat32(round(v y / 2^15) 2^e), the multiplicand sent to the
+       internal cells. The fourth boundary sends no k and has no such point.
+   * - ``boundary.u``
+     - boundaries 1 to 4
+     - A
+     - u' = sat24(...), the new diagonal element of U
+   * - ``boundary.q``
+     - boundaries 1 to 4
+     - Q
+     - q_m = sat(round(x_m y_g / 2^(24 - e_g))) in Q2.14
+   * - ``internal.v``
+     - internal cells
+     - A
+     - v' = sat(round((v 2^23 - K u) / 2^23)), passed south
+   * - ``internal.u``
+     - internal cells
+     - A
+     - u' = sat24(round((u 2^7 + p v) / 2^7)), stored
+   * - ``internal.r``
+     - internal cells
+     - Q
+     - r = sat(round(u y_f / 2^(23 - e_f)))
+   * - ``internal.x``
+     - internal cells
+     - Q
+     - x' = sat(round((x 2^15 - 2 q_m r) / 2^15)), passed south
+   * - ``column.s``
+     - column multipliers
+     - R
+     - s = sat24(round(sum / 2^14))
+   * - ``column.b``
+     - column multipliers
+     - R
+     - b = sat(round(s y_f / 2^(23 - e_f))), an element of B_k+1
+   * - ``vector.v``
+     - eigenvector accumulation
+     - after Q
+     - an element of V_k+1 in Q2.14
+
+Values that no matrix uses do not count. An internal cell computes a
+product in both cycles of every R-pass row, and its result is dropped, so
+no point is defined there. The R-pass row sum is exact in 42 bits and has
+no point.
+
+The following limits are not saturation points, and never set the flag:
+
+- The input conversion cannot saturate, since |31 a / 32| + mu stays below
+  1 for every 16-bit a.
+- The output conversion saturates lambda at 0x7FFF for a rank-1
+  unit-trace input, whose lambda is 1, and an eigenvector element of 1
+  or more (0x4000 in Q2.14) at 0x7FFF.
+- The table clamps (the mantissa of 1/u and of f at 0x8000) and the
+  weight's exponent limits (w' = 1 below exponent 0, w' = 0 above 15)
+  bound approximations of values that the exact arithmetic keeps within
+  range, since 1/u and f have a mantissa below 1 and w' <= w <= 1.
+
+Every point that saturates a value of the matrix in slot s during one of
+its iterations sets the slot's flag, whatever the other slots do in the
+same cycle. The flag of a matrix starts clear when it is admitted, and it
+is complete when its last R pass and its last eigenvector accumulation
+have run, which is before the solution is read out. A matrix admitted into
+a slot whose previous solution is still being read out starts with a clear
+flag, and its saturations never reach the previous solution. A core reset
+clears every flag and ``SAT_COUNT``. ``SAT_COUNT`` is incremented in the
+cycle in which ``SOLVED_COUNT`` counts the flagged solution, so it never
+counts a solution twice, and it stops at 0xFFFF.
 
 Schedule
 --------
