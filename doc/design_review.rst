@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row gives a failing case that they showed,
 its severity, the change that answers it, and the test or run that covers
-it. Rows 12 to 14 came from a second reading of the plan, and rows 15 to
+it. Rows 12 to 14 came from a second reading of the plan, rows 15 to
 22 from a review of the changed number format (U in Q1.23, B = 31/32 A +
-2^-7 I, the Q-pass factor g), by a reviewer who had only the
+2^-7 I, the Q-pass factor g), and rows 23 to 29 from a review of the
+saturation flag of release 1.1, each by a reviewer who had only the
 requirements and the changed specification. A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
@@ -192,10 +193,12 @@ is not yet answered by the design and stands in ``signoff/pending``.
      - Saturations inside the array are not flagged, so a non-PSD input
        can give wrong eigenvalues with no flag.
      - medium
-     - The specification states that results are defined only for
-       covariance (positive semidefinite, unit-trace) inputs and that array
-       saturations are not flagged.
-     - specification (input and output conversion)
+     - In release 1.0 the specification stated that array saturations are
+       not flagged. Release 1.1 flags them: every saturation point of the
+       array and the rescale unit is listed by name, and ``SAT_COUNT``
+       counts every flagged solution (specification, saturation flag).
+     - bench ``saturation``, bit-exact flags and ``SAT_COUNT`` read over
+       the ring
    * - 20
      - A zero pivot (b_11 = 0, only possible for a negative diagonal
        element) drops every later row, since w' = 0 when u = u' = 0.
@@ -221,3 +224,67 @@ is not yet answered by the design and stands in ``signoff/pending``.
      - low
      - Added to the specification.
      - specification
+   * - 23
+     - A covariance input saturates ``internal.v``. For A = [[194, -55,
+       319, -1062], [-55, 125, -713, -1057], [319, -713, 4748, 7520],
+       [-1062, -1057, 7520, 27701]] (unit trace, eigenvalues 4.8e-4 to
+       0.916), row 4 reaches cell (1, 4) in iteration 0 with K = -114 and
+       v' = 1.023, which saturates by 762 LSB.
+     - high
+     - Not widened in release 1.1, which changes the closed layout by an
+       ECO: a wider v changes the data path of every cell. The flag now
+       counts the case, the eigenvalues still come out within 2.8 LSB, and
+       the specification states that such covariance inputs can saturate
+       v'. No random radar covariance of the bench saturates the array.
+     - bench ``saturation`` (this matrix, flagged, bit-exact); vectors
+       generator (no array point on the random cases)
+   * - 24
+     - The flag was cleared per slot at admission, yet the last R-pass row
+       of slot 1 is written at phase 1 and group 0's last eigenvector
+       accumulation runs in window 0, both after the slot's next admission
+       at 95. A ``vector.v`` saturation of the old matrix would then flag
+       the new one.
+     - high
+     - Only the array's saturations are held per slot, and they join the
+       solution flag at the slot's admission point, after the slot's last
+       array pass. The rescale unit's saturations join the flag of their
+       own matrix at once, and the flag is cleared when the solution's
+       read-out ends. The text now says so.
+     - bench ``saturation`` (four matrices in flight, two flagged)
+   * - 25
+     - "Values that no matrix uses do not count" contradicts the table,
+       since the off-diagonal elements of the last B_k+1 are written and
+       never read.
+     - medium
+     - Every listed value counts in every iteration, the last included.
+     - model and bench, bit-exact
+   * - 26
+     - The ``SAT_COUNT`` row said "any saturation in the array or the
+       rescale unit", which includes the table clamps and weight limits
+       that the specification excludes.
+     - medium
+     - The row names only the listed saturation points.
+     - interface
+   * - 27
+     - The exclusions missed the negative end of the output conversion
+       and the underflow of the weight (w' = 0 above exponent 15), and
+       their reason was wrong for an underflow. The mantissa of g was
+       neither listed nor excluded.
+     - low
+     - Listed with their reasons. The mantissa of g is never clamped.
+     - specification
+   * - 28
+     - "An internal cell computes a product in both cycles of every R-pass
+       row, and its result is dropped" contradicted "each cell adds u q to
+       the row sum".
+     - low
+     - The dropped product is that of the second cycle.
+     - specification
+   * - 29
+     - ``SAT_COUNT`` had no ordering entry, no value while the core is in
+       reset, and no checkable form, and it counts ahead of the output
+       stream.
+     - medium
+     - Added to the ordering table and the reset text. The specification
+       gives the count once idle and its bounds while traffic runs.
+     - bench ``saturation`` and ``core_reset``

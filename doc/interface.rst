@@ -248,9 +248,8 @@ Registers
      - RO
      - 0
      - solutions whose saturation flag is set, counted as they are written
-       to the output buffer, stops at 0xFFFF. The flag is set by any
-       saturation in the array or the rescale unit (specification,
-       saturation flag).
+       to the output buffer, stops at 0xFFFF. The flag is set only by the
+       saturation points that the specification lists (saturation flag).
    * - 0x05
      - ``SOLVED_COUNT``
      - RO
@@ -289,7 +288,8 @@ output buffer is lost, the counters and ``STATUS`` return to 0, and the
 framing count restarts, so the first row after release is row 1. The ring
 node goes on answering. ``ITER_COUNT`` keeps its value, and the core
 picks up its copy again within the crossing time above. While the core
-is in reset ``STATUS`` reads with bit 0 low.
+is in reset ``STATUS`` reads with bit 0 low, and the counters read 0 once
+the snapshot has followed the reset.
 
 ``ring_rst_n`` alone. Any message in the ring node is lost, ``ITER_COUNT``
 returns to 16, and the core keeps running. Matrices already admitted keep
@@ -326,8 +326,8 @@ Ordering where requests meet
        matrix admitted after the crossing time takes the new value.
    * - a forwarded message and a response both ready to send
      - cannot happen: the node takes one message at a time
-   * - ``DROP_COUNT`` or ``SOLVED_COUNT`` incremented while a read is in
-       flight
+   * - ``DROP_COUNT``, ``SAT_COUNT`` or ``SOLVED_COUNT`` incremented while
+       a read is in flight
      - the read returns the snapshot, before or after the increment;
        which one is free
    * - input stream write and scheduler read of the input buffer

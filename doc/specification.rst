@@ -232,19 +232,16 @@ b_mm. An eigenvector element v leaves as sat(2 v) in Q1.15.
 The inputs are covariance matrices, positive semidefinite with unit
 trace, so every leading block of B is positive definite and no boundary
 meets a zero pivot. For other inputs, which the port accepts, the results
-are not defined by this specification beyond the model's bit-exact values,
-and the saturation flag tells the integrator that a solution left its
-formats.
+are not defined by this specification beyond the model's bit-exact values.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
 
-Each solution carries a saturation flag. It is set when any of the
-saturation points below saturates a value that belongs to the solution's
-matrix, in any iteration, and ``SAT_COUNT`` counts the solutions whose
-flag is set. A point saturates when the value rounded at that point lies
-outside its format, so that the saturated value differs from the rounded
-one.
+Each solution carries a saturation flag, and ``SAT_COUNT`` counts the
+solutions whose flag is set. The flag is set when one of the saturation
+points below saturates a value of the solution's matrix in any of its
+iterations. A point saturates when the value rounded there lies outside
+its format, so that the saturated value differs from the rounded one.
 
 .. list-table::
    :header-rows: 1
@@ -290,39 +287,62 @@ one.
    * - ``column.b``
      - column multipliers
      - R
-     - b = sat(round(s y_f / 2^(23 - e_f))), an element of B_k+1
+     - b = sat(round(s y_f / 2^(23 - e_f))), every element of B_k+1
    * - ``vector.v``
      - eigenvector accumulation
      - after Q
-     - an element of V_k+1 in Q2.14
+     - every element of V_k+1 in Q2.14, from iteration 1 on (iteration 0
+       copies Q and rounds nothing)
 
-Values that no matrix uses do not count. An internal cell computes a
-product in both cycles of every R-pass row, and its result is dropped, so
-no point is defined there. The R-pass row sum is exact in 42 bits and has
-no point.
+Every listed value counts in every iteration, the last included, even
+where nothing reads it later (the off-diagonal elements of the last
+B_k+1, for example). An internal cell's multiplier also runs in the second
+cycle of each R-pass row, and that product is dropped, so it is no point.
+The R-pass row sum is exact in 42 bits (at most 2^40 units) and has no
+point.
 
-The following limits are not saturation points, and never set the flag:
+These limits are not saturation points and never set the flag:
 
-- The input conversion cannot saturate, since |31 a / 32| + mu stays below
-  1 for every 16-bit a.
-- The output conversion saturates lambda at 0x7FFF for a rank-1
-  unit-trace input, whose lambda is 1, and an eigenvector element of 1
-  or more (0x4000 in Q2.14) at 0x7FFF.
-- The table clamps (the mantissa of 1/u and of f at 0x8000) and the
-  weight's exponent limits (w' = 1 below exponent 0, w' = 0 above 15)
-  bound approximations of values that the exact arithmetic keeps within
-  range, since 1/u and f have a mantissa below 1 and w' <= w <= 1.
+- The input conversion, which cannot saturate: b lies between -31744 and
+  31999 for every 16-bit a.
+- The output conversion, at both ends: lambda at 0x7FFF for a rank-1
+  unit-trace input, whose lambda is 1, and at 0x8000 below -1, and an
+  eigenvector element at 0x7FFF from 1 (0x4000 in Q2.14) up and at 0x8000
+  below -1.
+- The clamps of the tables, which bound the Newton steps' approximations:
+  the mantissa of 1/u and of f at 0x8000. The mantissa of g is never
+  clamped (Q-pass factor, above).
+- The limits of the row weight: w' = 1 for an exponent below 0, which
+  only rounding can give since w' <= w <= 1, and w' = 0 for an exponent
+  above 15, which is an underflow of the weight and not a saturation.
 
-Every point that saturates a value of the matrix in slot s during one of
-its iterations sets the slot's flag, whatever the other slots do in the
-same cycle. The flag of a matrix starts clear when it is admitted, and it
-is complete when its last R pass and its last eigenvector accumulation
-have run, which is before the solution is read out. A matrix admitted into
-a slot whose previous solution is still being read out starts with a clear
-flag, and its saturations never reach the previous solution. A core reset
-clears every flag and ``SAT_COUNT``. ``SAT_COUNT`` is incremented in the
-cycle in which ``SOLVED_COUNT`` counts the flagged solution, so it never
-counts a solution twice, and it stops at 0xFFFF.
+Timing of the flag. The array's saturations of a slot are held for the
+slot and join the solution flag at the slot's admission point (phase 94,
+95, 46 or 47), where the slot's matrix has run its last array pass of the
+iteration. The rescale unit's saturations (``column.*`` and ``vector.v``)
+join the flag of the matrix whose row or element they round at once. A
+solution's flag is complete before its read-out, and it is cleared when
+the read-out ends. A matrix admitted into a slot whose previous solution
+has not yet been read out adds nothing to that solution's flag: its first
+array saturations are held until the next admission point of the slot,
+after the read-out, and its first R pass and eigenvector accumulation
+come after the read-out too. A core reset clears every flag.
+
+``SAT_COUNT`` is incremented when a flagged solution is written to the
+output buffer, in the same cycle as ``SOLVED_COUNT``, and stops at 0xFFFF.
+Both counters therefore run ahead of the output stream by the solutions
+that wait in the output buffer. Once the engine is idle and the output
+buffer empty, ``SAT_COUNT`` equals the number of flagged solutions since
+the last core reset, up to 0xFFFF. While traffic runs, it lies between the
+number of flagged solutions delivered on the stream and the number of
+flagged solutions admitted.
+
+A covariance input can saturate ``internal.v``. v is carried unweighted,
+so with a nearly singular leading block K u can exceed 1. One such input
+(eigenvalues 4.8e-4, 5.3e-4, 0.083 and 0.916) saturates v' at 1.023 in the
+first iteration. Its eigenvalues still come out within 2.8 LSB, and the
+flag counts it. None of the bench's random radar covariances saturates a
+point of the array.
 
 Schedule
 --------
