@@ -7,7 +7,7 @@ its severity, the change that answers it, and the test or run that covers
 it. Rows 12 to 14 came from a second reading of the plan, rows 15 to
 22 from a review of the changed number format (U in Q1.23, B = 31/32 A +
 2^-7 I, the Q-pass factor g), and rows 23 to 29 from a review of the
-saturation flag of release 1.1, each by a reviewer who had only the
+saturation flag of release 1.1 (row 30 from the trial of its ECO), each by a reviewer who had only the
 requirements and the changed specification. A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
@@ -288,3 +288,15 @@ is not yet answered by the design and stands in ``signoff/pending``.
      - Added to the ordering table and the reset text. The specification
        gives the count once idle and its bounds while traffic runs.
      - bench ``saturation`` and ``core_reset``
+   * - 30
+     - A trial of the ECO with the exact test of each array point (the
+       rounded sum outside its format) missed setup by 24 ps on the
+       internal cells' u path: the test needs bits from inside the
+       multiply-add, and the taps loaded the adders' nodes.
+     - high
+     - The array counts a value at an end of its format, tested in the
+       register that holds it in the next cycle. This counts every
+       saturation, and also a value that rounds exactly to an end. The
+       rescale unit keeps the exact test. The same trial then kept setup
+       at +6.1 ps by the flow's extraction.
+     - bench ``saturation``, bit-exact with the model; sign-off ``slack``

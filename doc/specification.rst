@@ -239,9 +239,19 @@ Saturation flag
 
 Each solution carries a saturation flag, and ``SAT_COUNT`` counts the
 solutions whose flag is set. The flag is set when one of the saturation
-points below saturates a value of the solution's matrix in any of its
-iterations. A point saturates when the value rounded there lies outside
-its format, so that the saturated value differs from the rounded one.
+points below gives a value of the solution's matrix in any of its
+iterations that needs the flag. In the rescale unit (``column.*`` and
+``vector.v``) that is a value that saturates, because the value rounded
+there lies outside its format. In the array it is a value that lies at
+an end of its format, its largest or its smallest code. Every saturated
+value lies there, and a value that rounds exactly to an end is counted as
+well.
+
+The array tests each value in the register that holds it, in the cycle
+after the value was formed, because the product and sum that form it end
+the cycle (design review, row 30). A stored u' of an internal cell is
+tested where a later row or pass of the same slot reads it back, and
+every stored value is read back within its iteration.
 
 .. list-table::
    :header-rows: 1
