@@ -4,27 +4,28 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/evd.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all vectors study function mutants coverage ci signoff signoff-checks \
-  random-start random-start-bad random-start-verilator random-start-verilator-bad
+.PHONY: all vectors study function mutants coverage ci signoff signoff-checks release-layout \
+  random-start random-start-bad random-start-verilator random-start-verilator-bad \
+  feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad
 
 all: function flow
 
-# Regenerate the bench's expected results from the model
-vectors:
-	python3 tests/cases/make_vectors.py
+# Regenerate the bench's expected results from the model, in the patched copy
+vectors: eco-sources
+	python3 $(BUILD)/eco/src/tests/cases/make_vectors.py
 
 # Run the model study of the number formats
-study:
-	python3 model/study.py --trials 20
+study: eco-sources
+	python3 $(BUILD)/eco/src/model/study.py --trials 20
 
 # Check the lock, the design description and the bench on the RTL
-function:
+function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function
 
-mutants:
+mutants: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-mutants
 
-coverage:
+coverage: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-coverage
 
 # Run every bench run from random two-state start states, in Verilator and
@@ -32,7 +33,7 @@ coverage:
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_START_JOBS ?= 4
 RANDOM_START_BUILD := $(BUILD)/random-start
-RANDOM_START := python3 tests/random_start/random_start.py --design design.json --models rtl/macros.f \
+RANDOM_START := python3 tests/random_start/random_start.py --design $(BUILD)/eco/src/design.json --models rtl/macros.f \
   --seeds $(RANDOM_START_SEEDS) --jobs $(RANDOM_START_JOBS)
 
 random-start: random-start-verilator random-start-simulator
@@ -48,27 +49,74 @@ VERILATOR_RANDOM_BUILD := verilator --binary --timing --timescale {timescale} -W
   --top-module {top} -o bench {sources}
 VERILATOR_RANDOM_RUN := $(VERILATOR_RANDOM_MODEL)/bench +verilator+rand+reset+2 +verilator+seed+{seed} {plusargs}
 
-random-start-verilator:
+random-start-verilator: eco-sources
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)"
 
 # Judge the handshake outputs one edge before the reset has acted, which must fail
-random-start-verilator-bad:
+random-start-verilator-bad: eco-sources
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator-bad --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)" \
 	  --only test=ring --plusarg +early_window --expect-failure 'in reset'
 
-# Build the layout to GDS, run the whole sign-off, then the stage table from
-# its timing, the hand-off views, which carry a copy of that table, the
+# Run every bench run with the count of the feedback buffers' reads, which
+# reaches inside the design, from one random start in each simulator
+FEEDBACK_READS_BUILD := $(BUILD)/feedback-reads
+FEEDBACK_READS_SOURCES := -DFEEDBACK_READS {sources} $(BUILD)/eco/src/tb/evd_tb_reads.sv
+FEEDBACK_READS = python3 tests/random_start/random_start.py --models rtl/macros.f --seeds 1 \
+  --jobs $(RANDOM_START_JOBS) --design $(1) --out $(FEEDBACK_READS_BUILD)/$(2)
+VERILATOR_READS_MODEL = $(FEEDBACK_READS_BUILD)/$(1)/obj
+VERILATOR_READS_BUILD = $(subst $(VERILATOR_RANDOM_MODEL),$(call VERILATOR_READS_MODEL,$(1)),$(subst {sources},$(FEEDBACK_READS_SOURCES),$(VERILATOR_RANDOM_BUILD)))
+VERILATOR_READS_RUN = $(subst $(VERILATOR_RANDOM_MODEL),$(call VERILATOR_READS_MODEL,$(1)),$(VERILATOR_RANDOM_RUN))
+
+feedback-reads: feedback-reads-verilator feedback-reads-simulator
+
+feedback-reads-bad: feedback-reads-verilator-bad feedback-reads-simulator-bad
+
+feedback-reads-verilator: eco-sources
+	$(call FEEDBACK_READS,$(BUILD)/eco/src/design.json,verilator) \
+	  --build "$(call VERILATOR_READS_BUILD,verilator)" --run "$(call VERILATOR_READS_RUN,verilator)"
+
+# Hold the read enables of the R buffer's read-out and the Q buffer's
+# accumulation high through their whole windows, busy slot or not, in a copy
+# of the RTL, which must fail. Held high in every cycle, the Q buffer's
+# enable also meets the scheduler's reads, which an RTL assertion reports.
+FEEDBACK_READS_BAD := $(FEEDBACK_READS_BUILD)/bad
+FEEDBACK_READS_BAD_DESIGN := $(FEEDBACK_READS_BAD)/design.json
+
+$(FEEDBACK_READS_BAD_DESIGN): eco-sources
+	mkdir -p $(FEEDBACK_READS_BAD)
+	sed -e 's/own_r_enable <= read_out_wanted \&\& /own_r_enable <= read_out \&\& /' \
+	  -e 's/own_q_enable <= accumulate_wanted;/own_q_enable <= accumulate;/' $(BUILD)/eco/src/rtl/evd_rescale.sv > $(FEEDBACK_READS_BAD)/evd_rescale.sv
+	test $$(diff $(BUILD)/eco/src/rtl/evd_rescale.sv $(FEEDBACK_READS_BAD)/evd_rescale.sv | grep -c '^>') -eq 2
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[3])); \
+	  design["files"] = [sys.argv[1] if name.endswith("/rtl/evd_rescale.sv") else name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FEEDBACK_READS_BAD)/evd_rescale.sv $@ $(BUILD)/eco/src/design.json
+
+feedback-reads-verilator-bad: $(FEEDBACK_READS_BAD_DESIGN)
+	$(call FEEDBACK_READS,$(FEEDBACK_READS_BAD_DESIGN),verilator-bad) --expect-failure 'feedback reads' \
+	  --build "$(call VERILATOR_READS_BUILD,verilator-bad)" --run "$(call VERILATOR_READS_RUN,verilator-bad)"
+
+# Release 1.1 is release 1.0's routed database with the saturation change patched in by the ECO in eco/.
+# The release 1.0 layout is built first, from the unchanged sources and scripts, then the ECO and its GDS.
+RELEASE := FLOW_BUILD=$(BUILD)/eco FLOW_FINAL=patch
+
+release-layout:
+	$(MAKE) eco
+	$(MAKE) $(RELEASE) eco-layout gds picture
+
+# Build the layout, run the whole sign-off, then the stage table from its
+# timing, the hand-off views, which carry a copy of that table, the
 # project's own checks on the final netlist and layout, and the equivalence
-# chain from the RTL to the final netlist
-signoff: gds picture
+# chain from the patched RTL to the final netlist
+signoff: release-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
-	$(MAKE) stage-slack SIGNOFF_OUT=$(BUILD)/signoff/evd
-	$(MAKE) views
+	$(MAKE) $(RELEASE) stage-slack SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) $(RELEASE) views
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	$(MAKE) checks CHECK_NETLIST=$(BUILD)/flow/$(FLOW_FINAL).v CHECK_DEF=$(BUILD)/flow/$(FLOW_FINAL).def
-	$(MAKE) equivalence
+	$(MAKE) checks RTL_FILES=$(BUILD)/eco/src/files.f CHECK_NETLIST=$(BUILD)/eco/patch.v \
+	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
+	$(MAKE) eco-equivalence
 
 # Run the continuous-integration steps
 ci:
@@ -78,3 +126,4 @@ include Makefile.flow
 include tools/backend.mk
 include tools/checks.mk
 include tools/bench.mk
+include tools/eco.mk

@@ -6,9 +6,11 @@ requirements and the plan. Each row gives a failing case that they showed,
 its severity, the change that answers it, and the test or run that covers
 it. Rows 12 to 14 came from a second reading of the plan, rows 15 to
 22 from a review of the changed number format (U in Q1.23, B = 31/32 A +
-2^-7 I, the Q-pass factor g), and rows 23 to 29 from a review of the
-saturation flag of release 1.1 (row 30 from the trial of its ECO), each by a reviewer who had only the
-requirements and the changed specification. A run named in
+2^-7 I, the Q-pass factor g), rows 23 to 29 from a review of the
+saturation flag of release 1.1, and rows 31 to 34 from a review of its
+test at the ends of the formats, each by a reviewer who had only the
+requirements and the changed specification. Row 30 came from the trial of
+the ECO. A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
 is not yet answered by the design and stands in ``signoff/pending``.
@@ -300,3 +302,41 @@ is not yet answered by the design and stands in ``signoff/pending``.
        rescale unit keeps the exact test. The same trial then kept setup
        at +6.1 ps by the flow's extraction.
      - bench ``saturation``, bit-exact with the model; sign-off ``slack``
+   * - 31
+     - A test in the cycle after a value was formed has no stated slot or
+       valid bit. Decoded from the phase, x' of slot 3 tested at phase 11
+       in cell (2, 3) falls in slot 0, and after a core reset the test
+       could read a stale value.
+     - medium
+     - Each test takes the valid bit and slot registered with the value,
+       and a core reset clears both. The RTL did so; the text now says it.
+     - bench ``saturation`` (a flagged matrix beside clean ones in the
+       other slots) and ``core_reset``
+   * - 32
+     - The read-back test of an internal u' at the first row of an A pass
+       was undefined: a store left at 0x800000 by the previous matrix
+       would flag the next one.
+     - medium
+     - The test takes the operand after the select that gives zero to the
+       first row, as the RTL does, and the text says so.
+     - bench ``saturation`` (a flagged matrix followed by clean ones in the
+       same slot)
+   * - 33
+     - The tested K was ambiguous (the mantissa and exponent pair, or the
+       32-bit product), and the boundaries were numbered 1 to 4 where the
+       schedule numbers them 0 to 3.
+     - low
+     - The 32-bit K is tested, and boundaries are numbered 0 to 3.
+     - specification
+   * - 34
+     - A covariance input (trace 32768, lambda_min 1.8e-4) gives v' =
+       32767.2 LSB, which rounds to 0x7FFF without saturating and is now
+       counted; an element of B_k+1 at exactly -1 counts as v' in the
+       next A pass.
+     - medium
+     - Kept and stated: the count is conservative by one code at the ends.
+       The exact test would need the clamp select as one net, which the
+       release 1.0 netlist does not hold (row 30), and the input lies
+       within one code of a saturation that row 23 shows covariance inputs
+       can reach.
+     - specification (saturation flag)

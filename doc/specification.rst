@@ -249,9 +249,23 @@ well.
 
 The array tests each value in the register that holds it, in the cycle
 after the value was formed, because the product and sum that form it end
-the cycle (design review, row 30). A stored u' of an internal cell is
-tested where a later row or pass of the same slot reads it back, and
-every stored value is read back within its iteration.
+the cycle (design review, row 30). Each test takes the valid bit and the
+slot of the cycle that formed the value, both registered with it and both
+cleared by a core reset, so a test never reads a value that no row wrote.
+The registers tested are the 32-bit K that a boundary sends east, the q
+that it sends east in the Q pass, the boundary's new u' before it is
+stored, an internal cell's first result of a row (v' or r) and the x' that
+it sends south. A stored u' of an internal cell is tested as the operand
+that a later row or pass of the same slot reads back, after the select
+that gives zero to the first row of an A pass, so a value left in the
+store by an earlier matrix is never tested. Every stored u' is read back
+within its iteration: rows 1 to 3 read what rows 0 to 2 wrote, and the Q
+and R passes read what row 3 wrote.
+
+Counting the ends of the formats is conservative. It counts a value that
+rounds exactly to an end: a covariance input can give v' = 0x7FFF without
+saturating (design review, row 34), and an element of B_k+1 at exactly
+-1 (0x8000) passes row 0 of the next A pass unchanged and counts as v'.
 
 .. list-table::
    :header-rows: 1
@@ -262,16 +276,16 @@ every stored value is read back within its iteration.
      - pass
      - value
    * - ``boundary.k``
-     - boundaries 1 to 3
+     - boundaries 0 to 2
      - A
      - K = sat32(round(v y / 2^15) 2^e), the multiplicand sent to the
-       internal cells. The fourth boundary sends no k and has no such point.
+       internal cells. Boundary 3 sends no k and has no such point.
    * - ``boundary.u``
-     - boundaries 1 to 4
+     - boundaries 0 to 3
      - A
      - u' = sat24(...), the new diagonal element of U
    * - ``boundary.q``
-     - boundaries 1 to 4
+     - boundaries 0 to 3
      - Q
      - q_m = sat(round(x_m y_g / 2^(24 - e_g))) in Q2.14
    * - ``internal.v``
@@ -444,6 +458,32 @@ Each buffer port is used in fixed windows, so no two requests meet:
        (5 and 0 for group 0, 2 and 3 for group 1)
    * - V buffer read
      - eigenvector accumulation; solution read-out
+
+A buffer is read in no other cycles than those below, because every read
+costs macro power. For a solution of N iterations the scheduler
+reads the four rows of B_k from the R buffer in the A and Q passes of
+iterations 1 to N - 1, and the four columns of Q_k from the Q buffer in
+every R pass. The eigenvector accumulation forms each of the 16 elements of
+V_k+1 from one read of a row of V and one of a column of Q, in iteration 0
+too, where the V words are read but not used. The read-out reads the four
+rows of B_N and of V_N once. The counts per solution are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - buffer
+     - reads per solution
+     - at N = 16
+   * - R feedback
+     - 8 (N - 1) + 4
+     - 124
+   * - Q feedback
+     - 4 N + 16 N
+     - 320
+   * - eigenvectors
+     - 16 N + 4
+     - 260
 
 Admission and flow
 ~~~~~~~~~~~~~~~~~~

@@ -1,10 +1,22 @@
 include = "signoff/evd.limits.toml"
-design = "design.json"
+design = "build/eco/src/design.json"
 
+# Release 1.1: release 1.0's routed database with the saturation change patched in (eco/). The design
+# description is that of the patched copy of the sources, and the synthesis is that of the patched RTL.
 [files]
-synth = "build/flow/synth/evd.v"
-def = "build/flow/eco.def"
-gds = "build/flow/eco.gds"
+synth = "build/eco/synthesis/evd.v"
+def = "build/eco/patch.def"
+gds = "build/eco/patch.gds"
+
+[frozen]
+start = "build/flow/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_array.*saturation*", "u_array.*result_written_q*", "u_array.*x_written_q*", "u_array.*result_slot_q*",
+          "u_rescale.array_saturated*",
+          "_105117_", "_105118_", "_117356_", "_117357_", "_117358_", "_117365_", "_123093_", "_123094_", "_124099_",
+          "_124100_", "_124376_", "_130725_"]
+reason = """the ECO adds the array's saturation registers as new sinks on the clock tree's leaves, and removes the
+twelve gates of the old next state of u_rescale.saturated that nothing reads once the new cone drives it"""
 
 # Functional mode, with scan_en and test_mode held at 0
 [[mode]]
@@ -15,6 +27,18 @@ sdc = ["constraints/evd_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/evd_shift.sdc"]
+
+# The design's bench with the count of the feedback buffers' reads, which reaches inside the design and so
+# stays out of the netlist runs
+[[extra_bench]]
+top = "evd_tb"
+files = ["build/eco/src/tb/evd_tb_vectors.sv", "build/eco/src/tb/evd_tb_reset_window.sv", "build/eco/src/tb/evd_tb_source.sv",
+         "build/eco/src/tb/evd_tb_sink.sv", "build/eco/src/tb/evd_tb_ring.sv", "build/eco/src/tb/evd_tb_reads.sv",
+         "build/eco/src/tb/evd_tb.sv"]
+defines = ["FEEDBACK_READS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=iterations", "+test=directed", "+test=backpressure", "+test=core_reset",
+            "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -63,7 +63,7 @@ check-reset: check-reset-rtl check-reset-netlist
 check-reset-rtl:
 	@echo "CHECK control outputs through reset on the RTL"
 	@mkdir -p $(CHECKS_BUILD)/reset
-	poppy sim --top reset_tb --threads $(CHECKS_THREADS) -f rtl/macros.f -f rtl/files.f tests/reset/reset_tb.sv 2>&1 | \
+	poppy sim --top reset_tb --threads $(CHECKS_THREADS) -f rtl/macros.f -f $(RTL_FILES) tests/reset/reset_tb.sv 2>&1 | \
 	  tee $(CHECKS_BUILD)/reset/rtl.log
 	@grep -q '^RESET PASS' $(CHECKS_BUILD)/reset/rtl.log
 

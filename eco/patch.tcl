@@ -1,0 +1,426 @@
+# EVD functional ECO on the routed release database
+
+source flow/setup.tcl
+source flow/common.tcl
+set start $::env(ECO_START)
+set patch $::env(ECO_PATCH)
+read_db $start
+puts "FLOW loaded $start"
+set ::clock_tree_built 1
+flow_read_sdc constraints/evd_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# M8 and M9 carry only the grid, and the platform gives them no resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set min_clock_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_thread_count $::env(FLOW_THREADS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach {corner kit_corner} {slow SS fast FF} {
+  read_spef -corner $corner [file rootname $start]_$corner.spef
+}
+flow_report_timing patch_start
+
+# Find nets and cells by their names without escapes, as the patch gives them
+set nets {}
+foreach net [$block getNets] { dict set nets [string map {\\ {}} [$net getName]] $net }
+set cells {}
+foreach inst [$block getInsts] { dict set cells [string map {\\ {}} [$inst getName]] $inst }
+
+proc net_of {name} {
+  global nets
+  if {![dict exists $nets $name]} { flow_fail "the patch names net $name, which the start layout lacks" }
+  dict get $nets $name
+}
+
+proc cell_of {name} {
+  global cells
+  if {![dict exists $cells $name]} { flow_fail "the patch names cell $name, which the start layout lacks" }
+  dict get $cells $name
+}
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { flow_fail "no master $name" }
+  return $master
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { flow_fail "[$inst getName] has no pin $pin" }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+# Each signal net with its pins, their cells and places, to find what the patch touched
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+remove_fillers
+set before [net_pins]
+set places [cell_places]
+global_route -start_incremental
+
+# Apply the patch: new nets and gates, new flops, new data inputs, swept gates
+set added {}
+set new_flops {}
+proc eco_net {name} {
+  global nets
+  dict set nets $name [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc eco_cell {name master pins} {
+  global added
+  set inst [odb::dbInst_create [ord::get_db_block] [master_of $master] $name]
+  foreach {pin net} $pins { attach $inst $pin [net_of $net] }
+  lappend added $inst
+}
+
+# A flop of the synthesis becomes the scan flop of the same drive and flavor, as in the scan swap
+proc eco_flop {name master data output_pin output clock} {
+  global added new_flops
+  if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> drive flavor] || $output_pin ne "QN"} {
+    flow_fail "flop $name ($master) has no scan twin"
+  }
+  if {$clock ne "clk"} { flow_fail "flop $name is clocked by $clock, not by the clock port clk" }
+  set inst [odb::dbInst_create [ord::get_db_block] [master_of SDFHx${drive}_ASAP7_75t_$flavor] $name]
+  attach $inst D [net_of $data]
+  attach $inst QN [net_of $output]
+  lappend added $inst
+  lappend new_flops $inst
+}
+
+set reconnected {}
+proc eco_connect {name pin net} {
+  global reconnected
+  attach [cell_of $name] $pin [net_of $net]
+  lappend reconnected $name
+}
+
+set removed {}
+proc eco_remove {name} {
+  global removed cells
+  set inst [cell_of $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  }
+  odb::dbInst_destroy $inst
+  dict unset cells $name
+  lappend removed $name
+}
+
+source $patch
+puts "FLOW patch added [llength $added] cells ([llength $new_flops] flops), reconnected [llength $reconnected], removed [llength $removed]"
+
+# Drop nets that the sweep left without pins
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Put each new cell at the centre of the placed cells it connects to, the new ones last
+set waiting $added
+for {set round 0} {$round < 20 && [llength $waiting] > 0} {incr round} {
+  set still {}
+  foreach inst $waiting {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+        if {[[$neighbour getMaster] getType] eq "BLOCK"} continue
+        lassign [centre $neighbour] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend still $inst
+      continue
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  set waiting $still
+}
+if {[llength $waiting] > 0} { flow_fail "[llength $waiting] new cells connect to nothing placed" }
+
+# Clock each new flop from the leaf net of the nearest flop that the clock port reaches through buffers alone
+proc ungated_clk {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]] && ![string match INV* [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+set free_flops {}
+foreach inst [$block getInsts] {
+  if {![flow_is_scan_flop $inst] || [lsearch -exact $new_flops $inst] >= 0} continue
+  if {[ungated_clk $inst]} { lappend free_flops [list {*}[centre $inst] $inst] }
+}
+puts "FLOW [llength $free_flops] flops hang on ungated leaves of clk"
+
+proc nearest {inst candidates} {
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate cx cy other
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A new sink delays the leaf's other sinks a little, which costs the paths they launch. Each new flop
+# therefore takes the nearest leaf whose sinks launch no path within 20 ps of failing, one new sink a leaf
+# where it can.
+set leaf_slack {}
+foreach candidate $free_flops {
+  set inst [lindex $candidate 2]
+  set leaf [[$inst findITerm CLK] getNet]
+  set pin [get_pins -quiet "[$inst getName]/QN"]
+  set slack 1e9
+  if {[llength $pin] > 0} { set slack [get_property $pin slack_max] }
+  set name [$leaf getName]
+  if {![dict exists $leaf_slack $name] || $slack < [dict get $leaf_slack $name]} { dict set leaf_slack $name $slack }
+}
+
+set leaves {}
+foreach inst $new_flops {
+  lassign [centre $inst] x y
+  set best ""
+  set best_score 0
+  foreach candidate $free_flops {
+    lassign $candidate cx cy other
+    set leaf [[$other findITerm CLK] getNet]
+    set name [$leaf getName]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    set score $distance
+    if {[dict get $leaf_slack $name] < 20.0} { set score [expr {$score + 40000}] }
+    if {[dict exists $leaves $name]} { set score [expr {$score + 20000 * [llength [dict get $leaves $name]]}] }
+    if {$best eq "" || $score < $best_score} {
+      set best $other
+      set best_score $score
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  attach $inst CLK $leaf
+  attach $inst SE [[$best findITerm SE] getNet]
+  dict lappend leaves [$leaf getName] [$inst getName]
+}
+dict for {leaf sinks} $leaves { puts "FLOW clock leaf $leaf takes [llength $sinks] new flops" }
+
+# Read the chains from the start layout's table, then put each new flop after the nearest flop of a chain that
+# has room, keeping the chains as level as the added count allows
+set chain_of {}
+set chain_length {}
+set chain_order {}
+set handle [open $::env(ECO_CHAINS)]
+set index -1
+foreach line [split [read $handle] \n] {
+  if {[regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> index clock length]} {
+    dict set chain_length $index $length
+    dict set chain_clock $index $clock
+    dict set chain_order $index {}
+  } elseif {[regexp {^  flop (\S+) from \S+ (direct|inverting)} $line -> name how]} {
+    dict set chain_of $name $index
+    dict lappend chain_order $index $name
+    dict set chain_link $name $how
+  }
+}
+close $handle
+
+set clk_total 0
+set clk_chains 0
+dict for {index length} $chain_length {
+  if {[dict get $chain_clock $index] eq "clk"} {
+    incr clk_total $length
+    incr clk_chains
+  }
+}
+set room [expr {($clk_total + [llength $new_flops] + $clk_chains - 1) / $clk_chains}]
+if {$room > $scan_chain_limit} { flow_fail "the chains would exceed $scan_chain_limit flops" }
+puts "FLOW chains on clk hold $clk_total flops in $clk_chains chains; each may take up to $room"
+
+set candidates {}
+dict for {name index} $chain_of {
+  if {[dict get $chain_clock $index] ne "clk" || [string match $scan_sync_pattern $name]} continue
+  set order [dict get $chain_order $index]
+  set position [lsearch -exact $order $name]
+  if {$position == [llength $order] - 1} continue
+  set next [lindex $order [expr {$position + 1}]]
+  if {[string match $scan_sync_pattern $next]} continue
+  lappend candidates [list {*}[centre [cell_of $name]] $name]
+}
+
+foreach inst [lsort -command flow_by_name $new_flops] {
+  set open_candidates {}
+  foreach candidate $candidates {
+    set index [dict get $chain_of [lindex $candidate 2]]
+    if {[dict get $chain_length $index] < $room} { lappend open_candidates $candidate }
+  }
+  set previous [nearest $inst $open_candidates]
+  set index [dict get $chain_of $previous]
+  set order [dict get $chain_order $index]
+  set position [lsearch -exact $order $previous]
+  set next [cell_of [lindex $order [expr {$position + 1}]]]
+  set name [string map {\\ {}} [$inst getName]]
+
+  # The new flop takes what fed the next flop's scan input, and drives it in turn
+  attach $inst SI [[$next findITerm SI] getNet]
+  attach $next SI [[$inst findITerm QN] getNet]
+  set next_name [lindex $order [expr {$position + 1}]]
+  dict set chain_link $name [dict get $chain_link $next_name]
+  dict set chain_link $next_name inverting
+  dict set chain_order $index [linsert $order [expr {$position + 1}] $name]
+  dict set chain_of $name $index
+  dict incr chain_length $index
+  dict set cells $name $inst
+  lappend candidates [list {*}[centre $inst] $name]
+  puts "FLOW chain $index takes $name after $previous"
+}
+
+# Legalize only the new cells
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+
+# Count what moved
+set moved 0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} { incr moved }
+}
+puts "FLOW patch start cells moved or resized: $moved"
+flow_report_timing patch_placed
+
+# Write the chain table again, in the scan stitch's form
+set report [open $build/scan_chains.rpt w]
+puts $report "chains [dict size $chain_length]"
+foreach index [lsort -integer [dict keys $chain_length]] {
+  set order [dict get $chain_order $index]
+  set inversions 1
+  set lines {}
+  foreach name $order {
+    set how [dict get $chain_link $name]
+    if {$how eq "inverting"} { incr inversions }
+    set source [expr {[llength $lines] == 0 ? "scan_in\[$index\]" : "previous"}]
+    lappend lines "  flop $name from $source $how"
+  }
+  lappend lines "  port scan_out\[$index\] from previous inverting"
+  puts $report "chain $index clock [dict get $chain_clock $index] length [llength $order] scan_in scan_in\[$index\] scan_out scan_out\[$index\] inversions $inversions"
+  puts $report [join $lines \n]
+}
+close $report
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend touched $name
+}
+puts "FLOW patch touched [llength $touched] nets"
+global_route -end_incremental
+
+# Route the touched nets. A routed block can stop on a pin without access (DRT-1231) on a net that was not
+# touched, so the wires of the nets named in that error are taken off as well and the route runs once more.
+set drc_report $build/patch_drc.rpt
+set routed [catch {tee -variable messages [list detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]} failure]
+if {$routed} {
+  if {![string match *DRT-1231* "$failure $messages"]} { flow_fail "detailed routing failed: $failure" }
+  foreach {-> name} [regexp -all -inline {[Nn]et\s+(\S+)} "$failure $messages"] {
+    set net [$block findNet [string trim $name "',."]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+}
+
+# Fill the rows again
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+check_placement
+global_connect
+flow_check_supplies
+
+flow_save patch
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/patch.v
+write_sdc $build/patch.sdc
+
+# Count what the router left
+set handle [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "FLOW patch drc_violations $violations"
+puts "FLOW patch antenna_violations [check_antennas]"
+
+# Give the cut layers the platform's via resistance in ohms, which the technology LEF leaves out
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Time the patched design on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build/patch_$corner.spef
+  read_spef -corner $corner $build/patch_$corner.spef
+}
+flow_report_timing patch
+report_checks -path_delay max -corner slow -digits 1 -fields {fanout cap slew} -group_path_count 5 > $build/patch_setup.rpt
+report_checks -path_delay min -corner fast -digits 1 -fields {fanout cap slew} -group_path_count 5 > $build/patch_hold.rpt

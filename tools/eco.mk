@@ -1,0 +1,87 @@
+# Tool commands of the release 1.1 ECO: gatesyn synthesizes the patched RTL, laypnr patches release 1.0's
+# routed database, and eqcheck proves the new synthesis against the patched RTL
+
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCH := eco/release-1.1.patch
+ECO_START := build/flow
+ECO_CHANGED := u_rescale.saturated*
+ECO_SYNTH := $(ECO_BUILD)/synthesis
+export ECO_BUILD
+
+.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
+  eco-netlist-ci eco-netlist-bad
+eco-sources: $(ECO_SOURCES)/design.json
+eco-synth: $(ECO_SYNTH)/evd.v
+eco-netlist: $(ECO_BUILD)/netlist_patch.tcl
+eco-layout: $(ECO_BUILD)/patch.odb
+
+# The patched copy of the sources, made again when the patch or a release 1.0 source changes
+$(ECO_BUILD)/sources.inputs: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@$(STAMP) $@ $(ECO_PATCH) eco/sources.py design.json $(sort $(shell find rtl tb model tests/cases -type f))
+
+$(ECO_SOURCES)/design.json: $(ECO_BUILD)/sources.inputs
+	python3 eco/sources.py --patch $(ECO_PATCH) --out $(ECO_SOURCES)
+
+# Synthesis of the patched RTL with release 1.0's script and settings
+$(ECO_BUILD)/synthesis.inputs: $(ECO_SOURCES)/design.json FORCE
+	@$(STAMP) $@ @$(ECO_SOURCES)/files.f $(SYNTH_SCRIPT) $(FLOW_COMMON)
+
+$(ECO_SYNTH)/evd.v: $(ECO_BUILD)/synthesis.inputs
+	@echo "FLOW stage eco synthesis"
+	@mkdir -p $(ECO_SYNTH) $(ECO_BUILD)/logs
+	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES=$(ECO_SOURCES)/files.f gatesyn $(SYNTH_SCRIPT) 2>&1 | \
+	  tee $(ECO_BUILD)/logs/synthesis.log | awk '/FLOW-04[02]|ERROR/ { print; fflush() }'
+
+# The functional patch: the changed registers' fan-in cones from the new synthesis, on the start netlist
+ECO_NETLIST_ARGS = --hold scan_en=0 --hold test_mode=0 --change '$(ECO_CHANGED)' \
+  $(addprefix --lib ,$(EQCHECK_LIBS))
+
+$(ECO_BUILD)/netlist.inputs: $(ECO_SYNTH)/evd.v FORCE
+	@$(STAMP) $@ $(ECO_SYNTH)/evd.v $(ECO_START)/eco.v $(ECO_START)/eco.def eco/patch_netlist.py
+
+$(ECO_BUILD)/netlist_patch.tcl: $(ECO_BUILD)/netlist.inputs
+	python3 eco/patch_netlist.py --old $(ECO_START)/eco.v --new $(ECO_SYNTH)/evd.v --placement $(ECO_START)/eco.def \
+	  $(ECO_NETLIST_ARGS) --tcl $@ --report $(ECO_BUILD)/netlist_patch.json 2>&1 | tee $(ECO_BUILD)/logs/netlist_patch.log
+
+# The layout patch on the routed start database
+$(ECO_BUILD)/patch.inputs: $(ECO_BUILD)/netlist_patch.tcl FORCE
+	@$(STAMP) $@ $< $(ECO_START)/eco.odb $(ECO_START)/eco_slow.spef $(ECO_START)/eco_fast.spef \
+	  $(ECO_START)/scan_chains.rpt eco/patch.tcl $(FLOW_COMMON)
+
+$(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
+	@echo "FLOW stage patch"
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_START=$(ECO_START)/eco.odb ECO_PATCH=$(ECO_BUILD)/netlist_patch.tcl ECO_CHAINS=$(ECO_START)/scan_chains.rpt \
+	  FLOW_BUILD=$(ECO_BUILD) laypnr -exit eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/patch.log | \
+	  awk '/^FLOW|ERROR/ { print; fflush() }'
+
+# In CI, which has no routed start, the patch is computed on the stitched release 1.0 netlist instead
+eco-netlist-ci: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
+	python3 eco/patch_netlist.py --old $(FLOW_BUILD)/stitch.v --new $(ECO_SYNTH)/evd.v --placement $(FLOW_BUILD)/stitch.def \
+	  $(ECO_NETLIST_ARGS) --tcl $(ECO_BUILD)/ci_patch.tcl --report $(ECO_BUILD)/ci_patch.json
+
+# A change list that names no register must stop the patch
+eco-netlist-bad: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
+	@if python3 eco/patch_netlist.py --old $(FLOW_BUILD)/stitch.v --new $(ECO_SYNTH)/evd.v \
+	    --placement $(FLOW_BUILD)/stitch.def --hold scan_en=0 --hold test_mode=0 --change 'u_rescale.no_such_register*' \
+	    $(addprefix --lib ,$(EQCHECK_LIBS)) --tcl $(ECO_BUILD)/bad_patch.tcl --report $(ECO_BUILD)/bad_patch.json \
+	    > $(ECO_BUILD)/logs/bad_patch.log 2>&1; then \
+	  echo "FLOW the netlist patch took a change list that names no register"; exit 1; \
+	fi
+	@grep -q 'no changed register matches' $(ECO_BUILD)/logs/bad_patch.log || \
+	  { echo "FLOW the netlist patch failed, but not on the change list"; exit 1; }
+	@echo "FLOW the netlist patch refused a change list that names no register, as it must"
+
+# Equivalence: the new synthesis against the patched RTL, then the patched layout's netlist against the new synthesis
+eco-equivalence: eco-equivalence-synth eco-equivalence-layout
+
+eco-equivalence-synth: $(ECO_SYNTH)/evd.v
+	@echo "FLOW equivalence of the eco synthesis with the patched RTL"
+	python3 tools/eqcheck_run.py --netlist $(ECO_SYNTH)/evd.v --synth $(ECO_SYNTH) \
+	  --work $(ECO_BUILD)/eqcheck_synthesis --rtl-files $(ECO_SOURCES)/files.f --threads $(FLOW_THREADS) --wall 900 \
+	  $(addprefix --lib ,$(EQCHECK_LIBS))
+
+eco-equivalence-layout: $(ECO_BUILD)/patch.odb
+	$(SEC) --golden $(ECO_SYNTH)/evd.v --revised $(ECO_BUILD)/patch.v --work $(ECO_BUILD)/sequential_equivalence $(SEC_ARGS)
