@@ -35,11 +35,11 @@ $(ECO_SYNTH)/evd.v: $(ECO_BUILD)/synthesis.inputs
 	  tee $(ECO_BUILD)/logs/synthesis.log | awk '/FLOW-04[02]|ERROR/ { print; fflush() }'
 
 # The functional patch: the changed registers' fan-in cones from the new synthesis, on the start netlist
-ECO_NETLIST_ARGS = --hold scan_en=0 --hold test_mode=0 --change '$(ECO_CHANGED)' \
+ECO_NETLIST_ARGS = --hold scan_en=0 --change '$(ECO_CHANGED)' \
   $(addprefix --lib ,$(EQCHECK_LIBS))
 
 $(ECO_BUILD)/netlist.inputs: $(ECO_SYNTH)/evd.v FORCE
-	@$(STAMP) $@ $(ECO_SYNTH)/evd.v $(ECO_START)/eco.v $(ECO_START)/eco.def eco/patch_netlist.py
+	@$(STAMP) $@ $(ECO_SYNTH)/evd.v $(ECO_START)/eco.v $(ECO_START)/eco.def eco/patch_netlist.py tools/eco.mk
 
 $(ECO_BUILD)/netlist_patch.tcl: $(ECO_BUILD)/netlist.inputs
 	python3 eco/patch_netlist.py --old $(ECO_START)/eco.v --new $(ECO_SYNTH)/evd.v --placement $(ECO_START)/eco.def \
@@ -65,7 +65,7 @@ eco-netlist-ci: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
 # A change list that names no register must stop the patch
 eco-netlist-bad: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
 	@if python3 eco/patch_netlist.py --old $(FLOW_BUILD)/stitch.v --new $(ECO_SYNTH)/evd.v \
-	    --placement $(FLOW_BUILD)/stitch.def --hold scan_en=0 --hold test_mode=0 --change 'u_rescale.no_such_register*' \
+	    --placement $(FLOW_BUILD)/stitch.def --hold scan_en=0 --change 'u_rescale.no_such_register*' \
 	    $(addprefix --lib ,$(EQCHECK_LIBS)) --tcl $(ECO_BUILD)/bad_patch.tcl --report $(ECO_BUILD)/bad_patch.json \
 	    > $(ECO_BUILD)/logs/bad_patch.log 2>&1; then \
 	  echo "FLOW the netlist patch took a change list that names no register"; exit 1; \
@@ -83,5 +83,11 @@ eco-equivalence-synth: $(ECO_SYNTH)/evd.v
 	  --work $(ECO_BUILD)/eqcheck_synthesis --rtl-files $(ECO_SOURCES)/files.f --threads $(FLOW_THREADS) --wall 900 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
 
+# The copies of release 1.0's clone stage are folded into their originals first, after the structural check that
+# each takes D, CLK and SE from its original's nets; the scan outputs, which the synthesis ties off, are left out
 eco-equivalence-layout: $(ECO_BUILD)/patch.odb
-	$(SEC) --golden $(ECO_SYNTH)/evd.v --revised $(ECO_BUILD)/patch.v --work $(ECO_BUILD)/sequential_equivalence $(SEC_ARGS)
+	@echo "FLOW equivalence of the patched netlist with the eco synthesis"
+	python3 tools/eqcheck_run.py --fold-only --netlist $(ECO_BUILD)/patch.v --work $(ECO_BUILD)/copies
+	python3 tools/eqcheck_run.py --golden-netlist $(ECO_SYNTH)/evd.v --netlist $(ECO_BUILD)/copies/single.v \
+	  --drop-output scan_out --work $(ECO_BUILD)/eqcheck_layout --threads $(FLOW_THREADS) --wall 1800 \
+	  $(addprefix --lib ,$(EQCHECK_LIBS))

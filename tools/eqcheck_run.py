@@ -168,8 +168,12 @@ def prove_against_rtl(work, options):
 
 def prove_against_netlist(work, options):
     """Prove a netlist against an earlier one of the same registers, register by register from any state"""
-    shutil.copyfile(options.golden_netlist, os.path.join(work, "net", "golden.v"))
-    shutil.copyfile(options.netlist, os.path.join(work, "net", "net.v"))
+    if options.drop_output:
+        drop_output_port(options.golden_netlist, os.path.join(work, "net", "golden.v"), options.drop_output)
+        drop_output_port(options.netlist, os.path.join(work, "net", "net.v"), options.drop_output)
+    else:
+        shutil.copyfile(options.golden_netlist, os.path.join(work, "net", "golden.v"))
+        shutil.copyfile(options.netlist, os.path.join(work, "net", "net.v"))
     lines = ["input_paths: ['net/golden.v', 'net/net.v']"] + job_lines("netlist", options)
     return run_job(work, "netlist", lines, "net/golden.v", "net/net.v")
 
@@ -179,6 +183,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--fold-only", action="store_true", help="only check and fold the register copies")
     parser.add_argument("--golden-netlist", help="prove against this netlist instead of the RTL")
+    parser.add_argument("--drop-output", help="an output port that neither netlist compares, such as scan_out")
     parser.add_argument("--synth")
     parser.add_argument("--work", required=True)
     parser.add_argument("--rtl-files")
