@@ -6,7 +6,8 @@ SIGNOFF_CORES ?= 6
 
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks release-layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
-  feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad
+  feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
+  start-check start-check-bad vectors-check
 
 all: function flow
 
@@ -117,6 +118,33 @@ signoff-checks:
 	$(MAKE) checks RTL_FILES=$(BUILD)/eco/src/files.f CHECK_NETLIST=$(BUILD)/eco/patch.v \
 	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
 	$(MAKE) eco-equivalence
+
+# The sources and scripts that build the release 1.0 database must be those of its commit, so that the ECO
+# starts from release 1.0's layout. The same check against an older commit must fail.
+START_RELEASE := 0f993d7
+START_INPUTS := rtl 'tb/*.sv' tb/vectors model tests/cases design.json constraints flow Makefile.flow tools/synth.tcl tools/hooks \
+  tools/flow.mk tools/backend.mk
+
+start-check:
+	@git cat-file -e $(START_RELEASE)^{commit} || { echo "START this checkout lacks commit $(START_RELEASE)"; exit 1; }
+	@git diff --quiet $(START_RELEASE) HEAD -- $(START_INPUTS) || \
+	  { echo "START the release 1.0 inputs differ from commit $(START_RELEASE):"; \
+	    git diff --stat $(START_RELEASE) HEAD -- $(START_INPUTS); exit 1; }
+	@echo "START the release 1.0 inputs equal those of commit $(START_RELEASE)"
+
+start-check-bad:
+	@if $(MAKE) --no-print-directory start-check START_RELEASE=47ef4f1 > $(BUILD)/start-check-bad.log 2>&1; then \
+	  echo "START the check passed against commit 47ef4f1, whose RTL differs"; exit 1; \
+	fi
+	@grep -q 'differ from commit 47ef4f1' $(BUILD)/start-check-bad.log
+	@echo "START the check failed against commit 47ef4f1, as it must"
+
+# Regenerate the patched vectors in a second copy and compare them with the patch's
+vectors-check:
+	python3 eco/sources.py --patch $(ECO_PATCH) --out $(BUILD)/eco/vectors-check
+	python3 $(BUILD)/eco/vectors-check/tests/cases/make_vectors.py
+	$(MAKE) eco-sources
+	diff -r $(BUILD)/eco/src/tb/vectors $(BUILD)/eco/vectors-check/tb/vectors
 
 # Run the continuous-integration steps
 ci:

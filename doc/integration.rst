@@ -4,7 +4,7 @@ Integration notes
 The engine is delivered as one hard block, ``evd``: a rectangle of
 125.982 by 198.990 um, 1.6 times as tall as it is wide, with every signal
 pin on its west and south edges and its supply pins on M9. ``make views``
-writes everything you receive into ``build/flow/handoff/``, and the
+writes everything you receive into ``build/eco/handoff/``, and the
 ``MANIFEST.rst`` there lists each file with the corner and mode it serves
 and its checksum. This page tells you how to place, time and test the
 block. What is seen at the ports and registers is specified in the
@@ -134,6 +134,21 @@ address 0, and every other message is passed on unchanged. The registers
 are ``ID``, ``ITER_COUNT`` (8 to 32, reset 16), ``STATUS`` and three
 counters. The interface description gives the header fields, the
 registers, the framing rules and the crossing times.
+
+``SAT_COUNT`` changed meaning in release 1.1. It counts every solution
+whose saturation flag is set, and the flag now covers the array as well as
+the rescale unit: any k, u, q, v, r or x of the array that lands at an end
+of its format, and any rounding of the rescale unit that saturates (the
+specification's saturation flag lists every point). In release 1.0 it
+counted the rescale unit's saturations only. Read it as the number of
+solutions you should not trust. A covariance input normally leaves it at
+0, but one whose leading block is nearly singular can saturate v' and is
+counted, although its eigenvalues still come out within a few LSB (design
+review, rows 23 and 34). Both ``SAT_COUNT`` and ``SOLVED_COUNT`` count a
+solution when it is written to the output buffer, so they run ahead of the
+stream by the solutions waiting there. Once the engine is idle and the
+output buffer empty, ``SAT_COUNT`` equals the flagged solutions since the
+last core reset, up to 0xFFFF.
 
 Timing budgets
 --------------

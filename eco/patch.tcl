@@ -43,6 +43,11 @@ proc cell_of {name} {
   dict get $cells $name
 }
 
+# The database holds the brackets of a name escaped, as the netlist reader left them
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} { flow_fail "no master $name" }
@@ -89,12 +94,12 @@ set added {}
 set new_flops {}
 proc eco_net {name} {
   global nets
-  dict set nets $name [odb::dbNet_create [ord::get_db_block] $name]
+  dict set nets $name [odb::dbNet_create [ord::get_db_block] [escaped $name]]
 }
 
 proc eco_cell {name master pins} {
   global added
-  set inst [odb::dbInst_create [ord::get_db_block] [master_of $master] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [master_of $master] [escaped $name]]
   foreach {pin net} $pins { attach $inst $pin [net_of $net] }
   lappend added $inst
 }
@@ -106,7 +111,7 @@ proc eco_flop {name master data output_pin output clock} {
     flow_fail "flop $name ($master) has no scan twin"
   }
   if {$clock ne "clk"} { flow_fail "flop $name is clocked by $clock, not by the clock port clk" }
-  set inst [odb::dbInst_create [ord::get_db_block] [master_of SDFHx${drive}_ASAP7_75t_$flavor] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [master_of SDFHx${drive}_ASAP7_75t_$flavor] [escaped $name]]
   attach $inst D [net_of $data]
   attach $inst QN [net_of $output]
   lappend added $inst
@@ -218,44 +223,67 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# A new sink delays the leaf's other sinks a little, which costs the paths they launch. Each new flop
-# therefore takes the nearest leaf whose sinks launch no path within 20 ps of failing, one new sink a leaf
-# where it can.
-set leaf_slack {}
+# The tree's leaves already drive as many pins as the specification's fanout limit allows, so each unit's new
+# flops get a leaf of their own: a buffer like the nearest leaf buffer, fed from the branch that feeds that
+# leaf buffer, where the branch has a pin to spare
+set max_fanout 32
+set leaf_drivers {}
 foreach candidate $free_flops {
-  set inst [lindex $candidate 2]
-  set leaf [[$inst findITerm CLK] getNet]
-  set pin [get_pins -quiet "[$inst getName]/QN"]
-  set slack 1e9
-  if {[llength $pin] > 0} { set slack [get_property $pin slack_max] }
-  set name [$leaf getName]
-  if {![dict exists $leaf_slack $name] || $slack < [dict get $leaf_slack $name]} { dict set leaf_slack $name $slack }
+  set leaf [[[lindex $candidate 2] findITerm CLK] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  if {![dict exists $leaf_drivers [$driver getName]]} {
+    dict set leaf_drivers [$driver getName] [list {*}[centre $driver] $driver]
+  }
+}
+
+set groups {}
+foreach inst $new_flops {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_array\.u_[a-z0-9]+|u_rescale)\.} $name -> unit]} { flow_fail "no unit for new flop $name" }
+  dict lappend groups $unit $inst
 }
 
 set leaves {}
-foreach inst $new_flops {
-  lassign [centre $inst] x y
+dict for {unit members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
   set best ""
-  set best_score 0
-  foreach candidate $free_flops {
-    lassign $candidate cx cy other
-    set leaf [[$other findITerm CLK] getNet]
-    set name [$leaf getName]
+  set best_distance 0
+  foreach candidate [dict values $leaf_drivers] {
+    lassign $candidate cx cy driver
+    set branch [[$driver findITerm A] getNet]
+    if {[llength [$branch getITerms]] - 1 >= $max_fanout} continue
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    set score $distance
-    if {[dict get $leaf_slack $name] < 20.0} { set score [expr {$score + 40000}] }
-    if {[dict exists $leaves $name]} { set score [expr {$score + 20000 * [llength [dict get $leaves $name]]}] }
-    if {$best eq "" || $score < $best_score} {
-      set best $other
-      set best_score $score
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
-  set leaf [[$best findITerm CLK] getNet]
-  attach $inst CLK $leaf
-  attach $inst SE [[$best findITerm SE] getNet]
-  dict lappend leaves [$leaf getName] [$inst getName]
+  if {$best eq ""} { flow_fail "no branch with a pin to spare near $unit" }
+  set tag [string map {. _} $unit]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_eco_$tag"]
+  set leaf [odb::dbNet_create $block "clknet_eco_$tag"]
+  $leaf setSigType CLOCK
+  attach $buffer A [[$best findITerm A] getNet]
+  attach $buffer Y $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  foreach inst $members {
+    attach $inst CLK $leaf
+    set neighbour [nearest $inst $free_flops]
+    attach $inst SE [[$neighbour findITerm SE] getNet]
+    dict lappend leaves [$leaf getName] [$inst getName]
+  }
+  puts "FLOW leaf clknet_eco_$tag, fed beside [$best getName], takes [llength $members] new flops"
 }
-dict for {leaf sinks} $leaves { puts "FLOW clock leaf $leaf takes [llength $sinks] new flops" }
 
 # Read the chains from the start layout's table, then put each new flop after the nearest flop of a chain that
 # has room, keeping the chains as level as the added count allows
@@ -300,6 +328,20 @@ dict for {name index} $chain_of {
   lappend candidates [list {*}[centre [cell_of $name]] $name]
 }
 
+set hold_buffer BUFx2_ASAP7_75t_R
+
+proc hold_link {source sink name place} {
+  global block hold_buffer added
+  set link [odb::dbNet_create $block [escaped $name]]
+  set buffer [odb::dbInst_create $block [master_of $hold_buffer] [escaped "${name}_hold"]]
+  attach $buffer A $source
+  attach $buffer Y $link
+  attach $sink SI $link
+  lassign [centre $place] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+}
 foreach inst [lsort -command flow_by_name $new_flops] {
   set open_candidates {}
   foreach candidate $candidates {
@@ -313,9 +355,10 @@ foreach inst [lsort -command flow_by_name $new_flops] {
   set next [cell_of [lindex $order [expr {$position + 1}]]]
   set name [string map {\\ {}} [$inst getName]]
 
-  # The new flop takes what fed the next flop's scan input, and drives it in turn
-  attach $inst SI [[$next findITerm SI] getNet]
-  attach $next SI [[$inst findITerm QN] getNet]
+  # The new flop takes what fed the next flop's scan input, and drives it in turn. A hold buffer goes into
+  # each link, since the new flop hangs on a leaf of its own whose clock may come earlier or later.
+  hold_link [[$next findITerm SI] getNet] $inst "${name}_scan_in" $inst
+  hold_link [[$inst findITerm QN] getNet] $next "${name}_scan_out" $next
   set next_name [lindex $order [expr {$position + 1}]]
   dict set chain_link $name [dict get $chain_link $next_name]
   dict set chain_link $next_name inverting

@@ -12,7 +12,8 @@ from collections import defaultdict
 
 import numpy as np
 
-WORDS = 64
+WORDS = 256
+RARE = 64
 
 
 def say(message):
@@ -525,6 +526,16 @@ def constant(words):
     return not words.any() or not (~words).any()
 
 
+def ones(words):
+    return int(np.unpackbits(words.view(np.uint8)).sum())
+
+
+def rare(words):
+    """A signal that random states set or clear too seldom to tell it from another by its signature."""
+    count = ones(words)
+    return min(count, 64 * WORDS - count) < RARE
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist of the start layout")
@@ -533,6 +544,8 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="input=value, held in both netlists")
     parser.add_argument("--change", action="append", default=[],
                         help="pattern of the registers whose RTL changed; others keep their cones")
+    parser.add_argument("--tap-logic", action="store_true",
+                        help="also tap gate outputs of the start netlist that carry a signal the new cones need")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--placement", required=True, help="DEF of the start layout")
     parser.add_argument("--tcl", required=True, help="patch for the layout script")
@@ -608,7 +621,23 @@ def main():
         if not np.array_equal(new_model.values[net], old_model.values[net]):
             fail("output %s changed outside the changed registers" % net)
 
-    # Old nets by signature, the least loaded first
+    # Old nets by signature. Unless told otherwise, only the outputs of registers, macros, inputs and the
+    # buffers and inverters that repeat them are tapped, since a tap on a logic gate's output loads a path that
+    # may have no time to spare. The repeaters let a signal of high fanout, such as the reset, be tapped at the
+    # nearest leaf of its tree.
+    def source_net(net):
+        if net in old.inputs:
+            return "source"
+        driver = old_model.driver.get(net)
+        if driver is None:
+            return None
+        master = old.instances[driver[0]][0]
+        if cells[master].kind in ("ff", "macro"):
+            return "source"
+        if re.match(r"(BUF|INV|HB)", master):
+            return "repeater"
+        return None
+
     index = {}
     clock_nets = set()
     for name, (master, pins) in old.instances.items():
@@ -617,10 +646,24 @@ def main():
                 if pin in pins:
                     clock_nets.update(pins[pin])
     for net, words in old_model.values.items():
-        if net.startswith("1'b") or net in clock_nets or constant(words):
+        if net.startswith("1'b") or net in clock_nets or rare(words):
+            continue
+        kind = source_net(net)
+        if not options.tap_logic and kind is None:
             continue
         key, inverted = canonical(words)
-        index.setdefault(key, []).append((net, inverted))
+        index.setdefault(key, []).append((net, inverted, kind))
+
+    # Tap a register's own output unless it already drives several pins, such as a reset or a select that a
+    # tree of repeaters spreads; such a signal is tapped at the nearest repeater
+    def choice_candidates(entries, inverted_key):
+        sources = [entry for entry in entries if entry[2] != "repeater"]
+        if not options.tap_logic:
+            if not any(entry[2] == "source" for entry in entries):
+                return []
+            if min(len(old_model.loads.get(net, [])) for net, _, _ in sources) < 8:
+                entries = sources
+        return [(net, inverted != inverted_key) for net, inverted, _ in entries]
 
     # Copy the fan-in cones of the changed and added registers
     new_cells = []
@@ -665,11 +708,12 @@ def main():
             mapped[net] = result
             return result
         words = new_model.values[net]
-        if not constant(words):
+        if not rare(words):
             key, inverted_key = canonical(words)
-            if key in index:
+            candidates = choice_candidates(index[key], inverted_key) if key in index else []
+            if candidates:
                 token = "choice:%d" % len(choices)
-                choices[token] = [(old_net, old_inverted != inverted_key) for old_net, old_inverted in index[key]]
+                choices[token] = candidates
                 mapped[net] = token
                 return token
         driver = new_model.driver.get(net)

@@ -23,17 +23,24 @@ step() {
   fi
 }
 
-# Check that the committed vectors are what the model gives
-step vectors bash -c 'python3 tests/cases/make_vectors.py && git diff --exit-code -- tb/vectors'
+# The release 1.0 database is rebuilt from the unchanged sources and scripts of commit 0f993d7
+step start make start-check
+step start-bad make start-check-bad
+
+# Check that the patched vectors are what the patched model gives
+step vectors make vectors-check
 
 step function make function
 step random-start make random-start
 step random-start-bad make random-start-bad
-step mutants make mutants
-step coverage make coverage
+step feedback-reads make feedback-reads
+step feedback-reads-bad make feedback-reads-bad
+step mutants make mutants SIGNOFF_CORES=12
+step coverage make coverage SIGNOFF_CORES=12
 step flow make ci-flow
+step eco make eco-synth eco-equivalence-synth eco-netlist-ci eco-netlist-bad
 step scan make check-scan
-step reset make check-reset
+step reset make check-reset RTL_FILES=build/eco/src/files.f
 step checks-bad make checks-bad
 
 echo "failed steps:${failures:- none}"
