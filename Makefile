@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/evd.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks \
-  random-start random-start-bad random-start-verilator random-start-verilator-bad
+  random-start random-start-bad random-start-verilator random-start-verilator-bad \
+  drc-coverage drc-coverage-bad
 
 all: function flow
 
@@ -69,6 +70,39 @@ signoff: gds picture
 signoff-checks:
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/flow/$(FLOW_FINAL).v CHECK_DEF=$(BUILD)/flow/$(FLOW_FINAL).def
 	$(MAKE) equivalence
+
+# Run sign-off's sampled DRC with one seed after another until every window of
+# the die has been checked, one run at a time. DRC_GDS replaces the
+# configuration's GDS, and the windows of the sign-off run in SIGNOFF_OUT count.
+DRC_COVERAGE := $(BUILD)/drc
+DRC_GDS ?=
+DRC_SEEDS ?= $(shell seq 1 60)
+DRC_JOBS ?= 4
+DRC_SIGNOFF_OUT = $(or $(SIGNOFF_OUT),$(BUILD)/signoff/evd)
+DRC_COVERAGE_RUN := python3 tests/checks/drc_coverage.py --config $(SIGNOFF_CONFIG) $(if $(DRC_GDS),--gds $(DRC_GDS)) \
+  --jobs $(DRC_JOBS)
+
+drc-coverage:
+	$(DRC_COVERAGE_RUN) --signoff $(DRC_SIGNOFF_OUT) --seeds $(DRC_SEEDS) --out $(DRC_COVERAGE) \
+	  --summary $(DRC_COVERAGE)/coverage.txt
+
+# Count the sign-off run alone, which leaves windows unchecked, then a copy of
+# it with one judged marker added. Each must fail for its own reason.
+drc-coverage-bad:
+	@mkdir -p $(DRC_COVERAGE)/bad
+	@if $(DRC_COVERAGE_RUN) --signoff $(DRC_SIGNOFF_OUT) --out $(DRC_COVERAGE)/bad \
+	    --summary $(DRC_COVERAGE)/bad/unchecked.txt; then \
+	  echo "DRC COVERAGE passed a die with unchecked windows"; exit 1; \
+	fi
+	@grep -q '^DRC COVERAGE FAIL .* windows unchecked' $(DRC_COVERAGE)/bad/unchecked.txt
+	@echo "DRC COVERAGE failed on unchecked windows, as it must"
+	python3 tests/cases/bad_inputs.py drc-marker --folder $(DRC_SIGNOFF_OUT) --out $(DRC_COVERAGE)/bad/marker
+	@if $(DRC_COVERAGE_RUN) --signoff $(DRC_COVERAGE)/bad/marker --out $(DRC_COVERAGE)/bad \
+	    --summary $(DRC_COVERAGE)/bad/marker.txt; then \
+	  echo "DRC COVERAGE passed a run with a judged marker"; exit 1; \
+	fi
+	@grep -q '^DRC COVERAGE FAIL sign-off found 1 judged markers' $(DRC_COVERAGE)/bad/marker.txt
+	@echo "DRC COVERAGE failed on the judged marker, as it must"
 
 # Run the continuous-integration steps
 ci:

@@ -187,6 +187,59 @@ modelled, only their pins. Proving the routed netlist against ``place.v``
 directly gave no answer in 15 minutes, which is why the chain passes
 through the stitched netlist (``runs/equivalence.rst``).
 
+DRC coverage
+------------
+
+On ASAP7 the sign-off ``drc`` check does not run the deck over the whole
+die. It cuts the die into a grid of windows of about 10 um (13 columns by 20
+rows, 260 windows, on this die) and runs the deck on a sample of a fifth of
+them, 52 windows, or on 36 where a fifth is fewer. Its report says so in a
+note (``the deck ran on 52 of the die's 260 windows``). The sample depends
+on the seed and on the GDS, and the same seed on the same GDS draws the
+same windows. Another seed draws another sample, which overlaps the first.
+
+``make drc-coverage`` runs the ``drc`` check alone with one seed after
+another, one run at a time, until every window has been checked by at
+least one run, and counts the windows of the sign-off run too. Each run
+goes to ``build/drc/seed-N``, and a finished run of the same GDS is reused,
+so you can stop the target and start it again. The target takes these
+variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - variable
+     - meaning
+   * - ``SIGNOFF_CONFIG``
+     - sign-off configuration (``signoff/evd.toml``)
+   * - ``DRC_GDS``
+     - GDS to check, in place of the configuration's own
+   * - ``SIGNOFF_OUT``
+     - sign-off run of the same GDS whose windows count
+       (``build/signoff/evd``)
+   * - ``DRC_SEEDS``
+     - seeds to try, in order (1 to 60)
+   * - ``DRC_JOBS``
+     - cores of each run (4)
+
+The script places each window from the run's own folder. Every
+``drc/window*.gds`` is the cut that the deck read, which holds the shapes
+that touch its window and a margin of about half a micron, and the die's
+boundary. The centre of the small shapes in the cut gives the window's
+column and row, and a cut whose centre lies near a window edge is a
+failure rather than a guess. Window n lies in column n % 13 and row n // 13,
+counted from the south-west corner.
+
+It writes ``build/drc/coverage.txt`` with the windows and markers of every
+run and their union, and fails when a window stays unchecked, when a run
+exits non-zero, when its ``drc`` check does not pass or counts a judged
+marker, or when a run cannot be read: a report without the sample note, a
+cut whose deck log does not end, a number of cuts other than the note's, or
+a marker list whose length is not the report's judged and stock markers
+added together. Stock markers are those in the rules that stock blocks
+break too, which sign-off lists and does not judge.
+
 Bad inputs
 ----------
 
@@ -220,6 +273,14 @@ message.
    * - ``check-layout-bad``
      - ten cells, three of them SLVT
      - ``LAYOUT FAIL SLVT share``
+   * - ``drc-coverage-bad``
+     - the sign-off run's DRC alone, which leaves 208 of 260 windows
+       unchecked
+     - ``DRC COVERAGE FAIL ... windows unchecked``
+   * - ``drc-coverage-bad``
+     - a copy of the sign-off run's DRC with one judged ``M2.S.1`` marker
+       added to its report and its marker list
+     - ``DRC COVERAGE FAIL sign-off found 1 judged markers``
    * - ``clone-equivalence-bad``
      - one phase register before cloning, and after it with a copy that
        takes D from another input
@@ -236,4 +297,6 @@ unknowns are those of the kit's cell models. The bench covers each reset
 alone, in mid-traffic. The scan check does not capture or compare
 functional data, so it says nothing about test coverage. The layout
 figures come from estimated wire loads rather than extracted parasitics,
-and sign-off's own skew and latency figures take precedence.
+and sign-off's own skew and latency figures take precedence. The DRC
+coverage adds no rule of its own. It runs the same deck on more windows,
+and knows which windows a run checked only from the cuts in its folder.

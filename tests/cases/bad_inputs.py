@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import pathlib
 import re
 import sys
@@ -180,6 +181,27 @@ def cut_reset(options):
     raise Fault(f"no reset input within {CONE_DEPTH} gates of {options.flop}")
 
 
+def drc_marker(options):
+    """Copy a DRC run with one judged M2.S.1 marker added to its report and marker list"""
+    report = json.loads((options.folder / "report.json").read_text())
+    check = report["checks"]["drc"]
+    check["status"] = "fail"
+    check["figures"]["drc_violations"]["value"] = 1
+    check["items"].append({"name": "rule/M2.S.1", "status": "fail", "text": "1 marker"})
+    drc = options.out / "drc"
+    drc.mkdir(parents=True, exist_ok=True)
+    (options.out / "report.json").write_text(json.dumps(report, indent=1))
+    for path in (options.folder / "drc").iterdir():
+        link = drc / path.name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        if path.name != "violations.txt":
+            link.symlink_to(path.resolve())
+    markers = (options.folder / "drc" / "violations.txt").read_text()
+    (drc / "violations.txt").write_text(markers + "M2.S.1 60.0 100.0 60.1 100.02\n")
+    print(f"BAD added one M2.S.1 marker to a copy of {options.folder} in {options.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -203,6 +225,11 @@ def main():
     command.add_argument("--flop", required=True)
     command.add_argument("--out", required=True, type=pathlib.Path)
     command.set_defaults(run=cut_reset)
+
+    command = commands.add_parser("drc-marker")
+    command.add_argument("--folder", required=True, type=pathlib.Path)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=drc_marker)
 
     options = parser.parse_args()
     options.out.parent.mkdir(parents=True, exist_ok=True)
