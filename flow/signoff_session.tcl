@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set signoff_out $::env(SIGNOFF_OUT)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 
 # Take the netlist and the parasitics that the run timed, and its report
 set signoff_netlist $signoff_out/layout/final.v
