@@ -106,13 +106,23 @@ reports the following:
      - a clock has a tree when none of its register clock pins sits on the
        port's own net and they spread over more than one net. Without a
        tree the script says so and reports no latency or skew.
-   * - insertion delay
+   * - estimated insertion delay
      - earliest and latest clock arrival at the register and macro clock
-       pins at the slow corner, in functional mode, with propagated clocks
-       and wire loads estimated from the placement
-   * - skew
+       pins at the slow corner, in functional mode, with propagated clocks,
+       wire loads estimated from the placement and the constraints' 5%
+       derates
+   * - estimated skew
      - the clock's worst setup skew at the slow corner and worst hold skew
-       at the fast corner, with uncertainty and pessimism removal included
+       at the fast corner, with the clock uncertainty, the derates and
+       pessimism removal included
+
+Both clock figures are estimates that serve to compare one placement with
+the next. They are far wider than the extracted figures (on the release 1.0
+layout, 278 to 374 ps and 125 ps of setup skew for ``clk``, against 235 to
+260 ps and 25 ps at the register clock pins), so never quote them for the
+clock tree. ``make clock-tree`` gives the extracted arrival per corner, from
+a sign-off run's netlist and parasitics, without derates or uncertainty. It
+writes ``doc/clock_tree.rst``, which the integration notes include.
 
 Register copies
 ---------------

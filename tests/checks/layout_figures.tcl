@@ -110,7 +110,8 @@ foreach bterm [$block getBTerms] {
 }
 if {$clock_ports == 0} { fail "no port drives a clock pin" }
 
-# Report skew and insertion delay of each clock with a tree, from placement parasitics
+# Estimate skew and insertion delay of each clock with a tree from the placement. These figures keep the
+# SDC's derates, and the skew its uncertainty, so they are far wider than the extracted ones of make clock-tree.
 if {[llength $trees]} {
   if {[catch {
     read_sdc $mode_sdc
@@ -137,8 +138,9 @@ if {[llength $trees]} {
     if {![regexp -line {^\s*(-?[0-9.]+) hold skew$} $hold -> hold_skew]} {
       fail "cannot read the hold skew of $name: $hold"
     }
-    puts "LAYOUT $name insertion delay $earliest to $latest ps (slow corner)"
-    puts "LAYOUT $name skew $setup_skew ps for setup (slow corner), $hold_skew ps for hold (fast corner)"
+    puts "LAYOUT $name estimated insertion delay $earliest to $latest ps (slow corner, placement wire loads, with derates)"
+    puts "LAYOUT $name estimated skew $setup_skew ps for setup (slow corner), $hold_skew ps for hold (fast corner),\
+      with uncertainty and derates"
   }
 }
 
