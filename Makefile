@@ -73,17 +73,18 @@ signoff-checks:
 
 # Run sign-off's sampled DRC with one seed after another until every window of
 # the die has been checked, one run at a time. DRC_GDS replaces the
-# configuration's GDS, and the windows of the sign-off run in SIGNOFF_OUT count.
+# configuration's GDS, and the windows of the sign-off run in SIGNOFF_OUT count
+# unless DRC_SIGNOFF_OUT is set empty.
 DRC_COVERAGE := $(BUILD)/drc
 DRC_GDS ?=
 DRC_SEEDS ?= $(shell seq 1 60)
 DRC_JOBS ?= 4
-DRC_SIGNOFF_OUT = $(or $(SIGNOFF_OUT),$(BUILD)/signoff/evd)
+DRC_SIGNOFF_OUT ?= $(or $(SIGNOFF_OUT),$(BUILD)/signoff/evd)
 DRC_COVERAGE_RUN := python3 tests/checks/drc_coverage.py --config $(SIGNOFF_CONFIG) $(if $(DRC_GDS),--gds $(DRC_GDS)) \
   --jobs $(DRC_JOBS)
 
 drc-coverage:
-	$(DRC_COVERAGE_RUN) --signoff $(DRC_SIGNOFF_OUT) --seeds $(DRC_SEEDS) --out $(DRC_COVERAGE) \
+	$(DRC_COVERAGE_RUN) $(if $(DRC_SIGNOFF_OUT),--signoff $(DRC_SIGNOFF_OUT)) --seeds $(DRC_SEEDS) --out $(DRC_COVERAGE) \
 	  --summary $(DRC_COVERAGE)/coverage.txt
 
 # Count the sign-off run alone, which leaves windows unchecked, then a copy of

@@ -212,8 +212,9 @@ same windows. Another seed draws another sample, which overlaps the first.
 another, one run at a time, until every window has been checked by at
 least one run, and counts the windows of the sign-off run too. Each run
 goes to ``build/drc/seed-N``, and a finished run of the same GDS is reused,
-so you can stop the target and start it again. The target takes these
-variables:
+so you can stop the target and start it again. A stop (Ctrl-C or ``kill``
+of the script) ends the current run and still writes the summary of the
+finished ones, which then fails. The target takes these variables:
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,8 @@ variables:
      - GDS to check, in place of the configuration's own
    * - ``SIGNOFF_OUT``
      - sign-off run of the same GDS whose windows count
-       (``build/signoff/evd``)
+       (``build/signoff/evd``). Set ``DRC_SIGNOFF_OUT`` empty to count
+       none.
    * - ``DRC_SEEDS``
      - seeds to try, in order (1 to 60)
    * - ``DRC_JOBS``

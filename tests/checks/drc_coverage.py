@@ -5,8 +5,10 @@ import argparse
 import hashlib
 import json
 import math
+import os
 import pathlib
 import re
+import signal
 import subprocess
 import sys
 import tomllib
@@ -22,6 +24,14 @@ WINDOW_FILE = re.compile(r"window(\d+)\.gds$")
 
 class Unreadable(Exception):
     pass
+
+
+class Stopped(Exception):
+    pass
+
+
+def stop(number, frame):
+    raise Stopped(signal.Signals(number).name)
 
 
 def sha256(path):
@@ -170,11 +180,18 @@ def run_seed(config, seed, jobs, folder):
     log = folder.with_suffix(".log")
     print(f"DRC COVERAGE running {' '.join(command)}", flush=True)
     with open(log, "w") as handle:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in process.stdout:
-            handle.write(line)
-            print(f"  {line.rstrip()}", flush=True)
-        return process.wait(), " ".join(command)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+        try:
+            for line in process.stdout:
+                handle.write(line)
+                print(f"  {line.rstrip()}", flush=True)
+            return process.wait(), " ".join(command)
+        except Stopped:
+            # End the run's own process group, so that no deck is left running
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
+            raise
 
 
 def main():
@@ -204,9 +221,9 @@ def main():
     runs = []
     failures = []
 
-    def add(label, folder, command=None, exit_code=0):
+    def add(label, folder, command=None, exit_code=0, run=None):
         try:
-            run = read_run(label, folder, gds_hash)
+            run = run or read_run(label, folder, gds_hash)
         except Unreadable as error:
             failures.append(f"{label} cannot be read: {error}")
             print(f"DRC COVERAGE {label}: {error}", flush=True)
@@ -227,21 +244,36 @@ def main():
     for folder in args.signoff:
         add("sign-off", folder)
 
-    # Run seeds one at a time until every window is checked, reusing a finished run of the same GDS
+    # Run seeds one at a time until every window is checked, reusing a finished run of the same GDS.
+    # A stop ends the current run and still writes the summary of the finished ones.
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
+    try:
+        run_seeds(args, config, gds_hash, runs, add)
+    except Stopped as error:
+        failures.append(f"stopped by {error} before the die was covered")
+
+    summarize(args, gds, gds_hash, runs, failures)
+
+
+def run_seeds(args, config, gds_hash, runs, add):
     for seed in args.seeds:
         if runs and len(set().union(*(run["windows"] for run in runs))) == runs[0]["grid"][2] * runs[0]["grid"][3]:
             break
         folder = args.out / f"seed-{seed}"
         try:
-            read_run(f"seed-{seed}", folder, gds_hash)
-            print(f"DRC COVERAGE reusing {folder}", flush=True)
-            add(f"seed-{seed}", folder, command=f"(earlier run) --seed {seed} --out {folder}")
-            continue
+            earlier = read_run(f"seed-{seed}", folder, gds_hash)
         except Unreadable:
-            pass
+            earlier = None
+        if earlier:
+            print(f"DRC COVERAGE reusing {folder}", flush=True)
+            add(f"seed-{seed}", folder, command=f"(earlier run) --seed {seed} --out {folder}", run=earlier)
+            continue
         exit_code, command = run_seed(config, seed, args.jobs, folder)
         add(f"seed-{seed}", folder, command=command, exit_code=exit_code)
 
+
+def summarize(args, gds, gds_hash, runs, failures):
     # Judge the union against the die
     grids = {run["grid"] for run in runs}
     if len(grids) > 1:
