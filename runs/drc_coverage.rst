@@ -1,0 +1,112 @@
+DRC coverage of release 1.0
+===========================
+
+Sign-off's ``drc`` check ran the deck on 52 of the die's 260 windows in the
+release run, as its note says, so 208 windows of ``eco.gds`` had never been
+checked. The die is cut into 13 columns and 20 rows of windows of 9.69 by
+9.95 um. ``make drc-coverage SIGNOFF_OUT=/work/main/build/signoff/evd``
+counted the release run's windows and then ran the ``drc`` check alone with
+seeds 1 to 6, one run at a time with ``-j 4``. Each check took 8 to 9.5
+minutes. The target was stopped during seed 7, after 57 minutes.
+
+The draw is fixed by the seed and the GDS. Seed 1 ran twice on
+``eco.gds`` (sha256 c1796dfe6243) and checked the same 52 windows with the
+same 26,744 stock markers both times. Two sign-off runs of one earlier GDS
+with the default seed also drew the same windows, while the default draw
+on another GDS shared only 44 of its 52 windows with the release run's.
+
+.. code-block:: text
+
+   DRC COVERAGE sign-off: 52 windows, 0 judged markers, 27470 stock markers; 52 windows checked so far
+   DRC COVERAGE seed-1: 52 windows, 0 judged markers, 26744 stock markers; 87 windows checked so far
+   ...
+   DRC COVERAGE seed-6: 52 windows, 0 judged markers, 26965 stock markers; 184 windows checked so far
+
+.. list-table:: Windows and markers of each run on ``eco.gds``
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new
+     - checked so far
+     - judged markers
+     - stock markers
+   * - release sign-off
+     - 52
+     - 52
+     - 52
+     - 0
+     - 27,470
+   * - seed 1
+     - 52
+     - 35
+     - 87
+     - 0
+     - 26,744
+   * - seed 2
+     - 52
+     - 34
+     - 121
+     - 0
+     - 27,341
+   * - seed 3
+     - 52
+     - 26
+     - 147
+     - 0
+     - 28,261
+   * - seed 4
+     - 52
+     - 17
+     - 164
+     - 0
+     - 28,697
+   * - seed 5
+     - 52
+     - 12
+     - 176
+     - 0
+     - 27,010
+   * - seed 6
+     - 52
+     - 8
+     - 184
+     - 0
+     - 26,965
+
+Every run passed its ``drc`` check, and no judged marker was found in the
+184 windows. The stock markers lie in the 14 rules that stock blocks break
+too, which the check does not judge.
+
+The release run's folder was then replaced by a sign-off run of another
+layout, so the summary was written without it, by ``make drc-coverage
+DRC_SIGNOFF_OUT= DRC_SEEDS="1 2 3 4 5 6 7"``. That call reused the six runs
+and was stopped by SIGTERM half a minute into seed 7, to see the stop. It
+ended that run's processes and wrote ``build/drc/coverage.txt``:
+
+.. code-block:: text
+
+   DRC COVERAGE FAIL stopped by SIGTERM before the die was covered
+   DRC COVERAGE FAIL 88 of 260 windows unchecked
+
+What stays open
+---------------
+
+76 windows are still unchecked, and the coverage check fails, as it must.
+They are not spread at random. 18 of the 20 windows of column 0 and 17 of
+column 1 are among them, which lie over the four SRAMs on the west edge,
+and 11 of column 12, over the three register files on the east edge. Each
+of the seven draws took at most one window of column 0, so the draw favours
+windows full of cells. A uniform draw of a fifth would need about 27 more
+runs to cover the die, some 4 hours, and this draw will need more. You can
+resume with ``make drc-coverage``, which reuses the six finished runs.
+
+``make drc-coverage-bad`` failed on both bad inputs, as it must:
+
+.. code-block:: text
+
+   DRC COVERAGE FAIL 208 of 260 windows unchecked
+   DRC COVERAGE failed on unchecked windows, as it must
+   DRC COVERAGE FAIL sign-off drc check fail, failing items rule/M2.S.1
+   DRC COVERAGE FAIL sign-off found 1 judged markers
+   DRC COVERAGE failed on the judged marker, as it must

@@ -46,7 +46,7 @@ power rest on their typical-only views and are estimates.
 | power on the workload | | 53.5 mW, of which 20.2 mW macros (estimate) | `power` |
 | clock tree | | mean arrival 247 ps (SS), skew 13.5 ps, slew 29.1 ps (TT); at SS the register clock pins see 235 to 260 ps, per corner in doc/clock_tree.rst | `clocks`, `make clock-tree` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 violations; LVS traced (no ASAP7 LVS deck) | `drc`, `lvs` |
+| DRC, LVS | no error class beyond a stock block's | 0 violations in the 52 of 260 windows that the check samples, and in 184 of 260 over six more seeds (runs/drc_coverage.rst); LVS traced (no ASAP7 LVS deck) | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 566 to 567 flops, one of 111; shift passes through all 17 | `make check-scan` on `eco.v` |
 | reset | no control output unknown after reset | passes on the RTL and on `eco.v` | `make check-reset` |
 | coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `coverage` |
@@ -68,6 +68,7 @@ power rest on their typical-only views and are estimates.
 | `make random-start` | every bench run from random two-state starts, in Verilator and the simulator |
 | `make stage-slack`, `make macro-slack` | the stage table and the macro slack, from the sign-off run in `build/signoff/evd` |
 | `make clock-tree` | the clock arrival table of doc/clock_tree.rst, from the same run |
+| `make drc-coverage` | sign-off's sampled DRC with one seed after another until every window of the die is checked (doc/checks.rst) |
 | `make checks` | the project's own scan, reset and layout checks (see doc/checks.rst) |
 | `make study` | the numerics study of the model |
 
@@ -125,7 +126,9 @@ Closed since the first freeze:
 Nothing is listed in `signoff/pending`. Limits of this release, which
 doc/integration.rst gives in full: the abstract has supply pins on M9
 only, where the grid takes power from the top, and M8 is internal to the
-block's mesh; LVS was traced without an ASAP7 deck; the SRAMs have
+block's mesh; DRC has checked 184 of the die's 260 windows, and not those
+over the macros at the west and east edges (runs/drc_coverage.rst); LVS
+was traced without an ASAP7 deck; the SRAMs have
 typical-only views, so their paths and power are estimates; and the TT
 views are written but not signed off.
 
