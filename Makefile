@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks release-layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
-  start-check start-check-bad vectors-check
+  start-check start-check-bad vectors-check drc-coverage drc-coverage-bad clock-tree
 
 all: function flow
 
@@ -122,8 +122,9 @@ signoff-checks:
 # The sources and scripts that build the release 1.0 database must be those of its commit, so that the ECO
 # starts from release 1.0's layout. The same check against an older commit must fail.
 START_RELEASE := 0f993d7
-START_INPUTS := rtl 'tb/*.sv' tb/vectors model tests/cases design.json constraints flow Makefile.flow tools/synth.tcl tools/hooks \
-  tools/flow.mk tools/backend.mk
+START_INPUTS := rtl 'tb/*.sv' tb/vectors model tests/cases/make_vectors.py design.json constraints Makefile.flow flow/stamp.py \
+  $(addprefix flow/,settings.tcl setup.tcl common.tcl floorplan.tcl scan_swap.tcl place.tcl clone.tcl scan_stitch.tcl \
+  detail.tcl cts.tcl route.tcl finish.tcl eco.tcl) tools/synth.tcl tools/hooks tools/flow.mk tools/backend.mk
 
 start-check:
 	@git cat-file -e $(START_RELEASE)^{commit} || { echo "START this checkout lacks commit $(START_RELEASE)"; exit 1; }
@@ -145,6 +146,51 @@ vectors-check:
 	python3 $(BUILD)/eco/vectors-check/tests/cases/make_vectors.py
 	$(MAKE) eco-sources
 	diff -r $(BUILD)/eco/src/tb/vectors $(BUILD)/eco/vectors-check/tb/vectors
+
+# Run sign-off's sampled DRC with one seed after another until every window of
+# the die has been checked, one run at a time. DRC_GDS replaces the
+# configuration's GDS, and the windows of the sign-off run in SIGNOFF_OUT count
+# unless DRC_SIGNOFF_OUT is set empty.
+DRC_COVERAGE := $(BUILD)/drc
+DRC_GDS ?=
+DRC_SEEDS ?= $(shell seq 1 60)
+DRC_JOBS ?= 4
+DRC_SIGNOFF_OUT ?= $(or $(SIGNOFF_OUT),$(BUILD)/signoff/evd)
+DRC_COVERAGE_RUN := python3 tests/checks/drc_coverage.py --config $(SIGNOFF_CONFIG) $(if $(DRC_GDS),--gds $(DRC_GDS)) \
+  --jobs $(DRC_JOBS)
+
+drc-coverage:
+	$(DRC_COVERAGE_RUN) $(if $(DRC_SIGNOFF_OUT),--signoff $(DRC_SIGNOFF_OUT)) --seeds $(DRC_SEEDS) --out $(DRC_COVERAGE) \
+	  --summary $(DRC_COVERAGE)/coverage.txt
+
+# Count the sign-off run alone, which leaves windows unchecked, then a copy of
+# it with one judged marker added. Each must fail for its own reason.
+drc-coverage-bad:
+	@mkdir -p $(DRC_COVERAGE)/bad
+	@if $(DRC_COVERAGE_RUN) --signoff $(DRC_SIGNOFF_OUT) --out $(DRC_COVERAGE)/bad \
+	    --summary $(DRC_COVERAGE)/bad/unchecked.txt; then \
+	  echo "DRC COVERAGE passed a die with unchecked windows"; exit 1; \
+	fi
+	@grep -q '^DRC COVERAGE FAIL .* windows unchecked' $(DRC_COVERAGE)/bad/unchecked.txt
+	@echo "DRC COVERAGE failed on unchecked windows, as it must"
+	python3 tests/cases/bad_inputs.py drc-marker --folder $(DRC_SIGNOFF_OUT) --out $(DRC_COVERAGE)/bad/marker
+	@if $(DRC_COVERAGE_RUN) --signoff $(DRC_COVERAGE)/bad/marker --out $(DRC_COVERAGE)/bad \
+	    --summary $(DRC_COVERAGE)/bad/marker.txt; then \
+	  echo "DRC COVERAGE passed a run with a judged marker"; exit 1; \
+	fi
+	@grep -q '^DRC COVERAGE FAIL sign-off found 1 judged markers' $(DRC_COVERAGE)/bad/marker.txt
+	@echo "DRC COVERAGE failed on the judged marker, as it must"
+
+# Clock tree table for the integration notes, from a sign-off run's netlist
+# and parasitics, one corner per timing session
+clock-tree: SHELL := /bin/bash
+clock-tree: .SHELLFLAGS := -o pipefail -c
+clock-tree:
+	$(call signoff_timing,clock_tree_slow,flow/clock_tree.tcl,FLOW_CORNER=slow)
+	$(call signoff_timing,clock_tree_typical,flow/clock_tree.tcl,FLOW_CORNER=typical)
+	$(call signoff_timing,clock_tree_fast,flow/clock_tree.tcl,FLOW_CORNER=fast)
+	python3 flow/clock_table.py --target "make clock-tree SIGNOFF_OUT=$(SIGNOFF_OUT)" --out doc/clock_tree.rst \
+	  $(FLOW_BUILD)/clock_tree_SS.tsv $(FLOW_BUILD)/clock_tree_TT.tsv $(FLOW_BUILD)/clock_tree_FF.tsv
 
 # Run the continuous-integration steps
 ci:
