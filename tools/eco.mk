@@ -12,7 +12,7 @@ export ECO_BUILD
 .PHONY: eco-sources eco-synth eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
   eco-netlist-ci eco-netlist-bad
 eco-sources: $(ECO_SOURCES)/design.json
-eco-synth: $(ECO_SYNTH)/evd.v
+eco-synth: $(ECO_SYNTH)/evd.v $(ECO_BUILD)/eco_synthesis.v
 eco-netlist: $(ECO_BUILD)/netlist_patch.tcl
 eco-layout: $(ECO_BUILD)/patch.odb
 
@@ -33,6 +33,21 @@ $(ECO_SYNTH)/evd.v: $(ECO_BUILD)/synthesis.inputs
 	@mkdir -p $(ECO_SYNTH) $(ECO_BUILD)/logs
 	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES=$(ECO_SOURCES)/files.f gatesyn $(SYNTH_SCRIPT) 2>&1 | \
 	  tee $(ECO_BUILD)/logs/synthesis.log | awk '/FLOW-04[02]|ERROR/ { print; fflush() }'
+
+# The release 1.1 netlist for sign-off: release 1.0's synthesized netlist with the same patch, so that every
+# register that the change leaves alone keeps release 1.0's logic, as it does in the layout
+$(ECO_BUILD)/netlist_synthesis.inputs: $(ECO_SYNTH)/evd.v FORCE
+	@$(STAMP) $@ $(ECO_SYNTH)/evd.v $(ECO_START)/synth/evd.v eco/patch_netlist.py eco/synthesis_patch.tcl tools/eco.mk
+
+$(ECO_BUILD)/eco_synthesis.v: $(ECO_BUILD)/netlist_synthesis.inputs
+	@echo "FLOW stage eco netlist"
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 eco/patch_netlist.py --old $(ECO_START)/synth/evd.v --new $(ECO_SYNTH)/evd.v $(ECO_NETLIST_ARGS) \
+	  --tcl $(ECO_BUILD)/synthesis_patch.tcl --report $(ECO_BUILD)/synthesis_patch.json 2>&1 | \
+	  tee $(ECO_BUILD)/logs/synthesis_patch.log
+	ECO_START_NETLIST=$(ECO_START)/synth/evd.v ECO_PATCH=$(ECO_BUILD)/synthesis_patch.tcl ECO_NETLIST=$@ \
+	  FLOW_BUILD=$(ECO_BUILD) laypnr -exit eco/synthesis_patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_synthesis.log | \
+	  awk '/^FLOW|ERROR/ { print; fflush() }'
 
 # The functional patch: the changed registers' fan-in cones from the new synthesis, on the start netlist
 ECO_NETLIST_ARGS = --hold scan_en=0 --change '$(ECO_CHANGED)' \
@@ -74,8 +89,9 @@ eco-netlist-bad: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
 	  { echo "FLOW the netlist patch failed, but not on the change list"; exit 1; }
 	@echo "FLOW the netlist patch refused a change list that names no register, as it must"
 
-# Equivalence: the new synthesis against the patched RTL, then the patched layout's netlist against the new synthesis
-eco-equivalence: eco-equivalence-synth eco-equivalence-layout
+# Equivalence: the new synthesis against the patched RTL, the sign-off netlist against the new synthesis, and
+# the patched layout's netlist against the sign-off netlist
+eco-equivalence: eco-equivalence-synth eco-equivalence-netlist eco-equivalence-layout
 
 eco-equivalence-synth: $(ECO_SYNTH)/evd.v
 	@echo "FLOW equivalence of the eco synthesis with the patched RTL"
@@ -83,11 +99,17 @@ eco-equivalence-synth: $(ECO_SYNTH)/evd.v
 	  --work $(ECO_BUILD)/eqcheck_synthesis --rtl-files $(ECO_SOURCES)/files.f --threads $(FLOW_THREADS) --wall 900 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
 
+eco-equivalence-netlist: $(ECO_BUILD)/eco_synthesis.v
+	@echo "FLOW equivalence of the sign-off netlist with the eco synthesis"
+	python3 tools/eqcheck_run.py --golden-netlist $(ECO_SYNTH)/evd.v --netlist $(ECO_BUILD)/eco_synthesis.v \
+	  --drop-output scan_out --work $(ECO_BUILD)/eqcheck_netlist --threads $(FLOW_THREADS) --wall 1800 \
+	  $(addprefix --lib ,$(EQCHECK_LIBS))
+
 # The copies of release 1.0's clone stage are folded into their originals first, after the structural check that
 # each takes D, CLK and SE from its original's nets; the scan outputs, which the synthesis ties off, are left out
-eco-equivalence-layout: $(ECO_BUILD)/patch.odb
-	@echo "FLOW equivalence of the patched netlist with the eco synthesis"
+eco-equivalence-layout: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/eco_synthesis.v
+	@echo "FLOW equivalence of the patched netlist with the sign-off netlist"
 	python3 tools/eqcheck_run.py --fold-only --netlist $(ECO_BUILD)/patch.v --work $(ECO_BUILD)/copies
-	python3 tools/eqcheck_run.py --golden-netlist $(ECO_SYNTH)/evd.v --netlist $(ECO_BUILD)/copies/single.v \
+	python3 tools/eqcheck_run.py --golden-netlist $(ECO_BUILD)/eco_synthesis.v --netlist $(ECO_BUILD)/copies/single.v \
 	  --drop-output scan_out --work $(ECO_BUILD)/eqcheck_layout --threads $(FLOW_THREADS) --wall 1800 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
