@@ -140,6 +140,13 @@ def read_liberty(paths):
                 cell.kind = "latch"
             if bus_start.search(body) or "memory" in body.split("pin", 1)[0]:
                 cell.kind = "macro"
+            for bus in bus_start.finditer(body):
+                bus_end = block_end(body, bus.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", body[bus.end():bus_end])
+                if direction and direction.group(1) == "input":
+                    cell.inputs.append(bus.group(1))
+                elif direction and direction.group(1) == "output":
+                    cell.outputs[bus.group(1)] = None
             for pin in pin_start.finditer(body):
                 pin_end = block_end(body, pin.end() - 1)
                 pin_body = body[pin.end():pin_end]
@@ -547,7 +554,7 @@ def main():
     parser.add_argument("--tap-logic", action="store_true",
                         help="also tap gate outputs of the start netlist that carry a signal the new cones need")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
-    parser.add_argument("--placement", required=True, help="DEF of the start layout")
+    parser.add_argument("--placement", help="DEF of the start layout; without it the first signal of a kind is taken")
     parser.add_argument("--tcl", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -627,7 +634,7 @@ def main():
     # nearest leaf of its tree.
     def source_net(net):
         if net in old.inputs:
-            return "source"
+            return None
         driver = old_model.driver.get(net)
         if driver is None:
             return None
@@ -654,15 +661,20 @@ def main():
         key, inverted = canonical(words)
         index.setdefault(key, []).append((net, inverted, kind))
 
-    # Tap a register's own output unless it already drives several pins, such as a reset or a select that a
-    # tree of repeaters spreads; such a signal is tapped at the nearest repeater
+    # Tap a register's own output unless it already drives several pins. A signal that a tree of repeaters
+    # spreads to many pins, such as the reset or a select, is tapped at the nearest repeater, whatever drives
+    # the tree's root. A port is never tapped ahead of its input buffer.
     def choice_candidates(entries, inverted_key):
-        sources = [entry for entry in entries if entry[2] != "repeater"]
+        sources = [entry for entry in entries if entry[2] == "source"]
+        repeaters = [entry for entry in entries if entry[2] == "repeater"]
         if not options.tap_logic:
-            if not any(entry[2] == "source" for entry in entries):
-                return []
-            if min(len(old_model.loads.get(net, [])) for net, _, _ in sources) < 8:
+            spread = sum(len(old_model.loads.get(net, [])) for net, _, _ in entries)
+            if sources and min(len(old_model.loads.get(net, [])) for net, _, _ in sources) < 8:
                 entries = sources
+            elif sources or spread >= 128:
+                entries = sources + repeaters
+            else:
+                return []
         return [(net, inverted != inverted_key) for net, inverted, _ in entries]
 
     # Copy the fan-in cones of the changed and added registers
@@ -688,6 +700,14 @@ def main():
             new_cells.append({"name": name, "master": options.inverter, "pins": {"A": net, "Y": output}})
             inverters[net] = output
         return inverters[net]
+
+    # The output of a port's input buffer in the start netlist, which a new gate reads in place of the port
+    def port_buffer(port):
+        for name, _ in old_model.loads.get(port, []):
+            master, pins = old.instances[name]
+            if re.match(r"BUF", master) and pins.get("A") == [port]:
+                return pins["Y"][0]
+        fail("input %s has no input buffer to read behind" % port)
 
     added_flops = {new_registers[key]: key for key in added}
     flop_outputs = {}
@@ -719,8 +739,9 @@ def main():
         driver = new_model.driver.get(net)
         if driver is None:
             if net in new.inputs:
-                mapped[net] = net
-                return net
+                buffered = port_buffer(net)
+                mapped[net] = buffered
+                return buffered
             if net in new_model.aliases:
                 result = map_net(new_model.aliases[net])
                 mapped[net] = result
@@ -761,7 +782,7 @@ def main():
 
     # Place each new gate by the start nets it reads, then take, of the start nets that carry a signal it needs,
     # the one whose driver lies nearest
-    places = read_placement(options.placement)
+    places = read_placement(options.placement) if options.placement else {}
 
     def net_place(net):
         driver = old_model.driver.get(net)
@@ -835,7 +856,10 @@ def main():
             place = net_place(candidate[0]) or (1e9, 1e9)
             return abs(place[0] - point[0]) + abs(place[1] - point[1])
         same = [candidate for candidate in candidates if not candidate[1]]
-        net, invert = min(same or candidates, key=distance)
+        if places:
+            net, invert = min(same or candidates, key=distance)
+        else:
+            net, invert = min(same or candidates)
         reused.add(net)
         return inverted(net) if invert else net
 
@@ -856,7 +880,7 @@ def main():
         elif flop["data"] in driver_of and driver_of[flop["data"]] in location:
             pass
     unplaced = [cell["name"] for cell in new_cells if cell["name"] not in location and not cell["name"].startswith("eco_inv")]
-    if unplaced:
+    if unplaced and places:
         say("%d new gates read no placed net, such as %s" % (len(unplaced), unplaced[:3]))
 
     # Sweep the gates that only the replaced data inputs read

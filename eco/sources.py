@@ -60,6 +60,17 @@ def main():
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
+    # The bench reads its vectors by a path from the project's root, where a run starts
+    for name in sorted(os.listdir(os.path.join(options.out, "tb"))):
+        if not name.endswith(".sv"):
+            continue
+        path = os.path.join(options.out, "tb", name)
+        with open(path) as handle:
+            text = handle.read()
+        moved = text.replace('"tb/vectors/', '"%s/tb/vectors/' % options.out)
+        if moved != text:
+            with open(path, "w") as handle:
+                handle.write(moved)
     with open(os.path.join(options.out, "rtl", "files.f")) as handle:
         lines = [prefixed(line.strip(), options.out) for line in handle if line.strip()]
     with open(os.path.join(options.out, "files.f"), "w") as handle:

@@ -4,7 +4,7 @@ design = "build/eco/src/design.json"
 # Release 1.1: release 1.0's routed database with the saturation change patched in (eco/). The design
 # description is that of the patched copy of the sources, and the synthesis is that of the patched RTL.
 [files]
-synth = "build/eco/synthesis/evd.v"
+synth = "build/eco/eco_synthesis.v"
 def = "build/eco/patch.def"
 gds = "build/eco/patch.gds"
 
@@ -12,11 +12,13 @@ gds = "build/eco/patch.gds"
 start = "build/flow/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_array.*saturation*", "u_array.*result_written_q*", "u_array.*x_written_q*", "u_array.*result_slot_q*",
-          "u_rescale.array_saturated*",
-          "_105117_", "_105118_", "_117356_", "_117357_", "_117358_", "_117365_", "_123093_", "_123094_", "_124099_",
-          "_124100_", "_124376_", "_130725_"]
-reason = """the ECO adds the array's saturation registers as new sinks on the clock tree's leaves, and removes the
-twelve gates of the old next state of u_rescale.saturated that nothing reads once the new cone drives it"""
+          "u_rescale.array_saturated*", "clkbuf_eco_*",
+          "_105116_", "_105117_", "_105118_", "_105155_", "_105156_", "_105158_", "_117158_", "_117159_", "_117354_",
+          "_117355_", "_117356_", "_117357_", "_117358_", "_117365_", "_123093_", "_123094_", "_124099_", "_124100_",
+          "_124376_", "_130725_", "rebuffer480"]
+reason = """the ECO adds the array's saturation registers as new sinks of the clock tree, on one new leaf buffer per
+unit (the existing leaves already drive the fanout limit of 32 pins), and removes the gates of the old next state
+of u_rescale.saturated that nothing reads once the new cone drives it"""
 
 # Functional mode, with scan_en and test_mode held at 0
 [[mode]]
