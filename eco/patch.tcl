@@ -286,7 +286,7 @@ dict for {unit members} $groups {
 }
 
 # Read the chains from the start layout's table, then put each new flop after the nearest flop of a chain that
-# has room, keeping the chains as level as the added count allows
+# still takes flops, so that the chains stay as level as the added count allows
 set chain_of {}
 set chain_length {}
 set chain_order {}
@@ -313,9 +313,24 @@ dict for {index length} $chain_length {
     incr clk_chains
   }
 }
-set room [expr {($clk_total + [llength $new_flops] + $clk_chains - 1) / $clk_chains}]
-if {$room > $scan_chain_limit} { flow_fail "the chains would exceed $scan_chain_limit flops" }
-puts "FLOW chains on clk hold $clk_total flops in $clk_chains chains; each may take up to $room"
+# Each chain on clk ends with the same length, or one more: the longest chains take the spare flops
+set total [expr {$clk_total + [llength $new_flops]}]
+set base [expr {$total / $clk_chains}]
+set spare [expr {$total % $clk_chains}]
+set quota {}
+set order_by_length {}
+dict for {index length} $chain_length {
+  if {[dict get $chain_clock $index] eq "clk"} { lappend order_by_length [list $index $length] }
+}
+foreach entry [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $order_by_length]] {
+  lassign $entry index length
+  set final [expr {$base + ($spare > 0 ? 1 : 0)}]
+  if {$spare > 0} { incr spare -1 }
+  if {$final < $length} { flow_fail "chain $index already holds more than $final flops" }
+  dict set quota $index [expr {$final - $length}]
+}
+if {$base + 1 > $scan_chain_limit} { flow_fail "the chains would exceed $scan_chain_limit flops" }
+puts "FLOW chains on clk hold $clk_total flops in $clk_chains chains; each ends with $base or [expr {$base + 1}]"
 
 set candidates {}
 dict for {name index} $chain_of {
@@ -346,7 +361,7 @@ foreach inst [lsort -command flow_by_name $new_flops] {
   set open_candidates {}
   foreach candidate $candidates {
     set index [dict get $chain_of [lindex $candidate 2]]
-    if {[dict get $chain_length $index] < $room} { lappend open_candidates $candidate }
+    if {[dict get $quota $index] > 0} { lappend open_candidates $candidate }
   }
   set previous [nearest $inst $open_candidates]
   set index [dict get $chain_of $previous]
@@ -365,6 +380,7 @@ foreach inst [lsort -command flow_by_name $new_flops] {
   dict set chain_order $index [linsert $order [expr {$position + 1}] $name]
   dict set chain_of $name $index
   dict incr chain_length $index
+  dict incr quota $index -1
   dict set cells $name $inst
   lappend candidates [list {*}[centre $inst] $name]
   puts "FLOW chain $index takes $name after $previous"

@@ -55,7 +55,9 @@ proc signoff_figure {name} {
   if {![regexp "\"$name\": (\[-0-9.e+\]+)" $::report_text -> value]} { flow_fail "the sign-off report gives no $name" }
   return $value
 }
-if {![regexp {"[^"]*/(final|eco)\.def": "([0-9a-f]{12})} $report_text -> ::layout_name signoff_layout]} {
+# The ECO's layout comes first, since the report also names the start layout of [frozen]
+if {![regexp {"[^"]*/(patch)\.def": "([0-9a-f]{12})} $report_text -> ::layout_name signoff_layout]
+    && ![regexp {"[^"]*/(final|eco)\.def": "([0-9a-f]{12})} $report_text -> ::layout_name signoff_layout]} {
   flow_fail "the sign-off report names no layout DEF"
 }
 if {![regexp {"verdict": "([A-Z]+)"} $report_text -> signoff_verdict]} { flow_fail "the sign-off report gives no verdict" }

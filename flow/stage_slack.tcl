@@ -14,6 +14,7 @@ set stages {
     {stage 2: new u} {*_3 g_slot.u_value}
     {stage 3: reciprocal seed and n} {*_4 recip_slot}
     {stage 4: new 1/u and outgoing weight} {g_slot.recip_* next_weight_*}
+    {saturation flags} {saturation_* u_saturation_*}
   }
   {internal cell} {
     {frame phase and operand selects} {phase_q *_select_q subtract_q first_r_q second_a_q second_q_q}
@@ -21,6 +22,7 @@ set stages {
     {multiply-add, first cycle} {first_result_q east_sum}
     {multiply-add, second cycle} {g_slot.u_value down_data}
     {row passed east and south} {held_* east_valid east_rotation east_k down_valid south_*}
+    {saturation flags} {saturation_* u_saturation_* result_written_q x_written_q result_slot_q}
   }
   {rescale unit} {
     {factor registers} {factor_q_* q_factor_q}
@@ -52,7 +54,7 @@ set stages {
     {eigenvectors: products} {u_accumulator.product}
     {eigenvectors: sum} {u_accumulator.total}
     {eigenvectors: result} {u_accumulator.out_*}
-    {saturation flags} {saturated}
+    {saturation flags} {saturated array_saturated}
     {solution output} {fin_*}
   }
 }

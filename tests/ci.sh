@@ -38,7 +38,7 @@ step feedback-reads-bad make feedback-reads-bad
 step mutants make mutants SIGNOFF_CORES=12
 step coverage make coverage SIGNOFF_CORES=12
 step flow make ci-flow
-step eco make eco-synth eco-equivalence-synth eco-netlist-ci eco-netlist-bad
+step eco make eco-synth eco-equivalence-synth eco-equivalence-netlist eco-netlist-ci eco-netlist-bad
 step scan make check-scan
 step reset make check-reset RTL_FILES=build/eco/src/files.f
 step checks-bad make checks-bad
