@@ -78,14 +78,15 @@ of runs/views.rst, with a sharp edge at the port, ``clk`` arrives 175 ps
 early and 205 ps late at SS and 108 and 129 ps at FF, and ``ring_clk``
 48 and 53 ps at SS. Balance your tree against those arcs.
 
-The table below gives the arrival inside the release 1.0 layout, timed on
+The table below gives the arrival inside the release 1.1 layout, timed on
 the sign-off run's own netlist and extracted parasitics, one corner at a
 time, without the 5% derates and without clock uncertainty. The arrival is
 that of the rising edge, counted from the edge at the clock port. The skew
 is the latest arrival less the earliest over every pin of the row, so it
 bounds the skew between any two of them. Sign-off's ``clocks`` check gives
-a figure of its own (13.5 ps on this run), which this table does not
-reproduce.
+a figure of its own (19.5 ps on this run, 13.5 ps on release 1.0), which
+this table does not reproduce. The ECO's new flops hang on eleven leaves of
+their own, which add the latest register arrivals at SS.
 
 .. include:: clock_tree.rst
 

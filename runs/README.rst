@@ -95,6 +95,51 @@ estimates. The records beside this table say what each run decided.
      - 0
      - 0
      - 97,225; 13,598 um2
+   * - saturation ECO, exact test in the same cycle
+     - 4021cdf (patch)
+     - ECO placed, flow's estimate
+     - -147.8
+     - -1,300
+     - +5.6
+     -
+     -
+     - 642 new gates
+   * - saturation ECO, exact test on registered bits
+     - trial RTL
+     - ECO routed
+     - -23.7
+     - -1,782
+     - -1.3
+     - 0
+     - 0
+     - 297 new flops
+   * - saturation ECO, end-of-format test
+     - 664392a (patch)
+     - routed, sign-off slack
+     - +12.2
+     - 0
+     - -3.8
+     - 0
+     - 0
+     - 766 cells added
+   * - saturation ECO, register taps, fresh synthesis
+     - 664392a (patch)
+     - routed, sign-off: equiv undecided
+     - +11.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - about 1,000 new gates
+   * - release 1.1
+     - 57cdace (patch)
+     - SIGNOFF PASS
+     - +12.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 98,453; 13,719 um2
 
 Records
 -------
@@ -117,3 +162,9 @@ Records
 - ``closure_signoff.rst``: the whole sign-off run on the new RTL in the
   frozen outline, before and after
 - ``release_1.0.rst``: the release run from a clean clone, ``make signoff``
+- ``eco_saturation.rst``: the release 1.1 ECO, its trials, what it
+  changed in release 1.0's layout, and its equivalence chain
+- ``drc_coverage.rst``: sign-off's sampled DRC over further seeds until
+  every window was checked
+- ``clock_figures.rst``: the clock figures of the layout check against
+  those of the sign-off run

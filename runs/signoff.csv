@@ -8,8 +8,8 @@ evd,exceptions,8
 evd,hold_slack_ns,0.006712
 evd,max_delays_ns,1
 evd,period_ns,1
-evd,power_mw,54.031
-evd,setup_slack_ns,0.012797
+evd,power_mw,54.0299
+evd,setup_slack_ns,0.012658
 evd,synth_cells,82240
 evd,timed_endpoints,38438
-evd,wire_length_um,450364
+evd,wire_length_um,450637

@@ -11,48 +11,53 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 ![routed layout, drawn by make picture](doc/layout.png)
 
-**Release 1.0** is commit 0f993d7. From a clean clone, `make signoff`
-rebuilt the layout to GDS, gave SIGNOFF PASS at 1.0 GHz in both modes at
-every corner, and passed the project's own checks (runs/release_1.0.rst).
+**Release 1.1** adds the array's saturations to the saturation flag, so
+that ``SAT_COUNT`` counts every solution whose matrix left its formats
+anywhere in the array or the rescale unit (doc/interface.rst). It was made
+as a functional ECO on release 1.0's routed database: the patched layout
+gives SIGNOFF PASS, with ``frozen`` holding the ports, pins, pin order,
+outline, placement and clock tree of release 1.0 but for the cells the
+change adds and removes (runs/eco_saturation.rst). **Release 1.0** is
+commit 0f993d7, whose RTL, bench and scripts the tree still holds; the
+change is the patch ``eco/release-1.1.patch``, which make applies to a copy.
 Both fixed latencies hold, and the testbench measures 384 cycles per
-solution. The RTL is that of commit 00c9ced, in the outline frozen with
-the RTL. The number format now separates a weak target from
-the noise (1.03 degrees at 16 iterations), and no item stays open (see the
-last section).
+solution.
 
 ## Targets and results
 
-Figures are from the release run's sign-off (`make signoff` on commit
-0f993d7, runs/release_1.0.rst), which equals the recorded run in
-`runs/signoff.csv` (runs/closure_signoff.rst), unless the last column names
-another run. Paths that touch the SRAMs and the macros'
-power rest on their typical-only views and are estimates.
+Figures are from the whole sign-off run of the patched layout
+(`signoff run signoff/evd.toml --record` on commit 20ab27c, recorded in
+`runs/signoff.csv`), and release 1.0's from its release run
+(runs/release_1.0.rst), unless the last column names another run. Paths
+that touch the SRAMs and the macros' power rest on their typical-only
+views and are estimates.
 
-| target | specification | measured | check |
-|---|---|---|---|
-| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +12.8 ps (func, SS), +592 ps (shift, SS) | `slack` |
-| hold | at SS and FF, 8 ps uncertainty | +6.7 ps (FF), +23.4 ps (SS) | `slack` |
-| throughput at 16 iterations | at most 384 cycles per solution | 384 | bench `+test=workload` |
-| step loop | at most 96 cycles | 95, RTL assertion in every run | `bench` |
-| cell loop | within the four-cycle revisit | 4, RTL assertion in every cell | `bench` |
-| stream ports | 380 ps input and output delay | met, port skew 6.0 ps | `sdc`, `slack`, `clocks` |
-| ring ports | 4.5 ns | met | `sdc`, `slack` |
-| size | about 50,000 placed cells | 81,189 synthesized, 97,225 placed (runs/sizing.rst, runs/number_format.rst) | `size` |
-| outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | core 121.662 x 194.670 um (1.600), die 125.982 x 198.990 um (25,069 um2) | `goals`, doc/floorplan.rst |
-| utilization at the floorplan | 52% at the freeze | 61.1% of the frozen core at the floorplan, 72.6% after routing | floorplan report, `placement` |
-| SLVT share | at most 25% of cells | 8.6% | `make check-layout` on `eco.def` |
-| fanout | at most 32 | met | `electrical` |
-| static IR drop | 3% per rail | 2.84% (19.9 mV), estimate: macros by typical views and the specification's figures | `ir` |
-| power on the workload | | 53.5 mW, of which 20.2 mW macros (estimate) | `power` |
-| clock tree | | mean arrival 247 ps (SS), skew 13.5 ps, slew 29.1 ps (TT); at SS the register clock pins see 235 to 260 ps, per corner in doc/clock_tree.rst | `clocks`, `make clock-tree` |
-| layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 violations in the 52 of 260 windows that the check samples, and in 184 of 260 over six more seeds (runs/drc_coverage.rst); LVS traced (no ASAP7 LVS deck) | `drc`, `lvs`, `make drc-coverage` |
-| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 566 to 567 flops, one of 111; shift passes through all 17 | `make check-scan` on `eco.v` |
-| reset | no control output unknown after reset | passes on the RTL and on `eco.v` | `make check-reset` |
-| coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 100% and 80% (survivors in tb/README.rst) | `mutants` |
-| accuracy, one target | | eigenvalues within 1.1e-4, eigenvectors within 0.37 degrees at 8, 16 and 32 iterations | `make study` |
-| accuracy, weak target | eigenvector within 3 degrees at 16 iterations | 1.03 degrees at 16, 1.30 at 32 (eigenvalues 0.985, 0.010, 0.0025, 0.0025) | `make study` |
+| target | specification | release 1.1 | release 1.0 | check |
+|---|---|---|---|---|
+| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +12.7 ps (func, SS), +584 ps (shift, SS) | +12.8 ps, +592 ps | `slack` |
+| hold | at SS and FF, 8 ps uncertainty | +6.7 ps (FF), +21.6 ps (SS) | +6.7 ps, +23.4 ps | `slack` |
+| throughput at 16 iterations | at most 384 cycles per solution | 384 | 384 | bench `+test=workload` |
+| step loop | at most 96 cycles | 95, RTL assertion in every run | 95 | `bench` |
+| cell loop | within the four-cycle revisit | 4, RTL assertion in every cell | 4 | `bench` |
+| stream ports | 380 ps input and output delay | met, port skew 6.2 ps (func, SS) | met, 6.0 ps | `sdc`, `slack`, `clocks` |
+| ring ports | 4.5 ns | met | met | `sdc`, `slack` |
+| size | about 50,000 placed cells | 82,240 synthesized (sign-off netlist), 98,453 placed | 81,189, 97,225 | `size` |
+| outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | unchanged: core 121.662 x 194.670 um, die 125.982 x 198.990 um (25,069 um2) | same | `goals`, `frozen` |
+| utilization | 52% at the freeze | 73.1% of the core after routing | 72.6% | `placement` |
+| SLVT share | at most 25% of cells | none added by the ECO | 8.6% | `make check-layout` |
+| fanout | at most 32 | met | met | `electrical` |
+| static IR drop | 3% per rail | 2.84% (19.9 mV), estimate | 2.84% | `ir` |
+| power on the workload | | 54.0 mW, of which 20.2 mW macros (estimate) | 53.5 mW | `power` |
+| clock tree | | skew 19.5 ps, worst slew 42.3 ps (TT); arrival per corner in doc/clock_tree.rst | 13.5 ps, 29.1 ps | `clocks`, `make clock-tree` |
+| layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | same | `routing`, `grid` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in the windows checked (see the last section for how many); LVS traced (no ASAP7 LVS deck) | 0 in 52 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
+| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 571 or 572 flops, one of 111 | 566 to 567, 111 | `make check-scan` |
+| reset | no control output unknown after reset | see the release record | passes | `make check-reset` |
+| coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 99.0%, 97.9% | `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 80% by the design's bench (90% in control with the read-count bench) | 100%, 80% | `mutants` |
+| saturation flag | | every array point driven by a directed case, SAT_COUNT read over the ring bit-exact with the model | rescale unit only | bench `+test=saturation` |
+| accuracy, one target | | eigenvalues within 1.1e-4, eigenvectors within 0.37 degrees at 8, 16 and 32 iterations | same | `make study` |
+| accuracy, weak target | eigenvector within 3 degrees at 16 iterations | 1.03 degrees at 16, 1.30 at 32 | same | `make study` |
 
 ## Using the repository
 
@@ -64,11 +69,13 @@ power rest on their typical-only views and are estimates.
 | `make ci-flow` | synthesis through scan stitching, the floorplan check, equivalence and the early sign-off |
 | `make finish gds views picture` | the rest of the layout, the GDS and the hand-off views in `build/flow/handoff/`, listed in its `MANIFEST.rst` |
 | `make views-readback` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (runs/views.rst) |
-| `make signoff` | the layout to GDS through the ECO stage, the whole sign-off run, the stage table, the hand-off views and the project's checks |
+| `make release-layout` | release 1.0's layout from the tree's own sources (`build/flow`), then the release 1.1 ECO on it, its GDS and picture (`build/eco`) |
+| `make signoff` | the release layout, the whole sign-off run, the stage table, the hand-off views and the project's checks and equivalence chain |
+| `make start-check` | checks that every file that builds the release 1.0 database equals commit 0f993d7's |
+| `make eco-equivalence` | the equivalence chain from the patched RTL to the patched layout's netlist (runs/eco_saturation.rst) |
 | `make random-start` | every bench run from random two-state starts, in Verilator and the simulator |
+| `make feedback-reads` | every bench run with the count of the feedback buffers' reads against the schedule's (tb/README.rst) |
 | `make stage-slack`, `make macro-slack` | the stage table and the macro slack, from the sign-off run in `build/signoff/evd` |
-| `make clock-tree` | the clock arrival table of doc/clock_tree.rst, from the same run |
-| `make drc-coverage` | sign-off's sampled DRC with one seed after another until every window of the die is checked (doc/checks.rst) |
 | `make checks` | the project's own scan, reset and layout checks (see doc/checks.rst) |
 | `make study` | the numerics study of the model |
 
@@ -96,40 +103,40 @@ with their versions and the step each runs in
 
 ## Closed and open
 
-RTL freeze is declared again at commit 00c9ced, after the number format
-was changed for weak targets (design review, row 12). The first freeze was
-at 47ef4f1. Every later RTL change must cite a report, a review finding or
-a failing test.
+RTL freeze is declared again with the release 1.1 patch, at commit
+57cdace, whose RTL change cites the design review, row 19. Later review
+rows 23 to 34 fixed the specification of the saturation flag before and
+after a trial of the ECO (doc/design_review.rst). Earlier freezes were at
+00c9ced and 47ef4f1. Every later RTL change must cite a report, a review
+finding or a failing test, and goes into `eco/`.
 
-Closed since the first freeze:
+Changed from release 1.0:
 
-- A weak target beside a strong one is separated from the noise: U is held
-  in Q1.23, B = 31/32 A + 2^-7 I, the Q pass divides by exactly u f, and Q
-  and V are held in Q2.14 (doc/numerics.rst, runs/number_format.rst).
-- The bench runs from random two-state starts (`make random-start`, eight
-  seeds in each simulator, in CI); the RTL assertions arm only once each
-  domain's synchronized reset has been seen.
-- The floorplan takes the frozen outline as fixed numbers, and the stage
-  table and the macro clock figures come from the sign-off run's own
-  extraction (`make stage-slack`, `make macro-slack`).
-
-- The clone stage's register copies are proved by a sequential
-  equivalence check of the stitched netlist against the netlist before
-  cloning, chained to the proofs of that netlist against the RTL and of the
-  routed netlist against the stitched one (`make equivalence`,
-  runs/equivalence.rst).
-
-- The hand-off views (`make views`, listed in `build/flow/handoff/MANIFEST.rst`)
-  were read back with OpenROAD, OpenSTA and KLayout on the release layout
-  (`make views-readback`, runs/views.rst).
+- The saturation flag counts the array's saturation points (k, u and q in
+  the boundaries, v, u, r and x in the internal cells) beside the rescale
+  unit's, each listed by name in the specification. The array counts a
+  value at an end of its format, tested in the register that holds it,
+  which counts every saturation and, conservatively, a value that rounds
+  exactly to an end (design review, rows 30 and 34). A covariance input
+  whose leading block is nearly singular can saturate v' and is now
+  counted (row 23).
+- The bench drives every array point with directed inputs outside the
+  covariance domain, checks the flags bit-exactly with the model and
+  `SAT_COUNT` over the ring (`+test=saturation`), and counts each feedback
+  buffer's reads against the schedule's counts (`make feedback-reads`).
+- The layout is release 1.0's with 1,249 cells added and 21 removed, none
+  moved or resized. The new flops sit on eleven new clock leaves and in the
+  nearest scan chains, levelled at 571 or 572 flops.
+- One clock-tree table from the sign-off run's extraction
+  (doc/clock_tree.rst), and the layout check names its own clock figure
+  for what it is.
 
 Nothing is listed in `signoff/pending`. Limits of this release, which
 doc/integration.rst gives in full: the abstract has supply pins on M9
 only, where the grid takes power from the top, and M8 is internal to the
-block's mesh; DRC has checked 184 of the die's 260 windows, and not those
-over the macros at the west and east edges (runs/drc_coverage.rst); LVS
-was traced without an ASAP7 deck; the SRAMs have
-typical-only views, so their paths and power are estimates; and the TT
-views are written but not signed off.
+block's mesh; LVS was traced without an ASAP7 deck; the SRAMs have
+typical-only views, so their paths and power are estimates; the TT views
+are written but not signed off; and `SAT_COUNT` also counts a value that
+rounds exactly to an end of its format.
 
 The block is flat, so flat timing across a hierarchy does not apply.
