@@ -86,7 +86,8 @@ is the latest arrival less the earliest over every pin of the row, so it
 bounds the skew between any two of them. Sign-off's ``clocks`` check gives
 a figure of its own (19.5 ps on this run, 13.5 ps on release 1.0), which
 this table does not reproduce. The ECO's new flops hang on eleven leaves of
-their own, which add the latest register arrivals at SS.
+their own, and the check finds its worst clock slew (42.3 ps at TT) and
+its widest port skew in shift mode (11.9 ps) at two of them.
 
 .. include:: clock_tree.rst
 
