@@ -44,15 +44,15 @@ views and are estimates.
 | size | about 50,000 placed cells | 82,240 synthesized (sign-off netlist), 98,453 placed | 81,189, 97,225 | `size` |
 | outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | unchanged: core 121.662 x 194.670 um, die 125.982 x 198.990 um (25,069 um2) | same | `goals`, `frozen` |
 | utilization | 52% at the freeze | 73.1% of the core after routing | 72.6% | `placement` |
-| SLVT share | at most 25% of cells | none added by the ECO | 8.6% | `make check-layout` |
+| SLVT share | at most 25% of cells | 8.5% | 8.6% | `make check-layout` |
 | fanout | at most 32 | met | met | `electrical` |
 | static IR drop | 3% per rail | 2.84% (19.9 mV), estimate | 2.84% | `ir` |
 | power on the workload | | 54.0 mW, of which 20.2 mW macros (estimate) | 53.5 mW | `power` |
 | clock tree | | skew 19.5 ps, worst slew 42.3 ps (TT); arrival per corner in doc/clock_tree.rst | 13.5 ps, 29.1 ps | `clocks`, `make clock-tree` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | same | `routing`, `grid` |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers in the windows checked (see the last section for how many); LVS traced (no ASAP7 LVS deck) | 0 in 52 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
-| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 571 or 572 flops, one of 111 | 566 to 567, 111 | `make check-scan` |
-| reset | no control output unknown after reset | see the release record | passes | `make check-reset` |
+| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 571 or 572 flops, one of 111; shift passes through all 17 | 566 to 567, 111 | `make check-scan` |
+| reset | no control output unknown after reset | passes on the patched RTL and on the patched netlist | passes | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 99.0%, 97.9% | `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 80% by the design's bench (90% in control with the read-count bench) | 100%, 80% | `mutants` |
 | saturation flag | | every array point driven by a directed case, SAT_COUNT read over the ring bit-exact with the model | rescale unit only | bench `+test=saturation` |
