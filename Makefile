@@ -134,6 +134,7 @@ start-check:
 	@echo "START the release 1.0 inputs equal those of commit $(START_RELEASE)"
 
 start-check-bad:
+	@mkdir -p $(BUILD)
 	@if $(MAKE) --no-print-directory start-check START_RELEASE=47ef4f1 > $(BUILD)/start-check-bad.log 2>&1; then \
 	  echo "START the check passed against commit 47ef4f1, whose RTL differs"; exit 1; \
 	fi
