@@ -343,7 +343,10 @@ the plain SDC, and compares every port's slack with the block's own on
 its netlist and parasitics. It times ``evd.v`` with its SPEF and SDC in
 OpenSTA at SS and FF, traces every chain of the table in ``evd.v``, and
 holds the GDS to the LEF's outline and to every pin shape, label and
-layer with KLayout. runs/views.rst records its results. Note that OpenSTA
+layer with KLayout. runs/views.rst records its results on release 1.0,
+and the release record of release 1.1 (runs/release_1.1.rst) its read-back
+of the release 1.1 views, which ``make signoff`` writes into
+``build/eco/handoff/`` (``make views FLOW_BUILD=build/eco FLOW_FINAL=patch``). Note that OpenSTA
 reads up to 15 ps more hold slack than the layout tool at one ring output
 (``ring_out_data[8]`` at SS), where the two timers take different
 conditional arcs of an AO32.
@@ -400,6 +403,14 @@ What was not checked
 
 * LVS was traced by the sign-off command without an ASAP7 LVS deck, and
   DRC ran only the flow's own deck, since the kit has no sign-off deck.
+  That deck ran on a sample of the die's 10 um windows, not on all of
+  them (runs/drc_coverage.rst gives the windows checked).
+* ``SAT_COUNT`` counts a value of the array that rounds exactly to an end
+  of its format as a saturation, so it can count a solution that did not
+  saturate, within one code of doing so.
+* The ECO's new cells were placed at the centre of what they connect to,
+  not by timing, and no timing repair ran on them. Their paths have at
+  least the slack of the sign-off run.
 * The GDS holds no metal fill and no layout for the SRAM macros. Timing
   and power through the macros rest on their typical-only views and are
   estimates.
