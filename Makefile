@@ -102,7 +102,7 @@ RELEASE := FLOW_BUILD=$(BUILD)/eco FLOW_FINAL=patch
 
 release-layout:
 	$(MAKE) eco
-	$(MAKE) $(RELEASE) eco-layout gds picture
+	$(MAKE) $(RELEASE) eco-synth eco-layout gds picture
 
 # Build the layout, run the whole sign-off, then the stage table from its
 # timing, the hand-off views, which carry a copy of that table, the
@@ -110,7 +110,7 @@ release-layout:
 # chain from the patched RTL to the final netlist
 signoff: release-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) stage-slack SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) $(RELEASE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
 	$(MAKE) $(RELEASE) views
 	$(MAKE) signoff-checks
 
