@@ -9,26 +9,31 @@ array of four boundary and six internal cells, and each solution leaves as
 five 64-bit beats in acceptance order. A ring node on its own 100 MHz clock
 sets the iteration count (8 to 32) and reports status and counters.
 
-![routed layout, drawn by make picture](doc/layout.png)
+![routed release 1.1 layout, drawn by make picture](doc/layout.png)
 
-**Release 1.1** adds the array's saturations to the saturation flag, so
-that ``SAT_COUNT`` counts every solution whose matrix left its formats
+**Release 1.1** is commit abfc044. It adds the array's saturations to the saturation flag, so
+that `SAT_COUNT` counts every solution whose matrix left its formats
 anywhere in the array or the rescale unit (doc/interface.rst). It was made
 as a functional ECO on release 1.0's routed database: the patched layout
-gives SIGNOFF PASS, with ``frozen`` holding the ports, pins, pin order,
+gives SIGNOFF PASS, with `frozen` holding the ports, pins, pin order,
 outline, placement and clock tree of release 1.0 but for the cells the
-change adds and removes (runs/eco_saturation.rst). **Release 1.0** is
+change adds and removes (runs/eco_saturation.rst). From a clean clone,
+`make signoff` rebuilt release 1.0's layout, the ECO and the GDS, gave
+SIGNOFF PASS at 1.0 GHz in both modes at every corner, and passed the
+project's own checks and equivalence chain (runs/release_1.1.rst).
+**Release 1.0** is
 commit 0f993d7, whose RTL, bench and scripts the tree still holds; the
-change is the patch ``eco/release-1.1.patch``, which make applies to a copy.
+change is the patch `eco/release-1.1.patch`, which make applies to a copy.
 Both fixed latencies hold, and the testbench measures 384 cycles per
 solution.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of the patched layout
-(`signoff run signoff/evd.toml --record` on commit 20ab27c, recorded in
-`runs/signoff.csv`), and release 1.0's from its release run
-(runs/release_1.0.rst), unless the last column names another run. Paths
+Release 1.1's figures are from its release run (`make signoff` on a
+clean clone of commit abfc044, runs/release_1.1.rst), which equals the
+recorded run in `runs/signoff.csv` (`signoff run --record` on commit
+20ab27c), and release 1.0's from its release run (runs/release_1.0.rst),
+unless the last column names another run. Paths
 that touch the SRAMs and the macros' power rest on their typical-only
 views and are estimates.
 
