@@ -1,10 +1,78 @@
-DRC coverage of release 1.0
-===========================
+DRC coverage
+============
+
+Release 1.1
+-----------
+
+Sign-off's ``drc`` check runs the deck on 52 of the die's 260 windows of
+9.69 by 9.95 um (13 columns, 20 rows), as its note says. On the release
+1.1 GDS (``build/eco/patch.gds``, sha256 6575bcdf30a5, the layout of the
+recorded sign-off run, whose DEF the release run rebuilt byte for byte)
+``tests/checks/drc_coverage.py`` counted the sign-off run's windows and ran
+the ``drc`` check alone with seeds 1 to 9 and 26, each with its own
+``--out build/drc/seed-N``, two at a time with ``-j 4`` and ``-j 5``. Each
+run took 9 to 17 minutes on the loaded machine. The summary
+``build/drc/coverage.txt`` came from the same script over the finished
+runs, stopped while it started seed 27:
+
+.. code-block:: text
+
+   DRC COVERAGE seed-9: 52 windows, 0 judged markers, 29171 stock markers; 199 windows checked so far
+   DRC COVERAGE seed-26: 52 windows, 0 judged markers, 30308 stock markers; 200 windows checked so far
+   DRC COVERAGE FAIL stopped by SIGTERM before the die was covered
+   DRC COVERAGE FAIL 60 of 260 windows unchecked
+
+.. list-table:: Windows and markers of each run on the release 1.1 GDS
+   :header-rows: 1
+
+   * - run
+     - new windows
+     - checked so far
+     - judged markers
+     - stock markers
+   * - sign-off run
+     - 52
+     - 52
+     - 0
+     - 27,850
+   * - seeds 1 to 3
+     - 34, 34, 26
+     - 146
+     - 0
+     - 27,000 to 28,647
+   * - seeds 4 to 6
+     - 17, 12, 8
+     - 183
+     - 0
+     - 27,280 to 29,030
+   * - seeds 7 to 9
+     - 8, 5, 3
+     - 199
+     - 0
+     - 28,873 to 29,171
+   * - seed 26
+     - 1
+     - 200
+     - 0
+     - 30,308
+
+Every run passed its ``drc`` check, and the 200 windows checked hold no
+judged marker. 60 windows stay unchecked, so the coverage check fails, as
+it must, and the DRC of release 1.1 is not complete. 46 of the 60 lie in
+columns 0, 1 and 12, over the four SRAMs at the west edge and the three
+register files at the east edge (18, 17 and 11 windows); the other 14 are
+spread over columns 3 to 11. The draw rarely picks a window over a macro,
+and the last four runs added 17 windows between them, so covering the die
+this way would take many more runs than the session had. ``make
+drc-coverage`` resumes from the finished runs.
+
+Release 1.0
+-----------
 
 Sign-off's ``drc`` check ran the deck on 52 of the die's 260 windows in the
 release run, as its note says, so 208 windows of ``eco.gds`` had never been
 checked. The die is cut into 13 columns and 20 rows of windows of 9.69 by
-9.95 um. ``make drc-coverage SIGNOFF_OUT=/work/main/build/signoff/evd``
+9.95 um. ``make drc-coverage SIGNOFF_OUT=build/signoff/evd``
 counted the release run's windows and then ran the ``drc`` check alone with
 seeds 1 to 6, one run at a time with ``-j 4``. Each check took 8 to 9.5
 minutes. The target was stopped during seed 7, after 57 minutes.
@@ -89,8 +157,8 @@ ended that run's processes and wrote ``build/drc/coverage.txt``:
    DRC COVERAGE FAIL stopped by SIGTERM before the die was covered
    DRC COVERAGE FAIL 88 of 260 windows unchecked
 
-What stays open
----------------
+What stayed open
+~~~~~~~~~~~~~~~~
 
 76 windows are still unchecked, and the coverage check fails, as it must.
 They are not spread at random. 18 of the 20 windows of column 0 and 17 of

@@ -55,7 +55,7 @@ views and are estimates.
 | power on the workload | | 54.0 mW, of which 20.2 mW macros (estimate) | 53.5 mW | `power` |
 | clock tree | | skew 19.5 ps, worst slew 42.3 ps (TT); arrival per corner in doc/clock_tree.rst | 13.5 ps, 29.1 ps | `clocks`, `make clock-tree` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | same | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 judged markers in the windows checked (see the last section for how many); LVS traced (no ASAP7 LVS deck) | 0 in 52 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 200 of the die's 260 windows (the sign-off run's 52 and ten more seeds, runs/drc_coverage.rst); 60 windows, most over the macros, unchecked; LVS traced (no ASAP7 LVS deck) | 0 in 52 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 571 or 572 flops, one of 111; shift passes through all 17 | 566 to 567, 111 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the patched RTL and on the patched netlist | passes | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 99.0%, 97.9% | `coverage` |
@@ -139,7 +139,9 @@ Changed from release 1.0:
 Nothing is listed in `signoff/pending`. Limits of this release, which
 doc/integration.rst gives in full: the abstract has supply pins on M9
 only, where the grid takes power from the top, and M8 is internal to the
-block's mesh; LVS was traced without an ASAP7 deck; the SRAMs have
+block's mesh; DRC has checked 200 of the die's 260 windows, and most of
+the other 60 lie over the macros at the west and east edges
+(runs/drc_coverage.rst); LVS was traced without an ASAP7 deck; the SRAMs have
 typical-only views, so their paths and power are estimates; the TT views
 are written but not signed off; and `SAT_COUNT` also counts a value that
 rounds exactly to an end of its format.
