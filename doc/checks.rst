@@ -319,8 +319,8 @@ eco-netlist-bad`` gives it a pattern that names no register, which must
 fail with that message. ``make eco-equivalence`` then proves the new
 synthesis against the patched RTL, the sign-off netlist against the new
 synthesis, and the patched layout's netlist, its register copies folded
-after their structural check, against the sign-off netlist (eqcheck, only
-exit 0 passes).
+after their structural check, against the sign-off netlist (only a proof
+passes).
 
 What the checks do not cover
 ----------------------------

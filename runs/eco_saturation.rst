@@ -80,8 +80,8 @@ a sign-off run.
        saturation run failed
      - Sign-off's equivalence could not decide the boundary cells'
        multiplier outputs against a fresh synthesis, and again 188 of them
-       with the synthesis's operators built as release 1.0's (``-like``),
-       where eqcheck proved the pair in seconds. The sign-off netlist is
+       with the synthesis's operators built as release 1.0's,
+       where the equivalence tool proved the pair in seconds. The sign-off netlist is
        now release 1.0's synthesis with the same patch, proved against the
        fresh synthesis. Ports are read behind their input buffers, and the
        patched bench reads the patched copy's vectors, not the root's.
@@ -123,12 +123,13 @@ neighbours.
 Equivalence
 -----------
 
-``make eco-equivalence`` proves the chain with eqcheck: the fresh synthesis
+``make eco-equivalence`` proves the chain with the equivalence tool: the fresh synthesis
 against the patched RTL, the sign-off netlist against the fresh synthesis,
 and the patched layout's netlist, with the clone stage's copies folded
 after their structural check, against the sign-off netlist. Each ended
 ``equivalent`` with exit 0. The patched netlist proved against the fresh
-synthesis directly as well; with the ``-like`` synthesis, eqcheck ran out
+synthesis directly as well; with the synthesis whose operators were built
+as release 1.0's, the equivalence tool ran out
 of its 30-minute budget on the boundaries' ``east_rotation``, and the
 sequential check of ``flow/sequential_equivalence.py`` gave no answer in 15
 minutes, so neither is used.
