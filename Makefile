@@ -4,29 +4,29 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/evd.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all vectors study function mutants coverage ci signoff signoff-checks release-layout \
+.PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
-  start-check start-check-bad vectors-check drc-coverage drc-coverage-bad clock-tree
+  vectors-check drc-coverage drc-coverage-bad clock-tree
 
 all: function flow
 
-# Regenerate the bench's expected results from the model, in the patched copy
-vectors: eco-sources
-	python3 $(BUILD)/eco/src/tests/cases/make_vectors.py
+# Regenerate the bench's expected results from the model
+vectors:
+	python3 tests/cases/make_vectors.py
 
 # Run the model study of the number formats
-study: eco-sources
-	python3 $(BUILD)/eco/src/model/study.py --trials 20
+study:
+	python3 model/study.py --trials 20
 
 # Check the lock, the design description and the bench on the RTL
-function: eco-sources
+function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function
 
-mutants: eco-sources
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-mutants
 
-coverage: eco-sources
+coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-coverage
 
 # Run every bench run from random two-state start states, in Verilator and
@@ -34,7 +34,7 @@ coverage: eco-sources
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_START_JOBS ?= 4
 RANDOM_START_BUILD := $(BUILD)/random-start
-RANDOM_START := python3 tests/random_start/random_start.py --design $(BUILD)/eco/src/design.json --models rtl/macros.f \
+RANDOM_START := python3 tests/random_start/random_start.py --design design.json --models rtl/macros.f \
   --seeds $(RANDOM_START_SEEDS) --jobs $(RANDOM_START_JOBS)
 
 random-start: random-start-verilator random-start-simulator
@@ -50,18 +50,18 @@ VERILATOR_RANDOM_BUILD := verilator --binary --timing --timescale {timescale} -W
   --top-module {top} -o bench {sources}
 VERILATOR_RANDOM_RUN := $(VERILATOR_RANDOM_MODEL)/bench +verilator+rand+reset+2 +verilator+seed+{seed} {plusargs}
 
-random-start-verilator: eco-sources
+random-start-verilator:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)"
 
 # Judge the handshake outputs one edge before the reset has acted, which must fail
-random-start-verilator-bad: eco-sources
+random-start-verilator-bad:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator-bad --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)" \
 	  --only test=ring --plusarg +early_window --expect-failure 'in reset'
 
 # Run every bench run with the count of the feedback buffers' reads, which
 # reaches inside the design, from one random start in each simulator
 FEEDBACK_READS_BUILD := $(BUILD)/feedback-reads
-FEEDBACK_READS_SOURCES := -DFEEDBACK_READS {sources} $(BUILD)/eco/src/tb/evd_tb_reads.sv
+FEEDBACK_READS_SOURCES := -DFEEDBACK_READS {sources} tb/evd_tb_reads.sv
 FEEDBACK_READS = python3 tests/random_start/random_start.py --models rtl/macros.f --seeds 1 \
   --jobs $(RANDOM_START_JOBS) --design $(1) --out $(FEEDBACK_READS_BUILD)/$(2)
 VERILATOR_READS_MODEL = $(FEEDBACK_READS_BUILD)/$(1)/obj
@@ -72,8 +72,8 @@ feedback-reads: feedback-reads-verilator feedback-reads-simulator
 
 feedback-reads-bad: feedback-reads-verilator-bad feedback-reads-simulator-bad
 
-feedback-reads-verilator: eco-sources
-	$(call FEEDBACK_READS,$(BUILD)/eco/src/design.json,verilator) \
+feedback-reads-verilator:
+	$(call FEEDBACK_READS,design.json,verilator) \
 	  --build "$(call VERILATOR_READS_BUILD,verilator)" --run "$(call VERILATOR_READS_RUN,verilator)"
 
 # Hold the read enables of the R buffer's read-out and the Q buffer's
@@ -83,70 +83,44 @@ feedback-reads-verilator: eco-sources
 FEEDBACK_READS_BAD := $(FEEDBACK_READS_BUILD)/bad
 FEEDBACK_READS_BAD_DESIGN := $(FEEDBACK_READS_BAD)/design.json
 
-$(FEEDBACK_READS_BAD_DESIGN): eco-sources
+$(FEEDBACK_READS_BAD_DESIGN):
 	mkdir -p $(FEEDBACK_READS_BAD)
 	sed -e 's/own_r_enable <= read_out_wanted \&\& /own_r_enable <= read_out \&\& /' \
-	  -e 's/own_q_enable <= accumulate_wanted;/own_q_enable <= accumulate;/' $(BUILD)/eco/src/rtl/evd_rescale.sv > $(FEEDBACK_READS_BAD)/evd_rescale.sv
-	test $$(diff $(BUILD)/eco/src/rtl/evd_rescale.sv $(FEEDBACK_READS_BAD)/evd_rescale.sv | grep -c '^>') -eq 2
+	  -e 's/own_q_enable <= accumulate_wanted;/own_q_enable <= accumulate;/' rtl/evd_rescale.sv > $(FEEDBACK_READS_BAD)/evd_rescale.sv
+	test $$(diff rtl/evd_rescale.sv $(FEEDBACK_READS_BAD)/evd_rescale.sv | grep -c '^>') -eq 2
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[3])); \
 	  design["files"] = [sys.argv[1] if name.endswith("/rtl/evd_rescale.sv") else name for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FEEDBACK_READS_BAD)/evd_rescale.sv $@ $(BUILD)/eco/src/design.json
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FEEDBACK_READS_BAD)/evd_rescale.sv $@ design.json
 
 feedback-reads-verilator-bad: $(FEEDBACK_READS_BAD_DESIGN)
 	$(call FEEDBACK_READS,$(FEEDBACK_READS_BAD_DESIGN),verilator-bad) --expect-failure 'feedback reads' \
 	  --build "$(call VERILATOR_READS_BUILD,verilator-bad)" --run "$(call VERILATOR_READS_RUN,verilator-bad)"
 
-# Release 1.1 is release 1.0's routed database with the saturation change patched in by the ECO in eco/.
-# The release 1.0 layout is built first, from the unchanged sources and scripts, then the ECO and its GDS.
-RELEASE := FLOW_BUILD=$(BUILD)/eco FLOW_FINAL=patch
-
-release-layout:
-	$(MAKE) eco
-	$(MAKE) $(RELEASE) eco-synth eco-layout gds picture
-
 # Build the layout, run the whole sign-off, then the stage table from its
 # timing, the hand-off views, which carry a copy of that table, the
 # project's own checks on the final netlist and layout, and the equivalence
-# chain from the patched RTL to the final netlist
-signoff: release-layout
+# chain from the RTL to the final netlist
+layout:
+	$(MAKE) eco gds picture
+
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) views
+	$(MAKE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) views views-readback
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	$(MAKE) checks RTL_FILES=$(BUILD)/eco/src/files.f CHECK_NETLIST=$(BUILD)/eco/patch.v \
-	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
-	$(MAKE) eco-equivalence
+	$(MAKE) checks CHECK_NETLIST=build/flow/eco.v CHECK_DEF=build/flow/eco.def CHECK_SCAN_REPORT=build/flow/scan_chains.rpt
+	$(MAKE) equivalence
 
-# The sources and scripts that build the release 1.0 database must be those of its commit, so that the ECO
-# starts from release 1.0's layout. The same check against an older commit must fail.
-START_RELEASE := 0f993d7
-START_INPUTS := rtl 'tb/*.sv' tb/vectors model tests/cases/make_vectors.py design.json constraints Makefile.flow flow/stamp.py \
-  $(addprefix flow/,settings.tcl setup.tcl common.tcl floorplan.tcl scan_swap.tcl place.tcl clone.tcl scan_stitch.tcl \
-  detail.tcl cts.tcl route.tcl finish.tcl eco.tcl) tools/synth.tcl tools/hooks tools/flow.mk tools/backend.mk
-
-start-check:
-	@git cat-file -e $(START_RELEASE)^{commit} || { echo "START this checkout lacks commit $(START_RELEASE)"; exit 1; }
-	@git diff --quiet $(START_RELEASE) HEAD -- $(START_INPUTS) || \
-	  { echo "START the release 1.0 inputs differ from commit $(START_RELEASE):"; \
-	    git diff --stat $(START_RELEASE) HEAD -- $(START_INPUTS); exit 1; }
-	@echo "START the release 1.0 inputs equal those of commit $(START_RELEASE)"
-
-start-check-bad:
-	@mkdir -p $(BUILD)
-	@if $(MAKE) --no-print-directory start-check START_RELEASE=47ef4f1 > $(BUILD)/start-check-bad.log 2>&1; then \
-	  echo "START the check passed against commit 47ef4f1, whose RTL differs"; exit 1; \
-	fi
-	@grep -q 'differ from commit 47ef4f1' $(BUILD)/start-check-bad.log
-	@echo "START the check failed against commit 47ef4f1, as it must"
-
-# Regenerate the patched vectors in a second copy and compare them with the patch's
+# Regenerate the vectors in a copy and compare them with the committed ones
 vectors-check:
-	python3 eco/sources.py --patch $(ECO_PATCH) --out $(BUILD)/eco/vectors-check
-	python3 $(BUILD)/eco/vectors-check/tests/cases/make_vectors.py
-	$(MAKE) eco-sources
-	diff -r $(BUILD)/eco/src/tb/vectors $(BUILD)/eco/vectors-check/tb/vectors
+	rm -rf $(BUILD)/vectors-check
+	mkdir -p $(BUILD)/vectors-check/tests/cases $(BUILD)/vectors-check/tb
+	cp -r model $(BUILD)/vectors-check/
+	cp tests/cases/make_vectors.py tests/cases/saturation_cases.json $(BUILD)/vectors-check/tests/cases/
+	python3 $(BUILD)/vectors-check/tests/cases/make_vectors.py
+	diff -r tb/vectors $(BUILD)/vectors-check/tb/vectors
 
 # Run sign-off's sampled DRC with one seed after another until every window of
 # the die has been checked, one run at a time. DRC_GDS replaces the

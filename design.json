@@ -71,7 +71,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,11 @@ def saturate(value, bits=16):
     return value, False
 
 
+def at_end(value, bits=16):
+    """True for the largest or the smallest code of a signed format."""
+    return value == (1 << (bits - 1)) - 1 or value == -(1 << (bits - 1))
+
+
 def sat16(value):
     return saturate(value, 16)[0]
 
@@ -150,7 +155,7 @@ class Boundary:
         self.u = 0
         self.recip = (0, 0)
 
-    def update(self, v, weight):
+    def update(self, v, weight, stats=None):
         """Absorb one row element v with weight (mantissa, exponent).
 
         Returns the rotation values for the internal cells and the weight
@@ -164,6 +169,7 @@ class Boundary:
 
         u_new = saturate(round_shift((u_old << (22 + weight_exponent)) + square * weight_mantissa,
                                      22 + weight_exponent), U_BITS)[0]
+        note(stats, "boundary.u", at_end(u_new, U_BITS))
 
         if u_old > 0 and weight_mantissa > 0 and u_new > 0:
             old_mantissa, old_shift = normalize(u_old)
@@ -207,21 +213,51 @@ def k_operand(k):
     return saturate(k_mantissa << k_exponent, 32)
 
 
-def internal_update(u, v, p, k):
+def internal_update(u, v, p, k, stats=None):
     """One internal cell, u in Q1.23: returns (u', v')."""
     v_new = sat16(round_shift((v << 23) - k_operand(k)[0] * u, 23))
     u_new = saturate(round_shift((u << 7) + p * v, 7), U_BITS)[0]
+    note(stats, "internal.v", at_end(v_new))
+    note(stats, "internal.u", at_end(u_new, U_BITS))
     return u_new, v_new
 
 
 # the three passes of one iteration
 
+POINTS = ("boundary.k", "boundary.u", "boundary.q", "internal.v", "internal.u", "internal.r", "internal.x",
+          "column.s", "column.b", "vector.v")
+
+
 class Stats:
+    """Saturation points hit while solving one matrix, as (iteration, point) pairs.
+
+    A point of the array counts a value at an end of its format, whether it was
+    saturated or rounded exactly to that end. A point of the rescale unit counts
+    a value that saturated.
+    """
+
     def __init__(self):
-        self.saturated = False
+        self.iteration = 0
+        self.hits = set()
+
+    @property
+    def saturated(self):
+        return bool(self.hits)
+
+    @property
+    def points(self):
+        return {point for _, point in self.hits}
+
+    def iterations(self, point):
+        return sorted(iteration for iteration, name in self.hits if name == point)
 
 
-def a_pass(rows):
+def note(stats, point, hit):
+    if stats is not None and hit:
+        stats.hits.add((stats.iteration, point))
+
+
+def a_pass(rows, stats=None):
     """Build U = D R from the rows of A; returns U as a 4x4 upper triangle."""
     boundaries = [Boundary() for _ in range(4)]
     u = [[0] * 4 for _ in range(4)]
@@ -229,9 +265,13 @@ def a_pass(rows):
         v = list(row)
         weight = (WEIGHT_ONE, 0)
         for m in range(4):
-            p, k, out_weight = boundaries[m].update(v[m], weight)
+            p, k, out_weight = boundaries[m].update(v[m], weight, stats)
+
+            # Boundary 3 has no internal cell to take k
+            if m < 3:
+                note(stats, "boundary.k", at_end(k_operand(k)[0], 32))
             for j in range(m + 1, 4):
-                u[m][j], v[j] = internal_update(u[m][j], v[j], p, k)
+                u[m][j], v[j] = internal_update(u[m][j], v[j], p, k, stats)
             weight = out_weight
     for m in range(4):
         u[m][m] = boundaries[m].u
@@ -262,7 +302,7 @@ def q_factors(u, f):
     return [q_factor(u[m][m], f[m]) for m in range(4)]
 
 
-def q_pass(rows, u, f, fq):
+def q_pass(rows, u, f, fq, stats=None):
     """Solve q R = a for every row a; returns Q as rows, in Q2.14 so that it holds 1."""
     q_rows = []
     for row in rows:
@@ -270,9 +310,12 @@ def q_pass(rows, u, f, fq):
         q = [0] * 4
         for m in range(4):
             q[m] = scale(x[m], fq[m], 24)[0]
+            note(stats, "boundary.q", at_end(q[m]))
             for j in range(m + 1, 4):
                 r = scale(u[m][j], f[m], 23)[0]
                 x[j] = sat16(round_shift((x[j] << 15) - 2 * q[m] * r, 15))
+                note(stats, "internal.r", at_end(r))
+                note(stats, "internal.x", at_end(x[j]))
         q_rows.append(q)
     return q_rows
 
@@ -285,11 +328,11 @@ def r_pass(q_rows, u, f, stats):
             total = 0
             for l in range(m, 4):
                 total += u[m][l] * q_rows[l][j]
-            rounded, hit = saturate(round_shift(total, 37 - (SUM_BITS - 1)), SUM_BITS)
+            rounded, s_hit = saturate(round_shift(total, 37 - (SUM_BITS - 1)), SUM_BITS)
             mantissa, exponent = f[m]
-            value, hit2 = saturate(round_shift(rounded * mantissa, SUM_BITS - 1 - exponent))
-            if hit or hit2:
-                stats.saturated = True
+            value, b_hit = saturate(round_shift(rounded * mantissa, SUM_BITS - 1 - exponent))
+            note(stats, "column.s", s_hit)
+            note(stats, "column.b", b_hit)
             result[j][m] = value
     return result
 
@@ -303,8 +346,7 @@ def accumulate(v_rows, q_rows, first, stats):
         for j in range(4):
             total = sum(v_rows[i][l] * q_rows[l][j] for l in range(4))
             value, hit = saturate(round_shift(total, 14))
-            if hit:
-                stats.saturated = True
+            note(stats, "vector.v", hit)
             result[i][j] = value
     return result
 
@@ -335,16 +377,17 @@ def clamp_iterations(count):
     return min(max(count, ITER_MIN), ITER_MAX)
 
 
-def solve(matrix, iterations=ITER_RESET, trace=None):
-    """Returns (eigenvalues, eigenvectors as columns, saturated) in Q1.15 integers."""
+def solve_with_stats(matrix, iterations=ITER_RESET, trace=None):
+    """Returns (eigenvalues, eigenvectors as columns, Stats) in Q1.15 integers."""
     stats = Stats()
     a = load(matrix)
     v = None
     for k in range(iterations):
-        u = a_pass(a)
+        stats.iteration = k
+        u = a_pass(a, stats)
         f = factors(u)
         fq = q_factors(u, f)
-        q = q_pass(a, u, f, fq)
+        q = q_pass(a, u, f, fq, stats)
         a_next = r_pass(q, u, f, stats)
         v = accumulate(v, q, k == 0, stats)
         if trace is not None:
@@ -352,7 +395,21 @@ def solve(matrix, iterations=ITER_RESET, trace=None):
         a = a_next
     eigenvalues = [unload(a[m][m]) for m in range(4)]
     eigenvectors = [[sat16(v[i][k] << 1) for i in range(4)] for k in range(4)]
+    return eigenvalues, eigenvectors, stats
+
+
+def solve(matrix, iterations=ITER_RESET, trace=None):
+    """Returns (eigenvalues, eigenvectors as columns, saturated) in Q1.15 integers.
+
+    The flag is set by any saturation point of the array or the rescale unit.
+    """
+    eigenvalues, eigenvectors, stats = solve_with_stats(matrix, iterations, trace)
     return eigenvalues, eigenvectors, stats.saturated
+
+
+def saturation_points(matrix, iterations=ITER_RESET):
+    """The Stats of one solution, naming every saturation point that it hit and in which iterations."""
+    return solve_with_stats(matrix, iterations)[2]
 
 
 def pack(elements):

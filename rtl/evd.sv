@@ -88,6 +88,7 @@ module evd
   logic [TAG_BITS-1:0] fin_tag;
   logic [2:0]          fin_index;
   logic [63:0]         fin_data;
+  logic [3:0]          array_saturation;
   logic                fin_saturated;
   logic                obuf_has_solution;
   logic                solved_pulse;
@@ -176,7 +177,8 @@ module evd
     .sum_slot(sum_slot),
     .diag_out(diag_out),
     .diag_valid(diag_valid),
-    .diag_slot(diag_slot)
+    .diag_slot(diag_slot),
+    .saturation(array_saturation)
   );
 
   evd_rescale u_rescale (
@@ -195,6 +197,7 @@ module evd
     .sum_valid(sum_valid),
     .diag_out(diag_out),
     .diag_valid(diag_valid),
+    .array_saturation(array_saturation),
     .factor_mantissa(factor_mantissa),
     .factor_exponent(factor_exponent),
     .q_factor_mantissa(q_factor_mantissa),

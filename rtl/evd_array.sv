@@ -22,7 +22,8 @@ module evd_array
   output logic [3:0][1:0]               sum_slot,
   output logic [3:0][U_BITS-1:0]        diag_out,
   output logic [3:0]                    diag_valid,
-  output logic [3:0][1:0]               diag_slot
+  output logic [3:0][1:0]               diag_slot,
+  output logic [3:0]                    saturation
 );
 
   // Connect the cells
@@ -105,6 +106,48 @@ module evd_array
   logic                       ic34_sum_valid;
   logic [1:0]                 ic34_sum_slot;
 
+  // Saturation events of each cell
+  logic                       bc1_saturation_valid;
+  logic [1:0]                 bc1_saturation_slot;
+  logic                       bc1_u_saturation_valid;
+  logic [1:0]                 bc1_u_saturation_slot;
+  logic                       bc2_saturation_valid;
+  logic [1:0]                 bc2_saturation_slot;
+  logic                       bc2_u_saturation_valid;
+  logic [1:0]                 bc2_u_saturation_slot;
+  logic                       bc3_saturation_valid;
+  logic [1:0]                 bc3_saturation_slot;
+  logic                       bc3_u_saturation_valid;
+  logic [1:0]                 bc3_u_saturation_slot;
+  logic                       bc4_saturation_valid;
+  logic [1:0]                 bc4_saturation_slot;
+  logic                       bc4_u_saturation_valid;
+  logic [1:0]                 bc4_u_saturation_slot;
+  logic                       ic12_saturation_valid;
+  logic [1:0]                 ic12_saturation_slot;
+  logic                       ic12_u_saturation_valid;
+  logic [1:0]                 ic12_u_saturation_slot;
+  logic                       ic13_saturation_valid;
+  logic [1:0]                 ic13_saturation_slot;
+  logic                       ic13_u_saturation_valid;
+  logic [1:0]                 ic13_u_saturation_slot;
+  logic                       ic14_saturation_valid;
+  logic [1:0]                 ic14_saturation_slot;
+  logic                       ic14_u_saturation_valid;
+  logic [1:0]                 ic14_u_saturation_slot;
+  logic                       ic23_saturation_valid;
+  logic [1:0]                 ic23_saturation_slot;
+  logic                       ic23_u_saturation_valid;
+  logic [1:0]                 ic23_u_saturation_slot;
+  logic                       ic24_saturation_valid;
+  logic [1:0]                 ic24_saturation_slot;
+  logic                       ic24_u_saturation_valid;
+  logic [1:0]                 ic24_u_saturation_slot;
+  logic                       ic34_saturation_valid;
+  logic [1:0]                 ic34_saturation_slot;
+  logic                       ic34_u_saturation_valid;
+  logic [1:0]                 ic34_u_saturation_slot;
+
   // Array row 0
 
   evd_boundary_cell #(
@@ -132,7 +175,11 @@ module evd_array
     .sum_slot(),
     .diag_valid(diag_valid[0]),
     .diag_data(diag_out[0]),
-    .diag_slot(diag_slot[0])
+    .diag_slot(diag_slot[0]),
+    .saturation_valid(bc1_saturation_valid),
+    .saturation_slot(bc1_saturation_slot),
+    .u_saturation_valid(bc1_u_saturation_valid),
+    .u_saturation_slot(bc1_u_saturation_slot)
   );
 
   evd_internal_cell #(
@@ -158,7 +205,11 @@ module evd_array
     .east_k(ic12_east_k),
     .east_sum(ic12_east_sum),
     .sum_valid(),
-    .sum_slot()
+    .sum_slot(),
+    .saturation_valid(ic12_saturation_valid),
+    .saturation_slot(ic12_saturation_slot),
+    .u_saturation_valid(ic12_u_saturation_valid),
+    .u_saturation_slot(ic12_u_saturation_slot)
   );
 
   evd_internal_cell #(
@@ -184,7 +235,11 @@ module evd_array
     .east_k(ic13_east_k),
     .east_sum(ic13_east_sum),
     .sum_valid(),
-    .sum_slot()
+    .sum_slot(),
+    .saturation_valid(ic13_saturation_valid),
+    .saturation_slot(ic13_saturation_slot),
+    .u_saturation_valid(ic13_u_saturation_valid),
+    .u_saturation_slot(ic13_u_saturation_slot)
   );
 
   evd_internal_cell #(
@@ -210,7 +265,11 @@ module evd_array
     .east_k(ic14_east_k),
     .east_sum(ic14_east_sum),
     .sum_valid(ic14_sum_valid),
-    .sum_slot(ic14_sum_slot)
+    .sum_slot(ic14_sum_slot),
+    .saturation_valid(ic14_saturation_valid),
+    .saturation_slot(ic14_saturation_slot),
+    .u_saturation_valid(ic14_u_saturation_valid),
+    .u_saturation_slot(ic14_u_saturation_slot)
   );
 
   // Array row 1
@@ -240,7 +299,11 @@ module evd_array
     .sum_slot(),
     .diag_valid(diag_valid[1]),
     .diag_data(diag_out[1]),
-    .diag_slot(diag_slot[1])
+    .diag_slot(diag_slot[1]),
+    .saturation_valid(bc2_saturation_valid),
+    .saturation_slot(bc2_saturation_slot),
+    .u_saturation_valid(bc2_u_saturation_valid),
+    .u_saturation_slot(bc2_u_saturation_slot)
   );
 
   evd_internal_cell #(
@@ -266,7 +329,11 @@ module evd_array
     .east_k(ic23_east_k),
     .east_sum(ic23_east_sum),
     .sum_valid(),
-    .sum_slot()
+    .sum_slot(),
+    .saturation_valid(ic23_saturation_valid),
+    .saturation_slot(ic23_saturation_slot),
+    .u_saturation_valid(ic23_u_saturation_valid),
+    .u_saturation_slot(ic23_u_saturation_slot)
   );
 
   evd_internal_cell #(
@@ -292,7 +359,11 @@ module evd_array
     .east_k(ic24_east_k),
     .east_sum(ic24_east_sum),
     .sum_valid(ic24_sum_valid),
-    .sum_slot(ic24_sum_slot)
+    .sum_slot(ic24_sum_slot),
+    .saturation_valid(ic24_saturation_valid),
+    .saturation_slot(ic24_saturation_slot),
+    .u_saturation_valid(ic24_u_saturation_valid),
+    .u_saturation_slot(ic24_u_saturation_slot)
   );
 
   // Array row 2
@@ -322,7 +393,11 @@ module evd_array
     .sum_slot(),
     .diag_valid(diag_valid[2]),
     .diag_data(diag_out[2]),
-    .diag_slot(diag_slot[2])
+    .diag_slot(diag_slot[2]),
+    .saturation_valid(bc3_saturation_valid),
+    .saturation_slot(bc3_saturation_slot),
+    .u_saturation_valid(bc3_u_saturation_valid),
+    .u_saturation_slot(bc3_u_saturation_slot)
   );
 
   evd_internal_cell #(
@@ -348,7 +423,11 @@ module evd_array
     .east_k(ic34_east_k),
     .east_sum(ic34_east_sum),
     .sum_valid(ic34_sum_valid),
-    .sum_slot(ic34_sum_slot)
+    .sum_slot(ic34_sum_slot),
+    .saturation_valid(ic34_saturation_valid),
+    .saturation_slot(ic34_saturation_slot),
+    .u_saturation_valid(ic34_u_saturation_valid),
+    .u_saturation_slot(ic34_u_saturation_slot)
   );
 
   // Array row 3
@@ -378,7 +457,11 @@ module evd_array
     .sum_slot(bc4_sum_slot),
     .diag_valid(diag_valid[3]),
     .diag_data(diag_out[3]),
-    .diag_slot(diag_slot[3])
+    .diag_slot(diag_slot[3]),
+    .saturation_valid(bc4_saturation_valid),
+    .saturation_slot(bc4_saturation_slot),
+    .u_saturation_valid(bc4_u_saturation_valid),
+    .u_saturation_slot(bc4_u_saturation_slot)
   );
 
   // Collect the results
@@ -388,5 +471,70 @@ module evd_array
   assign sum_out = {bc4_east_sum, ic34_east_sum, ic24_east_sum, ic14_east_sum};
   assign sum_valid = {bc4_sum_valid, ic34_sum_valid, ic24_sum_valid, ic14_sum_valid};
   assign sum_slot = {bc4_sum_slot, ic34_sum_slot, ic24_sum_slot, ic14_sum_slot};
+
+  // Collect the saturation events by slot
+  always_comb begin
+    saturation = '0;
+    if (bc1_saturation_valid) begin
+      saturation[bc1_saturation_slot] = 1'b1;
+    end
+    if (bc2_saturation_valid) begin
+      saturation[bc2_saturation_slot] = 1'b1;
+    end
+    if (bc3_saturation_valid) begin
+      saturation[bc3_saturation_slot] = 1'b1;
+    end
+    if (bc4_saturation_valid) begin
+      saturation[bc4_saturation_slot] = 1'b1;
+    end
+    if (bc1_u_saturation_valid) begin
+      saturation[bc1_u_saturation_slot] = 1'b1;
+    end
+    if (bc2_u_saturation_valid) begin
+      saturation[bc2_u_saturation_slot] = 1'b1;
+    end
+    if (bc3_u_saturation_valid) begin
+      saturation[bc3_u_saturation_slot] = 1'b1;
+    end
+    if (bc4_u_saturation_valid) begin
+      saturation[bc4_u_saturation_slot] = 1'b1;
+    end
+    if (ic12_saturation_valid) begin
+      saturation[ic12_saturation_slot] = 1'b1;
+    end
+    if (ic12_u_saturation_valid) begin
+      saturation[ic12_u_saturation_slot] = 1'b1;
+    end
+    if (ic13_saturation_valid) begin
+      saturation[ic13_saturation_slot] = 1'b1;
+    end
+    if (ic13_u_saturation_valid) begin
+      saturation[ic13_u_saturation_slot] = 1'b1;
+    end
+    if (ic14_saturation_valid) begin
+      saturation[ic14_saturation_slot] = 1'b1;
+    end
+    if (ic14_u_saturation_valid) begin
+      saturation[ic14_u_saturation_slot] = 1'b1;
+    end
+    if (ic23_saturation_valid) begin
+      saturation[ic23_saturation_slot] = 1'b1;
+    end
+    if (ic23_u_saturation_valid) begin
+      saturation[ic23_u_saturation_slot] = 1'b1;
+    end
+    if (ic24_saturation_valid) begin
+      saturation[ic24_saturation_slot] = 1'b1;
+    end
+    if (ic24_u_saturation_valid) begin
+      saturation[ic24_u_saturation_slot] = 1'b1;
+    end
+    if (ic34_saturation_valid) begin
+      saturation[ic34_saturation_slot] = 1'b1;
+    end
+    if (ic34_u_saturation_valid) begin
+      saturation[ic34_u_saturation_slot] = 1'b1;
+    end
+  end
 
 endmodule

@@ -31,7 +31,12 @@ module evd_boundary_cell
   output logic [1:0]                  sum_slot,
   output logic                        diag_valid,
   output logic [U_BITS-1:0]           diag_data,
-  output logic [1:0]                  diag_slot
+  output logic [1:0]                  diag_slot,
+
+  output logic                        saturation_valid,
+  output logic [1:0]                  saturation_slot,
+  output logic                        u_saturation_valid,
+  output logic [1:0]                  u_saturation_slot
 );
 
   localparam int OFFSET = ENTRY_DELAY + BOUNDARY_SPACING * ROW;
@@ -254,6 +259,28 @@ module evd_boundary_cell
     end else begin
       k_1 = 32'sh7fff_ffff;
     end
+  end
+
+  // Flag a k or q at an end of its format. Each is tested in the register that sends it east, in the
+  // row's second cycle, since the product that forms it ends the first. The last boundary sends no k,
+  // so its k is not a saturation point.
+
+  logic k_at_end;
+  logic q_at_end;
+
+  assign k_at_end = ROW < 3 && (east_k == 32'sh7fff_ffff || east_k == 32'sh8000_0000);
+  assign q_at_end = east_rotation[16:1] == 16'sh7fff || east_rotation[16:1] == 16'sh8000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturation_valid <= 1'b0;
+    end else begin
+      saturation_valid <= east_valid && ((pass_now == PASS_A && k_at_end) || (pass_now == PASS_Q && q_at_end));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    saturation_slot <= slot_now;
   end
 
   // Share the weight multiplier between v m_w in stage 1 and the carried weight in stage 2
@@ -520,6 +547,17 @@ module evd_boundary_cell
   end
 
   assign recip_write = valid_4;
+
+  // Flag a u' at the end of its format. Its slot is that of the 1/u write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u_saturation_valid <= 1'b0;
+    end else begin
+      u_saturation_valid <= valid_3 && saturated(u_3) == 23'h7fffff;
+    end
+  end
+
+  assign u_saturation_slot = recip_slot;
 
   // Round the weight ratio and normalize it
 

@@ -28,7 +28,12 @@ module evd_internal_cell
   output logic signed [SUM_BITS-1:0]  east_sum,
 
   output logic                        sum_valid,
-  output logic [1:0]                  sum_slot
+  output logic [1:0]                  sum_slot,
+
+  output logic                        saturation_valid,
+  output logic [1:0]                  saturation_slot,
+  output logic                        u_saturation_valid,
+  output logic [1:0]                  u_saturation_slot
 );
 
   localparam int OFFSET = ENTRY_DELAY + BOUNDARY_SPACING * ROW + (COLUMN - ROW);
@@ -279,6 +284,39 @@ module evd_internal_cell
     end else begin
       u_result = 24'sh7fffff;
     end
+  end
+
+  // Flag a v', u', r or x' at an end of its format. Each is tested where it is registered, since the
+  // sum that forms it ends the cycle. v' or r sits in first_result_q and x' in down_data in the cycle
+  // after the row's second cycle, and every stored u' is read back into u_read_q by a later row or
+  // pass of its slot.
+
+  function automatic logic at_end_16(input logic [15:0] value);
+    return value == 16'h7fff || value == 16'h8000;
+  endfunction
+
+  logic       result_written_q;
+  logic       x_written_q;
+  logic [1:0] result_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_written_q <= 1'b0;
+      x_written_q <= 1'b0;
+      saturation_valid <= 1'b0;
+      u_saturation_valid <= 1'b0;
+    end else begin
+      result_written_q <= held_valid && (second_a_q || second_q_q);
+      x_written_q <= held_valid && second_q_q;
+      saturation_valid <= result_written_q && (at_end_16(first_result_q) || (x_written_q && at_end_16(down_data)));
+      u_saturation_valid <= row_valid && (u_read_q == 24'h7fffff || u_read_q == 24'h800000);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_slot_q <= slot_now;
+    saturation_slot <= result_slot_q;
+    u_saturation_slot <= slot_now;
   end
 
   // Keep the first result and pass the row east

@@ -28,6 +28,7 @@ module evd_rescale
   input  logic [3:0]            sum_valid,
   input  logic [3:0][U_BITS-1:0] diag_out,
   input  logic [3:0]            diag_valid,
+  input  logic [3:0]            array_saturation,
 
   output logic [3:0][3:0][15:0] factor_mantissa,
   output logic [3:0][3:0][3:0]  factor_exponent,
@@ -522,6 +523,23 @@ module evd_rescale
   assign v_write_mask = {{16{element_tag[1:0] == 2'd3}}, {16{element_tag[1:0] == 2'd2}},
                          {16{element_tag[1:0] == 2'd1}}, {16{element_tag[1:0] == 2'd0}}};
 
+  // Hold the array's saturations of each slot until the slot's admission point. A matrix
+  // admitted there still has its predecessor's solution ahead of it in the read-out, so its
+  // array saturations must not reach the solution flags before that read-out has ended.
+
+  logic [3:0] admission_point;
+  logic [3:0] array_saturated;
+
+  assign admission_point = {phase == 7'd47, phase == 7'd46, phase == 7'd95, phase == 7'd94};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      array_saturated <= '0;
+    end else begin
+      array_saturated <= (array_saturated | array_saturation) & ~admission_point;
+    end
+  end
+
   // Saturation flags
 
   logic [3:0] saturated;
@@ -538,6 +556,11 @@ module evd_rescale
       end
       if (element_valid && element_saturated) begin
         saturated[element_tag[6:5]] <= 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (admission_point[s] && (array_saturated[s] || array_saturation[s])) begin
+          saturated[s] <= 1'b1;
+        end
       end
     end
   end

@@ -1,24 +1,10 @@
 include = "signoff/evd.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 
-# Release 1.1: release 1.0's routed database with the saturation change patched in (eco/). The design
-# description is that of the patched copy of the sources, and the synthesis is that of the patched RTL.
 [files]
-synth = "build/eco/eco_synthesis.v"
-def = "build/eco/patch.def"
-gds = "build/eco/patch.gds"
-
-[frozen]
-start = "build/flow/eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_array.*saturation*", "u_array.*result_written_q*", "u_array.*x_written_q*", "u_array.*result_slot_q*",
-          "u_rescale.array_saturated*", "clkbuf_eco_*",
-          "_105116_", "_105117_", "_105118_", "_105155_", "_105156_", "_105158_", "_117158_", "_117159_", "_117354_",
-          "_117355_", "_117356_", "_117357_", "_117358_", "_117365_", "_123093_", "_123094_", "_124099_", "_124100_",
-          "_124376_", "_130725_", "rebuffer480"]
-reason = """the ECO adds the array's saturation registers as new sinks of the clock tree, on one new leaf buffer per
-unit (the existing leaves already drive the fanout limit of 32 pins), and removes the gates of the old next state
-of u_rescale.saturated that nothing reads once the new cone drives it"""
+synth = "build/flow/synth/evd.v"
+def = "build/flow/eco.def"
+gds = "build/flow/eco.gds"
 
 # Functional mode, with scan_en and test_mode held at 0
 [[mode]]
@@ -34,9 +20,9 @@ sdc = ["constraints/evd_shift.sdc"]
 # stays out of the netlist runs
 [[extra_bench]]
 top = "evd_tb"
-files = ["build/eco/src/tb/evd_tb_vectors.sv", "build/eco/src/tb/evd_tb_reset_window.sv", "build/eco/src/tb/evd_tb_source.sv",
-         "build/eco/src/tb/evd_tb_sink.sv", "build/eco/src/tb/evd_tb_ring.sv", "build/eco/src/tb/evd_tb_reads.sv",
-         "build/eco/src/tb/evd_tb.sv"]
+files = ["tb/evd_tb_vectors.sv", "tb/evd_tb_reset_window.sv", "tb/evd_tb_source.sv",
+         "tb/evd_tb_sink.sv", "tb/evd_tb_ring.sv", "tb/evd_tb_reads.sv",
+         "tb/evd_tb.sv"]
 defines = ["FEEDBACK_READS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=iterations", "+test=directed", "+test=backpressure", "+test=core_reset",

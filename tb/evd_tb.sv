@@ -158,6 +158,18 @@ module evd_tb;
 
   evd_tb_vectors vectors ();
 
+`ifdef FEEDBACK_READS
+  // Count the feedback buffers' reads, which the ports cannot show. The
+  // count binds a probe into every register-file macro, so only the extra
+  // bench that defines FEEDBACK_READS builds it, and the design's bench
+  // stays at the ports.
+  evd_tb_reads reads (
+    .clock    (clk),
+    .hold_low (core_hold),
+    .discard  (core_discard)
+  );
+`endif
+
   // run state
   string test_name = "workload";
   int cycle = 0;
@@ -185,11 +197,21 @@ module evd_tb;
   endtask
 
   function automatic int total_errors();
+`ifdef FEEDBACK_READS
+    return errors + sink.errors + ring.errors + reads.errors;
+`else
     return errors + sink.errors + ring.errors;
+`endif
   endfunction
 
   task automatic finish_run();
-    int total = total_errors();
+    int total;
+`ifdef FEEDBACK_READS
+    if (reads.checks == 0) begin
+      error("the feedback reads were never compared");
+    end
+`endif
+    total = total_errors();
     if (total == 0) begin
       note($sformatf("%0d solutions and %0d ring messages checked in %0d cycles",
                      sink.checked, ring.messages, cycle));
@@ -432,6 +454,20 @@ module evd_tb;
     end
   endtask
 
+  // Compare SAT_COUNT with the model while traffic runs, between the flagged
+  // solutions delivered and those accepted
+  task automatic check_saturated_running();
+    logic [15:0] value;
+    int lowest = sink.saturated_since_reset;
+    int highest = sink.saturated_since_reset + sink.queued_saturated(1'b1);
+    read_register(ADDR_SAT, value);
+    if (int'(value) < lowest || int'(value) > highest) begin
+      error($sformatf("SAT_COUNT read %0d while running, expected %0d to %0d", value, lowest, highest));
+    end else begin
+      note($sformatf("SAT_COUNT %0d while running, %0d to %0d allowed", value, lowest, highest));
+    end
+  endtask
+
   // Check the counters once everything kept has been written and read out
   task automatic check_idle();
     wait_ring(CROSSING);
@@ -439,6 +475,9 @@ module evd_tb;
     ring.expect_read(ADDR_SOLVED, 16'(kept_since_reset), "SOLVED_COUNT");
     ring.expect_read(ADDR_DROP, 16'(drops_expected), "DROP_COUNT");
     check_saturated();
+`ifdef FEEDBACK_READS
+    reads.check(sink.checked_since_reset, sink.iterations_low, sink.iterations_high);
+`endif
     note($sformatf("idle: %0d solved, %0d saturated, %0d dropped since reset",
                    kept_since_reset, sink.saturated_since_reset, drops_expected));
   endtask
@@ -496,7 +535,7 @@ module evd_tb;
 
   // Special matrices, bit-exact against the model
   task automatic run_directed();
-    watchdog = 25000;
+    watchdog = 40000;
     power_up(16);
     source.set_idle(30);
     sink.set_ready(READY_RANDOM, 70);
@@ -504,7 +543,7 @@ module evd_tb;
       source.push_matrix(index);
     end
     note($sformatf("%0d directed cases queued", vectors.directed_cases));
-    wait_checked(20000);
+    wait_checked(35000);
     check_idle();
   endtask
 
@@ -590,6 +629,107 @@ module evd_tb;
     end
     wait_checked(5000);
     check_idle();
+  endtask
+
+  // Saturation cases in groups of four, two flagged where the count allows,
+  // with SAT_COUNT read once each group has left
+  task automatic saturation_groups(int offset, int limit);
+    int patterns [6] = '{'b0101, 'b1010, 'b0011, 'b1100, 'b1001, 'b0110};
+    int saturating = vectors.directed_cases - vectors.saturation_first;
+    int next = 0;
+    int flagged;
+    sink.set_ready(READY_HIGH);
+    for (int group = 0; next < saturating; group++) begin
+      flagged = 0;
+      for (int place = 0; place < 4; place++) begin
+        if (patterns[group % 6][place] && next < saturating) begin
+          source.push_matrix(vectors.saturation_first + next);
+          flagged += int'(vectors.saturated(iterations_now, vectors.saturation_first + next));
+          next++;
+        end else begin
+          source.push_matrix(random_case(offset + 4 * group + place));
+        end
+      end
+      note($sformatf("group %0d: %0d of 4 flagged at %0d iterations", group + 1, flagged, iterations_now));
+      wait_checked(limit);
+      check_idle();
+    end
+  endtask
+
+  task automatic reset_core(string reason);
+    note($sformatf("rst_n asserted %s", reason));
+    rst_n = 1'b0;
+    do @(posedge clk); while (!core_discard);
+    wait_clk(10);
+    release_core_reset();
+    wait_ring(CROSSING);
+    ring.expect_read(ADDR_SAT, 16'd0, "SAT_COUNT after core reset");
+    ring.expect_read(ADDR_SOLVED, 16'd0, "SOLVED_COUNT after core reset");
+  endtask
+
+  // Inputs that saturate the array and the rescale unit, at 8 and 32 iterations
+  task automatic run_saturation();
+    int saturating;
+    watchdog = 150000;
+    power_up(8);
+
+    // Count the cases only now, because the task starts at time 0, before the
+    // vectors may have been read
+    saturating = vectors.directed_cases - vectors.saturation_first;
+    note($sformatf("%0d saturation cases from case %0d", saturating, vectors.saturation_first));
+    if (saturating <= 0) begin
+      error("the vectors hold no saturation cases");
+    end
+    saturation_groups(0, 6000);
+
+    // Back to back, each saturation case followed by four covariance cases, so that
+    // the next matrix in its slot is clean and is admitted before the flagged
+    // solution has been read out
+    note("saturation cases back to back with covariance cases");
+    sink.set_ready(READY_RANDOM, 60);
+    for (int n = 0; n < saturating; n++) begin
+      source.push_matrix(vectors.saturation_first + n);
+      for (int place = 0; place < 4; place++) begin
+        source.push_matrix(random_case(4 * n + place));
+      end
+    end
+    wait_source_idle();
+    check_saturated_running();
+    wait_checked(40000);
+    check_idle();
+
+    // Reset with a flagged solution waiting in the output buffer
+    sink.set_ready(READY_LOW);
+    source.push_matrix(vectors.saturation_first);
+    wait_source_idle();
+    wait_solved(kept_since_reset, 500);
+    check_saturated();
+    reset_core("with a flagged solution waiting");
+
+    // Reset with a flagged matrix in flight, then clean matrices in every slot
+    sink.set_ready(READY_HIGH);
+    source.push_matrix(vectors.saturation_first);
+    wait_source_idle();
+    wait_clk(300);
+    reset_core("with a flagged matrix in flight");
+    for (int n = 0; n < 4; n++) begin
+      source.push_matrix(random_case(80 + n));
+    end
+    wait_checked(6000);
+    check_idle();
+
+    // A flagged solution after the reset counts again
+    source.push_matrix(vectors.saturation_first + 1);
+    for (int n = 0; n < 3; n++) begin
+      source.push_matrix(random_case(84 + n));
+    end
+    wait_checked(6000);
+    check_idle();
+
+    // The same groups at 32 iterations
+    wait_admitted();
+    set_iterations(32);
+    saturation_groups(90, 12000);
   endtask
 
   // Wait for a moment with a matrix and a solution both part way through
@@ -980,6 +1120,7 @@ module evd_tb;
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "random": run_random();
+      "saturation": run_saturation();
       default: error($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -39,6 +39,8 @@ module evd_tb_sink (
   int checked = 0;
   int checked_since_reset = 0;
   int saturated_since_reset = 0;
+  int iterations_low = 0;
+  int iterations_high = 0;
   int stamps [0:MAX_STAMPS-1];
 
   logic       stalled = 1'b0;
@@ -107,6 +109,18 @@ module evd_tb_sink (
     if (checked < MAX_STAMPS) begin
       stamps[checked] = cycle;
     end
+    // Sum the counts that the solutions ran, both where either count matches
+    if (primary_match && alternative_match) begin
+      iterations_low += (head.iterations < head.alternative) ? int'(head.iterations) : int'(head.alternative);
+      iterations_high += (head.iterations < head.alternative) ? int'(head.alternative) : int'(head.iterations);
+    end else if (alternative_match) begin
+      iterations_low += int'(head.alternative);
+      iterations_high += int'(head.alternative);
+    end else begin
+      iterations_low += int'(head.iterations);
+      iterations_high += int'(head.iterations);
+    end
+
     if (primary_match) begin
       saturated_since_reset += int'(vectors.saturated(int'(head.iterations), int'(head.index)));
     end else if (alternative_match) begin
@@ -158,6 +172,8 @@ module evd_tb_sink (
       reported = 1'b0;
       checked_since_reset = 0;
       saturated_since_reset = 0;
+      iterations_low = 0;
+      iterations_high = 0;
     end
 
     case (ready_mode)

@@ -2,6 +2,7 @@
 """Testbench vectors for the EVD engine."""
 
 import cmath
+import json
 import math
 import os
 import random
@@ -13,6 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import evd_model  # noqa: E402
 
 OUT_DIR = os.path.join(ROOT, "tb", "vectors")
+SATURATION_FILE = os.path.join(ROOT, "tests", "cases", "saturation_cases.json")
 COUNTS = (8, 16, 32)
 RANDOM_CASES = 128
 
@@ -173,8 +175,8 @@ def k11_near_tie(matrix):
 def directed_cases(rng):
     cases = []
 
-    def add(name, matrix):
-        cases.append((name, matrix))
+    def add(name, matrix, covariance=True):
+        cases.append((name, matrix, covariance))
 
     add("quarter identity", diagonal([0x2000] * 4))
     add("distinct diagonal", diagonal([13107, 9830, 6554, 3277]))
@@ -186,7 +188,7 @@ def directed_cases(rng):
     add("rank 1, alternating signs", quantize(outer_sum([[0.5, -0.5, 0.5, -0.5]], [1.0])))
     add("rank 2, single snapshot", fix_trace(quantize(real_covariance(rng, [10.0], 1, 0.1))))
     add("rank 2, random", fix_trace(quantize(with_spectrum(rng, [0.7, 0.3, 0.0, 0.0]))))
-    add("zero matrix", diagonal([0] * 4))
+    add("zero matrix", diagonal([0] * 4), covariance=False)
     add("repeated eigenvalue pairs", fix_trace(quantize(with_spectrum(rng, [0.3, 0.3, 0.2, 0.2]))))
     add("repeated eigenvalue triple", fix_trace(quantize(with_spectrum(rng, [0.4, 0.2, 0.2, 0.2]))))
     add("one target, 0 dB", snr_case(rng, 0))
@@ -194,23 +196,23 @@ def directed_cases(rng):
     add("one target, 30 dB", snr_case(rng, 30))
 
     full_positive = [[FULL if i != j else 0x2000 for j in range(4)] for i in range(4)]
-    add("unit trace, off-diagonal +1", full_positive)
+    add("unit trace, off-diagonal +1", full_positive, covariance=False)
     full_negative = [[NEGATIVE_FULL if i != j else 0x2000 for j in range(4)] for i in range(4)]
-    add("unit trace, off-diagonal -1", full_negative)
+    add("unit trace, off-diagonal -1", full_negative, covariance=False)
     mixed = diagonal([FULL, FULL, NEGATIVE_FULL, 1])
     mixed[0][1] = mixed[1][0] = NEGATIVE_FULL
     mixed[2][3] = mixed[3][2] = FULL
-    add("unit trace, entries at +-1", mixed)
-    add("all entries +1", [[FULL] * 4 for _ in range(4)])
-    add("all entries -1", [[NEGATIVE_FULL] * 4 for _ in range(4)])
+    add("unit trace, entries at +-1", mixed, covariance=False)
+    add("all entries +1", [[FULL] * 4 for _ in range(4)], covariance=False)
+    add("all entries -1", [[NEGATIVE_FULL] * 4 for _ in range(4)], covariance=False)
     checker = [[FULL if (i + j) % 2 == 0 else NEGATIVE_FULL for j in range(4)] for i in range(4)]
-    add("checkerboard at full scale", checker)
+    add("checkerboard at full scale", checker, covariance=False)
 
     asymmetric = fix_trace(quantize(with_spectrum(rng, [0.4, 0.3, 0.2, 0.1])))
     asymmetric[0][3] += 1500
     asymmetric[2][1] -= 900
-    add("asymmetric", asymmetric)
-    add("indefinite", fix_trace(quantize(with_spectrum(rng, [0.75, 0.5, -0.25, 0.0]))))
+    add("asymmetric", asymmetric, covariance=False)
+    add("indefinite", fix_trace(quantize(with_spectrum(rng, [0.75, 0.5, -0.25, 0.0]))), covariance=False)
 
     # Row 4 of this matrix reaches the fourth boundary alone, with weight one, and b44 is an odd
     # multiple of 2^-12, so u44 = b44^2 lies exactly between two Q1.23 codes and must round to even.
@@ -241,7 +243,30 @@ def directed_cases(rng):
 
     # b11 = 96 LSB, so u11 = 72 in Q1.23 has its leading one at bit 6, where the reciprocal
     # square root's even shift reaches 16; no covariance input has a pivot this small
-    add("small first pivot", diagonal([-165, 0x4000, 0x2000, 0x2000]))
+    add("small first pivot", diagonal([-165, 0x4000, 0x2000, 0x2000]), covariance=False)
+    return cases
+
+
+def saturation_cases():
+    """Inputs outside the covariance domain that drive the saturation points, from their own file.
+
+    Stop if the model no longer gives a case the points and the first iteration that the file records.
+    """
+    with open(SATURATION_FILE) as handle:
+        entries = json.load(handle)
+    cases = []
+    for entry in entries:
+        stats = evd_model.saturation_points(entry["matrix"], max(COUNTS))
+        for count in COUNTS:
+            points = sorted({point for iteration, point in stats.hits if iteration < count})
+            if points != sorted(entry["points"][str(count)]):
+                sys.exit("saturation case '%s' at %d iterations hits %s, the case file says %s"
+                         % (entry["name"], count, points, entry["points"][str(count)]))
+        first = min(iteration for iteration, _ in stats.hits)
+        if first != entry["first_iteration"]:
+            sys.exit("saturation case '%s' first saturates in iteration %d, the case file says %d"
+                     % (entry["name"], first, entry["first_iteration"]))
+        cases.append((entry["name"], entry["matrix"], False))
     return cases
 
 
@@ -259,8 +284,22 @@ def random_cases(rng, count):
             powers = []
         snapshots = rng.choice([1, 2, 4, 16, 64])
         matrix = fix_trace(quantize(real_covariance(rng, powers, snapshots, 1.0)))
-        cases.append(("random %d" % n, matrix))
+        cases.append(("random %d" % n, matrix, True))
     return cases
+
+
+def check_covariance_cases(cases):
+    """Count the saturation points that the covariance cases hit, and stop if there is any."""
+    covariance = [matrix for _, matrix, is_covariance in cases if is_covariance]
+    counts = dict.fromkeys(evd_model.POINTS, 0)
+    for matrix in covariance:
+        for point in evd_model.saturation_points(matrix, max(COUNTS)).points:
+            counts[point] += 1
+    print("saturation points over the %d covariance cases at %d iterations:" % (len(covariance), max(COUNTS)))
+    for point in evd_model.POINTS:
+        print("  %-11s %d" % (point, counts[point]))
+    if any(counts.values()):
+        sys.exit("a covariance case saturates, and the specification states that none of the bench's random covariances does")
 
 
 # hex files
@@ -276,26 +315,32 @@ def write_hex(name, words, description):
 
 def main():
     rng = random.Random(SEED)
+
+    # Saturation cases go last among the directed ones, so that no earlier index moves
     directed = directed_cases(rng)
+    first_saturation = len(directed)
+    directed += saturation_cases()
     cases = directed + random_cases(rng, RANDOM_CASES)
+    check_covariance_cases(cases)
     if len(cases) > MAX_CASES:
         sys.exit("%d cases do not fit the testbench's tables of %d" % (len(cases), MAX_CASES))
     os.makedirs(OUT_DIR, exist_ok=True)
 
     # Print the directed cases so that the bench's indices can be read off
-    for index, (name, _) in enumerate(directed):
+    for index, (name, _, _) in enumerate(directed):
         print("case %2d  %s" % (index, name))
 
     rows = []
-    for _, matrix in cases:
+    for _, matrix, _ in cases:
         rows.extend(evd_model.pack(row) for row in matrix)
-    write_hex("layout.hex", [len(directed), len(cases)], "directed cases, then all cases")
+    write_hex("layout.hex", [len(directed), len(cases), first_saturation],
+              "directed cases, all cases, first saturation case")
     write_hex("matrices.hex", rows, "four input rows per case")
 
     for count in COUNTS:
         words = []
         saturated = 0
-        for _, matrix in cases:
+        for _, matrix, _ in cases:
             eigenvalues, eigenvectors, flag = evd_model.solve(matrix, count)
             words.append(evd_model.pack(eigenvalues))
             words.extend(evd_model.pack(vector) for vector in eigenvectors)
