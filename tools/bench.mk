@@ -6,10 +6,10 @@ SIMULATOR_RANDOM_RUN := poppy sim --top {top} --threads 1 --timescale {timescale
 .PHONY: random-start-simulator random-start-simulator-bad
 
 # Start the design in two states from a random draw, the bench in four
-random-start-simulator: eco-sources
+random-start-simulator:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/simulator --run "$(SIMULATOR_RANDOM_RUN)"
 
-random-start-simulator-bad: eco-sources
+random-start-simulator-bad:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/simulator-bad --run "$(SIMULATOR_RANDOM_RUN)" \
 	  --only test=ring --plusarg +early_window --expect-failure 'in reset'
 
@@ -18,8 +18,8 @@ random-start-simulator-bad: eco-sources
 # Count the feedback buffers' reads, with the design in two states from a random draw
 SIMULATOR_READS_RUN := $(subst {sources},$(FEEDBACK_READS_SOURCES),$(SIMULATOR_RANDOM_RUN))
 
-feedback-reads-simulator: eco-sources
-	$(call FEEDBACK_READS,$(BUILD)/eco/src/design.json,simulator) --run "$(SIMULATOR_READS_RUN)"
+feedback-reads-simulator:
+	$(call FEEDBACK_READS,design.json,simulator) --run "$(SIMULATOR_READS_RUN)"
 
 feedback-reads-simulator-bad: $(FEEDBACK_READS_BAD_DESIGN)
 	$(call FEEDBACK_READS,$(FEEDBACK_READS_BAD_DESIGN),simulator-bad) --expect-failure 'feedback reads' \

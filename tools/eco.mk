@@ -1,41 +1,32 @@
-# Tool commands of the release 1.1 ECO: gatesyn synthesizes the patched RTL, laypnr patches release 1.0's
-# routed database, and eqcheck proves the new synthesis against the patched RTL
+# Tool commands of a functional ECO on the routed database: gatesyn synthesizes the changed RTL, laypnr patches
+# the database, and eqcheck proves the new synthesis against the RTL. None of it is part of the default build.
+# Name the changed registers in ECO_CHANGED, for example make eco-layout ECO_CHANGED='u_rescale.saturated*'.
 
 ECO_BUILD := build/eco
-ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCH := eco/release-1.1.patch
 ECO_START := build/flow
-ECO_CHANGED := u_rescale.saturated*
+ECO_CHANGED ?=
 ECO_SYNTH := $(ECO_BUILD)/synthesis
 export ECO_BUILD
 
-.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
+.PHONY: eco-synth eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
   eco-netlist-ci eco-netlist-bad
-eco-sources: $(ECO_SOURCES)/design.json
 eco-synth: $(ECO_SYNTH)/evd.v $(ECO_BUILD)/eco_synthesis.v
 eco-netlist: $(ECO_BUILD)/netlist_patch.tcl
 eco-layout: $(ECO_BUILD)/patch.odb
 
-# The patched copy of the sources, made again when the patch or a release 1.0 source changes
-$(ECO_BUILD)/sources.inputs: FORCE
+# Synthesis of the changed RTL with the flow's script and settings
+$(ECO_BUILD)/synthesis.inputs: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@$(STAMP) $@ $(ECO_PATCH) eco/sources.py design.json $(sort $(shell find rtl tb model tests/cases -type f))
-
-$(ECO_SOURCES)/design.json: $(ECO_BUILD)/sources.inputs
-	python3 eco/sources.py --patch $(ECO_PATCH) --out $(ECO_SOURCES)
-
-# Synthesis of the patched RTL with release 1.0's script and settings
-$(ECO_BUILD)/synthesis.inputs: $(ECO_SOURCES)/design.json FORCE
-	@$(STAMP) $@ @$(ECO_SOURCES)/files.f $(SYNTH_SCRIPT) $(FLOW_COMMON)
+	@$(STAMP) $@ @$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_COMMON)
 
 $(ECO_SYNTH)/evd.v: $(ECO_BUILD)/synthesis.inputs
 	@echo "FLOW stage eco synthesis"
 	@mkdir -p $(ECO_SYNTH) $(ECO_BUILD)/logs
-	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES=$(ECO_SOURCES)/files.f gatesyn $(SYNTH_SCRIPT) 2>&1 | \
+	SYNTH_DIR=$(ECO_SYNTH) gatesyn $(SYNTH_SCRIPT) 2>&1 | \
 	  tee $(ECO_BUILD)/logs/synthesis.log | awk '/FLOW-04[02]|ERROR/ { print; fflush() }'
 
-# The release 1.1 netlist for sign-off: release 1.0's synthesized netlist with the same patch, so that every
-# register that the change leaves alone keeps release 1.0's logic, as it does in the layout
+# The netlist for sign-off: the start's synthesized netlist with the same patch, so that every register that the
+# change leaves alone keeps the start's logic, as it does in the layout
 $(ECO_BUILD)/netlist_synthesis.inputs: $(ECO_SYNTH)/evd.v FORCE
 	@$(STAMP) $@ $(ECO_SYNTH)/evd.v $(ECO_START)/synth/evd.v eco/patch_netlist.py eco/synthesis_patch.tcl tools/eco.mk
 
@@ -50,7 +41,7 @@ $(ECO_BUILD)/eco_synthesis.v: $(ECO_BUILD)/netlist_synthesis.inputs
 	  awk '/^FLOW|ERROR/ { print; fflush() }'
 
 # The functional patch: the changed registers' fan-in cones from the new synthesis, on the start netlist
-ECO_NETLIST_ARGS = --hold scan_en=0 --change '$(ECO_CHANGED)' \
+ECO_NETLIST_ARGS = --hold scan_en=0 --change '$(or $(ECO_CHANGED),$(error name the changed registers in ECO_CHANGED))' \
   $(addprefix --lib ,$(EQCHECK_LIBS))
 
 $(ECO_BUILD)/netlist.inputs: $(ECO_SYNTH)/evd.v FORCE
@@ -72,7 +63,7 @@ $(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
 	  FLOW_BUILD=$(ECO_BUILD) laypnr -exit eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/patch.log | \
 	  awk '/^FLOW|ERROR/ { print; fflush() }'
 
-# In CI, which has no routed start, the patch is computed on the stitched release 1.0 netlist instead
+# Without a routed start, the patch is computed on the stitched netlist instead
 eco-netlist-ci: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
 	python3 eco/patch_netlist.py --old $(FLOW_BUILD)/stitch.v --new $(ECO_SYNTH)/evd.v --placement $(FLOW_BUILD)/stitch.def \
 	  $(ECO_NETLIST_ARGS) --tcl $(ECO_BUILD)/ci_patch.tcl --report $(ECO_BUILD)/ci_patch.json
@@ -89,14 +80,14 @@ eco-netlist-bad: $(ECO_SYNTH)/evd.v $(FLOW_BUILD)/stitch.odb
 	  { echo "FLOW the netlist patch failed, but not on the change list"; exit 1; }
 	@echo "FLOW the netlist patch refused a change list that names no register, as it must"
 
-# Equivalence: the new synthesis against the patched RTL, the sign-off netlist against the new synthesis, and
+# Equivalence: the new synthesis against the changed RTL, the sign-off netlist against the new synthesis, and
 # the patched layout's netlist against the sign-off netlist
 eco-equivalence: eco-equivalence-synth eco-equivalence-netlist eco-equivalence-layout
 
 eco-equivalence-synth: $(ECO_SYNTH)/evd.v
 	@echo "FLOW equivalence of the eco synthesis with the patched RTL"
 	python3 tools/eqcheck_run.py --netlist $(ECO_SYNTH)/evd.v --synth $(ECO_SYNTH) \
-	  --work $(ECO_BUILD)/eqcheck_synthesis --rtl-files $(ECO_SOURCES)/files.f --threads $(FLOW_THREADS) --wall 900 \
+	  --work $(ECO_BUILD)/eqcheck_synthesis --rtl-files $(RTL_FILES) --threads $(FLOW_THREADS) --wall 900 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
 
 eco-equivalence-netlist: $(ECO_BUILD)/eco_synthesis.v
@@ -105,7 +96,7 @@ eco-equivalence-netlist: $(ECO_BUILD)/eco_synthesis.v
 	  --drop-output scan_out --work $(ECO_BUILD)/eqcheck_netlist --threads $(FLOW_THREADS) --wall 1800 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
 
-# The copies of release 1.0's clone stage are folded into their originals first, after the structural check that
+# The copies of the clone stage are folded into their originals first, after the structural check that
 # each takes D, CLK and SE from its original's nets; the scan outputs, which the synthesis ties off, are left out
 eco-equivalence-layout: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/eco_synthesis.v
 	@echo "FLOW equivalence of the patched netlist with the sign-off netlist"
