@@ -248,8 +248,11 @@ Registers
      - RO
      - 0
      - solutions whose saturation flag is set, counted as they are written
-       to the output buffer, stops at 0xFFFF. The flag is set only by the
-       saturation points that the specification lists (saturation flag).
+       to the output buffer, stops at 0xFFFF. The flag is set exactly when
+       one of the saturation points that the specification lists
+       (saturation flag) rounds a value of the solution's matrix, half to
+       even, to outside its format. A value that rounds to the largest or
+       smallest code of its format is not counted.
    * - 0x05
      - ``SOLVED_COUNT``
      - RO

@@ -239,33 +239,28 @@ Saturation flag
 
 Each solution carries a saturation flag, and ``SAT_COUNT`` counts the
 solutions whose flag is set. The flag is set when one of the saturation
-points below gives a value of the solution's matrix in any of its
-iterations that needs the flag. In the rescale unit (``column.*`` and
-``vector.v``) that is a value that saturates, because the value rounded
-there lies outside its format. In the array it is a value that lies at
-an end of its format, its largest or its smallest code. Every saturated
-value lies there, and a value that rounds exactly to an end is counted as
-well.
+points below saturates a value of the solution's matrix in any of its
+iterations. A point saturates a value when the value, rounded half to
+even as the point rounds it, lies outside the point's format, so that the
+point's clamp selects the largest or the smallest code. A value that
+rounds exactly to an end of its format lies inside the format and does
+not set the flag.
 
-The array tests each value in the register that holds it, in the cycle
-after the value was formed, because the product and sum that form it end
-the cycle (design review, row 30). Each test takes the valid bit and the
-slot of the cycle that formed the value, both registered with it and both
-cleared by a core reset, so a test never reads a value that no row wrote.
-The registers tested are the 32-bit K that a boundary sends east, the q
-that it sends east in the Q pass, the boundary's new u' before it is
-stored, an internal cell's first result of a row (v' or r) and the x' that
-it sends south. A stored u' of an internal cell is tested as the operand
-that a later row or pass of the same slot reads back, after the select
-that gives zero to the first row of an A pass, so a value left in the
-store by an earlier matrix is never tested. Every stored u' is read back
-within its iteration: rows 1 to 3 read what rows 0 to 2 wrote, and the Q
-and R passes read what row 3 wrote.
+Note that the upper bits of the unrounded value do not decide this. In a
+Q1.15 format an unrounded 32767.5 LSB rounds to 32768 and saturates,
+while -32768.5 LSB rounds to -32768 (the even neighbour) and does not.
+32767.2 rounds to 32767 and -32768.7 rounds to -32769, which saturates.
 
-Counting the ends of the formats is conservative. It counts a value that
-rounds exactly to an end: a covariance input can give v' = 0x7FFF without
-saturating (design review, row 34), and an element of B_k+1 at exactly
--1 (0x8000) passes row 0 of the next A pass unchanged and counts as v'.
+Every point registers the select of its own clamp in the cycle in which
+it registers the value that the clamp gives, with the valid bit and the
+slot of the cycle that formed the value (design review, row 34). The
+valid bit and the select are cleared by a core reset, so a point never
+reports a value that no row formed. The boundary registers the select of
+K with the K that it sends east in the A pass and that of q with the q
+that it sends east in the Q pass, and tests its new u' in the stage that
+holds it before it is stored. An internal cell registers the select of
+its first result of a row (v' in the A pass, r in the Q pass), of the x'
+that it sends south, and of each u' that it writes to a slot's store.
 
 .. list-table::
    :header-rows: 1
