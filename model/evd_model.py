@@ -38,11 +38,6 @@ def saturate(value, bits=16):
     return value, False
 
 
-def at_end(value, bits=16):
-    """True for the largest or the smallest code of a signed format."""
-    return value == (1 << (bits - 1)) - 1 or value == -(1 << (bits - 1))
-
-
 def sat16(value):
     return saturate(value, 16)[0]
 
@@ -167,9 +162,9 @@ class Boundary:
         p = round_shift(v * weight_mantissa, 15 + weight_exponent)
         k = (round_shift(v * self.recip[0], 15), self.recip[1])
 
-        u_new = saturate(round_shift((u_old << (22 + weight_exponent)) + square * weight_mantissa,
-                                     22 + weight_exponent), U_BITS)[0]
-        note(stats, "boundary.u", at_end(u_new, U_BITS))
+        u_new, u_hit = saturate(round_shift((u_old << (22 + weight_exponent)) + square * weight_mantissa,
+                                            22 + weight_exponent), U_BITS)
+        note(stats, "boundary.u", u_hit)
 
         if u_old > 0 and weight_mantissa > 0 and u_new > 0:
             old_mantissa, old_shift = normalize(u_old)
@@ -215,10 +210,10 @@ def k_operand(k):
 
 def internal_update(u, v, p, k, stats=None):
     """One internal cell, u in Q1.23: returns (u', v')."""
-    v_new = sat16(round_shift((v << 23) - k_operand(k)[0] * u, 23))
-    u_new = saturate(round_shift((u << 7) + p * v, 7), U_BITS)[0]
-    note(stats, "internal.v", at_end(v_new))
-    note(stats, "internal.u", at_end(u_new, U_BITS))
+    v_new, v_hit = saturate(round_shift((v << 23) - k_operand(k)[0] * u, 23))
+    u_new, u_hit = saturate(round_shift((u << 7) + p * v, 7), U_BITS)
+    note(stats, "internal.v", v_hit)
+    note(stats, "internal.u", u_hit)
     return u_new, v_new
 
 
@@ -231,9 +226,8 @@ POINTS = ("boundary.k", "boundary.u", "boundary.q", "internal.v", "internal.u", 
 class Stats:
     """Saturation points hit while solving one matrix, as (iteration, point) pairs.
 
-    A point of the array counts a value at an end of its format, whether it was
-    saturated or rounded exactly to that end. A point of the rescale unit counts
-    a value that saturated.
+    A point counts a value whose rounding lies outside its format, so that the
+    clamp selected an end of the format.
     """
 
     def __init__(self):
@@ -269,7 +263,7 @@ def a_pass(rows, stats=None):
 
             # Boundary 3 has no internal cell to take k
             if m < 3:
-                note(stats, "boundary.k", at_end(k_operand(k)[0], 32))
+                note(stats, "boundary.k", k_operand(k)[1])
             for j in range(m + 1, 4):
                 u[m][j], v[j] = internal_update(u[m][j], v[j], p, k, stats)
             weight = out_weight
@@ -309,13 +303,13 @@ def q_pass(rows, u, f, fq, stats=None):
         x = list(row)
         q = [0] * 4
         for m in range(4):
-            q[m] = scale(x[m], fq[m], 24)[0]
-            note(stats, "boundary.q", at_end(q[m]))
+            q[m], q_hit = scale(x[m], fq[m], 24)
+            note(stats, "boundary.q", q_hit)
             for j in range(m + 1, 4):
-                r = scale(u[m][j], f[m], 23)[0]
-                x[j] = sat16(round_shift((x[j] << 15) - 2 * q[m] * r, 15))
-                note(stats, "internal.r", at_end(r))
-                note(stats, "internal.x", at_end(x[j]))
+                r, r_hit = scale(u[m][j], f[m], 23)
+                x[j], x_hit = saturate(round_shift((x[j] << 15) - 2 * q[m] * r, 15))
+                note(stats, "internal.r", r_hit)
+                note(stats, "internal.x", x_hit)
         q_rows.append(q)
     return q_rows
 

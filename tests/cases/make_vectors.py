@@ -262,7 +262,7 @@ def saturation_cases():
             if points != sorted(entry["points"][str(count)]):
                 sys.exit("saturation case '%s' at %d iterations hits %s, the case file says %s"
                          % (entry["name"], count, points, entry["points"][str(count)]))
-        first = min(iteration for iteration, _ in stats.hits)
+        first = min((iteration for iteration, _ in stats.hits), default=None)
         if first != entry["first_iteration"]:
             sys.exit("saturation case '%s' first saturates in iteration %d, the case file says %d"
                      % (entry["name"], first, entry["first_iteration"]))
