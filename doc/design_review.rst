@@ -10,7 +10,10 @@ it. Rows 12 to 14 came from a second reading of the plan, rows 15 to
 saturation flag of release 1.1, and rows 31 to 34 from a review of its
 test at the ends of the formats, each by a reviewer who had only the
 requirements and the changed specification. Row 30 came from the trial of
-the ECO. A run named in
+the ECO. Rows 35 to 41 came from a review of the exact saturation count of
+release 2.0, by a reviewer who had only the requirements and the changed
+sections, and rows 42 to 46 from a review of the release 2.0 plan (spare
+cells, decoupling capacitance and the exact count). A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
 is not yet answered by the design and stands in ``signoff/pending``.
@@ -300,7 +303,9 @@ is not yet answered by the design and stands in ``signoff/pending``.
        register that holds it in the next cycle. This counts every
        saturation, and also a value that rounds exactly to an end. The
        rescale unit keeps the exact test. The same trial then kept setup
-       at +6.1 ps by the flow's extraction.
+       at +6.1 ps by the flow's extraction. Closed in release 2.0, which
+       is a full layout: each point registers its own clamp select, and
+       the extra flop on the select net is timed with the rest.
      - bench ``saturation``, bit-exact with the model; sign-off ``slack``
    * - 31
      - A test in the cycle after a value was formed has no stated slot or
@@ -338,5 +343,116 @@ is not yet answered by the design and stands in ``signoff/pending``.
        The exact test would need the clamp select as one net, which the
        release 1.0 netlist does not hold (row 30), and the input lies
        within one code of a saturation that row 23 shows covariance inputs
-       can reach.
-     - specification (saturation flag)
+       can reach. Closed in release 2.0: the count is exact, and this
+       input raises no flag.
+     - bench ``saturation`` (the input is one of its cases, with no flag)
+   * - 35
+     - Last iteration, ``vector.v``: read as 32 accumulation reads in one
+       32-cycle span for both slots of a group, the last element of slot 1
+       is read at phase 15 and the read-out starts at phase 16, so the flag
+       would be sampled before that element is rounded.
+     - high
+     - The text did not give the order. Each slot accumulates in its own
+       window (slot 1 in window 0), elements are written five cycles after
+       their reads, and slot 1 is read out in phases 24 to 31, so its last
+       element is written at phase 20 and the flag sampled at phase 32.
+       Stated in the specification (saturation flag).
+     - bench ``saturation`` and ``directed`` (``vector.v`` case in the last
+       iteration), bit-exact
+   * - 36
+     - Retiring slot: with "the first free read-out window", slot 1's read-
+       out could slip a frame, and the new matrix's flags and R pass would
+       then reach the old solution.
+     - high
+     - A read-out window serves both slots of its group, so a read-out
+       never waits. "First free" is replaced by the group's first read-out
+       window.
+     - bench ``saturation`` (back-to-back groups), ``backpressure``
+   * - 37
+     - The Q-pass factor's t (u f^2) exceeds 0x7FFFFF for most u, so
+       "Q1.23" with the general rule would clamp it, and that clamp was
+       neither a point nor a listed limit.
+     - medium
+     - t is an unsigned 24-bit value in units of 2^-23, never clamped, and
+       is listed among the limits that are not points.
+     - model = RTL in every bit-exact run
+   * - 38
+     - Flag cleared "when the read-out ends" but counted at the output
+       buffer write: read literally, the counter samples a cleared flag;
+       the beat that counts was not named.
+     - medium
+     - The read-out samples the flag with the last V row, passes it with
+       the words and clears it in that cycle. The counters increment with
+       the fifth beat's write.
+     - bench ``saturation`` (``SAT_COUNT`` over the ring)
+   * - 39
+     - Which reset clears ``SAT_COUNT`` was not stated, nor what a core
+       reset does to solutions waiting in the output buffer.
+     - medium
+     - The core reset clears the counters and discards the output buffer; a
+       ring reset alone keeps them.
+     - bench ``core_reset``, ``ring_reset``, ``saturation`` (core reset
+       case)
+   * - 40
+     - Boundary 3 sends no q east, so where its q select is registered was
+       not stated.
+     - low
+     - It is registered with the q that boundary 3 passes to the Q buffer.
+     - bench ``saturation`` (``boundary.q`` cases)
+   * - 41
+     - "Nothing reads" the off-diagonal elements of the last B_k+1 is
+       wrong: the read-out reads those rows.
+     - low
+     - Reworded to "nothing uses".
+     - specification text
+   * - 42
+     - Decap stripped: the ECO stage and the ECO script start with
+       remove_fillers, which removes every unlocked decap cell (the same
+       class as fillers), and refill with plain fillers, so the GDS would
+       hold none. Kept in the functional netlists instead, decap breaks the
+       scan and reset simulations, whose cell models have none, and decap
+       on every free site leaves the ECO stage's hold repair at the SRAM
+       inputs no room.
+     - high
+     - Decap cells are placed before detailed routing and locked, fillers
+       are removed by name only, the functional netlists leave decap out as
+       they leave fillers and taps, the power netlist keeps it, and a share
+       of free sites is left for repair.
+     - layout check (decap cells in the GDS = decap cells placed by the
+       route stage)
+   * - 43
+     - Spare flops with scan enable and scan in tied: the stitch either
+       reconnects only scan in, and the scan check fails on that chain, or
+       leaves the spares out of the chains, so a metal-only change must
+       stitch them with hold buffers it cannot place.
+     - high
+     - Spare flops go in before the stitch with only D tied, scan enable on
+       ``scan_en`` and clock on the tree, so the stitch, its hold buffers
+       and the chain table include them.
+     - scan check (every chain, spares included), layout check
+   * - 44
+     - Clock leaves built at the fanout limit of 32: a metal-only change
+       that adds one sink breaks the limit, and a new leaf buffer breaks
+       the base layers.
+     - high
+     - Leaves are built with clusters below the limit, and the layout check
+       requires a free pin on every leaf.
+     - layout check (largest leaf fanout), sign-off ``electrical``
+   * - 45
+     - The exact count taken from the unrounded value's upper bits is wrong
+       by half an LSB at both ends (32767.5 saturates, -32768.5 does not),
+       and a bench of 32767.2 and 32768.0 cannot see it.
+     - high
+     - Each point registers its clamp select; the bench drives edge values
+       of +0.2, +0.5 and +0.7 LSB above the top and -0.3, -0.5 and -0.7 LSB
+       below the bottom wherever an input reaches them.
+     - bench ``saturation`` (edge cases)
+   * - 46
+     - DRC seeds run during closure check a GDS that is then replaced, and
+       the draw depends on the GDS, so nothing drawn before the final
+       layout counts.
+     - medium
+     - Seeds are run only on a copy of the final sign-off run's GDS and
+       DEF, named by hash, and the release record shows that the clean
+       clone's GDS and DEF equal that copy.
+     - DRC coverage record of release 2.0

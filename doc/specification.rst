@@ -177,7 +177,8 @@ min(round(y0 (3 2^15 - t) / 2^16), 0x8000), and f = y 2^(s/2 + 1). u = 0
 gives f = 0.
 
 Q-pass factor, in the rescale unit, five stages behind f. For f = (y, e),
-t = round(u y^2 2^(2e) / 2^30) is u f^2 in Q1.23, and g = (round(y (2^24 -
+t = round(u y^2 2^(2e) / 2^30) is u f^2 as an unsigned 24-bit value in
+units of 2^-23, never clamped, and g = (round(y (2^24 -
 t) / 2^15), e). f = 0
 gives g = 0. The mantissa of g needs no saturation, since u f^2 lies
 within 2^-12 of 1 and m lies in [0x400000, 0x800000].
@@ -257,7 +258,8 @@ slot of the cycle that formed the value (design review, row 34). The
 valid bit and the select are cleared by a core reset, so a point never
 reports a value that no row formed. The boundary registers the select of
 K with the K that it sends east in the A pass and that of q with the q
-that it sends east in the Q pass, and tests its new u' in the stage that
+that it passes on in the Q pass (east, or from boundary 3 to the Q
+buffer), and tests its new u' in the stage that
 holds it before it is stored. An internal cell registers the select of
 its first result of a row (v' in the A pass, r in the Q pass), of the x'
 that it sends south, and of each u' that it writes to a slot's store.
@@ -314,7 +316,7 @@ that it sends south, and of each u' that it writes to a slot's store.
        copies Q and rounds nothing)
 
 Every listed value counts in every iteration, the last included, even
-where nothing reads it later (the off-diagonal elements of the last
+where nothing uses it later (the off-diagonal elements of the last
 B_k+1, for example). An internal cell's multiplier also runs in the second
 cycle of each R-pass row, and that product is dropped, so it is no point.
 The R-pass row sum is exact in 42 bits (at most 2^40 units) and has no
@@ -328,6 +330,8 @@ These limits are not saturation points and never set the flag:
   unit-trace input, whose lambda is 1, and at 0x8000 below -1, and an
   eigenvector element at 0x7FFF from 1 (0x4000 in Q2.14) up and at 0x8000
   below -1.
+- The Q-pass factor's t and the mantissa of g, which their formats hold
+  without a clamp.
 - The clamps of the tables, which bound the Newton steps' approximations:
   the mantissa of 1/u and of f at 0x8000. The mantissa of g is never
   clamped (Q-pass factor, above).
@@ -340,15 +344,33 @@ slot and join the solution flag at the slot's admission point (phase 94,
 95, 46 or 47), where the slot's matrix has run its last array pass of the
 iteration. The rescale unit's saturations (``column.*`` and ``vector.v``)
 join the flag of the matrix whose row or element they round at once. A
-solution's flag is complete before its read-out, and it is cleared when
-the read-out ends. A matrix admitted into a slot whose previous solution
+solution's flag is complete before its read-out. The read-out samples it
+with the solution's last V row, passes it with the solution's words to the
+output buffer, and clears the slot's flag in the same cycle. A matrix admitted into a slot whose previous solution
 has not yet been read out adds nothing to that solution's flag: its first
 array saturations are held until the next admission point of the slot,
 after the read-out, and its first R pass and eigenvector accumulation
 come after the read-out too. A core reset clears every flag.
 
-``SAT_COUNT`` is incremented when a flagged solution is written to the
-output buffer, in the same cycle as ``SOLVED_COUNT``, and stops at 0xFFFF.
+Read-out and accumulation follow a fixed order, so the flag is complete
+with cycles to spare. Slot 0 accumulates its eigenvectors in window 5 and
+slot 1 in window 0 of the next frame, one element a cycle, and each
+element is written five cycles after its reads. The read-out window of
+group 0 is window 1, with slot 0 in phases 16 to 23 and slot 1 in phases
+24 to 31, four R rows and then four V rows each. Group 1 works the same
+way, with slot 2 in window 2, slot 3 in window 3 and the read-out in
+window 4 (slot 2 in phases 64 to 71, slot 3 in 72 to 79). A read-out
+window serves both slots of its group, so a solution is always read out
+in the frame after its last R pass and never waits for a window. The
+last element is written at phase 20 (slot 1) or 68 (slot 3) at the
+latest, and the flag is sampled at phase 32 or 80.
+
+``SAT_COUNT`` is incremented when a flagged solution's fifth beat (the
+last column of V) is written to the output buffer, in the same cycle as
+``SOLVED_COUNT``, and stops at 0xFFFF. Both counters are cleared by the
+core reset (``rst_n``) and kept by a ring reset alone. A core reset also
+discards the solutions in the output buffer, so the count restarts with
+the stream.
 Both counters therefore run ahead of the output stream by the solutions
 that wait in the output buffer. Once the engine is idle and the output
 buffer empty, ``SAT_COUNT`` equals the number of flagged solutions since
@@ -489,7 +511,7 @@ the scheduler admits the next matrix into a free slot when the input
 buffer holds one and the output buffer has a solution's words free. It
 samples the iteration count then and reserves the next output entry, whose
 number travels with the slot. A solution is read out of the R and V buffers
-in the first free read-out window after its last eigenvector accumulation,
+in its group's first read-out window after its last eigenvector accumulation,
 formatted and written into its reserved entry. The output drains in entry
 order, which is acceptance order.
 
