@@ -235,8 +235,12 @@ module evd_boundary_cell
   end
 
   // Saturate q
+  logic q_clamp_1;
+
+  assign q_clamp_1 = !(q_rounded_1[32:15] == '0 || q_rounded_1[32:15] == '1);
+
   always_comb begin
-    if (q_rounded_1[32:15] == '0 || q_rounded_1[32:15] == '1) begin
+    if (!q_clamp_1) begin
       q_1 = q_rounded_1[15:0];
     end else if (q_rounded_1[32]) begin
       q_1 = 16'sh8000;
@@ -248,11 +252,13 @@ module evd_boundary_cell
   // Scale k by its exponent and saturate the product to 32 bits
   logic signed [47:0] k_wide_1;
   logic signed [31:0] k_1;
+  logic               k_clamp_1;
 
   assign k_wide_1 = 48'(k_rounded_1) <<< k_exponent_q;
+  assign k_clamp_1 = !(k_wide_1[47:31] == '0 || k_wide_1[47:31] == '1);
 
   always_comb begin
-    if (k_wide_1[47:31] == '0 || k_wide_1[47:31] == '1) begin
+    if (!k_clamp_1) begin
       k_1 = k_wide_1[31:0];
     end else if (k_wide_1[47]) begin
       k_1 = 32'sh8000_0000;
@@ -261,21 +267,23 @@ module evd_boundary_cell
     end
   end
 
-  // Flag a k or q at an end of its format. Each is tested in the register that sends it east, in the
-  // row's second cycle, since the product that forms it ends the first. The last boundary sends no k,
-  // so its k is not a saturation point.
+  // Flag a saturated k or q from its clamp select, registered with the value that it sends east (design
+  // review, row 34). The last boundary sends no k, so its k is not a saturation point.
+  logic east_clamp;
 
-  logic k_at_end;
-  logic q_at_end;
-
-  assign k_at_end = ROW < 3 && (east_k == 32'sh7fff_ffff || east_k == 32'sh8000_0000);
-  assign q_at_end = east_rotation[16:1] == 16'sh7fff || east_rotation[16:1] == 16'sh8000;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_clamp <= 1'b0;
+    end else if (north_valid) begin
+      east_clamp <= (pass_now == PASS_A && ROW < 3 && k_clamp_1) || (pass_now == PASS_Q && q_clamp_1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       saturation_valid <= 1'b0;
     end else begin
-      saturation_valid <= east_valid && ((pass_now == PASS_A && k_at_end) || (pass_now == PASS_Q && q_at_end));
+      saturation_valid <= east_valid && east_clamp;
     end
   end
 
@@ -548,12 +556,13 @@ module evd_boundary_cell
 
   assign recip_write = valid_4;
 
-  // Flag a u' at the end of its format. Its slot is that of the 1/u write.
+  // Flag a saturated u'. Stage 3 holds it rounded and not yet clamped, so its bits above Q1.23 are the
+  // clamp select. Its slot is that of the 1/u write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       u_saturation_valid <= 1'b0;
     end else begin
-      u_saturation_valid <= valid_3 && saturated(u_3) == 23'h7fffff;
+      u_saturation_valid <= valid_3 && u_3[25:23] != '0;
     end
   end
 

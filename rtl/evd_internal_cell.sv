@@ -184,6 +184,8 @@ module evd_internal_cell
   logic               row_valid;
   logic signed [15:0] held_data;
   logic signed [15:0] first_result_q;
+  logic               down_valid;
+  logic signed [15:0] down_data;
   logic signed [31:0] multiplicand;
   logic signed [U_BITS-1:0] multiplier;
   logic signed [56:0] addend;
@@ -266,8 +268,14 @@ module evd_internal_cell
   end
 
   // Saturate
+  logic clamp;
+  logic u_clamp;
+
+  assign clamp = !(rounded[33:15] == '0 || rounded[33:15] == '1);
+  assign u_clamp = !(u_rounded[41:23] == '0 || u_rounded[41:23] == '1);
+
   always_comb begin
-    if (rounded[33:15] == '0 || rounded[33:15] == '1) begin
+    if (!clamp) begin
       result = rounded[15:0];
     end else if (rounded[33]) begin
       result = 16'sh8000;
@@ -277,7 +285,7 @@ module evd_internal_cell
   end
 
   always_comb begin
-    if (u_rounded[41:23] == '0 || u_rounded[41:23] == '1) begin
+    if (!u_clamp) begin
       u_result = u_rounded[23:0];
     end else if (u_rounded[41]) begin
       u_result = 24'sh800000;
@@ -286,18 +294,28 @@ module evd_internal_cell
     end
   end
 
-  // Flag a v', u', r or x' at an end of its format. Each is tested where it is registered, since the
-  // sum that forms it ends the cycle. v' or r sits in first_result_q and x' in down_data in the cycle
-  // after the row's second cycle, and every stored u' is read back into u_read_q by a later row or
-  // pass of its slot.
-
-  function automatic logic at_end_16(input logic [15:0] value);
-    return value == 16'h7fff || value == 16'h8000;
-  endfunction
-
+  // Flag a saturated v', r, x' or u' from its clamp select, registered with the value (design review,
+  // row 34). v' or r is held in first_result_q and x' in down_data, and both are reported in the cycle
+  // after the row's second cycle. A u' is reported in the cycle after it is written to its slot.
+  logic       result_clamp_q;
+  logic       x_clamp_q;
   logic       result_written_q;
   logic       x_written_q;
   logic [1:0] result_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_clamp_q <= 1'b0;
+      x_clamp_q <= 1'b0;
+    end else begin
+      if (row_valid && !first_r_q) begin
+        result_clamp_q <= clamp;
+      end
+      if (held_valid && second_q_q) begin
+        x_clamp_q <= clamp;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,8 +326,8 @@ module evd_internal_cell
     end else begin
       result_written_q <= held_valid && (second_a_q || second_q_q);
       x_written_q <= held_valid && second_q_q;
-      saturation_valid <= result_written_q && (at_end_16(first_result_q) || (x_written_q && at_end_16(down_data)));
-      u_saturation_valid <= row_valid && (u_read_q == 24'h7fffff || u_read_q == 24'h800000);
+      saturation_valid <= result_written_q && (result_clamp_q || (x_written_q && x_clamp_q));
+      u_saturation_valid <= u_write && u_clamp;
     end
   end
 
@@ -348,9 +366,6 @@ module evd_internal_cell
   assign sum_slot = slot_now;
 
   // Send v', x' or q south
-
-  logic               down_valid;
-  logic signed [15:0] down_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
