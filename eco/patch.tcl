@@ -84,7 +84,10 @@ proc cell_places {} {
   return $places
 }
 
-remove_fillers
+# Remove the fillers by name. The decap cells are of the same class, and stay.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
 set before [net_pins]
 set places [cell_places]
 global_route -start_incremental
@@ -459,7 +462,7 @@ global_connect
 flow_check_supplies
 
 flow_save patch
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/patch.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/patch.v
 write_sdc $build/patch.sdc
 
 # Count what the router left

@@ -21,7 +21,8 @@ set block [ord::get_db_block]
 # Build both trees. The macros' clock pins sit behind their own clock gates, so they join the register tree.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root BUFx24_ASAP7_75t_L
-set clock_cluster 32
+# Leave a free pin on every leaf, so that a metal-only change can add a sink without a new buffer
+set clock_cluster $clock_leaf_sinks
 set clock_max_skew 40
 set tree_options {}
 if {[info exists ::env(FLOW_CTS_HOOK)]} { source $::env(FLOW_CTS_HOOK) }
@@ -136,5 +137,19 @@ foreach net [$block getNets] {
 }
 if {$crowded} { flow_fail "$crowded nets over a fanout of $max_fanout" }
 puts "FLOW every net within a fanout of $max_fanout"
+
+# Keep a free pin on every net that drives clock pins
+set largest 0
+foreach net [$block getNets] {
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr clock_pins }
+  }
+  if {$clock_pins == 0} continue
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > $largest} { set largest $loads }
+  if {$loads >= $max_fanout} { flow_fail "clock net [$net getName] drives $loads pins and has no free pin" }
+}
+puts "FLOW largest clock leaf drives $largest pins, below the fanout limit of $max_fanout"
 
 flow_save cts

@@ -52,7 +52,10 @@ proc cell_places {} {
   return $places
 }
 
-remove_fillers
+# Remove the fillers by name. The decap cells are of the same class, and stay.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
 set before [net_pins]
 set places [cell_places]
 
@@ -109,7 +112,7 @@ global_connect
 flow_check_supplies
 
 flow_save eco
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/eco.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/eco.v
 write_sdc $build/eco.sdc
 
 # Count what the router left

@@ -55,7 +55,7 @@ puts [format "FLOW final: %d cells, %.1f um2, utilization %.1f%%, %.1f%% SLVT" \
   $cells $cell_area [expr {100 * $utilization}] [expr {100.0 * $slvt / $cells}]]
 
 flow_save final
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 write_sdc $build/final.sdc
 
 # Give the cut layers the platform's via resistance in ohms, which the technology LEF leaves out

@@ -20,14 +20,16 @@ MODES = {
 def expected_files():
     """Each file of the hand-off with its contents, corner and mode."""
     files = [
-        ("evd.gds", "routed layout with filler cells; the SRAM macros are empty cells", "all", "all"),
+        ("evd.gds", "routed layout with decap and filler cells; the SRAM macros are empty cells", "all", "all"),
         ("evd.lef", "abstract: outline, signal pins on the west and south edges, supply pins on M9, "
                     "obstructions on M1 to M9", "all", "all"),
-        ("evd.v", "routed netlist without taps and fillers; it is also the scan netlist, "
+        ("evd.v", "routed netlist without taps, decap and fillers; it is also the scan netlist, "
                   "stitched as evd_scan_chains.txt lists", "all", "all"),
-        ("evd_pg.v", "routed netlist with taps and supply connections", "all", "all"),
+        ("evd_pg.v", "routed netlist with taps, decap cells and supply connections", "all", "all"),
         ("evd_scan_chains.txt", "scan chains: ports, clock, length, order and polarity of every flop",
          "all", "shift"),
+        ("evd_spares.txt", "spare cells: instance, cell, kind, place and region of every spare gate, flop "
+                           "and clock gate", "all", "all"),
         ("stage_slack.rst", "worst routed setup slack per pipeline stage (copy of doc/stage_slack.rst)",
          CORNERS["ss"], MODES["func"]),
     ]

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/common.tcl
-flow_load clone
+flow_load spares
 
 set block [ord::get_db_block]
 

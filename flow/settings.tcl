@@ -42,17 +42,36 @@ set clone_fanout 16
 set clone_slack 100
 set clone_late_fanout 6
 
+# Spare cells, one cluster in each tile that holds enough registers
+set spare_tile 18.0
+set spare_min_registers 40
+set spare_gates {INVx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 2
+  OR2x2_ASAP7_75t_L 2 AND4x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 OA22x2_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 MAJx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_clock_gate ICGx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_reach 40.0
+
 # Scan
 set scan_core_chains 16
 set scan_ring_chains 1
 set scan_chain_limit 999
 set scan_sync_pattern *sync*
 
+# Clock tree
+set clock_leaf_sinks 30
+
 # Repair
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4*}
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 0
+
+# Decap, placed before detailed routing
+set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_reach 4.0
+set decap_free_share 0.35
 
 # Routing
 set min_routing_layer M2

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # Write the abstract and both netlists
 write_abstract_lef -bloat_occupied_layers $handoff/evd.lef
-write_verilog -remove_cells {TAPCELL* FILLER*} $handoff/evd.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $handoff/evd.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER*} $handoff/evd_pg.v
 puts "FLOW wrote the abstract and the netlists in $handoff"
 
@@ -148,3 +148,33 @@ dict for {index cells} $table {
 }
 close $handle
 puts "FLOW traced [llength $rows] chains, $traced_flops flops, into $path"
+
+# Write the spare cell table: every cell of a spare cluster with its cell, place and region
+set path $handoff/evd_spares.txt
+set handle [open $path w]
+puts $handle "# EVD spare cells in the layout $final"
+puts $handle "# INSTANCE CELL KIND X_UM Y_UM ORIENT REGION"
+puts $handle "# KIND is gate (inputs tied low, output open), flop (D tied low, clock, scan enable and scan links in"
+puts $handle "# place) or clock_gate (enable tied low, test enable on scan_en, output open). REGION is the unit whose"
+puts $handle "# registers lead the tile, and its tile column and row counted from the south-west corner."
+set spares 0
+foreach inst [lsort -command flow_by_name [$block getInsts]] {
+  set name [$inst getName]
+  if {![regexp {^spare_([a-z]+)_([0-9]+)_([0-9]+)_} $name -> unit column row]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} continue
+  if {[flow_is_scan_flop $inst]} {
+    set kind flop
+  } elseif {[string match ICG* $master]} {
+    set kind clock_gate
+  } else {
+    set kind gate
+  }
+  lassign [$inst getLocation] x y
+  puts $handle [format "%s %s %s %.3f %.3f %s %s_%s_%s" $name $master $kind [flow_um $x] [flow_um $y] \
+    [$inst getOrient] $unit $column $row]
+  incr spares
+}
+close $handle
+if {$spares == 0} { flow_fail "no spare cells in the layout $final" }
+puts "FLOW wrote $spares spare cells into $path"
