@@ -23,6 +23,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root BUFx24_ASAP7_75t_L
 # Leave a free pin on every leaf, so that a metal-only change can add a sink without a new buffer
 set clock_cluster $clock_leaf_sinks
+set max_fanout 32
 set clock_max_skew 40
 set tree_options {}
 if {[info exists ::env(FLOW_CTS_HOOK)]} { source $::env(FLOW_CTS_HOOK) }
@@ -57,6 +58,65 @@ foreach {port root} $roots {
   if {$distance > $root_reach} { flow_fail "the root of $port stands $distance um from its pin" }
 }
 
+# Move sinks off any leaf that the tree builder filled beyond the clustering size to a sibling leaf of the
+# same parent, nearest first, so that every leaf keeps a free pin for a later metal-only change
+proc leaf_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [$driver getInst]
+}
+proc clock_sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+proc spread_leaves {limit} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    set sinks [clock_sinks_of $net]
+    set excess [expr {[llength $sinks] - $limit}]
+    if {$excess <= 0} continue
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set siblings {}
+    foreach iterm [$parent getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst eq $driver || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend siblings [$output getNet]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks [lsort -integer -decreasing -index 0 [lmap iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+    }]]
+    foreach entry [lrange $sinks 0 [expr {$excess - 1}]] {
+      set iterm [lindex $entry 1]
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach sibling $siblings {
+        if {[llength [clock_sinks_of $sibling]] >= $limit} continue
+        lassign [[leaf_driver $sibling] getLocation] sibling_x sibling_y
+        set distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $sibling; set best_distance $distance }
+      }
+      if {$best eq ""} { flow_fail "leaf [$net getName] holds [llength $sinks] sinks and no sibling has room" }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "FLOW moved $moved sinks to sibling leaves"
+}
+spread_leaves $clock_leaf_sinks
+
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1
 flow_read_sdc constraints/evd_func.sdc
@@ -68,6 +128,9 @@ flow_report_timing cts_tree
 if {[info exists ::env(FLOW_REPAIR_HOOK)]} { source $::env(FLOW_REPAIR_HOOK) }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair can move sinks between leaves, so hold every leaf to two pins below the fanout limit once more
+spread_leaves [expr {$max_fanout - 2}]
 detailed_placement
 check_placement
 global_connect
@@ -125,7 +188,6 @@ while {[llength $nets]} {
 puts "FLOW scan_en reaches $sinks pins through $buffers buffers in $levels levels"
 
 # Hold every net, clocks and scan_en included, to the fanout limit
-set max_fanout 32
 set crowded 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -148,7 +210,10 @@ foreach net [$block getNets] {
   if {$clock_pins == 0} continue
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads > $largest} { set largest $loads }
-  if {$loads >= $max_fanout} { flow_fail "clock net [$net getName] drives $loads pins and has no free pin" }
+  if {$loads >= $max_fanout} {
+    foreach iterm [$net getITerms] { puts "FLOW   [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])" }
+    flow_fail "clock net [$net getName] drives $loads pins and has no free pin"
+  }
 }
 puts "FLOW largest clock leaf drives $largest pins, below the fanout limit of $max_fanout"
 

@@ -60,7 +60,7 @@ set scan_chain_limit 999
 set scan_sync_pattern *sync*
 
 # Clock tree
-set clock_leaf_sinks 30
+set clock_leaf_sinks 28
 
 # Repair
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4*}
