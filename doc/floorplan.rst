@@ -171,3 +171,86 @@ SDFH has only an inverted output, so each link between two flops inverts,
 apart from links inside a synchronizer that pass an inverter.
 ``build/flow/scan_chains.rpt`` lists every chain with its clock, length,
 ports and the polarity of each link, and the CI check reads it.
+
+Spare cells
+-----------
+
+The layout carries spare cells so that the next functional change can be
+made in the metal layers alone. They are sized from the change of release
+1.1, the last functional change, which added 998 gates (389 inverters, 140
+AND and 160 OR gates of two to five inputs, 67 NAND and NOR gates, 74
+AND-OR and OR-AND gates) and 80 flops, and needed 11 new clock leaves.
+
+The core is cut into tiles of 18 x 18 um (7 columns by 11 rows), and
+every tile that holds at least 40 registers after global placement gets
+one cluster at the centroid of those registers. Each cluster is named by
+the unit whose registers lead its tile (``spare_<unit>_<column>_<row>``)
+and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count per cluster
+     - connections
+   * - INVx1, BUFx2
+     - 4, 1
+     - inputs tied low, output open, dont_touch
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 2 each
+     - inputs tied low, output open, dont_touch
+   * - AND4x1, OR4x1, AO22x1, OA22x2, AOI22x1, XOR2x1, MAJx2
+     - 1 each
+     - inputs tied low, output open, dont_touch
+   * - SDFHx1 (scan flop)
+     - 2
+     - D tied low; CLK on ``clk`` and on the nearest gated branch of one
+       group (groups alternate by tile), or both on ``ring_clk`` in the
+       ring node; SE on ``scan_en``; SI and QN in a scan chain
+   * - ICGx1 (clock gate)
+     - 1
+     - enable tied low, test enable on ``scan_en``, CLK on the clock,
+       output open
+   * - TIELOx1
+     - 2
+     - each drives about half of the cluster's tied inputs, under 32
+
+The spare flops and clock gates have no dont_touch, because the clock tree
+builder must reach their clock pins. Since they go in before the scan
+stitch, the chains, their hold repair and the chain table include them,
+and a change only has to connect D and QN. Every clock leaf is built with
+at most 28 sinks, and the clock tree stage moves any sink that repair
+adds beyond 30 to a sibling leaf of the same parent, so every leaf has a
+free pin for a new sink below the fanout limit of 32.
+
+The layout of this release holds 62 clusters: 1,240 gates (1.5% of the
+81,352 synthesized cells), 124 flops (1.3% of the 9,244 registers), 62
+clock gates and 124 tie cells, about 190 um2 (figures of the spare stage,
+``build/flow/spares.rpt``). The gates cover release 1.1's count but not
+its mix (it would have needed 389 inverters against 248). The distance
+from any register of a unit to the nearest cluster, measured centre to
+centre in x plus y, is at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - distance (um)
+   * - input buffer
+     - 14.0
+   * - scheduler
+     - 17.9
+   * - boundary cells
+     - 32.4
+   * - internal cells
+     - 18.9
+   * - rescale
+     - 20.6
+   * - output buffer
+     - 17.4
+   * - ring node
+     - 14.8
+
+The spare stage fails if any unit lies farther than 40 um. The hand-off
+carries the table of every spare (``evd_spares.txt``) with its cell, kind,
+place and region.

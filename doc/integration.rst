@@ -351,6 +351,33 @@ reads up to 15 ps more hold slack than the layout tool at one ring output
 (``ring_out_data[8]`` at SS), where the two timers take different
 conditional arcs of an AO32.
 
+Metal-only changes
+------------------
+
+The layout holds spare cells for a change that keeps the base layers
+(doc/floorplan.rst gives the mix and where the clusters stand). The table
+``evd_spares.txt`` lists every spare with its cell, kind, place and
+region. To make a change:
+
+1. Synthesize the changed RTL and find the changed registers' fan-in
+   cones (``eco/patch_netlist.py``).
+2. Map each new gate onto a spare of the same function in the cluster of
+   the region nearest its loads, and each new register onto a spare flop
+   of the right clock (a flop of the ``clk`` column for a free-running
+   register, of a gated branch for a group's state, of ``ring_clk`` for
+   the ring node).
+3. Cut the spare's inputs off its tie net and connect them, and connect
+   its output. A spare flop keeps its clock, scan enable and scan links,
+   so only D and QN change, and the scan chain table stays valid.
+4. Route only the changed nets and check the change with the equivalence
+   chain and a full sign-off run, with a ``[frozen]`` table that keeps
+   the placement and the clock tree.
+
+A new sink can go on any clock leaf, since every leaf drives at most 30
+pins against the fanout limit of 32. A change that needs more of one cell
+type than its region holds must borrow from the next cluster; the distance
+from each unit to its nearest cluster is given in doc/floorplan.rst.
+
 Accuracy
 --------
 

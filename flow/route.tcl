@@ -84,9 +84,18 @@ foreach inst [$block getInsts] {
   dict incr targets $kind
 }
 
-# Collect each row's occupied spans
+# Collect each row's occupied spans, placement blockages included
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spans {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set origin [lindex [$row getOrigin] 1]
+    if {$origin + [[$row getSite] getHeight] > [$box yMin] && $origin < [$box yMax]} {
+      dict lappend spans $origin [list [$box xMin] [$box xMax]]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]

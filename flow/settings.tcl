@@ -69,9 +69,9 @@ set setup_margin 0
 set hold_margin 0
 
 # Decap, placed before detailed routing
-set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
 set decap_reach 4.0
-set decap_free_share 0.35
+set decap_free_share 0.5
 
 # Routing
 set min_routing_layer M2
