@@ -162,9 +162,10 @@ class Boundary:
         p = round_shift(v * weight_mantissa, 15 + weight_exponent)
         k = (round_shift(v * self.recip[0], 15), self.recip[1])
 
-        u_new, u_hit = saturate(round_shift((u_old << (22 + weight_exponent)) + square * weight_mantissa,
-                                            22 + weight_exponent), U_BITS)
+        u_sum = (u_old << (22 + weight_exponent)) + square * weight_mantissa
+        u_new, u_hit = saturate(round_shift(u_sum, 22 + weight_exponent), U_BITS)
         note(stats, "boundary.u", u_hit)
+        keep(stats, "boundary.u", u_sum, 22 + weight_exponent, U_BITS)
 
         if u_old > 0 and weight_mantissa > 0 and u_new > 0:
             old_mantissa, old_shift = normalize(u_old)
@@ -210,10 +211,14 @@ def k_operand(k):
 
 def internal_update(u, v, p, k, stats=None):
     """One internal cell, u in Q1.23: returns (u', v')."""
-    v_new, v_hit = saturate(round_shift((v << 23) - k_operand(k)[0] * u, 23))
-    u_new, u_hit = saturate(round_shift((u << 7) + p * v, 7), U_BITS)
+    v_sum = (v << 23) - k_operand(k)[0] * u
+    u_sum = (u << 7) + p * v
+    v_new, v_hit = saturate(round_shift(v_sum, 23))
+    u_new, u_hit = saturate(round_shift(u_sum, 7), U_BITS)
     note(stats, "internal.v", v_hit)
     note(stats, "internal.u", u_hit)
+    keep(stats, "internal.v", v_sum, 23)
+    keep(stats, "internal.u", u_sum, 7, U_BITS)
     return u_new, v_new
 
 
@@ -227,12 +232,14 @@ class Stats:
     """Saturation points hit while solving one matrix, as (iteration, point) pairs.
 
     A point counts a value whose rounding lies outside its format, so that the
-    clamp selected an end of the format.
+    clamp selected an end of the format. With record set, values also lists every
+    value that a point rounds, before its rounding (see keep).
     """
 
-    def __init__(self):
+    def __init__(self, record=False):
         self.iteration = 0
         self.hits = set()
+        self.values = [] if record else None
 
     @property
     def saturated(self):
@@ -251,6 +258,24 @@ def note(stats, point, hit):
         stats.hits.add((stats.iteration, point))
 
 
+def keep(stats, point, numerator, shift, bits=16):
+    """Record numerator / 2^shift, a point's value in units of its LSB, with the ends of its format."""
+    if stats is not None and stats.values is not None:
+        high = (1 << (bits - 1)) - 1
+        stats.values.append((stats.iteration, point, numerator, shift, -high - 1, high))
+
+
+def keep_k(stats, product, exponent):
+    """Record K where it rounds, as v y / 2^15 in units of 2^exponent.
+
+    K = round(v y / 2^15) 2^e saturates exactly when the rounded mantissa lies
+    outside [-2^(31 - e), 2^(31 - e) - 1], so those are the ends that count.
+    """
+    if stats is not None and stats.values is not None:
+        stats.values.append((stats.iteration, "boundary.k", product, 15,
+                             -((1 << 31) >> exponent), ((1 << 31) - 1) >> exponent))
+
+
 def a_pass(rows, stats=None):
     """Build U = D R from the rows of A; returns U as a 4x4 upper triangle."""
     boundaries = [Boundary() for _ in range(4)]
@@ -259,11 +284,13 @@ def a_pass(rows, stats=None):
         v = list(row)
         weight = (WEIGHT_ONE, 0)
         for m in range(4):
+            recip = boundaries[m].recip
             p, k, out_weight = boundaries[m].update(v[m], weight, stats)
 
             # Boundary 3 has no internal cell to take k
             if m < 3:
                 note(stats, "boundary.k", k_operand(k)[1])
+                keep_k(stats, v[m] * recip[0], k[1])
             for j in range(m + 1, 4):
                 u[m][j], v[j] = internal_update(u[m][j], v[j], p, k, stats)
             weight = out_weight
@@ -305,11 +332,15 @@ def q_pass(rows, u, f, fq, stats=None):
         for m in range(4):
             q[m], q_hit = scale(x[m], fq[m], 24)
             note(stats, "boundary.q", q_hit)
+            keep(stats, "boundary.q", x[m] * fq[m][0], 24 - fq[m][1])
             for j in range(m + 1, 4):
                 r, r_hit = scale(u[m][j], f[m], 23)
-                x[j], x_hit = saturate(round_shift((x[j] << 15) - 2 * q[m] * r, 15))
+                x_sum = (x[j] << 15) - 2 * q[m] * r
+                x[j], x_hit = saturate(round_shift(x_sum, 15))
                 note(stats, "internal.r", r_hit)
                 note(stats, "internal.x", x_hit)
+                keep(stats, "internal.r", u[m][j] * f[m][0], 23 - f[m][1])
+                keep(stats, "internal.x", x_sum, 15)
         q_rows.append(q)
     return q_rows
 
@@ -327,6 +358,8 @@ def r_pass(q_rows, u, f, stats):
             value, b_hit = saturate(round_shift(rounded * mantissa, SUM_BITS - 1 - exponent))
             note(stats, "column.s", s_hit)
             note(stats, "column.b", b_hit)
+            keep(stats, "column.s", total, 37 - (SUM_BITS - 1), SUM_BITS)
+            keep(stats, "column.b", rounded * mantissa, SUM_BITS - 1 - exponent)
             result[j][m] = value
     return result
 
@@ -341,6 +374,7 @@ def accumulate(v_rows, q_rows, first, stats):
             total = sum(v_rows[i][l] * q_rows[l][j] for l in range(4))
             value, hit = saturate(round_shift(total, 14))
             note(stats, "vector.v", hit)
+            keep(stats, "vector.v", total, 14)
             result[i][j] = value
     return result
 
@@ -371,9 +405,9 @@ def clamp_iterations(count):
     return min(max(count, ITER_MIN), ITER_MAX)
 
 
-def solve_with_stats(matrix, iterations=ITER_RESET, trace=None):
+def solve_with_stats(matrix, iterations=ITER_RESET, trace=None, record=False):
     """Returns (eigenvalues, eigenvectors as columns, Stats) in Q1.15 integers."""
-    stats = Stats()
+    stats = Stats(record)
     a = load(matrix)
     v = None
     for k in range(iterations):
@@ -401,9 +435,9 @@ def solve(matrix, iterations=ITER_RESET, trace=None):
     return eigenvalues, eigenvectors, stats.saturated
 
 
-def saturation_points(matrix, iterations=ITER_RESET):
+def saturation_points(matrix, iterations=ITER_RESET, record=False):
     """The Stats of one solution, naming every saturation point that it hit and in which iterations."""
-    return solve_with_stats(matrix, iterations)[2]
+    return solve_with_stats(matrix, iterations, record=record)[2]
 
 
 def pack(elements):
