@@ -539,10 +539,10 @@ module evd_tb;
     power_up(16);
     source.set_idle(30);
     sink.set_ready(READY_RANDOM, 70);
-    for (int index = 0; index < vectors.directed_cases; index++) begin
+    for (int index = 0; index < vectors.edge_first; index++) begin
       source.push_matrix(index);
     end
-    note($sformatf("%0d directed cases queued", vectors.directed_cases));
+    note($sformatf("%0d directed cases queued", vectors.edge_first));
     wait_checked(35000);
     check_idle();
   endtask
@@ -631,20 +631,19 @@ module evd_tb;
     check_idle();
   endtask
 
-  // Saturation cases in groups of four, two flagged where the count allows,
-  // with SAT_COUNT read once each group has left
-  task automatic saturation_groups(int offset, int limit);
+  // Saturation cases first to last - 1 in groups of four, two flagged where
+  // the count allows, with SAT_COUNT read once each group has left
+  task automatic saturation_groups(int first, int last, int offset, int limit);
     int patterns [6] = '{'b0101, 'b1010, 'b0011, 'b1100, 'b1001, 'b0110};
-    int saturating = vectors.directed_cases - vectors.saturation_first;
-    int next = 0;
+    int next = first;
     int flagged;
     sink.set_ready(READY_HIGH);
-    for (int group = 0; next < saturating; group++) begin
+    for (int group = 0; next < last; group++) begin
       flagged = 0;
       for (int place = 0; place < 4; place++) begin
-        if (patterns[group % 6][place] && next < saturating) begin
-          source.push_matrix(vectors.saturation_first + next);
-          flagged += int'(vectors.saturated(iterations_now, vectors.saturation_first + next));
+        if (patterns[group % 6][place] && next < last) begin
+          source.push_matrix(next);
+          flagged += int'(vectors.saturated(iterations_now, next));
           next++;
         end else begin
           source.push_matrix(random_case(offset + 4 * group + place));
@@ -667,20 +666,23 @@ module evd_tb;
     ring.expect_read(ADDR_SOLVED, 16'd0, "SOLVED_COUNT after core reset");
   endtask
 
-  // Inputs that saturate the array and the rescale unit, at 8 and 32 iterations
+  // Inputs that saturate the array and the rescale unit, at 8 and 32 iterations.
+  // The edge cases run in groups only, and not back to back or across a reset.
   task automatic run_saturation();
     int saturating;
-    watchdog = 150000;
+    watchdog = 400000;
     power_up(8);
 
     // Count the cases only now, because the task starts at time 0, before the
     // vectors may have been read
-    saturating = vectors.directed_cases - vectors.saturation_first;
-    note($sformatf("%0d saturation cases from case %0d", saturating, vectors.saturation_first));
-    if (saturating <= 0) begin
-      error("the vectors hold no saturation cases");
+    saturating = vectors.edge_first - vectors.saturation_first;
+    note($sformatf("%0d saturation cases from case %0d, %0d edge cases from case %0d", saturating,
+                   vectors.saturation_first, vectors.directed_cases - vectors.edge_first, vectors.edge_first));
+    if (saturating <= 0 || vectors.directed_cases <= vectors.edge_first) begin
+      error("the vectors hold no saturation or no edge cases");
     end
-    saturation_groups(0, 6000);
+    saturation_groups(vectors.saturation_first, vectors.edge_first, 0, 6000);
+    saturation_groups(vectors.edge_first, vectors.directed_cases, 40, 6000);
 
     // Back to back, each saturation case followed by four covariance cases, so that
     // the next matrix in its slot is clean and is admitted before the flagged
@@ -729,7 +731,8 @@ module evd_tb;
     // The same groups at 32 iterations
     wait_admitted();
     set_iterations(32);
-    saturation_groups(90, 12000);
+    saturation_groups(vectors.saturation_first, vectors.edge_first, 90, 12000);
+    saturation_groups(vectors.edge_first, vectors.directed_cases, 20, 12000);
   endtask
 
   // Wait for a moment with a matrix and a solution both part way through

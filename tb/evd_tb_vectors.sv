@@ -6,7 +6,7 @@ module evd_tb_vectors;
   localparam int BEATS = 5;
   localparam int RECORD = 6;
 
-  logic [63:0] layout [0:2];
+  logic [63:0] layout [0:3];
   logic [63:0] matrices [0:4*MAX_CASES-1];
   logic [63:0] expected_08 [0:RECORD*MAX_CASES-1];
   logic [63:0] expected_16 [0:RECORD*MAX_CASES-1];
@@ -15,6 +15,7 @@ module evd_tb_vectors;
   int directed_cases = 0;
   int cases = 0;
   int saturation_first = 0;
+  int edge_first = 0;
 
   initial begin
     $readmemh("tb/vectors/layout.hex", layout);
@@ -25,6 +26,7 @@ module evd_tb_vectors;
     directed_cases = int'(layout[0]);
     cases = int'(layout[1]);
     saturation_first = int'(layout[2]);
+    edge_first = int'(layout[3]);
   end
 
   function automatic logic [63:0] row(int index, int number);

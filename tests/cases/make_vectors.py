@@ -11,6 +11,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import edge_search  # noqa: E402
 import evd_model  # noqa: E402
 
 OUT_DIR = os.path.join(ROOT, "tb", "vectors")
@@ -250,7 +251,9 @@ def directed_cases(rng):
 def saturation_cases():
     """Inputs outside the covariance domain that drive the saturation points, from their own file.
 
-    Stop if the model no longer gives a case the points and the first iteration that the file records.
+    Stop if the model no longer gives a case the points and the first iteration that the file records,
+    or an edge case its value beyond the end of its point's format. Returns the cases and the number of
+    them that are not edge cases, which come last.
     """
     with open(SATURATION_FILE) as handle:
         entries = json.load(handle)
@@ -264,10 +267,15 @@ def saturation_cases():
                          % (entry["name"], count, points, entry["points"][str(count)]))
         first = min((iteration for iteration, _ in stats.hits), default=None)
         if first != entry["first_iteration"]:
-            sys.exit("saturation case '%s' first saturates in iteration %d, the case file says %d"
+            sys.exit("saturation case '%s' first saturates in iteration %s, the case file says %s"
                      % (entry["name"], first, entry["first_iteration"]))
         cases.append((entry["name"], entry["matrix"], False))
-    return cases
+
+    edges = [n for n, entry in enumerate(entries) if "edge" in entry]
+    if edges != list(range(len(entries) - len(edges), len(entries))):
+        sys.exit("the edge cases must close the case file")
+    edge_search.check(entries)
+    return cases, len(entries) - len(edges)
 
 
 def random_cases(rng, count):
@@ -319,7 +327,9 @@ def main():
     # Saturation cases go last among the directed ones, so that no earlier index moves
     directed = directed_cases(rng)
     first_saturation = len(directed)
-    directed += saturation_cases()
+    saturation, older = saturation_cases()
+    first_edge = first_saturation + older
+    directed += saturation
     cases = directed + random_cases(rng, RANDOM_CASES)
     check_covariance_cases(cases)
     if len(cases) > MAX_CASES:
@@ -333,8 +343,8 @@ def main():
     rows = []
     for _, matrix, _ in cases:
         rows.extend(evd_model.pack(row) for row in matrix)
-    write_hex("layout.hex", [len(directed), len(cases), first_saturation],
-              "directed cases, all cases, first saturation case")
+    write_hex("layout.hex", [len(directed), len(cases), first_saturation, first_edge],
+              "directed cases, all cases, first saturation case, first edge case")
     write_hex("matrices.hex", rows, "four input rows per case")
 
     for count in COUNTS:
