@@ -118,7 +118,7 @@ vectors-check:
 	rm -rf $(BUILD)/vectors-check
 	mkdir -p $(BUILD)/vectors-check/tests/cases $(BUILD)/vectors-check/tb
 	cp -r model $(BUILD)/vectors-check/
-	cp tests/cases/make_vectors.py tests/cases/saturation_cases.json $(BUILD)/vectors-check/tests/cases/
+	cp tests/cases/*.py tests/cases/*.json $(BUILD)/vectors-check/tests/cases/
 	python3 $(BUILD)/vectors-check/tests/cases/make_vectors.py
 	diff -r tb/vectors $(BUILD)/vectors-check/tb/vectors
 
