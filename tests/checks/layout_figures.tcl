@@ -1,13 +1,22 @@
 # Layout figures
 
 source flow/setup.tcl
+source tests/checks/spare_rule.tcl
 
 set slvt_limit 0.25
+set leaf_loads 31
 set mode_sdc constraints/evd_func.sdc
 
 proc fail {message} {
   puts "LAYOUT FAIL $message"
   exit 1
+}
+
+# Report a failure and go on, so that every rule is reported in one run
+set problems 0
+proc problem {message} {
+  puts "LAYOUT FAIL $message"
+  incr ::problems
 }
 
 proc um2 {master} {
@@ -51,6 +60,43 @@ proc clock_sinks {bterm} {
     incr level
   }
   list $direct $behind $leaves [expr {$level - 1}]
+}
+
+# Collect the nets of a clock, through buffers, inverters and clock gates, and those among them that
+# drive clock pins
+proc clock_network {bterm} {
+  set nets {}
+  set leaves {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { dict set leaves [$net getName] $net }
+      if {!$gate && ![is_buffer_or_inverter $inst]} continue
+      if {$gate && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  list $nets $leaves
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+  }
+  return $loads
 }
 
 # Read the database
@@ -146,6 +192,108 @@ if {[llength $trees]} {
 
 # Hold the SLVT share to the specification's limit
 if {$share > $slvt_limit} {
-  fail [format "SLVT share %.1f %% is above %.0f %%" [expr {100.0 * $share}] [expr {100.0 * $slvt_limit}]]
+  problem [format "SLVT share %.1f %% is above %.0f %%" [expr {100.0 * $share}] [expr {100.0 * $slvt_limit}]]
+}
+
+# Find the spares by structure and hold their names to it
+lassign [spare_classify $block] spares faults
+set table {}
+dict for {name kind} $spares { dict incr table "[spare_unit $name] $kind" }
+foreach unit [lsort -unique [lmap key [dict keys $table] {lindex $key 0}]] {
+  set counts {}
+  foreach kind {gate flop clock_gate tie} {
+    lappend counts [expr {[dict exists $table "$unit $kind"] ? [dict get $table "$unit $kind"] : 0}]
+  }
+  puts [format "LAYOUT spares %-10s gates %4d  flops %3d  clock gates %3d  ties %3d" $unit {*}$counts]
+}
+foreach message [spare_name_problems $block $spares $faults] { problem "spare rule: $message" }
+
+# Require every spare flop on a clock net and on the scan enable tree
+set clock_nets {}
+set leaf_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  lassign [clock_network $bterm] nets leaves
+  if {![dict size $leaves]} continue
+  set clock_nets [dict merge $clock_nets $nets]
+  if {[$bterm getName] in $trees} {
+    set leaf_nets [dict merge $leaf_nets $leaves]
+  } else {
+    puts "LAYOUT [$bterm getName]: no clock tree, so its leaves are not held to $leaf_loads loads"
+  }
+}
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} { fail "no scan_en port" }
+set enable_nets [dict create [[$scan_enable getNet] getName] 1]
+set pending [list [$scan_enable getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer_or_inverter [$iterm getInst]]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {[$output getNet] ne "NULL" && ![dict exists $enable_nets [[$output getNet] getName]]} {
+      dict set enable_nets [[$output getNet] getName] 1
+      lappend pending [$output getNet]
+    }
+  }
+}
+set flops 0
+dict for {name kind} $spares {
+  if {$kind ne "flop"} continue
+  incr flops
+  set inst [$block findInst $name]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || ![dict exists $clock_nets [$clock getName]]} {
+    problem "spare flop $name: CLK is on no clock net"
+  }
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || ![dict exists $enable_nets [$enable getName]]} {
+    problem "spare flop $name: SE is not on the scan enable tree"
+  }
+}
+puts "LAYOUT $flops spare flops checked for clock and scan enable"
+
+# Hold every clock leaf to a free pin below the fanout limit
+set largest 0
+dict for {name net} $leaf_nets {
+  set loads [load_count $net]
+  if {$loads > $largest} { set largest $loads }
+  if {$loads > $leaf_loads} { problem "clock leaf $name drives $loads loads, above $leaf_loads" }
+}
+if {[dict size $leaf_nets]} {
+  puts "LAYOUT [dict size $leaf_nets] clock leaves, the largest with $largest loads (limit $leaf_loads)"
+}
+
+# Count the decaps in the DEF, the route stage's report and the GDS
+set gds_file [expr {[info exists ::env(LAYOUT_GDS)] ? $::env(LAYOUT_GDS) : ""}]
+set decap_report [expr {[info exists ::env(LAYOUT_DECAP_REPORT)] ? $::env(LAYOUT_DECAP_REPORT) : ""}]
+if {$gds_file eq "" && $decap_report eq ""} {
+  puts "LAYOUT decaps not checked: no GDS or decap report given"
+} else {
+  set in_def 0
+  foreach inst [$block getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} { incr in_def }
+  }
+  if {![file isfile $decap_report]} { fail "missing decap report '$decap_report'" }
+  if {![file isfile $gds_file]} { fail "missing GDS '$gds_file'" }
+  set in_report 0
+  set handle [open $decap_report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(DECAP\S+)\s+([0-9]+)$} $line -> master count]} { incr in_report $count }
+  }
+  close $handle
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  if {[catch {exec $python tests/checks/gds_decaps.py --gds $gds_file} output]} { fail "cannot count the decaps of $gds_file: $output" }
+  if {![regexp {decaps ([0-9]+)} $output -> in_gds]} { fail "cannot count the decaps of $gds_file: $output" }
+  puts "LAYOUT decaps: $in_def in the DEF, $in_report in $decap_report, $in_gds in $gds_file"
+  if {$in_gds != $in_report || $in_gds != $in_def} {
+    problem "decap count differs: DEF $in_def, report $in_report, GDS $in_gds"
+  }
+}
+
+if {$problems} {
+  puts "LAYOUT FAIL $problems problems"
+  exit 1
 }
 puts "LAYOUT PASS"
