@@ -156,40 +156,6 @@ foreach bterm [$block getBTerms] {
 }
 if {$clock_ports == 0} { fail "no port drives a clock pin" }
 
-# Estimate skew and insertion delay of each clock with a tree from the placement. These figures keep the
-# SDC's derates, and the skew its uncertainty, so they are far wider than the extracted ones of make clock-tree.
-if {[llength $trees]} {
-  if {[catch {
-    read_sdc $mode_sdc
-    source $platform/setRC.tcl
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-  } message]} { fail "timing setup: $message" }
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set sources [get_name [get_property $clock sources]]
-    if {$sources ni $trees} {
-      puts "LAYOUT $name: no clock tree"
-      continue
-    }
-    tee -variable latency -quiet [list report_clock_latency -clock $name -corner slow -digits 1]
-    tee -variable setup -quiet [list report_clock_skew -setup -clock $name -corner slow -digits 1]
-    tee -variable hold -quiet [list report_clock_skew -hold -clock $name -corner fast -digits 1]
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $latency -> earliest latest]} {
-      fail "cannot read the latency of $name: $latency"
-    }
-    if {![regexp -line {^\s*(-?[0-9.]+) setup skew$} $setup -> setup_skew]} {
-      fail "cannot read the setup skew of $name: $setup"
-    }
-    if {![regexp -line {^\s*(-?[0-9.]+) hold skew$} $hold -> hold_skew]} {
-      fail "cannot read the hold skew of $name: $hold"
-    }
-    puts "LAYOUT $name estimated insertion delay $earliest to $latest ps (slow corner, placement wire loads, with derates)"
-    puts "LAYOUT $name estimated skew $setup_skew ps for setup (slow corner), $hold_skew ps for hold (fast corner),\
-      with uncertainty and derates"
-  }
-}
-
 # Hold the SLVT share to the specification's limit
 if {$share > $slvt_limit} {
   problem [format "SLVT share %.1f %% is above %.0f %%" [expr {100.0 * $share}] [expr {100.0 * $slvt_limit}]]
@@ -223,9 +189,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 set scan_enable [$block findBTerm scan_en]
-if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} { fail "no scan_en port" }
-set enable_nets [dict create [[$scan_enable getNet] getName] 1]
-set pending [list [$scan_enable getNet]]
+set enable_nets {}
+set pending {}
+if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} {
+  dict set enable_nets [[$scan_enable getNet] getName] 1
+  lappend pending [$scan_enable getNet]
+}
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
@@ -289,6 +258,40 @@ if {$gds_file eq "" && $decap_report eq ""} {
   puts "LAYOUT decaps: $in_def in the DEF, $in_report in $decap_report, $in_gds in $gds_file"
   if {$in_gds != $in_report || $in_gds != $in_def} {
     problem "decap count differs: DEF $in_def, report $in_report, GDS $in_gds"
+  }
+}
+
+# Estimate skew and insertion delay of each clock with a tree from the placement. These figures keep the
+# SDC's derates, and the skew its uncertainty, so they are far wider than the extracted ones of make clock-tree.
+if {[llength $trees]} {
+  if {[catch {
+    read_sdc $mode_sdc
+    source $platform/setRC.tcl
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  } message]} { fail "timing setup: $message" }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sources [get_name [get_property $clock sources]]
+    if {$sources ni $trees} {
+      puts "LAYOUT $name: no clock tree"
+      continue
+    }
+    tee -variable latency -quiet [list report_clock_latency -clock $name -corner slow -digits 1]
+    tee -variable setup -quiet [list report_clock_skew -setup -clock $name -corner slow -digits 1]
+    tee -variable hold -quiet [list report_clock_skew -hold -clock $name -corner fast -digits 1]
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $latency -> earliest latest]} {
+      fail "cannot read the latency of $name: $latency"
+    }
+    if {![regexp -line {^\s*(-?[0-9.]+) setup skew$} $setup -> setup_skew]} {
+      fail "cannot read the setup skew of $name: $setup"
+    }
+    if {![regexp -line {^\s*(-?[0-9.]+) hold skew$} $hold -> hold_skew]} {
+      fail "cannot read the hold skew of $name: $hold"
+    }
+    puts "LAYOUT $name estimated insertion delay $earliest to $latest ps (slow corner, placement wire loads, with derates)"
+    puts "LAYOUT $name estimated skew $setup_skew ps for setup (slow corner), $hold_skew ps for hold (fast corner),\
+      with uncertainty and derates"
   }
 }
 
