@@ -8,6 +8,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
+import spare_cells  # noqa: E402
+
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
@@ -202,6 +205,67 @@ def drc_marker(options):
     print(f"BAD added one M2.S.1 marker to a copy of {options.folder} in {options.out}")
 
 
+def spare_flops(netlist):
+    spares, _ = spare_cells.classify(netlist)
+    flops = sorted(name for name, kind in spares.items() if kind == "flop")
+    if not flops:
+        raise Fault(f"no spare flop in {netlist.path}")
+    return flops
+
+
+def drop_spare(options):
+    """Leave the first spare flop inside a chain out of the report, keeping the report consistent"""
+    flops = set(spare_flops(spare_cells.Netlist(options.netlist)))
+    lines = options.report.read_text().splitlines()
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] != ["flop"] or words[1] not in flops or words[3] != "previous":
+            continue
+        if lines[number + 1].split()[:1] != ["flop"]:
+            continue
+        header = max(index for index in range(number) if lines[index].startswith("chain "))
+        fields = lines[header].split()
+        values = dict(zip(fields[2::2], fields[3::2]))
+        values["length"] = str(int(values["length"]) - 1)
+        values["inversions"] = str(int(values["inversions"]) - (words[-1] == "inverting"))
+        lines[header] = "chain " + fields[1] + "".join(f" {key} {value}" for key, value in values.items())
+        del lines[number]
+        options.out.write_text("\n".join(lines) + "\n")
+        print(f"BAD left spare flop {words[1]} out of chain {fields[1]}")
+        return
+    raise Fault(f"no spare flop inside a chain of {options.report}")
+
+
+def spare_into_logic(options):
+    """Connect the QN of the first spare flop to an input of a logic gate"""
+    netlist = spare_cells.Netlist(options.netlist)
+    flop = spare_flops(netlist)[0]
+    for name, (master, pins) in sorted(netlist.cells.items()):
+        if name.startswith(spare_cells.PREFIX) or not master.startswith("NAND2") or "B" not in pins:
+            continue
+        text = reconnect(netlist.text, {name: {"span": netlist.spans[name]}}, [(name, "B", netlist.pin(flop, "QN"))])
+        options.out.write_text(text)
+        print(f"BAD connected {flop}/QN to {name}/B ({master})")
+        return
+    raise Fault(f"no NAND2 gate in {options.netlist}")
+
+
+def spare_data_on_logic(options):
+    """Move the D of the first spare flop in a DEF from its tie net onto the first logic net"""
+    text = options.def_file.read_text()
+    pin = re.search(r" \( (spare_\w+_flop_\d+) D \)", text)
+    if not pin:
+        raise Fault(f"no spare flop D in {options.def_file}")
+    text = text[:pin.start()] + text[pin.end():]
+    nets = text.index("\nNETS ")
+    net = re.compile(r"^    - (_\w+_) .*?(?= \+ USE SIGNAL)", re.M | re.S).search(text, nets)
+    if not net:
+        raise Fault(f"no logic net in {options.def_file}")
+    text = text[:net.end()] + pin.group(0) + text[net.end():]
+    options.out.write_text(text)
+    print(f"BAD moved {pin.group(1)}/D onto {net.group(1)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -226,6 +290,22 @@ def main():
     command.add_argument("--out", required=True, type=pathlib.Path)
     command.set_defaults(run=cut_reset)
 
+    command = commands.add_parser("drop-spare")
+    command.add_argument("--netlist", required=True, type=pathlib.Path)
+    command.add_argument("--report", required=True, type=pathlib.Path)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=drop_spare)
+
+    command = commands.add_parser("spare-into-logic")
+    command.add_argument("--netlist", required=True, type=pathlib.Path)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=spare_into_logic)
+
+    command = commands.add_parser("spare-data-on-logic")
+    command.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=spare_data_on_logic)
+
     command = commands.add_parser("drc-marker")
     command.add_argument("--folder", required=True, type=pathlib.Path)
     command.add_argument("--out", required=True, type=pathlib.Path)
@@ -235,7 +315,7 @@ def main():
     options.out.parent.mkdir(parents=True, exist_ok=True)
     try:
         options.run(options)
-    except (Fault, OSError) as error:
+    except (Fault, OSError, spare_cells.NetlistError) as error:
         print(f"BAD FAIL {error}")
         return 1
     return 0

@@ -2,9 +2,13 @@
 """Chain constants for the scan shift testbench"""
 
 import argparse
+import collections
 import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
+import spare_cells  # noqa: E402
 
 HEADER = re.compile(r"chain (\d+) clock (\w+) length (\d+) scan_in (scan_in\[(\d+)\]) "
                     r"scan_out (scan_out\[(\d+)\]) inversions (\d+)")
@@ -92,6 +96,23 @@ def check_chains(chains):
     return problems
 
 
+def check_spares(netlist, chains):
+    """Hold the netlist's spares to the rule and each spare flop to exactly one chain"""
+    try:
+        _, spares, problems = spare_cells.check(netlist)
+    except (OSError, spare_cells.NetlistError) as error:
+        return [f"cannot read {netlist}: {error}"]
+    problems = [f"spare rule: {problem}" for problem in problems]
+    flops = sorted(name for name, kind in spares.items() if kind == "flop")
+    places = collections.Counter(name for chain in chains for name in chain["flops"])
+    for name in flops:
+        if places[name] != 1:
+            problems.append(f"spare flop {name} is on {places[name]} chains, not one")
+    print(f"SCAN {len(flops)} spare flops found in {netlist} by structure, "
+          f"{sum(places[name] == 1 for name in flops)} of them on one chain each")
+    return problems
+
+
 def write_package(chains, report, path):
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
@@ -119,6 +140,7 @@ def write_package(chains, report, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, type=pathlib.Path)
+    parser.add_argument("--netlist", type=pathlib.Path, help="netlist whose spare flops must be on the chains")
     parser.add_argument("--out", required=True, type=pathlib.Path, help="package file to write")
     options = parser.parse_args()
 
@@ -135,6 +157,8 @@ def main():
         return 1
 
     problems = check_chains(chains)
+    if options.netlist:
+        problems += check_spares(options.netlist, chains)
     for problem in problems:
         print(f"SCAN FAIL {problem}")
     if problems:
