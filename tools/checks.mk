@@ -5,8 +5,11 @@ CHECKS_THREADS ?= 4
 CHECK_NETLIST ?= build/flow/stitch.v
 CHECK_SCAN_REPORT ?= build/flow/scan_chains.rpt
 CHECK_NAME ?= $(basename $(notdir $(CHECK_NETLIST)))
-CHECK_DEF ?= build/flow/detail.def
+CHECK_DEF ?= build/flow/eco.def
 CHECK_DEF_NAME ?= $(basename $(notdir $(CHECK_DEF)))
+CHECK_GDS ?= build/flow/eco.gds
+CHECK_DECAP_REPORT ?= build/flow/decap.rpt
+CHECK_BAD_DEF ?= build/flow/stitch.def
 
 CELL_MODELS := $(CHECKS_BUILD)/cells/cells.f
 MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v
@@ -15,7 +18,7 @@ BAD_INPUTS := python3 tests/cases/bad_inputs.py
 CHECKS_BAD := $(CHECKS_BUILD)/bad
 
 CHECK_TARGETS := checks checks-bad check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist \
-  check-reset-bad check-layout check-layout-bad $(CELL_MODELS)
+  check-reset-bad check-layout check-layout-bad check-layout-decap-bad $(CELL_MODELS)
 .PHONY: $(filter-out $(CELL_MODELS),$(CHECK_TARGETS))
 $(CHECK_TARGETS): SHELL := /bin/bash
 $(CHECK_TARGETS): .SHELLFLAGS := -o pipefail -c
@@ -45,9 +48,11 @@ endef
 check-scan: $(CELL_MODELS)
 	@echo "CHECK scan shift of $(CHECK_NETLIST) against $(CHECK_SCAN_REPORT)"
 	$(call checks_need,$(CHECK_NETLIST))
-	python3 tests/scan/scan_chains.py --report $(CHECK_SCAN_REPORT) --out $(SCAN_PACKAGE)
+	@mkdir -p $(CHECKS_BUILD)/scan
+	python3 tests/scan/scan_chains.py --report $(CHECK_SCAN_REPORT) --netlist $(CHECK_NETLIST) --out $(SCAN_PACKAGE) 2>&1 | \
+	  tee $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
 	poppy sim -nospecify --top scan_tb --threads $(CHECKS_THREADS) -f $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(CHECK_NETLIST) $(SCAN_PACKAGE) tests/scan/scan_tb.sv 2>&1 | tee $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
+	  $(CHECK_NETLIST) $(SCAN_PACKAGE) tests/scan/scan_tb.sv 2>&1 | tee -a $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
 	@grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
 
 # Make a report with one chain a flop short and a netlist with a link crossed between two chains of equal length
@@ -56,6 +61,8 @@ check-scan-bad: $(CELL_MODELS)
 	$(call checks_expect_failure,check-scan CHECK_NAME=bad_short CHECK_SCAN_REPORT=$(CHECKS_BAD)/scan_chains_short.rpt,$(CHECKS_BUILD)/scan/bad_short.log,SCAN FAIL chain 4:)
 	$(BAD_INPUTS) swap-links --netlist $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) --chains 5 6 --position 200 --out $(CHECKS_BAD)/swapped.v
 	$(call checks_expect_failure,check-scan CHECK_NAME=bad_swapped CHECK_NETLIST=$(CHECKS_BAD)/swapped.v,$(CHECKS_BUILD)/scan/bad_swapped.log,SCAN FAIL chain 5:)
+	$(BAD_INPUTS) drop-spare --netlist $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) --out $(CHECKS_BAD)/scan_chains_spare.rpt
+	$(call checks_expect_failure,check-scan CHECK_NAME=bad_spare CHECK_SCAN_REPORT=$(CHECKS_BAD)/scan_chains_spare.rpt,$(CHECKS_BUILD)/scan/bad_spare.log,SCAN FAIL spare flop .* is on 0 chains)
 
 # Watch the control outputs through reset, on the RTL and on a netlist
 check-reset: check-reset-rtl check-reset-netlist
@@ -71,23 +78,40 @@ check-reset-netlist: $(CELL_MODELS)
 	@echo "CHECK control outputs through reset on $(CHECK_NETLIST)"
 	$(call checks_need,$(CHECK_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)/reset
+	python3 tests/reset/spare_flops.py --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/reset/$(CHECK_NAME).log
 	poppy sim -nospecify --top reset_tb --threads $(CHECKS_THREADS) -f $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(CHECK_NETLIST) tests/reset/reset_tb.sv 2>&1 | tee $(CHECKS_BUILD)/reset/$(CHECK_NAME).log
+	  $(CHECK_NETLIST) tests/reset/reset_tb.sv 2>&1 | tee -a $(CHECKS_BUILD)/reset/$(CHECK_NAME).log
 	@grep -q '^RESET PASS' $(CHECKS_BUILD)/reset/$(CHECK_NAME).log
 
-# Leave open the reset input of a flop behind out_valid
+# Leave open the reset input of a flop behind out_valid, and wire a spare flop into a gate
 check-reset-bad: $(CELL_MODELS)
 	$(BAD_INPUTS) cut-reset --netlist $(CHECK_NETLIST) --flop 'u_obuf.queue_count_q[1]' --out $(CHECKS_BAD)/reset_cut.v
 	$(call checks_expect_failure,check-reset-netlist CHECK_NAME=bad_reset_cut CHECK_NETLIST=$(CHECKS_BAD)/reset_cut.v,$(CHECKS_BUILD)/reset/bad_reset_cut.log,RESET FAIL out_valid)
+	$(BAD_INPUTS) spare-into-logic --netlist $(CHECK_NETLIST) --out $(CHECKS_BAD)/spare_qn.v
+	$(call checks_expect_failure,check-reset-netlist CHECK_NAME=bad_spare_qn CHECK_NETLIST=$(CHECKS_BAD)/spare_qn.v,$(CHECKS_BUILD)/reset/bad_spare_qn.log,RESET FAIL spare flop .* QN drives)
 
 # Report the threshold flavors, utilization and clock trees of a placed or routed layout
 check-layout:
 	@echo "CHECK layout figures of $(CHECK_DEF)"
 	$(call checks_need,$(CHECK_DEF))
 	@mkdir -p $(CHECKS_BUILD)/layout
-	FLOW_BUILD=$(or $(FLOW_BUILD),build/flow) LAYOUT_DEF=$(CHECK_DEF) laypnr -exit tests/checks/layout_figures.tcl 2>&1 | \
+	FLOW_BUILD=$(or $(FLOW_BUILD),build/flow) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_GDS=$(CHECK_GDS) \
+	  LAYOUT_DECAP_REPORT=$(CHECK_DECAP_REPORT) laypnr -exit tests/checks/layout_figures.tcl 2>&1 | \
 	  tee $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log | grep --line-buffered -E '^LAYOUT|Error|ERROR'
 	@grep -q '^LAYOUT PASS' $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log
 
+# Three layouts without decaps: too many SLVT cells, a clock leaf at 32 loads, and a spare flop's D on a logic net
+CHECK_NO_DECAPS := CHECK_GDS= CHECK_DECAP_REPORT=
+
 check-layout-bad:
-	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/slvt_bad.def,$(CHECKS_BUILD)/layout/slvt_bad.log,LAYOUT FAIL SLVT share)
+	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/slvt_bad.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/slvt_bad.log,LAYOUT FAIL SLVT share)
+	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/clock_leaf_bad.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/clock_leaf_bad.log,LAYOUT FAIL clock leaf clk_leaf_0 drives 32 loads)
+	$(BAD_INPUTS) spare-data-on-logic --def $(CHECK_BAD_DEF) --out $(CHECKS_BAD)/spare_data.def
+	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/spare_data.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/spare_data.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but D is not on a tie)
+
+# The routed layout against a copy of its GDS with one decap removed
+check-layout-decap-bad:
+	$(call checks_need,$(CHECK_GDS))
+	@mkdir -p $(CHECKS_BAD)
+	$${PYTHON_EXE:-python3} tests/checks/gds_decaps.py --gds $(CHECK_GDS) --drop 1 --out $(CHECKS_BAD)/decap_missing.gds
+	$(call checks_expect_failure,check-layout CHECK_GDS=$(CHECKS_BAD)/decap_missing.gds CHECK_DEF_NAME=decap_missing,$(CHECKS_BUILD)/layout/decap_missing.log,LAYOUT FAIL decap count differs)
