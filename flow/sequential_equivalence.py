@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+import spare_cells
+
 # Each register takes D while its clock net is high in a step of the global clock. The clock is then a signal
 # like any other, so a register moved to another clock or clock gate shows as a difference.
 TICK_MODEL = """module \\$_DFF_P_ (input C, input D, output Q);
@@ -130,6 +132,35 @@ def compare_ports(golden, revised):
             raise Failure(f"{label} differ: only in golden {missing[:5]}, only in revised {extra[:5]}")
 
 
+def without_spares(netlist, copy):
+    """Check the spares of a netlist by the rule and write a copy without its spare gates and clock gates"""
+    try:
+        parsed, spares, problems = spare_cells.check(netlist)
+    except (OSError, spare_cells.NetlistError) as error:
+        raise Failure(f"cannot read {netlist}: {error}")
+    for problem in problems[:10]:
+        say(f"spare rule: {problem}")
+    if problems:
+        raise Failure(f"spare rule: {len(problems)} cells of {netlist} break it")
+
+    # Drop the cells whose outputs are open. Every clock gate is cut out with its pins as outputs, so a spare
+    # clock gate left in would be an output that the other netlist lacks.
+    dropped = sorted((parsed.spans[name] for name, kind in spares.items() if kind in ("gate", "clock_gate")),
+                     reverse=True)
+    text = parsed.text
+    for start, end in dropped:
+        text = text[:start] + text[end:]
+    with open(copy, "w") as handle:
+        handle.write(text)
+
+    # Keep the spare flops. With scan_en held at 0 they load their tie and reach only the scan path, so no
+    # output sees them and the conversion removes them.
+    counts = {kind: sum(1 for value in spares.values() if value == kind) for kind in spare_cells.KINDS}
+    say(f"{netlist}: dropped {counts['gate']} spare gates and {counts['clock_gate']} spare clock gates, "
+        f"kept {counts['flop']} spare flops and {counts['tie']} ties")
+    return copy
+
+
 def convert(options, work, role, netlist):
     with open(os.path.join(work, role + ".ys"), "w") as handle:
         handle.write(aiger_script(options, os.path.abspath(netlist), role))
@@ -162,11 +193,14 @@ def main():
         with open(os.path.join(work, "tick.v"), "w") as handle:
             handle.write(TICK_MODEL)
 
+        # Hold the spares to the rule and leave their gates and clock gates out
+        netlists = {role: without_spares(netlist, os.path.join(work, role + ".v"))
+                    for role, netlist in (("golden", options.golden), ("revised", options.revised))}
+
         # Write both netlists as AIGs, side by side
         start = time.monotonic()
         say(f"writing AIGs of {options.golden} and {options.revised}")
-        jobs = {role: convert(options, work, role, netlist)
-                for role, netlist in (("golden", options.golden), ("revised", options.revised))}
+        jobs = {role: convert(options, work, role, netlist) for role, netlist in netlists.items()}
         for role, job in jobs.items():
             if job.wait() != 0:
                 raise Failure(f"yosys failed on the {role} netlist, see {work}/{role}.yosys.log")

@@ -229,7 +229,8 @@ def classify(netlist):
 def name_problems(netlist, spares, faults):
     """Cells whose name and structure disagree"""
     problems = []
-    for name in sorted(netlist.cells):
+    ties_last = sorted(netlist.cells, key=lambda name: (is_tie(netlist.master(name)), name))
+    for name in ties_last:
         named = name.startswith(PREFIX)
         if named and name not in spares:
             reasons = faults.get(name) or [f"a {netlist.master(name)} is never a spare"]
