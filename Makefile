@@ -111,6 +111,7 @@ signoff: layout
 
 signoff-checks:
 	$(MAKE) checks CHECK_NETLIST=build/flow/eco.v CHECK_DEF=build/flow/eco.def CHECK_SCAN_REPORT=build/flow/scan_chains.rpt
+	$(MAKE) check-layout-decap-bad CHECK_DEF=build/flow/eco.def
 	$(MAKE) equivalence
 
 # Regenerate the vectors in a copy and compare them with the committed ones

@@ -296,7 +296,7 @@ if {[llength $trees]} {
 }
 
 if {$problems} {
-  puts "LAYOUT FAIL $problems problems"
+  puts "LAYOUT FAIL $problems failures above"
   exit 1
 }
 puts "LAYOUT PASS"
