@@ -16,10 +16,13 @@ Running the checks
 ------------------
 
 You run every check from the project's root. By default they take the
-stitched netlist and its chain report, and the layout after detailed
-placement. You can point them at any other netlist or layout, for example
+stitched netlist and its chain report, and the final layout (the ECO's
+DEF and GDS with the route stage's decap report). You can point them at
+any other netlist or layout, for example
 ``make check-scan CHECK_NETLIST=build/flow/eco.v``. A netlist must be
-checked against the chain report of the run that made it.
+checked against the chain report of the run that made it. For a layout
+before routing, such as ``stitch.def``, you set ``CHECK_GDS`` and
+``CHECK_DECAP_REPORT`` empty, and the decap count is left out.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +37,9 @@ checked against the chain report of the run that made it.
      - ``check-reset-rtl`` on ``rtl/files.f`` and ``check-reset-netlist``
        on ``CHECK_NETLIST``
    * - ``check-layout``
-     - layout figures of ``CHECK_DEF`` (``build/flow/detail.def``)
+     - layout figures of ``CHECK_DEF`` (``build/flow/eco.def``), with the
+       decaps of ``CHECK_GDS`` (``build/flow/eco.gds``) and
+       ``CHECK_DECAP_REPORT`` (``build/flow/decap.rpt``)
    * - ``checks``
      - all three
    * - ``checks-bad``
@@ -42,6 +47,44 @@ checked against the chain report of the run that made it.
 
 Each check writes its logs into its own folder under ``build/checks/``, and
 each log is named after the netlist or layout it checked.
+
+Spare cells
+-----------
+
+The spares stage places clusters of spare cells after global placement,
+named ``spare_<unit>_<column>_<row>_<kind>_<n>``. Every check that reads a
+netlist or a layout finds them by their connections, not by their names,
+with ``flow/spare_cells.py`` for a netlist and
+``tests/checks/spare_rule.tcl`` for a layout in the layout tool. Both hold
+the same rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - kind
+     - structure
+   * - spare gate
+     - a logic cell whose every input is driven by a tie cell and whose
+       output drives no pin and no port
+   * - spare flop
+     - a scan flop whose D is driven by a tie cell and whose output
+       reaches only scan inputs and ``scan_out`` ports, through buffers
+       and inverters
+   * - spare clock gate
+     - a clock gate whose enable is driven by a tie cell and whose
+       ``GCLK`` drives nothing
+   * - spare tie
+     - a tie cell that drives spares alone
+
+A cell must be named ``spare_`` exactly when it has one of these
+structures. A spare wired into logic therefore fails for its name, and a
+logic cell left dangling fails for its structure. The output condition of
+the spare flop is needed because the synthesized design has scan flops of
+its own with a tied D (constant register bits such as
+``u_rescale.own_q_address[4]``), and those drive logic. The macros' pins
+are read as loads, so a register that drives only an SRAM address is not
+taken for a spare.
 
 Scan shift
 ----------
@@ -51,7 +94,8 @@ writes the chain constants (length, inversion parity, clock and scan ports)
 as a package for the testbench ``tests/scan/scan_tb.sv``. The report must
 list 17 chains that use each ``scan_in`` and ``scan_out`` bit once, and
 each chain's flop lines must agree with its declared length and inversion
-count.
+count. The script also reads the netlist, holds its spares to the rule and
+requires every spare flop on exactly one chain of the report.
 
 The testbench runs the netlist with the kit's cell models and without
 delays. ``scan_en`` and ``test_mode`` are held at 1, both resets are held
@@ -76,6 +120,12 @@ offers a transfer and both sinks are ready. Both resets are held low for
 80.4 ns and then released, and the run continues for 3,000 ``clk`` cycles.
 The same testbench runs on the RTL and on a netlist with the kit's cell
 models, starting from unknown register values.
+
+Before the netlist simulation, ``tests/reset/spare_flops.py`` counts the
+spare flops by unit. Spare flops have no reset and hold whatever they shift
+in, so they are exempt from reset. The script fails when the output of a
+flop named ``spare_`` reaches anything but a scan input or a ``scan_out``
+port, and on any other break of the spare rule.
 
 While a reset pin is low, from the second rising edge of its clock on,
 ``in_ready`` and ``out_valid`` (core) and ``ring_in_ready`` and
@@ -115,6 +165,34 @@ reports the following:
      - the clock's worst setup skew at the slow corner and worst hold skew
        at the fast corner, with the clock uncertainty, the derates and
        pessimism removal included
+
+The script also holds the layout to these rules, and reports every
+failure before it exits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - how it is checked
+   * - spares
+     - counted by unit (from the name) and kind, and held to the spare
+       rule
+   * - spare flop clock
+     - ``CLK`` on a net of a clock port's network, which is followed
+       through buffers, inverters and clock gates
+   * - spare flop scan enable
+     - ``SE`` on the ``scan_en`` port net or behind its buffers
+   * - clock leaves
+     - every net that drives a clock pin, in a clock with a tree, drives
+       at most 31 loads, so one pin stays free below the fanout limit of
+       32. Before clock tree synthesis the clock has no tree and its
+       leaves are not checked.
+   * - decaps
+     - the ``DECAP*`` instances of the DEF, the sum of the per-master
+       lines of the decap report, and the ``DECAP*`` cell references in
+       the GDS top cell (counted with the KLayout Python module by
+       ``tests/checks/gds_decaps.py``) must be equal
 
 Both clock figures are estimates that serve to compare one placement with
 the next. They are far wider than the extracted figures (on the release 1.0
@@ -169,6 +247,12 @@ flavors and are modelled alike:
   another clock or clock gate shows as a difference.
 - ``scan_en`` is held at 0 and ``scan_out`` is left out.
 - Every register starts at 0.
+- Both netlists are held to the spare rule first, and a break ends the
+  check with exit 2. Spare gates and spare clock gates are left out,
+  because their outputs are open and the other netlist has no such pins.
+  Spare flops stay in. With ``scan_en`` at 0 they load their tie, and
+  their outputs reach only the scan path, so no output of the model sees
+  them and the conversion removes them.
 
 The inputs and outputs of the two AIGs must match by name before the
 proof starts. The script prints ``SEC`` lines as it runs and ends with a
@@ -257,9 +341,12 @@ Bad inputs
 
 Flow netlists are never committed, so ``tests/cases/bad_inputs.py`` makes
 the bad netlists and the bad chain report from the current flow outputs.
-The bad layout is the small hand-written ``tests/cases/slvt_bad.def``, and
-the bad register copy is the hand-written pair
-``tests/cases/copies_before.v`` and ``tests/cases/copies_bad.v``. Each
+The small layouts ``tests/cases/slvt_bad.def`` and
+``tests/cases/clock_leaf_bad.def``, the bad register copy
+(``tests/cases/copies_before.v`` and ``tests/cases/copies_bad.v``) and the
+bad spare ``tests/cases/spares_bad.v`` are committed.
+``check-layout-decap-bad`` needs the routed layout, so ``make
+signoff-checks`` runs it and CI does not. Each
 ``-bad`` target fails if the check passes or fails without the expected
 message.
 
@@ -278,13 +365,31 @@ message.
      - netlist with the scan inputs of the 201st flops of chains 5 and 6
        exchanged, so both chains keep their length
      - ``SCAN FAIL chain 5``
+   * - ``check-scan-bad``
+     - chain report without the first spare flop that sits inside a
+       chain, length and inversions lowered to match
+     - ``SCAN FAIL spare flop ... is on 0 chains``
    * - ``check-reset-bad``
      - netlist with the reset input of the gate that feeds
        ``u_obuf.queue_count_q[1]`` left open
      - ``RESET FAIL out_valid``
+   * - ``check-reset-bad``
+     - netlist with the QN of the first spare flop wired to the B input
+       of a NAND2 gate
+     - ``RESET FAIL spare flop ... QN drives``
    * - ``check-layout-bad``
      - ten cells, three of them SLVT
      - ``LAYOUT FAIL SLVT share``
+   * - ``check-layout-bad``
+     - a clock port, two buffers and 33 flops, 32 of them on one leaf
+     - ``LAYOUT FAIL clock leaf clk_leaf_0 drives 32 loads``
+   * - ``check-layout-bad``
+     - ``CHECK_BAD_DEF`` (``build/flow/stitch.def``) with the D of the
+       first spare flop moved from its tie net onto a logic net
+     - ``LAYOUT FAIL spare rule: ... D is not on a tie``
+   * - ``check-layout-decap-bad``
+     - a copy of ``CHECK_GDS`` with one decap removed from the top cell
+     - ``LAYOUT FAIL decap count differs``
    * - ``drc-coverage-bad``
      - the sign-off run's DRC alone, which leaves 208 of 260 windows
        unchecked
@@ -297,6 +402,10 @@ message.
      - one phase register before cloning, and after it with a copy that
        takes D from another input
      - exit 1, a difference
+   * - ``clone-equivalence-spares-bad``
+     - ``copies_before.v`` against a copy with a spare cluster whose NAND
+       drives the output gate (which leaves the function unchanged)
+     - exit 2, ``SEC FAIL spare rule``
 
 Release 1.1 ECO
 ---------------
