@@ -154,7 +154,7 @@ def without_spares(netlist, copy):
         handle.write(text)
 
     # Keep the spare flops. With scan_en held at 0 they load their tie and reach only the scan path, so no
-    # output sees them and the conversion removes them.
+    # output sees them and the proof's register correspondence removes them.
     counts = {kind: sum(1 for value in spares.values() if value == kind) for kind in spare_cells.KINDS}
     say(f"{netlist}: dropped {counts['gate']} spare gates and {counts['clock_gate']} spare clock gates, "
         f"kept {counts['flop']} spare flops and {counts['tie']} ties")
