@@ -253,8 +253,9 @@ flavors and are modelled alike:
   Spare flops stay in. With ``scan_en`` at 0 they load their tie, and
   their outputs reach only the scan path, so no output of the model sees
   them. On the stitched netlist the revised AIG holds them (9,369
-  registers against 9,244), and ``dsec`` removes them with the other
-  registers that no output depends on.
+  registers against 9,244, the 124 spare flops and one register copy),
+  and ``dsec`` removes them with the other registers that no output
+  depends on.
 
 The inputs and outputs of the two AIGs must match by name before the
 proof starts. The script prints ``SEC`` lines as it runs and ends with a
