@@ -247,13 +247,6 @@ def unit_of(name):
     return match.group(1) if match else "unknown"
 
 
-def count(spares):
-    table = collections.Counter()
-    for name, kind in spares.items():
-        table[unit_of(name), kind] += 1
-    return table
-
-
 def check(path):
     """Read a netlist and hold its spares to the rule: (netlist, spares, problems)"""
     netlist = Netlist(path)
