@@ -296,7 +296,7 @@ if {[llength $trees]} {
 }
 
 if {$problems} {
-  puts "LAYOUT FAIL $problems failures above"
+  puts "LAYOUT FAIL [expr {$problems == 1 ? "one rule" : "$problems rules"}] broken"
   exit 1
 }
 puts "LAYOUT PASS"
