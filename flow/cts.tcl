@@ -24,7 +24,9 @@ set clock_root BUFx24_ASAP7_75t_L
 # Leave a free pin on every leaf, so that a metal-only change can add a sink without a new buffer
 set clock_cluster $clock_leaf_sinks
 set max_fanout 32
-set clock_max_skew 40
+# The worst path of the first layout with spares ran between registers of one internal cell whose leaves
+# stood 36 ps apart, so the skew bound is 30 ps rather than 40
+set clock_max_skew 30
 set tree_options {}
 if {[info exists ::env(FLOW_CTS_HOOK)]} { source $::env(FLOW_CTS_HOOK) }
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size $clock_cluster \

@@ -37,8 +37,23 @@ set columns [expr {int(ceil(double([$core dx]) / $tile))}]
 set rows [expr {int(ceil(double([$core dy]) / $tile))}]
 set tiles {}
 set gates_of_group {0 {} 1 {}}
+set parts 3
+set part [expr {$tile / $parts}]
+set filled {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  lassign [centre $inst] x y
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    for {set px [expr {([$box xMin] - [$core xMin]) / $part}]} {$px * $part < [$box xMax] - [$core xMin]} {incr px} {
+      for {set py [expr {([$box yMin] - [$core yMin]) / $part}]} {$py * $part < [$box yMax] - [$core yMin]} {incr py} {
+        dict set filled "$px $py" 1e18
+      }
+    }
+    continue
+  }
+  set key "[expr {($x - [$core xMin]) / $part}] [expr {($y - [$core yMin]) / $part}]"
+  dict set filled $key [expr {([dict exists $filled $key] ? [dict get $filled $key] : 0) + double([$box dx]) * [$box dy]}]
   if {[string match ICG* $master]} {
     if {[regexp {g_group\\?\[([01])\\?\]} [$inst getName] -> group]} {
       dict lappend gates_of_group $group $inst
@@ -48,7 +63,6 @@ foreach inst [$block getInsts] {
   if {![flow_is_scan_flop $inst]} continue
   set unit [unit_of [$inst getName]]
   if {$unit eq ""} continue
-  lassign [centre $inst] x y
   set column [expr {min($columns - 1, ($x - [$core xMin]) / $tile)}]
   set row [expr {min($rows - 1, ($y - [$core yMin]) / $tile)}]
   set key "$column $row"
@@ -69,14 +83,23 @@ dict for {key entry} $tiles {
     if {$unit eq "points"} continue
     if {$count > $most} { set leading $unit; set most $count }
   }
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-  }
   lassign $key column row
-  lappend clusters [list $leading $column $row [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+
+  # Put the cluster in the emptiest ninth of its tile, so that legalizing it moves the least of the logic
+  set best ""
+  for {set px [expr {$column * $parts}]} {$px < ($column + 1) * $parts} {incr px} {
+    for {set py [expr {$row * $parts}]} {$py < ($row + 1) * $parts} {incr py} {
+      if {[$core xMin] + ($px + 1) * $part > [$core xMax] || [$core yMin] + ($py + 1) * $part > [$core yMax]} continue
+      set area [expr {[dict exists $filled "$px $py"] ? [dict get $filled "$px $py"] : 0}]
+      if {$best eq "" || $area < $best} {
+        set best $area
+        set cluster_x [expr {[$core xMin] + $px * $part + $part / 2}]
+        set cluster_y [expr {[$core yMin] + $py * $part + $part / 2}]
+      }
+    }
+  }
+  if {$best eq ""} continue
+  lappend clusters [list $leading $column $row $cluster_x $cluster_y]
 }
 set clusters [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $clusters]]]
 puts "FLOW [llength $clusters] spare clusters in [dict size $tiles] tiles with registers"
