@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
-  vectors-check drc-coverage drc-coverage-bad clock-tree
+  vectors-check drc-coverage drc-coverage-bad clock-tree decap-cells
 
 all: function flow
 
@@ -166,6 +166,11 @@ clock-tree:
 	$(call signoff_timing,clock_tree_fast,flow/clock_tree.tcl,FLOW_CORNER=fast)
 	python3 flow/clock_table.py --target "make clock-tree SIGNOFF_OUT=$(SIGNOFF_OUT)" --out doc/clock_tree.rst \
 	  $(FLOW_BUILD)/clock_tree_SS.tsv $(FLOW_BUILD)/clock_tree_TT.tsv $(FLOW_BUILD)/clock_tree_FF.tsv
+
+# Check the capacitance deck on a known capacitor, then regenerate the decap table
+decap-cells:
+	python3 flow/decap_cells.py --self-test
+	python3 flow/decap_cells.py doc/decap_cells.rst
 
 # Run the continuous-integration steps
 ci:
