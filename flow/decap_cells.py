@@ -251,8 +251,10 @@ def main():
     parser.add_argument("table", nargs="?", type=pathlib.Path, help="reStructuredText table to write")
     parser.add_argument("--self-test", action="store_true", help="measure a known capacitor and resistor")
     parser.add_argument("--expect", type=float, default=1.0, help="self-test capacitance to expect, fF")
+    parser.add_argument("--frequency", type=float, default=FREQUENCY, help="AC analysis frequency, Hz")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
+    globals()["FREQUENCY"] = args.frequency
 
     if args.self_test:
         return self_test(args.expect)
