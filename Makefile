@@ -101,7 +101,7 @@ feedback-reads-verilator-bad: $(FEEDBACK_READS_BAD_DESIGN)
 # project's own checks on the final netlist and layout, and the equivalence
 # chain from the RTL to the final netlist
 layout:
-	$(MAKE) eco gds picture
+	$(MAKE) eco gds picture synth-spares
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd

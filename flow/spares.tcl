@@ -147,6 +147,7 @@ proc tie_net {name x y} {
 # the clock tree, the scan enable tree and the stitch reach them as they reach the design's own.
 set counts {gates 0 flops 0 clock_gates 0 ties 0}
 set untouched {}
+set spare_flops {}
 foreach cluster $clusters {
   lassign $cluster unit column row x y
   set prefix [format "spare_%s_%d_%d" $unit $column $row]
@@ -176,6 +177,7 @@ foreach cluster $clusters {
   set n 0
   foreach clock $clocks {
     set inst [add_cell ${prefix}_flop_$n $spare_flop $x $y]
+    lappend spare_flops [list [$inst getName] [$clock getName]]
     [$inst findITerm D] connect [lindex $ties [expr {$n % 2}]]
     [$inst findITerm CLK] connect $clock
     [$inst findITerm SE] connect $scan_en_net
@@ -227,6 +229,11 @@ dict for {unit distance} $reach {
   if {$distance > $spare_reach} { flow_fail "the $unit unit has registers [format %.1f $distance] um from a spare cluster" }
 }
 dict for {kind count} $counts { puts $handle "$kind $count" }
+close $handle
+
+# List the spare flops with their clock nets, for the netlist that sign-off proves the layout against
+set handle [open $build/spare_flops.txt w]
+foreach flop $spare_flops { puts $handle [join $flop] }
 close $handle
 
 # Join the supplies. The stitch stage legalizes the spares with the rest.

@@ -1,8 +1,11 @@
 include = "signoff/evd.limits.toml"
 design = "design.json"
 
+# The synthesized netlist carries the spare flops that the layout adds after global placement, so that
+# equiv compares them register by register; their D is tied low and the flop on a gated branch holds its
+# state while the gate is closed, which the check cannot decide against a netlist without them
 [files]
-synth = "build/flow/synth/evd.v"
+synth = "build/flow/synth_spares.v"
 def = "build/flow/eco.def"
 gds = "build/flow/eco.gds"
 
