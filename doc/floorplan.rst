@@ -254,3 +254,67 @@ centre in x plus y, is at most:
 The spare stage fails if any unit lies farther than 40 um. The hand-off
 carries the table of every spare (``evd_spares.txt``) with its cell, kind,
 place and region.
+
+Decoupling capacitance
+----------------------
+
+The decap is sized for the droop within one clock cycle at SS (0.63 V).
+The kit's Liberty has no decap cell, so the capacitance and leakage of the
+kit's decap and logic cells come from ngspice runs on its cell netlists,
+in doc/decap_cells.rst (``make decap-cells``).
+
+The sign-off power of release 1.1, 54.0 mW at 1.0 GHz, is 85.7 pC per
+cycle. The macros draw their 20.2 mW (an estimate) at their own supply
+pins, which leaves 53.7 pC for the standard cells, 8.05 pC of it in the
+clock tree and the register clock pins. Local capacitance must supply
+what is drawn in the first 100 ps after the clock edge: all of the clock
+charge and a fifth of the data logic's, taken as spread over the first
+500 ps, together 17.2 pC. For a droop of 5% of the supply (31.5 mV, the
+block's own choice, since the specification sets no dynamic limit) that
+needs 545 pF. The cells that do not switch in a cycle give about 49 pF
+(0.72 fF per cell for the smallest gates, 85% of about 80,000 cells), and
+the grid about 2.5 pF by a rough plate and fringe estimate. The 494 pF
+left would take 33,600 um2 of DECAPx10, five times the free area of the
+rows, so decap alone cannot hold the droop to 5%, and the grid and the
+package must carry most of the burst. No dynamic drop analysis was run.
+
+The decap is therefore placed where the burst is drawn, and the rest of
+the free sites is kept for repair. The route stage, after its repair and
+before detailed routing, looks at each gap in the rows within 4 um of a
+clock tree buffer or clock gate, a register of the array (whose
+multiply-adds fill the space between them) or a macro, and fills at most
+half of it, from its west end, with DECAPx10, DECAPx6 and DECAPx4 cells
+(R flavour, which the kit's empty cell models name). Gaps narrower than a
+DECAPx4 stay empty. The cells are locked, because they are of the
+fillers' class, and the ECO stage and the ECO script remove fillers by
+name. The functional netlists leave decap out as they leave fillers and
+taps, and the power netlist ``evd_pg.v`` keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - decap cells
+     - 6,281 (1,525 DECAPx10, 2,276 DECAPx6, 2,480 DECAPx4)
+     - ``build/flow/decap.rpt`` of the release build
+   * - area
+     - 1,315 um2, 5.6% of the core
+     - the same, 90,214 sites of 0.0146 um2
+   * - free sites left empty
+     - 306,307 of 396,521 (77%)
+     - the same
+   * - capacitance
+     - 18.2 pF at SS, 21.0 pF at TT
+     - counts times doc/decap_cells.rst
+   * - leakage
+     - 77 nW at SS, 65 nW at TT
+     - counts times doc/decap_cells.rst
+
+With the placed decap the burst would drop the rails by about 250 mV if
+the local capacitance had to supply it alone, so the figure that matters
+is the package's and the grid's, which a dynamic analysis must give.
+Sign-off's power figure leaves out the decap's leakage, under 0.1 uW,
+and its static IR analysis sees no decap at all, since a static drop does
+not depend on it.
