@@ -410,18 +410,13 @@ message.
        drives the output gate (which leaves the function unchanged)
      - exit 2, ``SEC FAIL spare rule``
 
-Release 1.1 ECO
----------------
+ECO tools
+---------
 
-Four checks guard the ECO of release 1.1. ``make start-check`` compares
-every file that builds the release 1.0 database, sources, constraints,
-stage scripts, synthesis script, hooks and make rules, with commit 0f993d7
-by ``git diff``. It fails when the checkout lacks the commit or any file
-differs, and ``make start-check-bad`` shows it failing against commit
-47ef4f1, whose RTL differs. ``make vectors-check`` applies the release
-patch to a second copy, runs its vector generator there and compares the
-result with the patch's vectors. ``eco/sources.py`` stops when the patch
-does not apply exactly (no offset, no fuzz).
+The ECO tools of ``eco/`` are not part of the default build. Run them
+only for a functional change on the routed database. ``make vectors-check``
+runs the vector generator in a copy and compares the result with the
+committed vectors.
 
 ``eco/patch_netlist.py`` stops when a register of the start netlist is
 missing from the new synthesis, when a clock gate or an output other than
@@ -429,7 +424,7 @@ missing from the new synthesis, when a clock gate or an output other than
 ``--change`` pattern names no register whose next state changed. ``make
 eco-netlist-bad`` gives it a pattern that names no register, which must
 fail with that message. ``make eco-equivalence`` then proves the new
-synthesis against the patched RTL, the sign-off netlist against the new
+synthesis against the changed RTL, the sign-off netlist against the new
 synthesis, and the patched layout's netlist, its register copies folded
 after their structural check, against the sign-off netlist (only a proof
 passes).
