@@ -4,7 +4,7 @@ Integration notes
 The engine is delivered as one hard block, ``evd``: a rectangle of
 125.982 by 198.990 um, 1.6 times as tall as it is wide, with every signal
 pin on its west and south edges and its supply pins on M9. ``make views``
-writes everything you receive into ``build/eco/handoff/``, and the
+writes everything you receive into ``build/flow/handoff/``, and the
 ``MANIFEST.rst`` there lists each file with the corner and mode it serves
 and its checksum. This page tells you how to place, time and test the
 block. What is seen at the ports and registers is specified in the
@@ -78,16 +78,15 @@ of runs/views.rst, with a sharp edge at the port, ``clk`` arrives 175 ps
 early and 205 ps late at SS and 108 and 129 ps at FF, and ``ring_clk``
 48 and 53 ps at SS. Balance your tree against those arcs.
 
-The table below gives the arrival inside the release 1.1 layout, timed on
+The table below gives the arrival inside the release 2.0 layout, timed on
 the sign-off run's own netlist and extracted parasitics, one corner at a
 time, without the 5% derates and without clock uncertainty. The arrival is
 that of the rising edge, counted from the edge at the clock port. The skew
 is the latest arrival less the earliest over every pin of the row, so it
 bounds the skew between any two of them. Sign-off's ``clocks`` check gives
-a figure of its own (19.5 ps on this run, 13.5 ps on release 1.0), which
-this table does not reproduce. The ECO's new flops hang on eleven leaves of
-their own, and the check finds its worst clock slew (42.3 ps at TT) and
-its widest port skew in shift mode (11.9 ps) at two of them.
+a figure of its own (22.5 ps on this run, 19.5 ps on release 1.1), which
+this table does not reproduce. Every clock leaf drives at most 28 pins,
+so each has room for a new sink below the fanout limit of 32 (doc/floorplan.rst, spare cells).
 
 .. include:: clock_tree.rst
 
@@ -148,16 +147,16 @@ are ``ID``, ``ITER_COUNT`` (8 to 32, reset 16), ``STATUS`` and three
 counters. The interface description gives the header fields, the
 registers, the framing rules and the crossing times.
 
-``SAT_COUNT`` changed meaning in release 1.1. It counts every solution
-whose saturation flag is set, and the flag now covers the array as well as
-the rescale unit: any k, u, q, v, r or x of the array that lands at an end
-of its format, and any rounding of the rescale unit that saturates (the
-specification's saturation flag lists every point). In release 1.0 it
-counted the rescale unit's saturations only. Read it as the number of
-solutions you should not trust. A covariance input normally leaves it at
-0, but one whose leading block is nearly singular can saturate v' and is
-counted, although its eigenvalues still come out within a few LSB (design
-review, rows 23 and 34). Both ``SAT_COUNT`` and ``SOLVED_COUNT`` count a
+``SAT_COUNT`` counts every solution whose saturation flag is set. The
+flag is set exactly when a saturation point of the array or the rescale
+unit (the specification's saturation flag lists every point) rounds a
+value of the solution's matrix to outside its format. A value that rounds
+to the largest or smallest code of its format is not counted, as it was in
+release 1.1, and release 1.0 counted the rescale unit's points only. Read
+it as the number of solutions you should not trust. A covariance input
+normally leaves it at 0, but one whose leading block is nearly singular
+can saturate v' and is counted, although its eigenvalues still come out
+within a few LSB (design review, row 23). Both ``SAT_COUNT`` and ``SOLVED_COUNT`` count a
 solution when it is written to the output buffer, so they run ahead of the
 stream by the solutions waiting there. Once the engine is idle and the
 output buffer empty, ``SAT_COUNT`` equals the flagged solutions since the
@@ -211,10 +210,9 @@ there.
 Power
 -----
 
-The figures below are from the whole sign-off run of
-runs/closure_signoff.rst, on the layout that make builds from the RTL of
-commit 00c9ced. They follow the layout, so take the current run's figures
-before you budget.
+The figures below are from the release run of release 2.0
+(runs/release_2.0.rst). They follow the layout, so take the current run's
+figures before you budget.
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +220,27 @@ before you budget.
    * - figure
      - value
    * - power on the testbench's sustained workload
-     - 53.5 mW, of which 20.2 mW in the SRAM macros (estimate)
+     - 54.3 mW, of which 20.2 mW in the SRAM macros (estimate)
    * - static IR drop, worst rail
-     - 2.84% (19.9 mV), against the block's limit of 3%
+     - 2.86% (20.0 mV), against the block's limit of 3%
+   * - decap placed
+     - 18.2 pF at SS in 6,281 cells, leaking 77 nW (not in the power figure)
 
 The macros are counted at 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
 for each ``fakeregfile_64x64`` on top of their Liberty power, and their
 figures rest on typical-only models. The block's drop adds to your grid's
-drop, so budget the two together.
+drop, so budget the two together. The decap holds little of the charge
+that the clock edge draws (doc/floorplan.rst, decoupling capacitance), so
+the droop within a cycle rests on your grid and package. No dynamic drop
+analysis was run.
 
 Scan
 ----
 
 The block is full scan. Sixteen chains run on ``clk``
-(``scan_in[15:0]`` to ``scan_out[15:0]``, 566 or 567 flip-flops each) and
-one on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 111 flip-flops).
+(``scan_in[15:0]`` to ``scan_out[15:0]``, 578 or 579 flip-flops each) and
+one on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 113 flip-flops).
+The chains include the 124 spare flops, which hold whatever is shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +303,7 @@ Views
      - use
      - corner
    * - ``evd.gds``
-     - the routed layout with filler cells, for the merge; the seven SRAM
+     - the routed layout with decap and filler cells, for the merge; the seven SRAM
        macros are empty cells, since the kit has no layout for them
      - all
    * - ``evd.lef``
@@ -309,7 +313,7 @@ Views
      - routed netlist, which is also the scan netlist
      - all
    * - ``evd_pg.v``
-     - routed netlist with supply connections and taps
+     - routed netlist with supply connections, taps and decap cells
      - all
    * - ``evd_func_ss.lib`` to ``evd_shift_ff.lib``
      - timing model for each mode at each corner
@@ -323,6 +327,10 @@ Views
      - SS, TT, FF
    * - ``evd_scan_chains.txt``
      - scan chain table
+     - all
+   * - ``evd_spares.txt``
+     - spare cell table: every spare gate, flop and clock gate with its
+       cell, place and region (metal-only changes, below)
      - all
    * - ``stage_slack.rst``
      - worst routed setup slack per pipeline stage
@@ -343,10 +351,8 @@ the plain SDC, and compares every port's slack with the block's own on
 its netlist and parasitics. It times ``evd.v`` with its SPEF and SDC in
 OpenSTA at SS and FF, traces every chain of the table in ``evd.v``, and
 holds the GDS to the LEF's outline and to every pin shape, label and
-layer with KLayout. runs/views.rst records its results on release 1.0,
-and the release record of release 1.1 (runs/release_1.1.rst) its read-back
-of the release 1.1 views, which ``make signoff`` writes into
-``build/eco/handoff/`` (``make views FLOW_BUILD=build/eco FLOW_FINAL=patch``). Note that OpenSTA
+layer with KLayout. ``make signoff`` runs it after writing the views, and
+the release record (runs/release_2.0.rst) gives its result. Note that OpenSTA
 reads up to 15 ps more hold slack than the layout tool at one ring output
 (``ring_out_data[8]`` at SS), where the two timers take different
 conditional arcs of an AO32.
@@ -432,12 +438,18 @@ What was not checked
   DRC ran only the flow's own deck, since the kit has no sign-off deck.
   That deck ran on a sample of the die's 10 um windows, not on all of
   them (runs/drc_coverage.rst gives the windows checked).
-* ``SAT_COUNT`` counts a value of the array that rounds exactly to an end
-  of its format as a saturation, so it can count a solution that did not
-  saturate, within one code of doing so.
-* The ECO's new cells were placed at the centre of what they connect to,
-  not by timing, and no timing repair ran on them. Their paths have at
-  least the slack of the sign-off run.
+* The exact count was driven at the edges of each point's format by 45
+  directed inputs, but in 39 of them another point also saturates, so
+  only six (all at ``internal.v``) show through ``SAT_COUNT`` that the
+  edge value alone decides the flag. Twelve edge values were not found
+  by the search, which is not a proof that no input reaches them
+  (tb/README.rst).
+* No dynamic drop analysis was run, and the decap placed covers a small
+  part of the charge of a clock edge. Sign-off's static drop does not
+  depend on decap.
+* No metal-only change was tried on the spares. Their count and mix are
+  sized from release 1.1's change, and the distance from each unit to a
+  cluster is given in doc/floorplan.rst.
 * The GDS holds no metal fill and no layout for the SRAM macros. Timing
   and power through the macros rest on their typical-only views and are
   estimates.
