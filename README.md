@@ -9,60 +9,32 @@ array of four boundary and six internal cells, and each solution leaves as
 five 64-bit beats in acceptance order. A ring node on its own 100 MHz clock
 sets the iteration count (8 to 32) and reports status and counters.
 
-![routed release 1.1 layout, drawn by make picture](doc/layout.png)
+![routed release 2.0 layout, drawn by make picture](doc/layout.png)
 
-**Release 1.1** is commit abfc044. It adds the array's saturations to the saturation flag, so
-that `SAT_COUNT` counts every solution whose matrix left its formats
-anywhere in the array or the rescale unit (doc/interface.rst). It was made
-as a functional ECO on release 1.0's routed database: the patched layout
-gives SIGNOFF PASS, with `frozen` holding the ports, pins, pin order,
-outline, placement and clock tree of release 1.0 but for the cells the
-change adds and removes (runs/eco_saturation.rst). From a clean clone,
-`make signoff` rebuilt release 1.0's layout, the ECO and the GDS, gave
-SIGNOFF PASS at 1.0 GHz in both modes at every corner, and passed the
-project's own checks and equivalence chain (runs/release_1.1.rst).
-**Release 1.0** is
-commit 0f993d7, whose RTL, bench and scripts the tree still holds; the
-change is the patch `eco/release-1.1.patch`, which make applies to a copy.
-Both fixed latencies hold, and the testbench measures 384 cycles per
-solution.
+**Release 2.0** is commit RELEASE_COMMIT, a full layout of the RTL in the tree. `SAT_COUNT` now
+counts exactly the solutions whose matrix a saturation point rounded out of
+its format (doc/interface.rst), the layout carries spare cells for a
+metal-only change and locked decap cells, and every clock leaf keeps a free
+pin. From a clean clone, `make signoff` built the layout, gave SIGNOFF PASS
+at 1.0 GHz in both modes at every corner, and passed the project's own
+checks and equivalence chain (runs/release_2.0.rst). Both fixed latencies
+hold, and the testbench measures 384 cycles per solution.
+
+Releases 1.1 (commit abfc044, release 1.0's layout with the saturation
+change patched in by a functional ECO) and 1.0 (commit 0f993d7) are built
+from their own commits: check out the commit and run its own
+`make signoff` (runs/release_1.1.rst, runs/release_1.0.rst).
 
 ## Targets and results
 
-Release 1.1's figures are from its release run (`make signoff` on a
-clean clone of commit abfc044, runs/release_1.1.rst), which equals the
-recorded run in `runs/signoff.csv` (`signoff run --record` on commit
-20ab27c), and release 1.0's from its release run (runs/release_1.0.rst),
-unless the last column names another run. Paths
+Release 2.0's figures are from its release run (runs/release_2.0.rst),
+which equals the recorded run in `runs/signoff.csv` (`signoff run
+--record` on commit RECORD_COMMIT), and release 1.1's from its release run
+(runs/release_1.1.rst), unless the last column names another run. Paths
 that touch the SRAMs and the macros' power rest on their typical-only
 views and are estimates.
 
-| target | specification | release 1.1 | release 1.0 | check |
-|---|---|---|---|---|
-| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +12.7 ps (func, SS), +584 ps (shift, SS) | +12.8 ps, +592 ps | `slack` |
-| hold | at SS and FF, 8 ps uncertainty | +6.7 ps (FF), +21.6 ps (SS) | +6.7 ps, +23.4 ps | `slack` |
-| throughput at 16 iterations | at most 384 cycles per solution | 384 | 384 | bench `+test=workload` |
-| step loop | at most 96 cycles | 95, RTL assertion in every run | 95 | `bench` |
-| cell loop | within the four-cycle revisit | 4, RTL assertion in every cell | 4 | `bench` |
-| stream ports | 380 ps input and output delay | met, port skew 6.2 ps (func, SS) | met, 6.0 ps | `sdc`, `slack`, `clocks` |
-| ring ports | 4.5 ns | met | met | `sdc`, `slack` |
-| size | about 50,000 placed cells | 82,240 synthesized (sign-off netlist), 98,453 placed | 81,189, 97,225 | `size` |
-| outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | unchanged: core 121.662 x 194.670 um, die 125.982 x 198.990 um (25,069 um2) | same | `goals`, `frozen` |
-| utilization | 52% at the freeze | 73.1% of the core after routing | 72.6% | `placement` |
-| SLVT share | at most 25% of cells | 8.5% | 8.6% | `make check-layout` |
-| fanout | at most 32 | met | met | `electrical` |
-| static IR drop | 3% per rail | 2.84% (19.9 mV), estimate | 2.84% | `ir` |
-| power on the workload | | 54.0 mW, of which 20.2 mW macros (estimate) | 53.5 mW | `power` |
-| clock tree | | skew 19.5 ps, worst slew 42.3 ps (TT); arrival per corner in doc/clock_tree.rst | 13.5 ps, 29.1 ps | `clocks`, `make clock-tree` |
-| layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | same | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 200 of the die's 260 windows (the sign-off run's 52 and ten more seeds, runs/drc_coverage.rst); 60 windows, most over the macros, unchecked; LVS traced (no ASAP7 LVS deck) | 0 in 52 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
-| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 571 or 572 flops, one of 111; shift passes through all 17 | 566 to 567, 111 | `make check-scan` |
-| reset | no control output unknown after reset | passes on the patched RTL and on the patched netlist | passes | `make check-reset` |
-| coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 99.0%, 97.9% | `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 100% and 80% by the design's bench (90% in control with the read-count bench) | 100%, 80% | `mutants` |
-| saturation flag | | every array point driven by a directed case, SAT_COUNT read over the ring bit-exact with the model | rescale unit only | bench `+test=saturation` |
-| accuracy, one target | | eigenvalues within 1.1e-4, eigenvectors within 0.37 degrees at 8, 16 and 32 iterations | same | `make study` |
-| accuracy, weak target | eigenvector within 3 degrees at 16 iterations | 1.03 degrees at 16, 1.30 at 32 | same | `make study` |
+TARGETS_TABLE
 
 ## Using the repository
 
