@@ -140,6 +140,42 @@ estimates. The records beside this table say what each run decided.
      - 0
      - 0
      - 98,453; 13,719 um2
+   * - exact count, no spares or decap (trial)
+     - 0b392b4
+     - ECO stage
+     - +0.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 90,661 at finish; 12,780 um2
+   * - spares at register centroids, leaves of 28, decap
+     - 0b392b4
+     - ECO stage, sign-off slack only
+     - -0.9 (sign-off)
+     -
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - about 98,400
+   * - spares in the emptiest ninth, skew bound 40 ps (trial)
+     - 0b392b4
+     - ECO stage
+     - -3.4
+     -
+     - +5.1
+     - 0
+     - 0
+     -
+   * - release 2.0 layout: spares in the emptiest ninth, skew bound 30 ps
+     - 0b392b4
+     - SIGNOFF PASS (sign-off figures)
+     - +10.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 98,529; 13,731 um2
 
 Records
 -------
@@ -164,6 +200,11 @@ Records
 - ``release_1.0.rst``: the release run from a clean clone, ``make signoff``
 - ``eco_saturation.rst``: the release 1.1 ECO, its trials, what it
   changed in release 1.0's layout, and its equivalence chain
+- ``spares_closure.rst``: the release 2.0 layouts with spares and decap,
+  the path that the first one missed, and the fix
+- ``spare_checks.rst``: the project's checks on the first layout with
+  spares, and their bad inputs
+- ``release_2.0.rst``: the release run of release 2.0 from a clean clone
 - ``drc_coverage.rst``: sign-off's sampled DRC over further seeds until
   every window was checked
 - ``clock_figures.rst``: the clock figures of the layout check against

@@ -10,6 +10,6 @@ evd,max_delays_ns,1
 evd,period_ns,1
 evd,power_mw,54.3256
 evd,setup_slack_ns,0.010887
-evd,synth_cells,81345
+evd,synth_cells,81469
 evd,timed_endpoints,38650
 evd,wire_length_um,432682

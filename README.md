@@ -29,12 +29,39 @@ from their own commits: check out the commit and run its own
 
 Release 2.0's figures are from its release run (runs/release_2.0.rst),
 which equals the recorded run in `runs/signoff.csv` (`signoff run
---record` on commit RECORD_COMMIT), and release 1.1's from its release run
+--record` on commit a418eea), and release 1.1's from its release run
 (runs/release_1.1.rst), unless the last column names another run. Paths
 that touch the SRAMs and the macros' power rest on their typical-only
 views and are estimates.
 
-TARGETS_TABLE
+| target | specification | release 2.0 | release 1.1 | check |
+|---|---|---|---|---|
+| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +10.9 ps (func, SS), +577 ps (shift, SS) | +12.7 ps, +584 ps | `slack` |
+| hold | at SS and FF, 8 ps uncertainty | +7.0 ps (FF), +21.2 ps (SS) | +6.7 ps, +21.6 ps | `slack` |
+| throughput at 16 iterations | at most 384 cycles per solution | 384 | 384 | bench `+test=workload` |
+| step loop | at most 96 cycles | 95, RTL assertion in every run | 95 | `bench` |
+| cell loop | within the four-cycle revisit | 4, RTL assertion in every cell | 4 | `bench` |
+| stream ports | 380 ps input and output delay | met, port skew 5.6 ps (func, SS) | met, 6.2 ps | `sdc`, `slack`, `clocks` |
+| ring ports | 4.5 ns | met | met | `sdc`, `slack` |
+| size | about 50,000 placed cells | 81,469 synthesized (sign-off netlist, with the 124 spare flops), 98,529 placed (spares included; decap, fillers and taps not) | 82,240, 98,453 | `size` |
+| outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | unchanged: core 121.662 x 194.670 um, die 125.982 x 198.990 um (25,069 um2) | same | `goals` |
+| utilization | 52% at the freeze | 73.1% of the core after routing, decap not counted | 73.1% | `placement` |
+| SLVT share | at most 25% of cells | 9.8% (make check-layout on the routed layout) | 8.5% | `make check-layout` |
+| fanout | at most 32 | met; every clock leaf at 28 pins or fewer | met; leaves up to 32 | `electrical`, `make check-layout` |
+| static IR drop | 3% per rail | 2.86% (20.0 mV), estimate | 2.84% | `ir` |
+| power on the workload | | 54.3 mW, of which 20.2 mW macros (estimate) | 54.0 mW | `power` |
+| clock tree | | skew 22.5 ps, worst slew 25.2 ps (TT); arrival per corner in doc/clock_tree.rst | 19.5 ps, 42.3 ps | `clocks`, `make clock-tree` |
+| layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | same | `routing`, `grid` |
+| DRC, LVS | no error class beyond a stock block's | DRC_TEXT; LVS traced (no ASAP7 LVS deck) | 0 in 200 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
+| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 578 or 579 flops, one of 113, the 124 spare flops included; shift passes through all 17 | 571 to 572, 111 | `make check-scan` |
+| reset | no control output unknown after reset | passes on the RTL and the routed netlist, spare flops recognized and exempt | passes | `make check-reset` |
+| coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 98.9%, 97.9% | `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 80% by the design's bench (90% in control with the read-count bench) | same | `mutants` |
+| saturation flag | | exact: every point's clamp select; 45 edge cases 0.2 to 0.7 LSB beyond both ends, bit-exact with the model and `SAT_COUNT` over the ring | ends of the formats counted | bench `+test=saturation` |
+| spare cells | | 62 clusters: 1,240 gates, 124 scan flops, 62 clock gates, within 28.2 um of every unit's registers | none | `make check-layout`, `evd_spares.txt` |
+| decap | | 6,281 cells, 18.2 pF at SS, 77% of the free sites left empty (ngspice figures) | none | `make check-layout` |
+| accuracy, one target | | eigenvalues within 1.1e-4, eigenvectors within 0.37 degrees at 8, 16 and 32 iterations | same | `make study` |
+| accuracy, weak target | eigenvector within 3 degrees at 16 iterations | 1.03 degrees at 16, 1.30 at 32 | same | `make study` |
 
 ## Using the repository
 
@@ -46,10 +73,12 @@ TARGETS_TABLE
 | `make ci-flow` | synthesis through scan stitching, the floorplan check, equivalence and the early sign-off |
 | `make finish gds views picture` | the rest of the layout, the GDS and the hand-off views in `build/flow/handoff/`, listed in its `MANIFEST.rst` |
 | `make views-readback` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (runs/views.rst) |
-| `make release-layout` | release 1.0's layout from the tree's own sources (`build/flow`), then the release 1.1 ECO on it, its GDS and picture (`build/eco`) |
-| `make signoff` | the release layout, the whole sign-off run, the stage table, the hand-off views and the project's checks and equivalence chain |
-| `make start-check` | checks that every file that builds the release 1.0 database equals commit 0f993d7's |
-| `make eco-equivalence` | the equivalence chain from the patched RTL to the patched layout's netlist (runs/eco_saturation.rst) |
+| `make layout` | the layout from the RTL to the ECO stage, its GDS and picture, and the sign-off netlist with the spare flops (`build/flow`) |
+| `make signoff` | the layout, the whole sign-off run, the stage and clock tables, the hand-off views and their read-back, and the project's checks and equivalence chain |
+| `make equivalence` | the equivalence chain from the RTL to the routed netlist |
+| `make drc-coverage` | sign-off's sampled DRC with further seeds until every window is checked (runs/drc_coverage.rst) |
+| `make decap-cells` | the decap and logic cell capacitance and leakage table from ngspice (doc/decap_cells.rst) |
+| `make eco-layout ECO_CHANGED=...` | a functional ECO of a changed RTL on the routed database, outside the default build (tools/eco.mk) |
 | `make random-start` | every bench run from random two-state starts, in Verilator and the simulator |
 | `make feedback-reads` | every bench run with the count of the feedback buffers' reads against the schedule's (tb/README.rst) |
 | `make stage-slack`, `make macro-slack` | the stage table and the macro slack, from the sign-off run in `build/signoff/evd` |
@@ -80,42 +109,39 @@ with their versions and the step each runs in
 
 ## Closed and open
 
-RTL freeze is declared again with the release 1.1 patch, at commit
-57cdace, whose RTL change cites the design review, row 19. Later review
-rows 23 to 34 fixed the specification of the saturation flag before and
-after a trial of the ECO (doc/design_review.rst). Earlier freezes were at
-00c9ced and 47ef4f1. Every later RTL change must cite a report, a review
-finding or a failing test, and goes into `eco/`.
+RTL freeze is declared again at commit 0b392b4, whose RTL change (the
+exact saturation count) cites the design review, row 34. Rows 35 to 41
+fixed the specification before that RTL, and rows 42 to 46 record the
+cases of the release plan (doc/design_review.rst). Earlier freezes were at
+57cdace (release 1.1), 00c9ced and 47ef4f1. Every later RTL change must
+cite a report, a review finding or a failing test.
 
-Changed from release 1.0:
+Changed from release 1.1:
 
-- The saturation flag counts the array's saturation points (k, u and q in
-  the boundaries, v, u, r and x in the internal cells) beside the rescale
-  unit's, each listed by name in the specification. The array counts a
-  value at an end of its format, tested in the register that holds it,
-  which counts every saturation and, conservatively, a value that rounds
-  exactly to an end (design review, rows 30 and 34). A covariance input
-  whose leading block is nearly singular can saturate v' and is now
-  counted (row 23).
-- The bench drives every array point with directed inputs outside the
-  covariance domain, checks the flags bit-exactly with the model and
-  `SAT_COUNT` over the ring (`+test=saturation`), and counts each feedback
-  buffer's reads against the schedule's counts (`make feedback-reads`).
-- The layout is release 1.0's with 1,249 cells added and 21 removed, none
-  moved or resized. The new flops sit on eleven new clock leaves and in the
-  nearest scan chains, levelled at 571 or 572 flops.
-- One clock-tree table from the sign-off run's extraction
-  (doc/clock_tree.rst), and the layout check names its own clock figure
-  for what it is.
+- One RTL in the tree: release 1.1's patch is folded into `rtl/`, `tb/`,
+  `model/` and `tests/`, and `make signoff` lays out the tree's sources
+  from scratch in the frozen outline. The ECO tools stay in `eco/` for a
+  later change.
+- `SAT_COUNT` is exact: each point flags its matrix from the registered
+  select of its own clamp, so a value that rounds to an end of its format
+  is no longer counted. The bench adds 45 edge cases at both ends of every
+  point (tb/README.rst).
+- The layout holds 62 spare clusters and 6,281 locked decap cells, every
+  clock leaf keeps a free pin, and the hand-off carries a spare cell
+  table (doc/floorplan.rst, doc/integration.rst).
+- The project's scan, reset, layout and equivalence checks recognize the
+  spares by structure, and the layout check counts the decap in the GDS
+  (doc/checks.rst).
+- Setup slack is 1.8 ps below release 1.1's, on the same internal cell
+  multiply-add; runs/spares_closure.rst traces it.
 
 Nothing is listed in `signoff/pending`. Limits of this release, which
-doc/integration.rst gives in full: the abstract has supply pins on M9
-only, where the grid takes power from the top, and M8 is internal to the
-block's mesh; DRC has checked 200 of the die's 260 windows, and most of
-the other 60 lie over the macros at the west and east edges
-(runs/drc_coverage.rst); LVS was traced without an ASAP7 deck; the SRAMs have
-typical-only views, so their paths and power are estimates; the TT views
-are written but not signed off; and `SAT_COUNT` also counts a value that
-rounds exactly to an end of its format.
+doc/integration.rst gives in full: DRC_OPEN; LVS was traced without an
+ASAP7 deck; the SRAMs have typical-only views, so their paths and power
+are estimates; the TT views are written but not signed off; the abstract
+has supply pins on M9 only; the decap covers a small part of a clock
+edge's charge and no dynamic drop analysis was run; and in 39 of the 45
+edge cases another point also saturates, so only six show through
+`SAT_COUNT` that the edge value decides the flag.
 
 The block is flat, so flat timing across a hierarchy does not apply.
