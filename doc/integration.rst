@@ -366,7 +366,8 @@ The layout holds spare cells for a change that keeps the base layers
 region. To make a change:
 
 1. Synthesize the changed RTL and find the changed registers' fan-in
-   cones (``eco/patch_netlist.py``).
+   cones (``eco/patch_netlist.py``), with ``make eco-netlist
+   ECO_CHANGED=...``.
 2. Map each new gate onto a spare of the same function in the cluster of
    the region nearest its loads, and each new register onto a spare flop
    of the right clock (a flop of the ``clk`` column for a free-running
@@ -375,6 +376,9 @@ region. To make a change:
 3. Cut the spare's inputs off its tie net and connect them, and connect
    its output. A spare flop keeps its clock, scan enable and scan links,
    so only D and QN change, and the scan chain table stays valid.
+   ``make eco-layout ECO_SPARES=1`` does steps 2 and 3 for gates and for
+   flops on ``clk`` (runs/metal_only_trial.rst), and stops when a region
+   has no spare of a cell left.
 4. Route only the changed nets and check the change with the equivalence
    chain and a full sign-off run, with a ``[frozen]`` table that keeps
    the placement and the clock tree.

@@ -1,4 +1,4 @@
-# EVD functional ECO on the routed release database
+# EVD functional ECO on the routed database
 
 source flow/setup.tcl
 source flow/common.tcl
@@ -202,6 +202,104 @@ proc ungated_clk {inst} {
     set net [[$source findITerm A] getNet]
   }
   return 0
+}
+
+# A metal-only change (ECO_SPARES=1) hands each new cell's connections to the nearest unused spare of the same
+# cell, and each new flop's data and output to the nearest unused spare flop on an ungated leaf of clk. The
+# spare keeps its place, clock, scan enable and scan links, so the base layers stay as they were.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    if {[[$iterm getMTerm] getName] in {SE SI}} continue
+    if {![tied $iterm]} { return 0 }
+  }
+  return 1
+}
+
+proc take_spare {inst candidates} {
+  global taken
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach spare $candidates {
+    if {[dict exists $taken [$spare getName]]} continue
+    lassign [centre $spare] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} { set best $spare; set best_distance $distance }
+  }
+  if {$best eq ""} { flow_fail "no unused spare for [$inst getName] ([[$inst getMaster] getName])" }
+  dict set taken [$best getName] [$inst getName]
+
+  # Lift the spare's dont_touch, and that of its tie nets, since the spare now serves the logic
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} { [$iterm getNet] setDoNotTouch 0 }
+  }
+  puts [format "FLOW spare %s takes %s, %.1f um away" [$best getName] [$inst getName] [flow_um $best_distance]]
+  return $best
+}
+
+set spares_used 0
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES)} {
+  set taken {}
+  set spare_gates {}
+  set spare_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![unused_spare $inst]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] || [string match ICG* $master]} continue
+    if {[flow_is_scan_flop $inst]} {
+      if {[ungated_clk $inst]} { lappend spare_flops $inst }
+    } else {
+      dict lappend spare_gates $master $inst
+    }
+  }
+  puts "FLOW [llength $spare_flops] unused spare flops on ungated leaves, spare gates of [dict size $spare_gates] cells"
+
+  foreach inst $added {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $new_flops $inst] >= 0} {
+      set spare [take_spare $inst $spare_flops]
+      attach $spare D [[$inst findITerm D] getNet]
+      set output [[$inst findITerm QN] getNet]
+      [$inst findITerm QN] disconnect
+      set link [[$spare findITerm QN] getNet]
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $link
+      }
+      foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $link
+      }
+      odb::dbNet_destroy $output
+    } else {
+      if {![dict exists $spare_gates $master]} { flow_fail "no spare $master for [$inst getName]" }
+      set spare [take_spare $inst [dict get $spare_gates $master]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        attach $spare $pin $net
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $inst
+    incr spares_used
+  }
+  set added {}
+  set new_flops {}
+  puts "FLOW metal-only change: $spares_used new cells mapped onto spares"
 }
 
 set free_flops {}
