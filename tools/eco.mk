@@ -1,10 +1,12 @@
 # Tool commands of a functional ECO on the routed database: gatesyn synthesizes the changed RTL, laypnr patches
 # the database, and eqcheck proves the new synthesis against the RTL. None of it is part of the default build.
-# Name the changed registers in ECO_CHANGED, for example make eco-layout ECO_CHANGED='u_rescale.saturated*'.
+# Name the changed registers in ECO_CHANGED, for example make eco-layout ECO_CHANGED='u_rescale.saturated*', and
+# set ECO_SPARES=1 for a metal-only change, which maps every new cell onto a spare of the layout.
 
 ECO_BUILD := build/eco
 ECO_START := build/flow
 ECO_CHANGED ?=
+ECO_SPARES ?= 0
 ECO_SYNTH := $(ECO_BUILD)/synthesis
 export ECO_BUILD
 
@@ -59,7 +61,7 @@ $(ECO_BUILD)/patch.inputs: $(ECO_BUILD)/netlist_patch.tcl FORCE
 $(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
 	@echo "FLOW stage patch"
 	@mkdir -p $(ECO_BUILD)/logs
-	ECO_START=$(ECO_START)/eco.odb ECO_PATCH=$(ECO_BUILD)/netlist_patch.tcl ECO_CHAINS=$(ECO_START)/scan_chains.rpt \
+	ECO_START=$(ECO_START)/eco.odb ECO_PATCH=$(ECO_BUILD)/netlist_patch.tcl ECO_CHAINS=$(ECO_START)/scan_chains.rpt ECO_SPARES=$(ECO_SPARES) \
 	  FLOW_BUILD=$(ECO_BUILD) laypnr -exit eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/patch.log | \
 	  awk '/^FLOW|ERROR/ { print; fflush() }'
 
