@@ -72,10 +72,6 @@ slack at SS, 10.9 ps.
      - 324.0
    * - internal cell
      - saturation flags
-     - ``u_array.u_ic13.u_saturation_valid``
-     - 22.4
-   * - internal cell
-     - registers in no stage
      - ``u_array.u_ic13.result_clamp_q``
      - 20.4
    * - rescale unit

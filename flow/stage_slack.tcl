@@ -22,7 +22,7 @@ set stages {
     {multiply-add, first cycle} {first_result_q east_sum}
     {multiply-add, second cycle} {g_slot.u_value down_data}
     {row passed east and south} {held_* east_valid east_rotation east_k down_valid south_*}
-    {saturation flags} {saturation_* u_saturation_* result_written_q x_written_q result_slot_q}
+    {saturation flags} {saturation_* u_saturation_* result_written_q x_written_q result_slot_q result_clamp_q x_clamp_q}
   }
   {rescale unit} {
     {factor registers} {factor_q_* q_factor_q}
