@@ -89,7 +89,7 @@ $(FEEDBACK_READS_BAD_DESIGN):
 	  -e 's/own_q_enable <= accumulate_wanted;/own_q_enable <= accumulate;/' rtl/evd_rescale.sv > $(FEEDBACK_READS_BAD)/evd_rescale.sv
 	test $$(diff rtl/evd_rescale.sv $(FEEDBACK_READS_BAD)/evd_rescale.sv | grep -c '^>') -eq 2
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[3])); \
-	  design["files"] = [sys.argv[1] if name.endswith("/rtl/evd_rescale.sv") else name for name in design["files"]]; \
+	  design["files"] = [sys.argv[1] if name.split("/")[-1] == "evd_rescale.sv" else name for name in design["files"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FEEDBACK_READS_BAD)/evd_rescale.sv $@ design.json
 
 feedback-reads-verilator-bad: $(FEEDBACK_READS_BAD_DESIGN)
