@@ -85,7 +85,7 @@ that of the rising edge, counted from the edge at the clock port. The skew
 is the latest arrival less the earliest over every pin of the row, so it
 bounds the skew between any two of them. Sign-off's ``clocks`` check gives
 a figure of its own (22.5 ps on this run, 19.5 ps on release 1.1), which
-this table does not reproduce. Every clock leaf drives at most 28 pins,
+this table does not reproduce. Every clock leaf drives at most 30 pins,
 so each has room for a new sink below the fanout limit of 32 (doc/floorplan.rst, spare cells).
 
 .. include:: clock_tree.rst

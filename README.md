@@ -11,7 +11,7 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 ![routed release 2.0 layout, drawn by make picture](doc/layout.png)
 
-**Release 2.0** is commit RELEASE_COMMIT, a full layout of the RTL in the tree. `SAT_COUNT` now
+**Release 2.0** is commit 77cf606, a full layout of the RTL in the tree. `SAT_COUNT` now
 counts exactly the solutions whose matrix a saturation point rounded out of
 its format (doc/interface.rst), the layout carries spare cells for a
 metal-only change and locked decap cells, and every clock leaf keeps a free
@@ -47,7 +47,7 @@ views and are estimates.
 | outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | unchanged: core 121.662 x 194.670 um, die 125.982 x 198.990 um (25,069 um2) | same | `goals` |
 | utilization | 52% at the freeze | 73.1% of the core after routing, decap not counted | 73.1% | `placement` |
 | SLVT share | at most 25% of cells | 9.8% (make check-layout on the routed layout) | 8.5% | `make check-layout` |
-| fanout | at most 32 | met; every clock leaf at 28 pins or fewer | met; leaves up to 32 | `electrical`, `make check-layout` |
+| fanout | at most 32 | met; every clock leaf at 30 loads or fewer, so each has a free pin | met; leaves up to 32 | `electrical`, `make check-layout` |
 | static IR drop | 3% per rail | 2.86% (20.0 mV), estimate | 2.84% | `ir` |
 | power on the workload | | 54.3 mW, of which 20.2 mW macros (estimate) | 54.0 mW | `power` |
 | clock tree | | skew 22.5 ps, worst slew 25.2 ps (TT); arrival per corner in doc/clock_tree.rst | 19.5 ps, 42.3 ps | `clocks`, `make clock-tree` |
