@@ -167,7 +167,22 @@ this layout places the whole RTL afresh, so its logic count is lower by
 DRC windows
 -----------
 
-DRC_SECTION
+The draw of sign-off's ``drc`` check follows the seed and the GDS, so the
+seeds ran on a copy of the recorded run's GDS and DEF
+(``build/drc20/5d6cad2ffd0a/``, named by the GDS's SHA-256 prefix), which
+this run rebuilt (DEF byte for byte, GDS up to the header dates). With the
+recorded run's 52 windows and seeds 1 to 21, each with its own ``--out``
+and ``-j 4``, ``make drc-coverage`` counted 219 of the 260 windows checked,
+with 0 judged markers in every run, and was stopped at seed 21. New windows
+per readable run fell from 38 (seed 1) to 1 or 2 (seeds 17 to 20). Four
+runs (seeds 7, 10, 11 and 18) passed their ``drc`` check, but the
+project's coverage script could not place one window cut of each (a cut
+with few small shapes, lying over a macro, whose centre fell near a window
+edge), so it refused those runs rather than guess and counted none of
+their windows. 41 windows stay unchecked, most over the macros at the
+west and east edges. They hold 78 of the 6,281 decap cells and 50 of the
+1,550 spare cells (``tests/checks/window_cells.py`` on the summary and the
+DEF). The item stays open.
 
 Not run
 -------

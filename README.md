@@ -52,7 +52,7 @@ views and are estimates.
 | power on the workload | | 54.3 mW, of which 20.2 mW macros (estimate) | 54.0 mW | `power` |
 | clock tree | | skew 22.5 ps, worst slew 25.2 ps (TT); arrival per corner in doc/clock_tree.rst | 19.5 ps, 42.3 ps | `clocks`, `make clock-tree` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | same | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | DRC_TEXT; LVS traced (no ASAP7 LVS deck) | 0 in 200 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 219 of the die's 260 windows (the recorded run's 52 and seeds 1 to 21 on a copy of its GDS, runs/release_2.0.rst); 41 windows, most over the macros, unchecked; LVS traced (no ASAP7 LVS deck) | 0 in 200 of 260 windows | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 of 578 or 579 flops, one of 113, the 124 spare flops included; shift passes through all 17 | 571 to 572, 111 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the RTL and the routed netlist, spare flops recognized and exempt | passes | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 98.9%, 97.9% | `coverage` |
@@ -136,7 +136,7 @@ Changed from release 1.1:
   multiply-add; runs/spares_closure.rst traces it.
 
 Nothing is listed in `signoff/pending`. Limits of this release, which
-doc/integration.rst gives in full: DRC_OPEN; LVS was traced without an
+doc/integration.rst gives in full: DRC has checked 219 of the die's 260 windows, and four seed runs could not be counted because the coverage script could not place one of their cuts (runs/release_2.0.rst); LVS was traced without an
 ASAP7 deck; the SRAMs have typical-only views, so their paths and power
 are estimates; the TT views are written but not signed off; the abstract
 has supply pins on M9 only; the decap covers a small part of a clock
