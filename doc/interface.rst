@@ -1,6 +1,11 @@
 EVD engine interface
 ====================
 
+This page describes release 2.1, whose RTL is release 2.0's ``rtl/`` with
+the patch ``eco/release-2.1.patch`` applied (``make eco-sources`` writes
+the patched copy to ``build/eco/src``). Release 2.1 adds the ``CLEAR``
+register and nothing else.
+
 The block ``evd`` takes real symmetric 4x4 matrices on an input stream and
 returns their eigenvalues and eigenvectors on an output stream. A ring node
 on a separate clock holds the iteration count and reports status and
@@ -258,9 +263,19 @@ Registers
      - RO
      - 0
      - solutions written to the output buffer, wraps at 0x10000
+   * - 0x06
+     - ``CLEAR``
+     - WO
+     - none
+     - a write, with any data, clears ``DROP_COUNT``, ``SAT_COUNT`` and
+       ``SOLVED_COUNT`` in the core (see Clearing the counters). Reads 0,
+       and the response to a write carries 0.
 
 Any other address reads as 0. A write to a read-only or unused address
 changes nothing, and its response carries the register's read value.
+``CLEAR`` is the only register that a write changes besides
+``ITER_COUNT``, and it exists from release 2.1 on: in releases 1.0 to 2.0
+address 0x06 is unused, and a write to it changes nothing.
 
 Crossing timing. ``ITER_COUNT`` lives in the ring domain. The core holds a
 copy that a handshake keeps up to date and that is at most 12 ``ring_clk``
@@ -270,6 +285,59 @@ and the three counters live in the core domain, and the ring node reads a
 snapshot that is at most 12 ``ring_clk`` cycles old. A write to
 ``ITER_COUNT`` followed by a read of it always returns the written value,
 because the read is answered from the ring domain.
+
+Clearing the counters
+~~~~~~~~~~~~~~~~~~~~~
+
+The counters live in the core, which keeps running, so a clear is sent to
+the core on the same handshake that carries ``ITER_COUNT`` and acts there
+at one edge of ``clk``. Times below count rising edges of each clock, with
+both clocks at their specified frequencies (``clk`` 1.0 GHz, ``ring_clk``
+100 MHz).
+
+- The write. A write to ``CLEAR`` is consumed at the ``ring_clk`` edge that
+  takes its data flit, here called W. The data flit's value is ignored.
+  The response (header, then data 0x0000) follows as for any write.
+- The clear. While both resets stay high, W is followed by exactly one
+  ``clk`` edge C at which all three counters become 0 together. C comes
+  after the first ``ring_clk`` edge that follows W, and no later than the
+  fifth ``clk`` edge after the sixth ``ring_clk`` edge that follows W
+  (about 65 ns).
+- Events at the clear. An event (a dropped frame, a flagged solution, a
+  solved solution) in the ``clk`` cycle that ends at C is not counted: the
+  counter is 0 after C whatever it held, 0xFFFF included, and
+  ``SOLVED_COUNT`` is 0 even where it would have wrapped. Every event in a
+  later cycle is counted from 0, with the usual rules (``DROP_COUNT`` and
+  ``SAT_COUNT`` stop at 0xFFFF, ``SOLVED_COUNT`` wraps).
+- Reading after a clear. The ring node answers a read from a snapshot that
+  is at most 12 ``ring_clk`` cycles old. A read whose data flit is taken 12
+  or more ``ring_clk`` cycles after C, and so any read taken 19 or more
+  ``ring_clk`` cycles after W, returns a value counted from C. A read taken
+  earlier returns a value from before or after C.
+- Two writes close together. Each write is followed by a clear that comes
+  after it and within the bound above. Two writes closer together than
+  that bound may be served by one clear, which then comes after the later
+  write, or by two. Either way the counters read 19 ``ring_clk`` cycles or
+  more after the later write count from a clear after that write.
+- No other clear. The counters are cleared only by ``rst_n`` and by a
+  clear that follows a write to ``CLEAR`` as above. A ring reset alone,
+  power-up, the core reset and its release never clear a counter by
+  themselves.
+- ``ring_rst_n`` during a clear. A write whose clear has not yet been sent
+  to the core when the ring reset acts is dropped: no clear follows it.
+  One whose clear has been sent lands at its C as above. The counters keep
+  counting through the ring reset.
+- ``rst_n`` and writes. A write consumed while ``STATUS`` bit 0 reads 0
+  (the ring node sees the core in reset) is dropped. A write consumed
+  while bit 0 reads 1 but whose C would fall after ``rst_n`` is asserted
+  either clears before the core reset acts or is dropped, provided that
+  ``rst_n`` stays low for at least 4 ``ring_clk`` cycles: no clear that was
+  written before the core's release lands after it, and the core reset
+  clears the counters in any case. After release, the first write
+  consumed once ``STATUS`` bit 0 reads 1 again is served as above. A
+  shorter pulse of ``rst_n`` can delay a clear that was already in flight
+  by the pulse, so that it lands after the release, but still no clear
+  lands without a write.
 
 Resets
 ------
@@ -339,3 +407,26 @@ Ordering where requests meet
    * - output buffer write of a finished solution and stream read on one
        bank
      - the write goes first and the stream read waits one cycle
+   * - a counter event in the ``clk`` cycle of a clear (the cycle that
+       ends at C)
+     - the clear wins: the counter is 0 after C and the event is not
+       counted
+   * - a clear when a counter stands at 0xFFFF (stopped), or when
+       ``SOLVED_COUNT`` is at 0xFFFF with a solution in the same cycle
+     - the counter is 0 after C, and counts again from the next cycle
+   * - two writes to ``CLEAR`` closer together than the clear's bound
+     - one or two clears; the last comes after the later write, within the
+       bound
+   * - a write to ``CLEAR`` while ``rst_n`` is asserted
+     - dropped (``STATUS`` bit 0 reads 0); the core reset clears the
+       counters, which count from the core's release
+   * - ``rst_n`` asserted while a clear is in flight
+     - the clear lands before the core reset acts or is dropped; it never
+       lands after the release, so an event in the first cycles after
+       release is counted
+   * - ``ring_rst_n`` asserted alone, with a clear in flight or none
+     - no counter is cleared by the ring reset; a clear already sent to
+       the core lands, one not yet sent is dropped
+   * - power-up with both resets asserted
+     - the counters start at 0 from the core's release, and no clear
+       follows that nobody wrote

@@ -368,7 +368,8 @@ latest, and the flag is sampled at phase 32 or 80.
 ``SAT_COUNT`` is incremented when a flagged solution's fifth beat (the
 last column of V) is written to the output buffer, in the same cycle as
 ``SOLVED_COUNT``, and stops at 0xFFFF. Both counters are cleared by the
-core reset (``rst_n``) and kept by a ring reset alone. A core reset also
+core reset (``rst_n``) and by a write to ``CLEAR`` (release 2.1, see
+Counter clear), and kept by a ring reset alone. A core reset also
 discards the solutions in the output buffer, so the count restarts with
 the stream.
 Both counters therefore run ahead of the output stream by the solutions
@@ -568,6 +569,51 @@ same kind, and the core's reset state by a plain synchronizer. Each
 handshake restarts as soon as it completes, so each side holds a copy that
 is a few cycles old. Each request and acknowledge passes ``evd_sync``, and
 the held data paths are bounded by set_max_delay.
+
+Counter clear
+~~~~~~~~~~~~~
+
+Release 2.1 adds the ``CLEAR`` register (interface, Clearing the
+counters). Its RTL is release 2.0's with ``eco/release-2.1.patch``
+applied, and it is built into release 2.0's layout by a change in the
+metal layers alone, from the spare cells that release 2.0 placed. The
+scheme is therefore held to four registers without a reset pin (a reset
+is a gate on D) and a few two- and three-input gates:
+
+- Ring domain, two registers. ``clear_request_q`` is set by the write's
+  consuming edge W and holds the request until a word of the
+  iteration-count handshake has taken it. ``held_clear_q`` is one more
+  bit of that handshake's held word: it loads ``clear_request_q`` whenever
+  the held word loads, and like the rest of the held word it has no reset,
+  so a ring reset never changes it while the core may be capturing it.
+  Only a word sent with the request rising (0 to 1) takes the request
+  away; a word sent with the request falling carries the bit too, but the
+  core ignores it there. A ring reset returns the request to 0, which the
+  core sees as one more word with the old held data; since that word's
+  request falls, it clears nothing. ``clear_request_q`` loads 0 while the
+  ring reset is asserted or while the ring node sees the core in reset
+  (``STATUS`` bit 0 low), so such a write is dropped.
+- Core domain, two registers. ``clear_q`` registers a clear on each
+  capture of the handshake whose request is high and whose carried bit is
+  set, with the handshake's own capture strobe, so two words with the bit
+  in a row give two clears. ``clear_armed_q`` is set by the first capture
+  after the core reset and cleared by the core reset; a capture clears
+  only when the core is armed. The first word captured after the core's
+  release may be a word that was captured before the reset, whose
+  acknowledge the reset took back; it is never acted on.
+- The counters. ``clear_q`` drives the counters' synchronous reset
+  together with the core reset for one cycle (the edge C), so the clear
+  wins over an event in the same cycle, at 0xFFFF and at the wrap of
+  ``SOLVED_COUNT`` as anywhere else.
+
+The bound of the interface follows: a request set at W is taken by a
+rising word at the latest at the sixth ``ring_clk`` edge after W (words are
+sent every three ``ring_clk`` cycles, and every second word rises); the
+request reaches the core through two synchronizer stages (up to three
+``clk`` edges with the first stage's sampling), the capture edge sets
+``clear_q``, and the next ``clk`` edge is C. The new crossing reuses the
+handshake's synchronizers and held-data bound; it has no synchronizer of
+its own.
 
 Clock gating. Each group's state in every cell is clocked through its own
 ``evd_clock_gate``, enabled only in the cycles in which that group's A pass
