@@ -13,7 +13,10 @@ requirements and the changed specification. Row 30 came from the trial of
 the ECO. Rows 35 to 41 came from a review of the exact saturation count of
 release 2.0, by a reviewer who had only the requirements and the changed
 sections, and rows 42 to 46 from a review of the release 2.0 plan (spare
-cells, decoupling capacitance and the exact count). A run named in
+cells, decoupling capacitance and the exact count). Rows 47 to 56 came
+from a review of the ``CLEAR`` register of release 2.1 by a reviewer who
+had only the requirements, the changed sections and the ring node's
+release 2.0 RTL, and rows 57 to 65 from a review of the release 2.1 plan. A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
 is not yet answered by the design and stands in ``signoff/pending``.
@@ -456,3 +459,174 @@ is not yet answered by the design and stands in ``signoff/pending``.
        DEF, named by hash, and the release record shows that the clean
        clone's GDS and DEF equal that copy.
      - DRC coverage record of release 2.0
+   * - 47
+     - A short ``rst_n`` pulse (3 ``clk`` cycles) that the ring node never
+       sees: ``acknowledge_q`` returns to 0, a falling word is never
+       captured, and a write made after the release rides the next rising
+       word, which is the core's first capture after the reset and is only
+       armed on, so the written clear is lost.
+     - high
+     - ``rst_n`` must stay low for at least 5 ``ring_clk`` cycles with both
+       clocks running (interface, Resets), so the ring node sees the core
+       reset, drops requests while it lasts, and the first capture after the
+       release always comes before a write that the ring node takes once
+       ``STATUS`` bit 0 reads 1.
+     - bench ``clear`` (a 5-cycle ``rst_n`` pulse at several phases, with
+       writes after the release)
+   * - 48
+     - The ordering table says a clear in flight never lands after the core's
+       release, while the text allowed a short pulse to delay it past the
+       release, where it wipes a drop counted in the first cycles.
+     - medium
+     - The minimum width of row 47 removes the case, and the short-pulse
+       sentence is gone.
+     - bench ``clear`` (``rst_n`` with a clear in flight, then a drop right
+       after release, counted)
+   * - 49
+     - A short ``rst_n`` pulse while the status word crosses lets the core
+       reload the held word within 1 ns of the ring's capture, so a read can
+       return a value that is neither before nor after an event (release 2.0
+       behaviour as well).
+     - medium
+     - The minimum width of row 47 (5 ``ring_clk`` cycles) covers it.
+     - interface, Resets; bench runs use pulses of at least 5 ``ring_clk``
+       cycles
+   * - 50
+     - At power-up with ``rst_n`` released before the ring reset has acted,
+       an undefined ring side can send a rising word with the clear bit set
+       to an armed core.
+     - low
+     - Both resets must be held low together, with both clocks running, for
+       at least 5 ``ring_clk`` cycles at power-up (interface, Power-up).
+     - bench ``clear`` (power-up, then a drop right after release, counted)
+   * - 51
+     - A write at the edge at which a rising word takes an earlier request:
+       the text left open whether it is kept or lost, and "exactly one clear"
+       does not hold for it.
+     - low
+     - The write is kept as a request of its own (set wins over take), and
+       exactly one clear is promised only for a write with no other write in
+       the six ``ring_clk`` cycles before it.
+     - bench ``clear`` (writes 4 cycles apart and back to back)
+   * - 52
+     - The ring reset rule named an internal handshake phase ("sent to the
+       core"), which a testbench cannot see.
+     - low
+     - The rule is given in ``ring_clk`` edges: a ring reset that acts at one
+       of the six edges after W may drop the clear, one acting later never
+       does, and a clear never comes twice.
+     - bench ``clear`` (ring reset during a clear, and with none)
+   * - 53
+     - ``STATUS`` bit 0 lags the core reset at assertion and release, so a
+       write just after the release may be dropped, and no case covered it.
+     - low
+     - The lag is given (up to the fourth ``ring_clk`` edge) and a table row
+       covers writes in the first cycles after release.
+     - bench ``clear`` (writes after the release)
+   * - 54
+     - The held clear bit and the request cross to ``clk`` on spare cells,
+       which a constraint naming the handshake's own flops would not cover; a
+       late held bit could be sampled wrong or metastable.
+     - medium
+     - The crossing constraints bound every path between the clocks by clock,
+       not by cell, so the spare cells' paths are bounded too; sign-off's
+       ``crossings`` lists the new held bit by its spare instance under the
+       qualified scheme.
+     - sign-off ``crossings`` and ``constrained`` on the patched netlist
+   * - 55
+     - The clear must reach the reset term of 48 counter flops, more than one
+       gate may drive, and the reset may be folded into each bit's logic.
+     - medium
+     - The layout's reset pins were traced (52 pins on three nets, 31, 7 and
+       14 pins); each net's pins get a gate of their own.
+     - eco/counter_reset.py on the release 2.0 netlist; equivalence of the
+       patched netlist; gate-level bench ``clear`` from 0xFFFF
+   * - 56
+     - After a one-cycle ring reset the iteration handshake can send a word
+       every ``ring_clk`` cycle, so "words every three cycles" is wrong (the
+       bound only gets tighter).
+     - low
+     - The specification says words are never more than three ``ring_clk``
+       cycles apart.
+     - specification, Counter clear
+   * - 57
+     - The change written straight into ``rtl/``: make can no longer rebuild
+       release 2.0's database from the tree, so the start check and the base
+       DEF's hash fail, and the ECO rule of the requirements is broken.
+     - high
+     - ``rtl/``, ``flow/``, the constraints and the synthesis script stay at
+       release 2.0; the change is ``eco/release-2.1.patch``, applied to a
+       copy, with its own sign-off configuration (``signoff/evd_eco.toml``)
+       with ``[frozen]`` and its own goals.
+     - ``make start-check`` (and ``start-check-bad``), the base DEF check in
+       ``make signoff``, sign-off ``frozen``
+   * - 58
+     - A ring reset alone clears the counters: a toggle request reset by
+       ``ring_rst_n`` returns from 1 to 0, which the core takes for a new
+       request.
+     - high
+     - The request rides the held word and counts only on a rising request,
+       which a ring reset never makes.
+     - bench ``clear`` (``ring_rst_n`` alone with every counter non-zero, and
+       in a clear)
+   * - 59
+     - A clear that nobody wrote after ``rst_n``: a request in the handshake
+       word when ``rst_n`` asserts is captured again after release and clears
+       a drop counted in the first cycles.
+     - high
+     - The first capture after a core reset only arms the core; a write taken
+       while ``STATUS`` bit 0 reads 0 is dropped.
+     - bench ``clear`` (a drop right after release, with a clear in flight
+       and with none)
+   * - 60
+     - Flops that no spare can build: a toggle, its own two-flop
+       synchronizers and an asynchronous reset need more ring flops than the
+       two spares on ``ring_clk``.
+     - high
+     - The scheme was mapped onto the spares before the RTL: two ring flops,
+       two core flops, resets as logic on D, the handshake's own
+       synchronizers reused.
+     - the patch log (21 cells mapped onto spares), sign-off ``frozen``
+   * - 61
+     - Half of a counter not cleared: the reset enters each bit through a
+       complex gate, active low on some bits and active high on others, at 52
+       pins on three nets.
+     - high
+     - Every bit's reset pins are traced, with one gate per net and polarity,
+       at most 31 loads each.
+     - eco/counter_reset.py; bench ``clear`` from 0xFFFF and alternating
+       bits, reading all 16 bits of each counter, on the RTL and the netlists
+   * - 62
+     - A patch that no spare can build: copying the counters' cones from a
+       fresh synthesis asks for about 207 gates of cells that no spare has,
+       and sweeping the old cones removes cells.
+     - high
+     - The cones stay; only their reset pins move to the new gates. Nothing
+       is swept.
+     - sign-off ``frozen`` (cells added, removed, resized and moved 0)
+   * - 63
+     - A replayed or merged clear with an edge detector on the copied bit: a
+       word captured again after ``rst_n`` clears again, and two words with
+       the bit in a row give one clear.
+     - high
+     - The core clears on each capture whose bit is set, and arms only at the
+       first capture after ``rst_n``.
+     - bench ``clear`` (a clear just before ``rst_n``; two writes 4
+       ``ring_clk`` cycles apart)
+   * - 64
+     - The equivalence chain cannot pair the used spares: the layout's used
+       spares keep their spare names, and a reference from the synthesis
+       gives the new registers their RTL names.
+     - medium
+     - The reference is the synthesis of the patched RTL with the unused
+       spare flops added and its new registers renamed to the spares that
+       carry them (eco/reference.py).
+     - sign-off ``equiv``; ``make eco-equivalence-release``
+   * - 65
+     - A start check that the tree fails: holding all of ``tests/`` to the
+       release commit fails at once.
+     - medium
+     - The start check holds only the layout's inputs (``rtl/``, the
+       constraints, ``flow/``, the synthesis script and hooks, and the flow's
+       make files).
+     - ``make start-check`` and ``make start-check-bad``

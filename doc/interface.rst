@@ -298,11 +298,12 @@ both clocks at their specified frequencies (``clk`` 1.0 GHz, ``ring_clk``
 - The write. A write to ``CLEAR`` is consumed at the ``ring_clk`` edge that
   takes its data flit, here called W. The data flit's value is ignored.
   The response (header, then data 0x0000) follows as for any write.
-- The clear. While both resets stay high, W is followed by exactly one
-  ``clk`` edge C at which all three counters become 0 together. C comes
-  after the first ``ring_clk`` edge that follows W, and no later than the
-  fifth ``clk`` edge after the sixth ``ring_clk`` edge that follows W
-  (about 65 ns).
+- The clear. While both resets stay high, W is followed by a ``clk`` edge
+  C at which all three counters become 0 together. C comes after the first
+  ``ring_clk`` edge that follows W, and no later than the fifth ``clk``
+  edge after the sixth ``ring_clk`` edge that follows W (about 65 ns). A
+  write with no other write to ``CLEAR`` in the six ``ring_clk`` cycles
+  before it is followed by exactly one such edge.
 - Events at the clear. An event (a dropped frame, a flagged solution, a
   solved solution) in the ``clk`` cycle that ends at C is not counted: the
   counter is 0 after C whatever it held, 0xFFFF included, and
@@ -317,33 +318,41 @@ both clocks at their specified frequencies (``clk`` 1.0 GHz, ``ring_clk``
 - Two writes close together. Each write is followed by a clear that comes
   after it and within the bound above. Two writes closer together than
   that bound may be served by one clear, which then comes after the later
-  write, or by two. Either way the counters read 19 ``ring_clk`` cycles or
-  more after the later write count from a clear after that write.
+  write, or by two. A write at the edge at which the first one's request is
+  sent to the core is kept as a request of its own, so it gets a clear of
+  its own. Either way the counters read 19 ``ring_clk`` cycles or more
+  after the later write count from a clear after that write.
 - No other clear. The counters are cleared only by ``rst_n`` and by a
   clear that follows a write to ``CLEAR`` as above. A ring reset alone,
   power-up, the core reset and its release never clear a counter by
   themselves.
-- ``ring_rst_n`` during a clear. A write whose clear has not yet been sent
-  to the core when the ring reset acts is dropped: no clear follows it.
-  One whose clear has been sent lands at its C as above. The counters keep
-  counting through the ring reset.
-- ``rst_n`` and writes. A write consumed while ``STATUS`` bit 0 reads 0
-  (the ring node sees the core in reset) is dropped. A write consumed
-  while bit 0 reads 1 but whose C would fall after ``rst_n`` is asserted
-  either clears before the core reset acts or is dropped, provided that
-  ``rst_n`` stays low for at least 4 ``ring_clk`` cycles: no clear that was
-  written before the core's release lands after it, and the core reset
-  clears the counters in any case. After release, the first write
-  consumed once ``STATUS`` bit 0 reads 1 again is served as above. A
-  shorter pulse of ``rst_n`` can delay a clear that was already in flight
-  by the pulse, so that it lands after the release, but still no clear
-  lands without a write.
+- ``ring_rst_n`` during a clear. A ring reset that acts (at the second
+  ``ring_clk`` edge after the pin falls) at one of the six ``ring_clk``
+  edges that follow W may drop the clear, if the request has not yet been
+  sent to the core. A ring reset that acts at the seventh edge after W or
+  later never drops it. In either case the clear comes at most once, and
+  the counters keep counting through the ring reset.
+- ``rst_n`` and writes. ``STATUS`` bit 0 follows the core reset with a
+  lag: it reads 0 from the fourth ``ring_clk`` edge after ``rst_n`` falls
+  at the latest, and reads 1 again from the fourth ``ring_clk`` edge after
+  ``rst_n`` rises at the latest. A write consumed while bit 0 reads 0 is
+  dropped. A write consumed while bit 0 reads 1 but whose C would fall
+  after ``rst_n`` is asserted either clears before the core reset acts or
+  is dropped, so no clear that was written before the core's release lands
+  after it, and the core reset clears the counters in any case. A write
+  consumed once bit 0 reads 1 again after the release is served as above,
+  so a write taken at the fifth ``ring_clk`` edge after ``rst_n`` rises or
+  later always clears. These rules hold for a core reset of the minimum
+  width (see Resets).
 
 Resets
 ------
 
 Both resets are active low and may be asserted at any time, without
-regard to the clocks. Each is synchronized in its own domain, for
+regard to the clocks. ``rst_n`` must stay low for at least 5 ``ring_clk``
+cycles (50 ns) with both clocks running, so that the ring node sees the
+core reset. A shorter pulse of ``rst_n`` can leave the status snapshot and
+a clear in flight undefined. Each is synchronized in its own domain, for
 assertion and for release, by two flip-flops, so it takes effect at the
 second rising edge of its clock after the pin changes. In that same cycle
 the handshake outputs of the domain (``in_ready`` and ``out_valid`` for the
@@ -374,7 +383,8 @@ again, a flit is accepted as a header.
 
 Power-up. The state of a domain, its reset synchronizer included, is
 undefined until its reset has acted, so you must assert both resets at
-power-up. For two cycles of the domain's clock after the pin is asserted,
+power-up and hold them low together, with both clocks running, for at
+least 5 ``ring_clk`` cycles. For two cycles of the domain's clock after the pin is asserted,
 every output of the domain is undefined, and a sample at the first or the
 second rising edge can read any value, a handshake output high included.
 From the third rising edge on, the handshake outputs read low as for any
@@ -424,9 +434,14 @@ Ordering where requests meet
      - the clear lands before the core reset acts or is dropped; it never
        lands after the release, so an event in the first cycles after
        release is counted
+   * - a write to ``CLEAR`` in the first ``ring_clk`` cycles after ``rst_n``
+       is released
+     - dropped while ``STATUS`` bit 0 still reads 0, served once it reads
+       1; served in any case from the fifth ``ring_clk`` edge after the
+       release
    * - ``ring_rst_n`` asserted alone, with a clear in flight or none
-     - no counter is cleared by the ring reset; a clear already sent to
-       the core lands, one not yet sent is dropped
+     - no counter is cleared by the ring reset; a clear whose request has
+       been sent to the core lands once, one not yet sent is dropped
    * - power-up with both resets asserted
      - the counters start at 0 from the core's release, and no clear
        follows that nobody wrote

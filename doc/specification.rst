@@ -608,12 +608,19 @@ is a gate on D) and a few two- and three-input gates:
 
 The bound of the interface follows: a request set at W is taken by a
 rising word at the latest at the sixth ``ring_clk`` edge after W (words are
-sent every three ``ring_clk`` cycles, and every second word rises); the
+never more than three ``ring_clk`` cycles apart, and every second word
+rises); the
 request reaches the core through two synchronizer stages (up to three
 ``clk`` edges with the first stage's sampling), the capture edge sets
 ``clear_q``, and the next ``clk`` edge is C. The new crossing reuses the
 handshake's synchronizers and held-data bound; it has no synchronizer of
 its own.
+
+In release 2.0's layout the counters' synchronous reset enters their
+next-state logic at 52 gate pins on three nets of the core reset tree (31
+and 7 pins active low, 14 active high). The change gives each net's pins a
+gate of their own that also takes ``clear_q``, so no gate drives more than
+31 pins, and every bit of every counter is cleared.
 
 Clock gating. Each group's state in every cell is clocked through its own
 ``evd_clock_gate``, enabled only in the cycles in which that group's A pass
