@@ -8,11 +8,13 @@ ECO_START := build/flow
 ECO_CHANGED ?=
 ECO_SPARES ?= 0
 ECO_SYNTH := $(ECO_BUILD)/synthesis
+ECO_PATCH_TCL ?= $(ECO_BUILD)/netlist_patch.tcl
 export ECO_BUILD
 
-.PHONY: eco-synth eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
-  eco-netlist-ci eco-netlist-bad
-eco-synth: $(ECO_SYNTH)/evd.v $(ECO_BUILD)/eco_synthesis.v
+.PHONY: eco-synth eco-synth-netlist eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
+  eco-equivalence-release eco-equivalence-reference eco-netlist-ci eco-netlist-bad
+eco-synth: $(ECO_SYNTH)/evd.v
+eco-synth-netlist: $(ECO_BUILD)/eco_synthesis.v
 eco-netlist: $(ECO_BUILD)/netlist_patch.tcl
 eco-layout: $(ECO_BUILD)/patch.odb
 
@@ -54,14 +56,14 @@ $(ECO_BUILD)/netlist_patch.tcl: $(ECO_BUILD)/netlist.inputs
 	  $(ECO_NETLIST_ARGS) --tcl $@ --report $(ECO_BUILD)/netlist_patch.json 2>&1 | tee $(ECO_BUILD)/logs/netlist_patch.log
 
 # The layout patch on the routed start database
-$(ECO_BUILD)/patch.inputs: $(ECO_BUILD)/netlist_patch.tcl FORCE
+$(ECO_BUILD)/patch.inputs: $(ECO_PATCH_TCL) FORCE
 	@$(STAMP) $@ $< $(ECO_START)/eco.odb $(ECO_START)/eco_slow.spef $(ECO_START)/eco_fast.spef \
 	  $(ECO_START)/scan_chains.rpt eco/patch.tcl $(FLOW_COMMON)
 
 $(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
 	@echo "FLOW stage patch"
 	@mkdir -p $(ECO_BUILD)/logs
-	ECO_START=$(ECO_START)/eco.odb ECO_PATCH=$(ECO_BUILD)/netlist_patch.tcl ECO_CHAINS=$(ECO_START)/scan_chains.rpt ECO_SPARES=$(ECO_SPARES) \
+	ECO_START=$(ECO_START)/eco.odb ECO_PATCH=$(ECO_PATCH_TCL) ECO_CHAINS=$(ECO_START)/scan_chains.rpt ECO_SPARES=$(ECO_SPARES) \
 	  FLOW_BUILD=$(ECO_BUILD) laypnr -exit eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/patch.log | \
 	  awk '/^FLOW|ERROR/ { print; fflush() }'
 
@@ -105,4 +107,15 @@ eco-equivalence-layout: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/eco_synthesis.v
 	python3 tools/eqcheck_run.py --fold-only --netlist $(ECO_BUILD)/patch.v --work $(ECO_BUILD)/copies
 	python3 tools/eqcheck_run.py --golden-netlist $(ECO_BUILD)/eco_synthesis.v --netlist $(ECO_BUILD)/copies/single.v \
 	  --drop-output scan_out --work $(ECO_BUILD)/eqcheck_layout --threads $(FLOW_THREADS) --wall 1800 \
+	  $(addprefix --lib ,$(EQCHECK_LIBS))
+
+# A metal-only change: the new synthesis against the changed RTL, and the patched layout's netlist against the
+# reference, which is that synthesis with the unused spare flops and its new registers named as their spares
+eco-equivalence-release: eco-equivalence-synth eco-equivalence-reference
+
+eco-equivalence-reference: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/reference.v
+	@echo "FLOW equivalence of the patched netlist with the reference"
+	python3 tools/eqcheck_run.py --fold-only --netlist $(ECO_BUILD)/patch.v --work $(ECO_BUILD)/copies
+	python3 tools/eqcheck_run.py --golden-netlist $(ECO_BUILD)/reference.v --netlist $(ECO_BUILD)/copies/single.v \
+	  --drop-output scan_out --work $(ECO_BUILD)/eqcheck_reference --threads $(FLOW_THREADS) --wall 1800 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
