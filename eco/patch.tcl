@@ -84,9 +84,14 @@ proc cell_places {} {
   return $places
 }
 
+# A metal-only change (ECO_SPARES=1) keeps every cell in place, fillers included
+set metal_only [expr {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES)}]
+
 # Remove the fillers by name. The decap cells are of the same class, and stay.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+if {!$metal_only} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
 }
 set before [net_pins]
 set places [cell_places]
@@ -108,17 +113,21 @@ proc eco_cell {name master pins} {
 }
 
 # A flop of the synthesis becomes the scan flop of the same drive and flavor, as in the scan swap
+set flop_clock {}
 proc eco_flop {name master data output_pin output clock} {
-  global added new_flops
+  global added new_flops flop_clock metal_only
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> drive flavor] || $output_pin ne "QN"} {
     flow_fail "flop $name ($master) has no scan twin"
   }
-  if {$clock ne "clk"} { flow_fail "flop $name is clocked by $clock, not by the clock port clk" }
+  if {$clock ne "clk" && !($metal_only && $clock eq "ring_clk")} {
+    flow_fail "flop $name is clocked by $clock, which this change cannot reach"
+  }
   set inst [odb::dbInst_create [ord::get_db_block] [master_of SDFHx${drive}_ASAP7_75t_$flavor] [escaped $name]]
   attach $inst D [net_of $data]
   attach $inst QN [net_of $output]
   lappend added $inst
   lappend new_flops $inst
+  dict set flop_clock $inst $clock
 }
 
 set reconnected {}
@@ -186,22 +195,27 @@ for {set round 0} {$round < 20 && [llength $waiting] > 0} {incr round} {
 }
 if {[llength $waiting] > 0} { flow_fail "[llength $waiting] new cells connect to nothing placed" }
 
-# Clock each new flop from the leaf net of the nearest flop that the clock port reaches through buffers alone
-proc ungated_clk {inst} {
+# Name the clock port that reaches a flop through buffers alone, or none behind a clock gate
+proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} { return 1 }
+      if {[$bterm getName] in {clk ring_clk}} { return [$bterm getName] }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
+    if {$driver eq "NULL"} { return "" }
     set source [$driver getInst]
     if {![string match BUF* [[$source getMaster] getName]] && ![string match INV* [[$source getMaster] getName]]} {
-      return 0
+      return ""
     }
     set net [[$source findITerm A] getNet]
   }
-  return 0
+  return ""
+}
+
+# Clock each new flop from the leaf net of the nearest flop that the clock port reaches through buffers alone
+proc ungated_clk {inst} {
+  expr {[clock_port $inst] eq "clk"}
 }
 
 # A metal-only change (ECO_SPARES=1) hands each new cell's connections to the nearest unused spare of the same
@@ -237,36 +251,48 @@ proc take_spare {inst candidates} {
   if {$best eq ""} { flow_fail "no unused spare for [$inst getName] ([[$inst getMaster] getName])" }
   dict set taken [$best getName] [$inst getName]
 
-  # Lift the spare's dont_touch, and that of its tie nets, since the spare now serves the logic
+  # Lift the spare's dont_touch, since it now serves the logic. Its tie nets keep theirs, lifted only while
+  # the spare's pins leave them.
   $best setDoNotTouch 0
   foreach iterm [$best getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} { [$iterm getNet] setDoNotTouch 0 }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend ::tie_nets $net
+    }
   }
+  set line [format "%s %s %s %.1f" [$best getName] [[$best getMaster] getName] [string map {\\ {}} [$inst getName]] \
+    [flow_um $best_distance]]
+  lappend ::spares_taken $line
   puts [format "FLOW spare %s takes %s, %.1f um away" [$best getName] [$inst getName] [flow_um $best_distance]]
   return $best
 }
+set tie_nets {}
+set spares_taken {}
 
 set spares_used 0
 if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES)} {
   set taken {}
   set spare_gates {}
-  set spare_flops {}
+  set spare_flops {clk {} ring_clk {}}
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![unused_spare $inst]} continue
     set master [[$inst getMaster] getName]
     if {[string match TIE* $master] || [string match ICG* $master]} continue
     if {[flow_is_scan_flop $inst]} {
-      if {[ungated_clk $inst]} { lappend spare_flops $inst }
+      set port [clock_port $inst]
+      if {$port ne ""} { dict lappend spare_flops $port $inst }
     } else {
       dict lappend spare_gates $master $inst
     }
   }
-  puts "FLOW [llength $spare_flops] unused spare flops on ungated leaves, spare gates of [dict size $spare_gates] cells"
+  puts "FLOW unused spare flops on ungated leaves: [llength [dict get $spare_flops clk]] on clk,\
+    [llength [dict get $spare_flops ring_clk]] on ring_clk; spare gates of [dict size $spare_gates] cells"
 
   foreach inst $added {
     set master [[$inst getMaster] getName]
     if {[lsearch -exact $new_flops $inst] >= 0} {
-      set spare [take_spare $inst $spare_flops]
+      set spare [take_spare $inst [dict get $spare_flops [dict get $flop_clock $inst]]]
       attach $spare D [[$inst findITerm D] getNet]
       set output [[$inst findITerm QN] getNet]
       [$inst findITerm QN] disconnect
@@ -299,6 +325,10 @@ if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES)} {
   }
   set added {}
   set new_flops {}
+  foreach net [lsort -unique $tie_nets] { $net setDoNotTouch 1 }
+  set handle [open $build/spares_used.txt w]
+  foreach line $spares_taken { puts $handle $line }
+  close $handle
   puts "FLOW metal-only change: $spares_used new cells mapped onto spares"
 }
 
@@ -488,14 +518,16 @@ foreach inst [lsort -command flow_by_name $new_flops] {
 }
 
 # Legalize only the new cells
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
+if {[llength $added] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
 # Count what moved
@@ -553,8 +585,10 @@ if {$routed} {
     -top_routing_layer $max_routing_layer -verbose 1
 }
 
-# Fill the rows again
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Fill the rows again, unless they kept their fillers
+if {!$metal_only} {
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+}
 check_placement
 global_connect
 flow_check_supplies
