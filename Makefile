@@ -137,7 +137,11 @@ release-layout: start-check
 signoff: release-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
 	$(MAKE) $(RELEASE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) views views-readback
+	$(MAKE) $(RELEASE) views
+	python3 eco/spare_table.py --table $(BUILD)/eco/handoff/evd_spares.txt --used $(BUILD)/eco/spares_used.txt \
+	  --release "Release 2.1"
+	python3 flow/handoff_manifest.py --folder $(BUILD)/eco/handoff --layout patch
+	$(MAKE) $(RELEASE) views-readback
 	$(MAKE) signoff-checks
 
 signoff-checks:
@@ -158,7 +162,7 @@ $(BUILD)/eco/release_patch.tcl: eco/release-2.1.tcl eco/counter_reset.py $(BUILD
 # the spare flops that the change left unused, and its new registers named
 # as the spares that carry them
 $(BUILD)/eco/reference.v: $(BUILD)/eco/synthesis/evd.v $(BUILD)/eco/patch.odb eco/reference.py
-	python3 eco/reference.py --netlist $(BUILD)/eco/synthesis/evd.v --flops $(BUILD)/flow/spare_flops.txt \
+	python3 eco/reference.py --netlist $(BUILD)/eco/synthesis/evd.v --start-netlist $(BUILD)/flow/synth/evd.v --flops $(BUILD)/flow/spare_flops.txt \
 	  --used $(BUILD)/eco/spares_used.txt --cell DFFHQNx1_ASAP7_75t_L --out $@
 
 eco-reference: $(BUILD)/eco/reference.v
