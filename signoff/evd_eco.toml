@@ -54,7 +54,8 @@ files = ["build/eco/src/tb/evd_tb_vectors.sv", "build/eco/src/tb/evd_tb_reset_wi
 defines = ["FEEDBACK_READS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=iterations", "+test=directed", "+test=backpressure", "+test=core_reset",
-            "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2", "+test=saturation"]
+            "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2", "+test=saturation",
+            "+test=clear"]
 
 [[macro]]
 name = "fakeram_256x64"
