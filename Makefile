@@ -113,7 +113,7 @@ feedback-reads-verilator-bad: $(FEEDBACK_READS_BAD_DESIGN)
 # layout is built first from the tree's unchanged sources and scripts and
 # checked against the release 2.0 DEF, then the change and its GDS.
 RELEASE := FLOW_BUILD=$(BUILD)/eco FLOW_FINAL=patch RTL_FILES=$(ECO_SOURCES)/files.f ECO_SPARES=1 \
-  ECO_PATCH_TCL=$(BUILD)/eco/release_patch.tcl
+  ECO_PATCH_TCL=$(BUILD)/eco/release_patch.tcl ECO_CHANGED='u_ring.*'
 BASE_DEF_SHA256 := f2bd1702b85f
 
 layout:
@@ -128,7 +128,7 @@ release-layout: start-check
 	$(MAKE) layout
 	$(MAKE) base-check
 	$(MAKE) eco-sources
-	$(MAKE) $(RELEASE) eco-synth eco-layout eco-reference gds picture
+	$(MAKE) $(RELEASE) eco-synth eco-synth-netlist eco-layout eco-reference gds picture
 
 # Build the release, run the whole sign-off, then the stage table from its
 # timing, the hand-off views, which carry a copy of that table, the
@@ -148,6 +148,7 @@ signoff-checks:
 	$(MAKE) checks RTL_FILES=$(ECO_SOURCES)/files.f CHECK_NETLIST=$(BUILD)/eco/patch.v \
 	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
 	$(MAKE) check-layout-decap-bad CHECK_DEF=$(BUILD)/eco/patch.def
+	$(MAKE) check-used-bad
 	$(MAKE) $(RELEASE) eco-equivalence-release
 
 # The patch of the layout: the hand-mapped clear logic, and the counters'
@@ -158,11 +159,14 @@ $(BUILD)/eco/release_patch.tcl: eco/release-2.1.tcl eco/counter_reset.py $(BUILD
 	  --registers 'u_ring\.(drop|sat|solved)_count_q\[' --clear clear_n --out $(BUILD)/eco/counter_reset.tcl
 	cat eco/release-2.1.tcl $(BUILD)/eco/counter_reset.tcl > $@
 
-# The reference for sign-off's equiv: the synthesis of the patched RTL with
-# the spare flops that the change left unused, and its new registers named
-# as the spares that carry them
-$(BUILD)/eco/reference.v: $(BUILD)/eco/synthesis/evd.v $(BUILD)/eco/patch.odb eco/reference.py
-	python3 eco/reference.py --netlist $(BUILD)/eco/synthesis/evd.v --start-netlist $(BUILD)/flow/synth/evd.v --flops $(BUILD)/flow/spare_flops.txt \
+# The reference for sign-off's equiv: release 2.0's synthesis with the ring
+# node's changed and new registers' cones from the synthesis of the patched
+# RTL, the spare flops that the change left unused, and the new registers
+# named as the spares that carry them. Against the whole fresh synthesis,
+# equiv left 234 registers of the boundary cells undecided, which that
+# synthesis maps afresh.
+$(BUILD)/eco/reference.v: $(BUILD)/eco/eco_synthesis.v $(BUILD)/eco/patch.odb eco/reference.py
+	python3 eco/reference.py --netlist $(BUILD)/eco/eco_synthesis.v --start-netlist $(BUILD)/flow/synth/evd.v --flops $(BUILD)/flow/spare_flops.txt \
 	  --used $(BUILD)/eco/spares_used.txt --cell DFFHQNx1_ASAP7_75t_L --out $@
 
 eco-reference: $(BUILD)/eco/reference.v

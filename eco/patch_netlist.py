@@ -701,13 +701,24 @@ def main():
             inverters[net] = output
         return inverters[net]
 
-    # The output of a port's input buffer in the start netlist, which a new gate reads in place of the port
-    def port_buffer(port):
+    # The output of a port's input buffer in the start netlist, which a new gate reads in place of the port. A
+    # synthesized start netlist has no input buffers, and its gates read the ports themselves.
+    def buffer_of(port):
         for name, _ in old_model.loads.get(port, []):
             master, pins = old.instances[name]
             if re.match(r"BUF", master) and pins.get("A") == [port]:
                 return pins["Y"][0]
-        fail("input %s has no input buffer to read behind" % port)
+        return None
+
+    buffered = any(buffer_of(port) for port in old.inputs)
+
+    def port_buffer(port):
+        if not buffered:
+            return port
+        found = buffer_of(port)
+        if found is None:
+            fail("input %s has no input buffer to read behind" % port)
+        return found
 
     added_flops = {new_registers[key]: key for key in added}
     flop_outputs = {}
