@@ -52,11 +52,15 @@ Spare cells
 -----------
 
 The spares stage places clusters of spare cells after global placement,
-named ``spare_<unit>_<column>_<row>_<kind>_<n>``. Every check that reads a
-netlist or a layout finds them by their connections, not by their names,
-with ``flow/spare_cells.py`` for a netlist and
-``tests/checks/spare_rule.tcl`` for a layout in the layout tool. Both hold
-the same rule:
+named ``spare_<unit>_<column>_<row>_<kind>_<n>``. A metal-only ECO takes
+some of them into use (21 in release 2.1, listed in
+``build/eco/spares_used.txt``). Every check that reads a netlist or a
+layout finds the spares by their connections, not by their names, with
+``tests/checks/spare_use.py`` for a netlist and
+``tests/checks/spare_rule.tcl`` for a layout in the layout tool. The Python
+module takes the unused rule from ``flow/spare_cells.py``, which the flow
+shares, and adds the used class. Both hold the same rule. An unused spare
+has one of these structures:
 
 .. list-table::
    :header-rows: 1
@@ -75,16 +79,52 @@ the same rule:
      - a clock gate whose enable is driven by a tie cell and whose
        ``GCLK`` drives nothing
    * - spare tie
-     - a tie cell that drives spares alone
+     - a tie cell that drives unused spares alone
 
-A cell must be named ``spare_`` exactly when it has one of these
-structures. A spare wired into logic therefore fails for its name, and a
-logic cell left dangling fails for its structure. The output condition of
-the spare flop is needed because the synthesized design has scan flops of
-its own with a tied D (constant register bits such as
-``u_rescale.own_q_address[4]``), and those drive logic. The macros' pins
-are read as loads, so a register that drives only an SRAM address is not
-taken for a spare.
+A used spare is a cell named ``spare_`` that has become logic. Its data
+inputs (every input of a gate, D of a flop, ``ENA`` of a clock gate) are
+all on logic nets, driven by a cell other than a tie or by an input port,
+and its output drives logic. For a flop that means a load beyond the scan
+path, which the flop keeps. A tie is never used.
+
+A cell must be named ``spare_`` exactly when it is an unused or a used
+spare. A cell named ``spare_`` that is half one and half the other fails
+as half used, for example a gate with one input still on a tie and its
+output driving logic, a flop with D on logic and its output on the scan
+path alone, or a flop with D on a tie and its output driving logic. A
+logic cell with an unused spare's structure fails for its name. Note that
+a half-used cell usually breaks its neighbours too. Its tie then drives a
+cell that is not an unused spare, and the gate that drove a flop's D drives
+nothing once the D is moved back to a tie.
+
+The output condition of the spare flop is needed because the synthesized
+design has scan flops of its own with a tied D (constant register bits
+such as ``u_rescale.own_q_address[4]``), and those drive logic. The
+macros' pins are read as loads, so a register that drives only an SRAM
+address is not taken for a spare.
+
+Each check prints the spares it found by use and kind as it runs. On the
+layouts of both releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - kind
+     - release 2.0, unused / used
+     - release 2.1, unused / used
+   * - gates
+     - 1,240 / 0
+     - 1,223 / 17
+   * - flops
+     - 124 / 0
+     - 120 / 4
+   * - clock gates
+     - 62 / 0
+     - 62 / 0
+   * - ties
+     - 124 / none
+     - 124 / none
 
 Scan shift
 ----------
@@ -95,7 +135,9 @@ as a package for the testbench ``tests/scan/scan_tb.sv``. The report must
 list 17 chains that use each ``scan_in`` and ``scan_out`` bit once, and
 each chain's flop lines must agree with its declared length and inversion
 count. The script also reads the netlist, holds its spares to the rule and
-requires every spare flop on exactly one chain of the report.
+requires every spare flop, used or unused, on exactly one chain of the
+report. The ECO keeps the chains, so a used spare flop stays where the
+report has it.
 
 The testbench runs the netlist with the kit's cell models and without
 delays. ``scan_en`` and ``test_mode`` are held at 1, both resets are held
@@ -122,10 +164,12 @@ The same testbench runs on the RTL and on a netlist with the kit's cell
 models, starting from unknown register values.
 
 Before the netlist simulation, ``tests/reset/spare_flops.py`` counts the
-spare flops by unit. Spare flops have no reset and hold whatever they shift
-in, so they are exempt from reset. The script fails when the output of a
-flop named ``spare_`` reaches anything but a scan input or a ``scan_out``
-port, and on any other break of the spare rule.
+spare flops by unit, unused and used. Unused spare flops have no reset and
+hold whatever they shift in, so they are exempt from reset. Used spare
+flops carry registers of the ECO and are simulated like any other logic.
+The script fails when the output of a flop named ``spare_`` reaches
+anything but a scan input or a ``scan_out`` port while the flop is not a
+used spare, and on any other break of the spare rule.
 
 While a reset pin is low, from the second rising edge of its clock on,
 ``in_ready`` and ``out_valid`` (core) and ``ring_in_ready`` and
@@ -176,13 +220,15 @@ failure before it exits:
    * - rule
      - how it is checked
    * - spares
-     - counted by unit (from the name) and kind, and held to the spare
-       rule
+     - counted by unit (from the name), use and kind, and held to the
+       spare rule
    * - spare flop clock
-     - ``CLK`` on a net of a clock port's network, which is followed
-       through buffers, inverters and clock gates
+     - ``CLK`` of every spare flop, used or unused, on a net of a clock
+       port's network, which is followed through buffers, inverters and
+       clock gates
    * - spare flop scan enable
-     - ``SE`` on the ``scan_en`` port net or behind its buffers
+     - ``SE`` of every spare flop on the ``scan_en`` port net or behind its
+       buffers
    * - clock leaves
      - every net that drives a clock pin, in a clock with a tree, drives
        at most 31 loads, so one pin stays free below the fanout limit of
@@ -247,9 +293,11 @@ flavors and are modelled alike:
   another clock or clock gate shows as a difference.
 - ``scan_en`` is held at 0 and ``scan_out`` is left out.
 - Every register starts at 0.
-- Both netlists are held to the spare rule first, and a break ends the
-  check with exit 2. Spare gates and spare clock gates are left out,
-  because their outputs are open and the other netlist has no such pins.
+- Both netlists are held to the spare rule of ``flow/spare_cells.py``
+  first, and a break ends the check with exit 2. That rule has no used
+  class, because the register copies are made before any ECO. Spare
+  gates and spare clock gates are left out, because their outputs are
+  open and the other netlist has no such pins.
   Spare flops stay in. With ``scan_en`` at 0 they load their tie, and
   their outputs reach only the scan path, so no output of the model sees
   them. On the stitched netlist the revised AIG holds them (9,369
@@ -348,6 +396,14 @@ The small layouts ``tests/cases/slvt_bad.def`` and
 ``tests/cases/clock_leaf_bad.def``, the bad register copy
 (``tests/cases/copies_before.v`` and ``tests/cases/copies_bad.v``) and the
 bad spare ``tests/cases/spares_bad.v`` are committed.
+The half-used spares are made from the patched release 2.1 layout,
+``CHECK_USED_NETLIST`` (``build/eco/patch.v``) with
+``CHECK_USED_SCAN_REPORT`` (``build/eco/scan_chains.rpt``) and
+``CHECK_USED_DEF`` (``build/eco/patch.def``), whatever layout the other
+bad inputs come from. ``make checks-bad`` therefore needs the ECO's
+outputs and fails without them. Each half-used spare takes the first used
+spare of its kind by name and moves one data input (the first by pin name,
+D for a flop) onto the net of a spare tie of its own cluster.
 ``check-layout-decap-bad`` needs the routed layout, so ``make
 signoff-checks`` runs it and CI does not. Each
 ``-bad`` target fails if the check passes or fails without the expected
@@ -372,6 +428,14 @@ message.
      - chain report without the first spare flop that sits inside a
        chain, length and inversions lowered to match
      - ``SCAN FAIL spare flop ... is on 0 chains``
+   * - ``check-scan-bad``
+     - ``CHECK_USED_NETLIST`` with input A of the first used spare gate
+       (``spare_rescale_2_1_and2x2_0``) back on a tie
+     - ``SCAN FAIL spare rule: ... is half used: input A on a tie``
+   * - ``check-scan-bad``
+     - ``CHECK_USED_NETLIST`` with D of the first used spare flop
+       (``spare_rescale_2_1_flop_0``) back on a tie
+     - ``SCAN FAIL spare rule: ... is half used: D on a tie``
    * - ``check-reset-bad``
      - netlist with the reset input of the gate that feeds
        ``u_obuf.queue_count_q[1]`` left open
@@ -380,6 +444,12 @@ message.
      - netlist with the QN of the first spare flop wired to the B input
        of a NAND2 gate
      - ``RESET FAIL spare flop ... QN drives``
+   * - ``check-reset-bad``
+     - the half-used spare gate of ``check-scan-bad``
+     - ``RESET FAIL spare rule: ... is half used: input A on a tie``
+   * - ``check-reset-bad``
+     - the half-used spare flop of ``check-scan-bad``
+     - ``RESET FAIL spare flop ... is half used: D on a tie, QN drives``
    * - ``check-layout-bad``
      - ten cells, three of them SLVT
      - ``LAYOUT FAIL SLVT share``
@@ -388,8 +458,16 @@ message.
      - ``LAYOUT FAIL clock leaf clk_leaf_0 drives 32 loads``
    * - ``check-layout-bad``
      - ``CHECK_BAD_DEF`` (``build/flow/stitch.def``) with the D of the
-       first spare flop moved from its tie net onto a logic net
-     - ``LAYOUT FAIL spare rule: ... D is not on a tie``
+       first spare flop on a tie moved onto a logic net
+     - ``LAYOUT FAIL spare rule: ... is half used: D on logic``
+   * - ``check-layout-bad``
+     - ``CHECK_USED_DEF`` with the half-used spare gate of
+       ``check-scan-bad``
+     - ``LAYOUT FAIL spare rule: ... is half used: input A on a tie``
+   * - ``check-layout-bad``
+     - ``CHECK_USED_DEF`` with the half-used spare flop of
+       ``check-scan-bad``
+     - ``LAYOUT FAIL spare rule: ... is half used: D on a tie``
    * - ``check-layout-decap-bad``
      - a copy of ``CHECK_GDS`` with one decap removed from the top cell
      - ``LAYOUT FAIL decap count differs``

@@ -8,8 +8,8 @@ import pathlib
 import re
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
-import spare_cells  # noqa: E402
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "checks"))
+import spare_use  # noqa: E402
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -206,16 +206,16 @@ def drc_marker(options):
 
 
 def spare_flops(netlist):
-    spares, _ = spare_cells.classify(netlist)
-    flops = sorted(name for name, kind in spares.items() if kind == "flop")
+    spares, _ = spare_use.classify(netlist)
+    flops = sorted(name for name, found in spares.items() if found == ("flop", "unused"))
     if not flops:
-        raise Fault(f"no spare flop in {netlist.path}")
+        raise Fault(f"no unused spare flop in {netlist.path}")
     return flops
 
 
 def drop_spare(options):
     """Leave the first spare flop inside a chain out of the report, keeping the report consistent"""
-    flops = set(spare_flops(spare_cells.Netlist(options.netlist)))
+    flops = set(spare_flops(spare_use.Netlist(options.netlist)))
     lines = options.report.read_text().splitlines()
     for number, line in enumerate(lines):
         words = line.split()
@@ -238,10 +238,10 @@ def drop_spare(options):
 
 def spare_into_logic(options):
     """Connect the QN of the first spare flop to an input of a logic gate"""
-    netlist = spare_cells.Netlist(options.netlist)
+    netlist = spare_use.Netlist(options.netlist)
     flop = spare_flops(netlist)[0]
     for name, (master, pins) in sorted(netlist.cells.items()):
-        if name.startswith(spare_cells.PREFIX) or not master.startswith("NAND2") or "B" not in pins:
+        if name.startswith(spare_use.PREFIX) or not master.startswith("NAND2") or "B" not in pins:
             continue
         text = reconnect(netlist.text, {name: {"span": netlist.spans[name]}}, [(name, "B", netlist.pin(flop, "QN"))])
         options.out.write_text(text)
@@ -250,20 +250,80 @@ def spare_into_logic(options):
     raise Fault(f"no NAND2 gate in {options.netlist}")
 
 
+def def_nets(text):
+    """Offset of the NETS section and the names of the tie cells of a DEF"""
+    nets = text.find("\nNETS ")
+    if nets < 0:
+        raise Fault("no NETS section")
+    ties = set(re.findall(r"^    - (\S+) TIE\w+", text[:nets], re.M))
+    return nets, ties
+
+
+def net_around(text, start, position):
+    """Name and connections of the net that holds a position of the NETS section"""
+    head = text.rfind("\n    - ", start, position) + 1
+    net = re.compile(r"    - (\S+)(.*?)(?= \+ |\s*;)", re.S).match(text, head)
+    if not net or net.end() < position:
+        raise Fault(f"cannot read the net at offset {position}")
+    return net
+
+
 def spare_data_on_logic(options):
     """Move the D of the first spare flop in a DEF from its tie net onto the first logic net"""
     text = options.def_file.read_text()
-    pin = re.search(r" \( (spare_\w+_flop_\d+) D \)", text)
-    if not pin:
-        raise Fault(f"no spare flop D in {options.def_file}")
-    text = text[:pin.start()] + text[pin.end():]
-    nets = text.index("\nNETS ")
+    nets, ties = def_nets(text)
+
+    # Take the first spare flop whose D is still on a tie
+    for pin in re.finditer(r" \( (spare_\w+_flop_\d+) D \)", text[nets:]):
+        owner = net_around(text, nets, nets + pin.start())
+        if any(cell in ties for cell in re.findall(r"\( (\S+) \S+ \)", owner.group(2))):
+            break
+    else:
+        raise Fault(f"no spare flop with D on a tie in {options.def_file}")
+    start = nets + pin.start()
+    text = text[:start] + text[start + len(pin.group(0)):]
     net = re.compile(r"^    - (_\w+_) .*?(?= \+ USE SIGNAL)", re.M | re.S).search(text, nets)
     if not net:
         raise Fault(f"no logic net in {options.def_file}")
     text = text[:net.end()] + pin.group(0) + text[net.end():]
     options.out.write_text(text)
     print(f"BAD moved {pin.group(1)}/D onto {net.group(1)}")
+
+
+def half_used_spare(options):
+    """Put one data input of the first used spare of a kind back on its cluster's tie"""
+    netlist = spare_use.Netlist(options.netlist)
+    spares, _ = spare_use.classify(netlist)
+    used = sorted(name for name, found in spares.items() if found == (options.kind, "used"))
+    if not used:
+        raise Fault(f"no used spare {options.kind.replace('_', ' ')} in {options.netlist}")
+    cell = used[0]
+    pin = sorted(spare_use.data_pins(netlist, cell, options.kind))[0]
+
+    # Prefer a tie of the cell's own cluster
+    ties = sorted(name for name, (kind, _) in spares.items() if kind == "tie")
+    if not ties:
+        raise Fault(f"no spare tie in {options.netlist}")
+    tie = next((name for name in ties if name.startswith(spare_use.cluster_of(cell))), ties[0])
+    tie_net = next(iter(spare_use.outputs_of(netlist, tie).values()))
+    old_net = netlist.pin(cell, pin)
+
+    if options.def_file is None:
+        text = reconnect(netlist.text, {cell: {"span": netlist.spans[cell]}}, [(cell, pin, tie_net)])
+    else:
+        text = options.def_file.read_text()
+        nets, _ = def_nets(text)
+        connection = f" ( {cell} {pin} )"
+        where = text.find(connection, nets)
+        if where < 0:
+            raise Fault(f"no pin {cell}/{pin} in the nets of {options.def_file}")
+        text = text[:where] + text[where + len(connection):]
+        header = re.compile(rf"^    - {re.escape(tie_net)}(?= )", re.M).search(text, nets)
+        if not header:
+            raise Fault(f"no net {tie_net} in {options.def_file}")
+        text = text[:header.end()] + connection + text[header.end():]
+    options.out.write_text(text)
+    print(f"BAD moved {cell}/{pin} ({netlist.master(cell)}) from {old_net} onto {tie_net}, the net of {tie}")
 
 
 def main():
@@ -306,6 +366,13 @@ def main():
     command.add_argument("--out", required=True, type=pathlib.Path)
     command.set_defaults(run=spare_data_on_logic)
 
+    command = commands.add_parser("half-used-spare")
+    command.add_argument("--netlist", required=True, type=pathlib.Path)
+    command.add_argument("--def", dest="def_file", type=pathlib.Path, help="layout of the netlist to change instead")
+    command.add_argument("--kind", required=True, choices=("gate", "flop", "clock_gate"))
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=half_used_spare)
+
     command = commands.add_parser("drc-marker")
     command.add_argument("--folder", required=True, type=pathlib.Path)
     command.add_argument("--out", required=True, type=pathlib.Path)
@@ -315,7 +382,7 @@ def main():
     options.out.parent.mkdir(parents=True, exist_ok=True)
     try:
         options.run(options)
-    except (Fault, OSError, spare_cells.NetlistError) as error:
+    except (Fault, OSError, spare_use.NetlistError) as error:
         print(f"BAD FAIL {error}")
         return 1
     return 0

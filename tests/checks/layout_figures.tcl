@@ -162,17 +162,30 @@ if {$share > $slvt_limit} {
 }
 
 # Find the spares by structure and hold their names to it
-lassign [spare_classify $block] spares faults
+lassign [spare_classify $block] spares used faults
 set table {}
-dict for {name kind} $spares { dict incr table "[spare_unit $name] $kind" }
+dict for {name kind} $spares { dict incr table "[spare_unit $name] unused $kind" }
+dict for {name kind} $used { dict incr table "[spare_unit $name] used $kind" }
 foreach unit [lsort -unique [lmap key [dict keys $table] {lindex $key 0}]] {
   set counts {}
-  foreach kind {gate flop clock_gate tie} {
-    lappend counts [expr {[dict exists $table "$unit $kind"] ? [dict get $table "$unit $kind"] : 0}]
+  foreach key {"unused gate" "unused flop" "unused clock_gate" "unused tie" "used gate" "used flop" "used clock_gate"} {
+    lappend counts [expr {[dict exists $table "$unit $key"] ? [dict get $table "$unit $key"] : 0}]
   }
-  puts [format "LAYOUT spares %-10s gates %4d  flops %3d  clock gates %3d  ties %3d" $unit {*}$counts]
+  puts [format "LAYOUT spares %-10s unused gates %4d  flops %3d  clock gates %3d  ties %3d,\
+    used gates %3d  flops %3d  clock gates %3d" $unit {*}$counts]
 }
-foreach message [spare_name_problems $block $spares $faults] { problem "spare rule: $message" }
+set totals {}
+foreach {use found} [list unused $spares used $used] {
+  set counts {}
+  foreach kind {gate flop clock_gate tie} {
+    if {$use eq "used" && $kind eq "tie"} continue
+    set count [llength [lsearch -all -exact [dict values $found] $kind]]
+    lappend counts "$count [string map {_ " "} $kind]s"
+  }
+  lappend totals "$use [join $counts {, }]"
+}
+puts "LAYOUT spares by structure: [join $totals {; }]"
+foreach message [spare_name_problems $block $spares $used $faults] { problem "spare rule: $message" }
 
 # Require every spare flop on a clock net and on the scan enable tree
 set clock_nets {}
@@ -208,9 +221,11 @@ while {[llength $pending]} {
   }
 }
 set flops 0
-dict for {name kind} $spares {
+set used_flops 0
+dict for {name kind} [dict merge $spares $used] {
   if {$kind ne "flop"} continue
   incr flops
+  if {[dict exists $used $name]} { incr used_flops }
   set inst [$block findInst $name]
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL" || ![dict exists $clock_nets [$clock getName]]} {
@@ -221,7 +236,7 @@ dict for {name kind} $spares {
     problem "spare flop $name: SE is not on the scan enable tree"
   }
 }
-puts "LAYOUT $flops spare flops checked for clock and scan enable"
+puts "LAYOUT $flops spare flops ([expr {$flops - $used_flops}] unused, $used_flops used) checked for clock and scan enable"
 
 # Hold every clock leaf to a free pin below the fanout limit
 set largest 0

@@ -1,4 +1,4 @@
-# Spare cells by structure
+# Spare cells by structure, unused and used
 
 proc spare_master_kind {inst} {
   set master [$inst getMaster]
@@ -64,6 +64,89 @@ proc spare_outputs {inst} {
   return $outputs
 }
 
+# State of a data input: tie, logic or open
+proc spare_net_state {net} {
+  if {$net eq "NULL"} { return open }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    if {[string match TIE* [[[$driver getInst] getMaster] getName]]} { return tie }
+    return logic
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return logic }
+  }
+  return open
+}
+
+proc spare_data_iterms {inst kind} {
+  switch $kind {
+    flop { return [list [$inst findITerm D]] }
+    clock_gate { return [list [$inst findITerm ENA]] }
+  }
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend iterms $iterm }
+  }
+  return $iterms
+}
+
+# Loads of each output, beyond the scan path for a flop
+proc spare_reach {inst kind} {
+  set reach {}
+  foreach iterm [spare_outputs $inst] {
+    if {$kind eq "flop"} {
+      set loads [spare_beyond_scan [$iterm getNet]]
+    } else {
+      set loads [spare_net_use [$iterm getNet]]
+    }
+    if {[llength $loads]} { dict set reach [[$iterm getMTerm] getName] $loads }
+  }
+  return $reach
+}
+
+# A spare_ cell wired into logic on every data input and on its output carries logic
+proc spare_used {inst kind} {
+  set iterms [spare_data_iterms $inst $kind]
+  if {![llength $iterms]} { return 0 }
+  foreach iterm $iterms {
+    if {[spare_net_state [$iterm getNet]] ne "logic"} { return 0 }
+  }
+  expr {[dict size [spare_reach $inst $kind]] > 0}
+}
+
+# What a spare_ cell is when it is neither an unused nor a used spare
+proc spare_describe {inst kind} {
+  set states {}
+  foreach iterm [spare_data_iterms $inst $kind] {
+    dict lappend states [spare_net_state [$iterm getNet]] [[$iterm getMTerm] getName]
+  }
+  set parts {}
+  foreach {state words} {tie "on a tie" open open logic "on logic"} {
+    if {![dict exists $states $state]} continue
+    set pins [lsort [dict get $states $state]]
+    set noun ""
+    if {$kind eq "gate"} { set noun [expr {[llength $pins] > 1 ? "inputs " : "input "}] }
+    lappend parts "$noun[join $pins {, }] $words"
+  }
+  if {![dict size $states]} { lappend parts "no input connected" }
+
+  # Describe each output by what it drives
+  set reach [spare_reach $inst $kind]
+  set noun [expr {$kind eq "gate" ? "output " : ""}]
+  foreach iterm [spare_outputs $inst] {
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $reach $pin]} {
+      set loads [join [lrange [dict get $reach $pin] 0 2] {, }]
+      lappend parts [expr {$kind eq "flop" ? "$pin drives $loads besides the scan path" : "$noun$pin drives $loads"}]
+    } else {
+      lappend parts [expr {$kind eq "flop" ? "$pin drives nothing beyond the scan path" : "$noun$pin drives nothing"}]
+    }
+  }
+
+  set half [expr {[dict exists $states logic] || [dict size $reach]}]
+  return "[expr {$half ? {is half used} : {is neither an unused nor a used spare}}]: [join $parts {, }]"
+}
+
 # Why a cell is not a spare of its kind, empty when it has the structure
 proc spare_faults {inst kind} {
   set faults {}
@@ -99,9 +182,11 @@ proc spare_faults {inst kind} {
   return $faults
 }
 
-# Classify every cell: a dict of spares by name with their kind, and the faults of the other candidates
+# Classify every cell: dicts of unused and used spares by name with their kind, and the faults of the
+# other candidates
 proc spare_classify {block} {
   set spares {}
+  set used {}
   set faults {}
   set ties {}
   foreach inst [$block getInsts] {
@@ -112,14 +197,16 @@ proc spare_classify {block} {
       continue
     }
     set found [spare_faults $inst $kind]
-    if {[llength $found]} {
-      dict set faults [$inst getName] $found
-    } else {
+    if {![llength $found]} {
       dict set spares [$inst getName] $kind
+    } elseif {[string match spare_* [$inst getName]] && [spare_used $inst $kind]} {
+      dict set used [$inst getName] $kind
+    } else {
+      dict set faults [$inst getName] $found
     }
   }
 
-  # Take a tie as a spare's when it drives spares alone
+  # Take a tie as a spare's when it drives unused spares alone
   foreach inst $ties {
     set use [spare_net_use [[lindex [spare_outputs $inst] 0] getNet]]
     set others {}
@@ -134,18 +221,24 @@ proc spare_classify {block} {
       dict set faults [$inst getName] [list "it drives nothing"]
     }
   }
-  list $spares $faults
+  list $spares $used $faults
 }
 
 # Cells whose spare_ name and structure disagree
-proc spare_name_problems {block spares faults} {
+proc spare_name_problems {block spares used faults} {
   set problems {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set named [string match spare_* $name]
-    if {$named && ![dict exists $spares $name]} {
-      set reasons [expr {[dict exists $faults $name] ? [dict get $faults $name] : [list "a [[$inst getMaster] getName] is never a spare"]}]
-      lappend problems "$name is named spare_ but [join $reasons {; }]"
+    if {$named && ![dict exists $spares $name] && ![dict exists $used $name]} {
+      set kind [spare_master_kind $inst]
+      if {$kind ni {"" tie}} {
+        lappend problems "$name is named spare_ but [spare_describe $inst $kind]"
+      } elseif {[dict exists $faults $name]} {
+        lappend problems "$name is named spare_ but [join [dict get $faults $name] {; }]"
+      } else {
+        lappend problems "$name is named spare_ but a [[$inst getMaster] getName] is never a spare"
+      }
     } elseif {!$named && [dict exists $spares $name]} {
       lappend problems "$name ([[$inst getMaster] getName]) has the structure of a spare [dict get $spares $name] but is not named spare_"
     }

@@ -2,12 +2,11 @@
 """Spare flops ahead of the reset simulation"""
 
 import argparse
-import collections
 import pathlib
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
-import spare_cells  # noqa: E402
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "checks"))
+import spare_use  # noqa: E402
 
 
 def main():
@@ -17,27 +16,28 @@ def main():
 
     print(f"RESET reading {options.netlist}", flush=True)
     try:
-        netlist, spares, problems = spare_cells.check(options.netlist)
-    except (OSError, spare_cells.NetlistError) as error:
+        netlist, spares, problems = spare_use.check(options.netlist)
+    except (OSError, spare_use.NetlistError) as error:
         print(f"RESET FAIL cannot read {options.netlist}: {error}")
         return 1
+    print(f"RESET spares by structure: {spare_use.summary(spares)}")
 
-    # Spare flops have no reset and keep what they shift in, which is harmless only while their
-    # output reaches nothing but the scan path
-    flops = sorted(name for name, kind in spares.items() if kind == "flop")
-    units = collections.Counter(spare_cells.unit_of(name) for name in flops)
-    print(f"RESET {len(flops)} spare flops, exempt from reset: "
-          + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
+    # Unused spare flops have no reset and keep what they shift in, which is harmless only while
+    # their output reaches nothing but the scan path. Used ones carry the registers of the patch.
+    unused = [name for name, found in spares.items() if found == ("flop", "unused")]
+    used = [name for name, found in spares.items() if found == ("flop", "used")]
+    print(f"RESET {len(unused)} unused spare flops, exempt from reset: {spare_use.by_unit(spares, 'flop', 'unused')}")
+    print(f"RESET {len(used)} used spare flops, simulated as logic: {spare_use.by_unit(spares, 'flop', 'used')}")
+
+    # Fail a spare_ flop that drives logic without being a used spare
     failures = []
     reported = set()
     for name, (master, _) in sorted(netlist.cells.items()):
-        if not name.startswith(spare_cells.PREFIX) or not spare_cells.is_scan_flop(master):
+        if not name.startswith(spare_use.PREFIX) or not spare_use.is_scan_flop(master) or name in spares:
             continue
-        for pin, net in spare_cells.outputs_of(netlist, name).items():
-            others = spare_cells.scan_only(netlist, net)
-            if others:
-                failures.append(f"spare flop {name} {pin} drives {', '.join(others[:3])} besides the scan path")
-                reported.add(name)
+        if spare_use.reach(netlist, name, "flop"):
+            failures.append(f"spare flop {name} {spare_use.describe(netlist, name, 'flop')}")
+            reported.add(name)
 
     # Report the other breaks of the rule once each
     failures += [f"spare rule: {problem}" for problem in problems if problem.split()[0] not in reported]
@@ -45,7 +45,7 @@ def main():
         print(f"RESET FAIL {failure}")
     if failures:
         return 1
-    print("RESET spare flops drive the scan path alone")
+    print("RESET unused spare flops drive the scan path alone")
     return 0
 
 

@@ -7,8 +7,8 @@ import pathlib
 import re
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
-import spare_cells  # noqa: E402
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "checks"))
+import spare_use  # noqa: E402
 
 HEADER = re.compile(r"chain (\d+) clock (\w+) length (\d+) scan_in (scan_in\[(\d+)\]) "
                     r"scan_out (scan_out\[(\d+)\]) inversions (\d+)")
@@ -97,18 +97,22 @@ def check_chains(chains):
 
 
 def check_spares(netlist, chains):
-    """Hold the netlist's spares to the rule and each spare flop to exactly one chain"""
+    """Hold the netlist's spares to the rule and each spare flop, used or not, to exactly one chain"""
     try:
-        _, spares, problems = spare_cells.check(netlist)
-    except (OSError, spare_cells.NetlistError) as error:
+        _, spares, problems = spare_use.check(netlist)
+    except (OSError, spare_use.NetlistError) as error:
         return [f"cannot read {netlist}: {error}"]
+    print(f"SCAN spares of {netlist} by structure: {spare_use.summary(spares)}")
     problems = [f"spare rule: {problem}" for problem in problems]
-    flops = sorted(name for name, kind in spares.items() if kind == "flop")
+
+    # Hold every spare flop to one chain
+    flops = sorted(name for name, (kind, _) in spares.items() if kind == "flop")
     places = collections.Counter(name for chain in chains for name in chain["flops"])
     for name in flops:
         if places[name] != 1:
             problems.append(f"spare flop {name} is on {places[name]} chains, not one")
-    print(f"SCAN {len(flops)} spare flops found in {netlist} by structure, "
+    used = sum(spares[name][1] == "used" for name in flops)
+    print(f"SCAN {len(flops)} spare flops ({len(flops) - used} unused, {used} used), "
           f"{sum(places[name] == 1 for name in flops)} of them on one chain each")
     return problems
 
