@@ -10,6 +10,9 @@ CHECK_DEF_NAME ?= $(basename $(notdir $(CHECK_DEF)))
 CHECK_GDS ?= build/flow/eco.gds
 CHECK_DECAP_REPORT ?= build/flow/decap.rpt
 CHECK_BAD_DEF ?= build/flow/stitch.def
+CHECK_USED_NETLIST ?= build/eco/patch.v
+CHECK_USED_DEF ?= build/eco/patch.def
+CHECK_USED_SCAN_REPORT ?= build/eco/scan_chains.rpt
 
 CELL_MODELS := $(CHECKS_BUILD)/cells/cells.f
 MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v
@@ -18,7 +21,7 @@ BAD_INPUTS := python3 tests/cases/bad_inputs.py
 CHECKS_BAD := $(CHECKS_BUILD)/bad
 
 CHECK_TARGETS := checks checks-bad check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist \
-  check-reset-bad check-layout check-layout-bad check-layout-decap-bad $(CELL_MODELS)
+  check-reset-bad check-layout check-layout-bad check-layout-decap-bad check-used-bad $(CELL_MODELS)
 .PHONY: $(filter-out $(CELL_MODELS),$(CHECK_TARGETS))
 $(CHECK_TARGETS): SHELL := /bin/bash
 $(CHECK_TARGETS): .SHELLFLAGS := -o pipefail -c
@@ -55,7 +58,8 @@ check-scan: $(CELL_MODELS)
 	  $(CHECK_NETLIST) $(SCAN_PACKAGE) tests/scan/scan_tb.sv 2>&1 | tee -a $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
 	@grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan/$(CHECK_NAME).log
 
-# Make a report with one chain a flop short and a netlist with a link crossed between two chains of equal length
+# Make a report with one chain a flop short, a netlist with a link crossed between two chains of equal length,
+# and a report without a spare flop
 check-scan-bad: $(CELL_MODELS)
 	$(BAD_INPUTS) short-chain --report $(CHECK_SCAN_REPORT) --chain 4 --out $(CHECKS_BAD)/scan_chains_short.rpt
 	$(call checks_expect_failure,check-scan CHECK_NAME=bad_short CHECK_SCAN_REPORT=$(CHECKS_BAD)/scan_chains_short.rpt,$(CHECKS_BUILD)/scan/bad_short.log,SCAN FAIL chain 4:)
@@ -100,14 +104,30 @@ check-layout:
 	  tee $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log | grep --line-buffered -E '^LAYOUT|Error|ERROR'
 	@grep -q '^LAYOUT PASS' $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log
 
-# Three layouts without decaps: too many SLVT cells, a clock leaf at 32 loads, and a spare flop's D on a logic net
+# Layouts checked without decaps: too many SLVT cells, a clock leaf at 32 loads, and a spare flop's D on a logic net
 CHECK_NO_DECAPS := CHECK_GDS= CHECK_DECAP_REPORT=
 
 check-layout-bad:
 	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/slvt_bad.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/slvt_bad.log,LAYOUT FAIL SLVT share)
 	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/clock_leaf_bad.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/clock_leaf_bad.log,LAYOUT FAIL clock leaf clk_leaf_0 drives 32 loads)
 	$(BAD_INPUTS) spare-data-on-logic --def $(CHECK_BAD_DEF) --out $(CHECKS_BAD)/spare_data.def
-	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/spare_data.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/spare_data.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but D is not on a tie)
+	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/spare_data.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/spare_data.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but is half used: D on logic)
+
+# Put a used spare gate's input and a used spare flop's D back on a tie, in the netlist and the layout of a
+# metal-only change, which each check must refuse
+check-used-bad: $(CELL_MODELS)
+	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --kind gate --out $(CHECKS_BAD)/half_gate.v
+	$(call checks_expect_failure,check-scan CHECK_NAME=bad_half_gate CHECK_NETLIST=$(CHECKS_BAD)/half_gate.v CHECK_SCAN_REPORT=$(CHECK_USED_SCAN_REPORT),$(CHECKS_BUILD)/scan/bad_half_gate.log,SCAN FAIL spare rule: spare_.* is named spare_ but is half used: input . on a tie)
+	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --kind flop --out $(CHECKS_BAD)/half_flop.v
+	$(call checks_expect_failure,check-scan CHECK_NAME=bad_half_flop CHECK_NETLIST=$(CHECKS_BAD)/half_flop.v CHECK_SCAN_REPORT=$(CHECK_USED_SCAN_REPORT),$(CHECKS_BUILD)/scan/bad_half_flop.log,SCAN FAIL spare rule: spare_.* is named spare_ but is half used: D on a tie)
+	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --kind gate --out $(CHECKS_BAD)/half_gate.v
+	$(call checks_expect_failure,check-reset-netlist CHECK_NAME=bad_half_gate CHECK_NETLIST=$(CHECKS_BAD)/half_gate.v,$(CHECKS_BUILD)/reset/bad_half_gate.log,RESET FAIL spare rule: spare_.* is named spare_ but is half used: input . on a tie)
+	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --kind flop --out $(CHECKS_BAD)/half_flop.v
+	$(call checks_expect_failure,check-reset-netlist CHECK_NAME=bad_half_flop CHECK_NETLIST=$(CHECKS_BAD)/half_flop.v,$(CHECKS_BUILD)/reset/bad_half_flop.log,RESET FAIL spare flop spare_.* is half used: D on a tie.* QN drives)
+	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --def $(CHECK_USED_DEF) --kind gate --out $(CHECKS_BAD)/half_gate.def
+	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/half_gate.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/half_gate.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but is half used: input . on a tie)
+	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --def $(CHECK_USED_DEF) --kind flop --out $(CHECKS_BAD)/half_flop.def
+	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/half_flop.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/half_flop.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but is half used: D on a tie)
 
 # The routed layout against a copy of its GDS with one decap removed
 check-layout-decap-bad:
