@@ -394,8 +394,16 @@ ONES = ~np.uint64(0)
 
 
 def random_words(key):
+    """Random states of one variable: uniform in the first half of the words, mostly 1 in a quarter and mostly 0
+    in the last quarter, so that wide AND and OR terms, such as a counter's stop at 0xFFFF, take both values
+    often enough to tell apart two nets that differ only there."""
     seed = zlib.crc32(key.encode())
-    return np.random.default_rng(seed).integers(0, 2 ** 64, size=WORDS, dtype=np.uint64, endpoint=False)
+    draws = np.random.default_rng(seed).integers(0, 2 ** 64, size=(4, WORDS), dtype=np.uint64, endpoint=False)
+    words = draws[0].copy()
+    half, three = WORDS // 2, 3 * WORDS // 4
+    words[half:three] = draws[0][half:three] | draws[1][half:three] | draws[2][half:three] | draws[3][half:three]
+    words[three:] = draws[0][three:] & draws[1][three:] & draws[2][three:] & draws[3][three:]
+    return words
 
 
 class Model:
