@@ -12,7 +12,7 @@ ECO_PATCH_TCL ?= $(ECO_BUILD)/netlist_patch.tcl
 export ECO_BUILD
 
 .PHONY: eco-synth eco-synth-netlist eco-netlist eco-layout eco-equivalence eco-equivalence-synth eco-equivalence-layout \
-  eco-equivalence-release eco-equivalence-reference eco-netlist-ci eco-netlist-bad
+  eco-equivalence-release eco-equivalence-reference eco-equivalence-reference-rtl eco-netlist-ci eco-netlist-bad
 eco-synth: $(ECO_SYNTH)/evd.v
 eco-synth-netlist: $(ECO_BUILD)/eco_synthesis.v
 eco-netlist: $(ECO_BUILD)/netlist_patch.tcl
@@ -111,7 +111,14 @@ eco-equivalence-layout: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/eco_synthesis.v
 
 # A metal-only change: the new synthesis against the changed RTL, and the patched layout's netlist against the
 # reference, which is that synthesis with the unused spare flops and its new registers named as their spares
-eco-equivalence-release: eco-equivalence-synth eco-equivalence-reference
+eco-equivalence-release: eco-equivalence-synth eco-equivalence-reference-rtl eco-equivalence-reference
+
+# The reference takes the start's synthesis outside the change, so the start's synthesis stages guide the proof
+eco-equivalence-reference-rtl: $(ECO_BUILD)/reference.v
+	@echo "FLOW equivalence of the reference with the patched RTL"
+	python3 tools/eqcheck_run.py --netlist $(ECO_BUILD)/reference.v --synth $(ECO_START)/synth \
+	  --work $(ECO_BUILD)/eqcheck_reference_rtl --rtl-files $(RTL_FILES) --threads $(FLOW_THREADS) --wall 1800 \
+	  $(addprefix --lib ,$(EQCHECK_LIBS))
 
 eco-equivalence-reference: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/reference.v
 	@echo "FLOW equivalence of the patched netlist with the reference"
