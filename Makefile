@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad eco-sources release-layout \
-  eco-reference base-check start-check start-check-bad vectors-check drc-coverage drc-coverage-bad clock-tree decap-cells
+  eco-reference new-paths base-check start-check start-check-bad vectors-check drc-coverage drc-coverage-bad clock-tree decap-cells
 
 all: function flow
 
@@ -136,7 +136,7 @@ release-layout: start-check
 # chain from the patched RTL to the final netlist
 signoff: release-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) $(RELEASE) stage-slack clock-tree new-paths SIGNOFF_OUT=$(BUILD)/signoff/evd
 	$(MAKE) $(RELEASE) views
 	python3 eco/spare_table.py --table $(BUILD)/eco/handoff/evd_spares.txt --used $(BUILD)/eco/spares_used.txt \
 	  --release "Release 2.1"
@@ -170,6 +170,14 @@ $(BUILD)/eco/reference.v: $(BUILD)/eco/eco_synthesis.v $(BUILD)/eco/patch.odb ec
 	  --used $(BUILD)/eco/spares_used.txt --cell DFFHQNx1_ASAP7_75t_L --out $@
 
 eco-reference: $(BUILD)/eco/reference.v
+
+# Slack of every new path, through the used spares, at SS and FF
+new-paths: SHELL := /bin/bash
+new-paths: .SHELLFLAGS := -o pipefail -c
+new-paths:
+	$(call signoff_timing,new_paths_slow,eco/new_paths.tcl,FLOW_CORNER=slow ECO_USED=$(BUILD)/eco/spares_used.txt)
+	$(call signoff_timing,new_paths_fast,eco/new_paths.tcl,FLOW_CORNER=fast ECO_USED=$(BUILD)/eco/spares_used.txt)
+	cat $(FLOW_BUILD)/new_paths_SS.rpt $(FLOW_BUILD)/new_paths_FF.rpt
 
 # The layout's inputs must be those of release 2.0's commit, so that the
 # change starts from release 2.0's layout. The same check against an older
