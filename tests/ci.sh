@@ -31,9 +31,9 @@ step start-bad make start-check-bad
 step vectors make vectors-check
 
 step function make function
-step random-start make random-start
+step random-start make random-start RANDOM_START_JOBS=8
 step random-start-bad make random-start-bad
-step feedback-reads make feedback-reads
+step feedback-reads make feedback-reads RANDOM_START_JOBS=8
 step feedback-reads-bad make feedback-reads-bad
 step mutants make mutants SIGNOFF_CORES=12
 step coverage make coverage SIGNOFF_CORES=12

@@ -113,10 +113,11 @@ eco-equivalence-layout: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/eco_synthesis.v
 # reference, which is that synthesis with the unused spare flops and its new registers named as their spares
 eco-equivalence-release: eco-equivalence-synth eco-equivalence-reference-rtl eco-equivalence-reference
 
-# The reference takes the start's synthesis outside the change, so the start's synthesis stages guide the proof
-eco-equivalence-reference-rtl: $(ECO_BUILD)/reference.v
+# The reference before its spare flops and renames takes the start's synthesis outside the change, so the
+# start's synthesis stages guide the proof
+eco-equivalence-reference-rtl: $(ECO_BUILD)/eco_synthesis.v
 	@echo "FLOW equivalence of the reference with the patched RTL"
-	python3 tools/eqcheck_run.py --netlist $(ECO_BUILD)/reference.v --synth $(ECO_START)/synth \
+	python3 tools/eqcheck_run.py --netlist $(ECO_BUILD)/eco_synthesis.v --synth $(ECO_START)/synth \
 	  --work $(ECO_BUILD)/eqcheck_reference_rtl --rtl-files $(RTL_FILES) --threads $(FLOW_THREADS) --wall 1800 \
 	  $(addprefix --lib ,$(EQCHECK_LIBS))
 
