@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad eco-sources release-layout \
-  eco-reference new-paths base-check start-check start-check-bad vectors-check drc-coverage drc-coverage-bad clock-tree decap-cells
+  eco-reference new-paths base-check start-check start-check-bad vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells
 
 all: function flow
 
@@ -240,6 +240,27 @@ drc-coverage-bad:
 	fi
 	@grep -q '^DRC COVERAGE FAIL sign-off found 1 judged markers' $(DRC_COVERAGE)/bad/marker.txt
 	@echo "DRC COVERAGE failed on the judged marker, as it must"
+
+# Copy one finished seed run with its last window cut moved outside the die,
+# cut short, or with one shape moved far from the rest. The coverage script
+# must refuse each copy on that cut.
+DRC_CUT_RUN ?= $(DRC_COVERAGE)/seed-1
+
+define drc_cut_bad
+	python3 tests/cases/drc_cut_bad.py $(1) --folder $(DRC_CUT_RUN) --out $(DRC_COVERAGE)/bad/cut-$(1)
+	@if $(DRC_COVERAGE_RUN) --signoff $(DRC_COVERAGE)/bad/cut-$(1) --out $(DRC_COVERAGE)/bad \
+	    --summary $(DRC_COVERAGE)/bad/cut-$(1).txt; then \
+	  echo "DRC COVERAGE passed a run with a $(1) cut"; exit 1; \
+	fi
+	@grep -q '^DRC COVERAGE FAIL sign-off cannot be read: window[0-9]*\.gds $(2)' $(DRC_COVERAGE)/bad/cut-$(1).txt
+	@echo "DRC COVERAGE refused the $(1) cut, as it must"
+endef
+
+drc-cut-bad:
+	@mkdir -p $(DRC_COVERAGE)/bad
+	$(call drc_cut_bad,outside,holds [0-9]* of its [0-9]* routing shapes outside the die)
+	$(call drc_cut_bad,damaged,is no readable GDS)
+	$(call drc_cut_bad,stray,fits no window)
 
 # Clock tree table for the integration notes, from a sign-off run's netlist
 # and parasitics, one corner per timing session

@@ -17,7 +17,11 @@ import klayout.db as kdb
 
 WINDOW_UM = 10.0
 BOUNDARY_LAYER = (235, 0)
-SMALL_SHAPE_UM = 2.0
+# Keep equal to the margin of sign-off's window cuts. A larger margin there makes every cut fit no window.
+CUT_MARGIN_UM = 0.6
+TOUCH_UM = 0.001
+# Metal and via layers from V1 and M2 up, as streamed
+ROUTING_LAYERS = {20, 21, 96} | {10 * level for level in range(3, 10)} | {10 * level + 5 for level in range(2, 10)}
 SAMPLE_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 WINDOW_FILE = re.compile(r"window(\d+)\.gds$")
 
@@ -42,51 +46,61 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def quantile(values, fraction):
-    return values[int(fraction * (len(values) - 1))]
+def window_span(lows, highs, origin, pitch, count):
+    """Windows along one axis whose grown extent reaches every shape"""
+    reach = CUT_MARGIN_UM + TOUCH_UM
+    first = max(math.ceil((low - origin - reach) / pitch) - 1 for low in lows)
+    last = min(math.floor((high - origin + reach) / pitch) for high in highs)
+    return range(max(first, 0), min(last, count - 1) + 1)
 
 
 def read_window(path):
     """Locate one window's cut on the die's grid.
 
-    A cut holds every shape that touches its window and a margin of about
-    half a micron, and the die's boundary. The centre of the small shapes'
-    spread, trimmed of the outermost half percent on each side, falls on the
-    window's centre."""
+    Sign-off writes every shape that touches the window grown by its margin,
+    whole, with the die boundary and the shapes of the tap cell nearest the
+    window, which can lie outside it. A cut over a macro holds few shapes, all
+    on one side, so their spread says little about the window's centre. Tap
+    cells hold nothing above M1, and the window is the one whose grown box
+    touches every shape from V1 and M2 up."""
     layout = kdb.Layout()
-    layout.read(str(path))
-    top = layout.top_cell()
-    die = None
-    xs, ys = [], []
+    try:
+        layout.read(str(path))
+        top = layout.top_cell()
+    except RuntimeError as error:
+        raise Unreadable(f"{path.name} is no readable GDS: {error}")
+    if top is None:
+        raise Unreadable(f"{path.name} holds no cell")
+
+    # Collect the boundary and the routing shapes
+    dies, boxes = [], []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        shapes = top.each_shape(index)
         if (info.layer, info.datatype) == BOUNDARY_LAYER:
-            for shape in shapes:
-                die = shape.dbbox()
-            continue
-        for shape in shapes:
-            box = shape.dbbox()
-            if box.width() < SMALL_SHAPE_UM and box.height() < SMALL_SHAPE_UM:
-                centre = box.center()
-                xs.append(centre.x)
-                ys.append(centre.y)
-    if die is None:
-        raise Unreadable(f"{path.name} has no die boundary on layer {BOUNDARY_LAYER[0]}/{BOUNDARY_LAYER[1]}")
-    if len(xs) < 100:
-        raise Unreadable(f"{path.name} holds only {len(xs)} small shapes")
-    xs.sort()
-    ys.sort()
+            dies += [shape.dbbox() for shape in top.each_shape(index)]
+        elif info.layer in ROUTING_LAYERS:
+            boxes += [shape.dbbox() for shape in top.each_shape(index)]
+    if len(dies) != 1:
+        raise Unreadable(f"{path.name} has {len(dies)} die boundaries on layer {BOUNDARY_LAYER[0]}/{BOUNDARY_LAYER[1]}")
+    die = dies[0]
+    if not boxes:
+        raise Unreadable(f"{path.name} holds no shape from V1 and M2 up")
+    outside = [box for box in boxes if not box.inside(die.enlarged(TOUCH_UM))]
+    if outside:
+        raise Unreadable(f"{path.name} holds {len(outside)} of its {len(boxes)} routing shapes outside the die {die}, "
+                         f"the first at {outside[0]}")
+
+    # Find the one window whose grown box touches every routing shape
     columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
     rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
-    x = ((quantile(xs, 0.005) + quantile(xs, 0.995)) / 2 - die.left) / (die.width() / columns)
-    y = ((quantile(ys, 0.005) + quantile(ys, 0.995)) / 2 - die.bottom) / (die.height() / rows)
-
-    # Refuse a cut whose centre lies near a window edge rather than guess
-    for position in (x, y):
-        if not 0.25 <= position % 1 <= 0.75:
-            raise Unreadable(f"{path.name} centres at {x:.2f}, {y:.2f} windows, too near an edge to place")
-    return (round(die.width(), 3), round(die.height(), 3), columns, rows), int(y) * columns + int(x)
+    x = window_span([box.left for box in boxes], [box.right for box in boxes], die.left, die.width() / columns, columns)
+    y = window_span([box.bottom for box in boxes], [box.top for box in boxes], die.bottom, die.height() / rows, rows)
+    if not x or not y:
+        raise Unreadable(f"{path.name} fits no window: no grown window touches all its {len(boxes)} routing shapes")
+    if len(x) > 1 or len(y) > 1:
+        found = " ".join(str(row * columns + column) for row in y for column in x)
+        raise Unreadable(f"{path.name} fits windows {found} alike, too few routing shapes to place")
+    return (round(die.width(), 3), round(die.height(), 3), columns, rows), y[0] * columns + x[0]
 
 
 def count_lines(path):
