@@ -471,8 +471,8 @@ is not yet answered by the design and stands in ``signoff/pending``.
        reset, drops requests while it lasts, and the first capture after the
        release always comes before a write that the ring node takes once
        ``STATUS`` bit 0 reads 1.
-     - bench ``clear`` (a 5-cycle ``rst_n`` pulse at several phases, with
-       writes after the release)
+     - bench ``clear`` (``rst_n`` low for 5 ``ring_clk`` cycles, falling
+       0 to 72 ns after a write, then a write after the release, served)
    * - 48
      - The ordering table says a clear in flight never lands after the core's
        release, while the text allowed a short pulse to delay it past the

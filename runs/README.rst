@@ -176,6 +176,15 @@ estimates. The records beside this table say what each run decided.
      - 0
      - 0
      - 98,529; 13,731 um2
+   * - release 2.1: CLEAR in metal on release 2.0 (record run on 11423f7)
+     - 518f0f2 (patch)
+     - SIGNOFF PASS (sign-off figures), frozen 7 of 7
+     - +10.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 98,529; 13,731 um2; 21 spares used
 
 Records
 -------
@@ -209,3 +218,7 @@ Records
   every window was checked
 - ``clock_figures.rst``: the clock figures of the layout check against
   those of the sign-off run
+- ``eco_clear.rst``: the release 2.1 change in metal on spares, the reset
+  pins it gates, and the references tried for equiv
+- ``release_2.1.rst``: the release run of release 2.1 from a clean clone,
+  and the DRC seeds on its GDS
