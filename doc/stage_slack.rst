@@ -9,8 +9,8 @@ through the SRAMs are estimates, because their timing views are typical
 only.
 
 ``make stage-slack`` (``flow/stage_slack.tcl``) generates this file from
-the sign-off run in ``build/signoff/evd`` (verdict PASS, ``eco.def`` with
-SHA-256 prefix f2bd1702b85f). It times the routed netlist that the run
+the sign-off run in ``build/signoff/evd`` (verdict PASS, ``patch.def`` with
+SHA-256 prefix 25dd81ce7dcc). It times the routed netlist that the run
 read with the run's own slow-corner parasitics, and it stops unless its
 worst slack over the whole design equals the run's worst functional setup
 slack at SS, 10.9 ps.
@@ -49,7 +49,7 @@ slack at SS, 10.9 ps.
    * - boundary cell
      - saturation flags
      - ``u_array.u_bc4.saturation_valid``
-     - 403.6
+     - 370.5
    * - internal cell
      - frame phase and operand selects
      - ``u_array.u_ic12.addend_select_q[32]``
@@ -81,7 +81,7 @@ slack at SS, 10.9 ps.
    * - rescale unit
      - Q-pass factor: square of f and delay line
      - ``u_rescale.factor_square[28]``
-     - 47.7
+     - 47.6
    * - rescale unit
      - Q-pass factor: product with u
      - ``u_rescale.check_low[32]``
@@ -93,7 +93,7 @@ slack at SS, 10.9 ps.
    * - rescale unit
      - Q-pass factor: 2 - u f^2
      - ``u_rescale.correction[25]``
-     - 102.0
+     - 101.9
    * - rescale unit
      - Q-pass factor: product with f
      - ``u_rescale.corrected_full[30]``
@@ -133,7 +133,7 @@ slack at SS, 10.9 ps.
    * - rescale unit
      - square root: result
      - ``u_rescale.u_rsqrt.out_mantissa[11]``
-     - 232.1
+     - 230.3
    * - rescale unit
      - Q column collection and write
      - ``u_rescale.q_write_data[19]``
