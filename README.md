@@ -67,7 +67,7 @@ views and are estimates.
 | power on the workload |  | 54.3 mW, of which 20.2 mW macros (estimate) | 54.3 mW, of which 20.2 mW macros (estimate) | `power` |
 | clock tree |  | skew 22.5 ps, worst slew 25.2 ps (TT), tree unchanged (`frozen`) | skew 22.5 ps, worst slew 25.2 ps (TT); arrival per corner in doc/clock_tree.rst | `clocks`, `make clock-tree` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9; 44 nets rerouted on M1 to M7 | no signal wire on M8 or M9 | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 judged markers in the recorded run's 52 windows; seeds on a copy of its GDS in runs/release_2.1.rst; LVS traced (no ASAP7 LVS deck) | 0 judged markers in 219 of the die's 260 windows (the recorded run's 52 and seeds 1 to 21 on a copy of its GDS, runs/release_2.0.rst); 41 windows, most over the macros, unchecked; LVS traced (no ASAP7 LVS deck) | `drc`, `lvs`, `make drc-coverage` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 145 of the die's 260 windows (the recorded run's 52 and seeds 1 to 3 on a copy of its GDS); 115 windows unchecked (runs/release_2.1.rst); LVS traced (no ASAP7 LVS deck) | 0 judged markers in 219 of the die's 260 windows (the recorded run's 52 and seeds 1 to 21 on a copy of its GDS, runs/release_2.0.rst); 41 windows, most over the macros, unchecked; LVS traced (no ASAP7 LVS deck) | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | chain table unchanged; the 4 used spare flops stay in their chains; shift passes through all 17 | 16 of 578 or 579 flops, one of 113, the 124 spare flops included; shift passes through all 17 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the patched RTL and netlist; unused spare flops exempt, used ones held to the rule | passes on the RTL and the routed netlist, spare flops recognized and exempt | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.9% branches | 98.9% lines, 97.9% branches | `coverage` |
@@ -175,8 +175,10 @@ Changed in release 2.0 from release 1.1:
   multiply-add; runs/spares_closure.rst traces it.
 
 Nothing is listed in `signoff/pending`. Limits of this release, which
-doc/integration.rst gives in full: DRC windows checked on release 2.1 are
-listed in runs/release_2.1.rst, with the unchecked ones; the reference
+doc/integration.rst gives in full: DRC has checked 145 of the die's 260
+windows of the release 2.1 GDS, and runs/release_2.1.rst lists the 115
+unchecked; CI took about 37 minutes on a clean clone beside a release run,
+above its 20-minute aim, and was not timed alone; the reference
 netlist of `equiv` is proved against the layout, and the fresh synthesis
 against the RTL, but the reference itself against the RTL gave no answer
 in 1,800 s (sign-off's `rtl` check covers it); two clear mutants survive
