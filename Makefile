@@ -146,8 +146,8 @@ signoff: release-layout
 
 signoff-checks:
 	$(MAKE) checks RTL_FILES=$(ECO_SOURCES)/files.f CHECK_NETLIST=$(BUILD)/eco/patch.v \
-	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
-	$(MAKE) check-layout-decap-bad CHECK_DEF=$(BUILD)/eco/patch.def
+	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_GDS=$(BUILD)/eco/patch.gds CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
+	$(MAKE) check-layout-decap-bad CHECK_DEF=$(BUILD)/eco/patch.def CHECK_GDS=$(BUILD)/eco/patch.gds
 	$(MAKE) check-used-bad
 	$(MAKE) $(RELEASE) eco-equivalence-release
 
