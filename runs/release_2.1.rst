@@ -9,8 +9,8 @@ synthesis, the reference netlist, the metal-only patch on spares, the GDS
 and the picture, the whole sign-off run of ``signoff/evd_eco.toml``, the
 stage and clock tree tables, the slack of the new paths, the hand-off views
 with the spare table and their read-back, and the project's own checks and
-equivalence chain. The make started at 21:39 beside a CI run and DRC
-seeds. Its lines so far:
+equivalence chain. The make ended with exit code 0 after 98 minutes
+(21:39 to 23:17), beside a CI run and DRC seeds. Its lines:
 
 .. code-block:: text
 
@@ -30,6 +30,15 @@ seeds. Its lines so far:
    FLOW wrote build/eco/stage_slack.rst with 43 stages
    CLOCK TABLE wrote doc/clock_tree.rst with 12 rows
    FLOW wrote 21 used spares into build/eco/new_paths_SS.rpt
+   SPARE TABLE 21 spares used (4 flop, 17 gate), 1405 rows left
+   MANIFEST wrote build/eco/handoff/MANIFEST.rst, 22 files
+   READBACK PASS: the GDS matches the abstract, the chain table the netlist, and every view reads and times
+   SCAN PASS 17 chains
+   RESET PASS 2999 cycles after release with every control output known
+   LAYOUT 377 clock leaves, the largest with 30 loads (limit 31)
+   LAYOUT PASS
+   EQCHECK build/eco/synthesis/evd.v: equivalent
+   EQCHECK build/eco/copies/single.v: equivalent
 
 The clean clone's patched DEF is byte for byte that of the recorded run
 (SHA-256 prefix 25dd81ce7dcc), and its rebuilt release 2.0 DEF is release
@@ -38,7 +47,15 @@ and clock tree tables that the run regenerated differ from release 2.0's
 by 0.1 ps at most, except the boundary cell's saturation flags stage
 (+370.5 ps against +403.6 ps); they are committed as release 2.1's.
 
-STEPS_AFTER
+The half-used spare bad inputs (a used gate and a used flop put back on a
+tie) failed the scan, reset and layout checks as they must. One fault of
+that commit's make: the layout check counted the decap in release 2.0's
+GDS, not the patched one. A later commit names the patched GDS, and
+``make check-layout`` on it read ``LAYOUT decaps: 6281 in the DEF, 6281
+in build/flow/decap.rpt, 6281 in build/eco/patch.gds`` and passed.
+
+CI on a clean clone of 11423f7 ran 15 steps, 15 passed, in about 37
+minutes beside this release run (not timed alone).
 
 The frozen figures
 ------------------
