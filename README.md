@@ -11,7 +11,7 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 ![routed release 2.1 layout, drawn by make picture](doc/layout.png)
 
-**Release 2.1** is commit RELEASE21, release 2.0's routed layout with the
+**Release 2.1** is commit 11423f7, release 2.0's routed layout with the
 `CLEAR` register (ring address 0x06, doc/interface.rst) added in the metal
 layers alone, on 21 of the spare cells that release 2.0 placed. A write to
 `CLEAR` clears `DROP_COUNT`, `SAT_COUNT` and `SOLVED_COUNT` in the core
