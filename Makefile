@@ -1,44 +1,32 @@
 # EVD engine build
 
 BUILD := build
-SIGNOFF_CONFIG := signoff/evd_eco.toml
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_PATCH := eco/release-2.1.patch
+SIGNOFF_CONFIG := signoff/evd.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
-  feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad eco-sources release-layout \
-  eco-reference new-paths base-check start-check start-check-bad vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells
+  feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
+  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells
 
 all: function flow
 
-# Release 2.1's sources: a copy of release 2.0's, with the patch applied
-eco-sources: $(ECO_SOURCES)/design.json
-
-$(BUILD)/eco/sources.inputs: FORCE
-	@mkdir -p $(BUILD)/eco
-	@$(STAMP) $@ $(ECO_PATCH) eco/sources.py design.json $(sort $(shell find rtl tb model tests/cases -type f))
-
-$(ECO_SOURCES)/design.json: $(BUILD)/eco/sources.inputs
-	python3 eco/sources.py --patch $(ECO_PATCH) --out $(ECO_SOURCES)
-
-# Regenerate the bench's expected results from the model, in the patched copy
-vectors: eco-sources
-	python3 $(ECO_SOURCES)/tests/cases/make_vectors.py
+# Regenerate the bench's expected results from the model
+vectors:
+	python3 tests/cases/make_vectors.py
 
 # Run the model study of the number formats
-study: eco-sources
-	python3 $(ECO_SOURCES)/model/study.py --trials 20
+study:
+	python3 model/study.py --trials 20
 
 # Check the lock, the design description and the bench on the RTL
-function: eco-sources
+function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function
 
-mutants: eco-sources
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-mutants
 
-coverage: eco-sources
+coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-coverage
 
 # Run every bench run from random two-state start states, in Verilator and
@@ -46,7 +34,7 @@ coverage: eco-sources
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_START_JOBS ?= 4
 RANDOM_START_BUILD := $(BUILD)/random-start
-RANDOM_START := python3 tests/random_start/random_start.py --design $(ECO_SOURCES)/design.json --models rtl/macros.f \
+RANDOM_START := python3 tests/random_start/random_start.py --design design.json --models rtl/macros.f \
   --seeds $(RANDOM_START_SEEDS) --jobs $(RANDOM_START_JOBS)
 
 random-start: random-start-verilator random-start-simulator
@@ -62,18 +50,18 @@ VERILATOR_RANDOM_BUILD := verilator --binary --timing --timescale {timescale} -W
   --top-module {top} -o bench {sources}
 VERILATOR_RANDOM_RUN := $(VERILATOR_RANDOM_MODEL)/bench +verilator+rand+reset+2 +verilator+seed+{seed} {plusargs}
 
-random-start-verilator: eco-sources
+random-start-verilator:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)"
 
 # Judge the handshake outputs one edge before the reset has acted, which must fail
-random-start-verilator-bad: eco-sources
+random-start-verilator-bad:
 	$(RANDOM_START) --out $(RANDOM_START_BUILD)/verilator-bad --build "$(VERILATOR_RANDOM_BUILD)" --run "$(VERILATOR_RANDOM_RUN)" \
 	  --only test=ring --plusarg +early_window --expect-failure 'in reset'
 
 # Run every bench run with the count of the feedback buffers' reads, which
 # reaches inside the design, from one random start in each simulator
 FEEDBACK_READS_BUILD := $(BUILD)/feedback-reads
-FEEDBACK_READS_SOURCES := -DFEEDBACK_READS {sources} $(ECO_SOURCES)/tb/evd_tb_reads.sv
+FEEDBACK_READS_SOURCES := -DFEEDBACK_READS {sources} tb/evd_tb_reads.sv
 FEEDBACK_READS = python3 tests/random_start/random_start.py --models rtl/macros.f --seeds 1 \
   --jobs $(RANDOM_START_JOBS) --design $(1) --out $(FEEDBACK_READS_BUILD)/$(2)
 VERILATOR_READS_MODEL = $(FEEDBACK_READS_BUILD)/$(1)/obj
@@ -84,8 +72,8 @@ feedback-reads: feedback-reads-verilator feedback-reads-simulator
 
 feedback-reads-bad: feedback-reads-verilator-bad feedback-reads-simulator-bad
 
-feedback-reads-verilator: eco-sources
-	$(call FEEDBACK_READS,$(ECO_SOURCES)/design.json,verilator) \
+feedback-reads-verilator:
+	$(call FEEDBACK_READS,design.json,verilator) \
 	  --build "$(call VERILATOR_READS_BUILD,verilator)" --run "$(call VERILATOR_READS_RUN,verilator)"
 
 # Hold the read enables of the R buffer's read-out and the Q buffer's
@@ -95,117 +83,44 @@ feedback-reads-verilator: eco-sources
 FEEDBACK_READS_BAD := $(FEEDBACK_READS_BUILD)/bad
 FEEDBACK_READS_BAD_DESIGN := $(FEEDBACK_READS_BAD)/design.json
 
-$(FEEDBACK_READS_BAD_DESIGN): eco-sources
+$(FEEDBACK_READS_BAD_DESIGN):
 	mkdir -p $(FEEDBACK_READS_BAD)
 	sed -e 's/own_r_enable <= read_out_wanted \&\& /own_r_enable <= read_out \&\& /' \
-	  -e 's/own_q_enable <= accumulate_wanted;/own_q_enable <= accumulate;/' $(ECO_SOURCES)/rtl/evd_rescale.sv > $(FEEDBACK_READS_BAD)/evd_rescale.sv
-	test $$(diff $(ECO_SOURCES)/rtl/evd_rescale.sv $(FEEDBACK_READS_BAD)/evd_rescale.sv | grep -c '^>') -eq 2
+	  -e 's/own_q_enable <= accumulate_wanted;/own_q_enable <= accumulate;/' rtl/evd_rescale.sv > $(FEEDBACK_READS_BAD)/evd_rescale.sv
+	test $$(diff rtl/evd_rescale.sv $(FEEDBACK_READS_BAD)/evd_rescale.sv | grep -c '^>') -eq 2
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[3])); \
 	  design["files"] = [sys.argv[1] if name.split("/")[-1] == "evd_rescale.sv" else name for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FEEDBACK_READS_BAD)/evd_rescale.sv $@ $(ECO_SOURCES)/design.json
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FEEDBACK_READS_BAD)/evd_rescale.sv $@ design.json
 
 feedback-reads-verilator-bad: $(FEEDBACK_READS_BAD_DESIGN)
 	$(call FEEDBACK_READS,$(FEEDBACK_READS_BAD_DESIGN),verilator-bad) --expect-failure 'feedback reads' \
 	  --build "$(call VERILATOR_READS_BUILD,verilator-bad)" --run "$(call VERILATOR_READS_RUN,verilator-bad)"
 
-# Release 2.1 is release 2.0's routed database with the counter clear
-# patched in on spare cells, in the metal layers alone. The release 2.0
-# layout is built first from the tree's unchanged sources and scripts and
-# checked against the release 2.0 DEF, then the change and its GDS.
-RELEASE := FLOW_BUILD=$(BUILD)/eco FLOW_FINAL=patch RTL_FILES=$(ECO_SOURCES)/files.f ECO_SPARES=1 \
-  ECO_PATCH_TCL=$(BUILD)/eco/release_patch.tcl ECO_CHANGED='u_ring.*'
-BASE_DEF_SHA256 := f2bd1702b85f
-
 layout:
 	$(MAKE) eco gds picture synth-spares
 
-base-check:
-	@sha256sum $(BUILD)/flow/eco.def | grep -q '^$(BASE_DEF_SHA256)' || \
-	  { echo "BASE the rebuilt release 2.0 DEF is not release 2.0's: $$(sha256sum $(BUILD)/flow/eco.def)"; exit 1; }
-	@echo "BASE the rebuilt release 2.0 DEF is release 2.0's ($(BASE_DEF_SHA256)...)"
-
-release-layout: start-check
-	$(MAKE) layout
-	$(MAKE) base-check
-	$(MAKE) eco-sources
-	$(MAKE) $(RELEASE) eco-synth eco-synth-netlist eco-layout eco-reference gds picture
-
-# Build the release, run the whole sign-off, then the stage table from its
-# timing, the hand-off views, which carry a copy of that table, the
-# project's own checks on the final netlist and layout, and the equivalence
-# chain from the patched RTL to the final netlist
-signoff: release-layout
+# Build the layout, run the whole sign-off, then the stage and clock tree
+# tables from its timing, the hand-off views, which carry a copy of the stage
+# table, their read-back, and the project's own checks and equivalence chain
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) stage-slack clock-tree new-paths SIGNOFF_OUT=$(BUILD)/signoff/evd
-	$(MAKE) $(RELEASE) views
-	python3 eco/spare_table.py --table $(BUILD)/eco/handoff/evd_spares.txt --used $(BUILD)/eco/spares_used.txt \
-	  --release "Release 2.1"
-	python3 flow/handoff_manifest.py --folder $(BUILD)/eco/handoff --layout patch
-	$(MAKE) $(RELEASE) views-readback
+	$(MAKE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) views views-readback
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	$(MAKE) checks RTL_FILES=$(ECO_SOURCES)/files.f CHECK_NETLIST=$(BUILD)/eco/patch.v \
-	  CHECK_DEF=$(BUILD)/eco/patch.def CHECK_GDS=$(BUILD)/eco/patch.gds CHECK_SCAN_REPORT=$(BUILD)/eco/scan_chains.rpt
-	$(MAKE) check-layout-decap-bad CHECK_DEF=$(BUILD)/eco/patch.def CHECK_GDS=$(BUILD)/eco/patch.gds
-	$(MAKE) check-used-bad
-	$(MAKE) $(RELEASE) eco-equivalence-release
+	$(MAKE) checks CHECK_NETLIST=build/flow/eco.v CHECK_DEF=build/flow/eco.def CHECK_SCAN_REPORT=build/flow/scan_chains.rpt
+	$(MAKE) check-layout-decap-bad CHECK_DEF=build/flow/eco.def
+	$(MAKE) equivalence
 
-# The patch of the layout: the hand-mapped clear logic, and the counters'
-# reset pins traced on the release 2.0 netlist
-$(BUILD)/eco/release_patch.tcl: eco/release-2.1.tcl eco/counter_reset.py $(BUILD)/flow/eco.v
-	@mkdir -p $(BUILD)/eco
-	python3 eco/counter_reset.py --netlist $(BUILD)/flow/eco.v --reset u_core_reset_sync.u_bypass \
-	  --registers 'u_ring\.(drop|sat|solved)_count_q\[' --clear clear_n --out $(BUILD)/eco/counter_reset.tcl
-	cat eco/release-2.1.tcl $(BUILD)/eco/counter_reset.tcl > $@
-
-# The reference for sign-off's equiv: release 2.0's synthesis with the ring
-# node's changed and new registers' cones from the synthesis of the patched
-# RTL, the spare flops that the change left unused, and the new registers
-# named as the spares that carry them. Against the whole fresh synthesis,
-# equiv left 234 registers of the boundary cells undecided, which that
-# synthesis maps afresh.
-$(BUILD)/eco/reference.v: $(BUILD)/eco/eco_synthesis.v $(BUILD)/eco/patch.odb eco/reference.py
-	python3 eco/reference.py --netlist $(BUILD)/eco/eco_synthesis.v --start-netlist $(BUILD)/flow/synth/evd.v --flops $(BUILD)/flow/spare_flops.txt \
-	  --used $(BUILD)/eco/spares_used.txt --cell DFFHQNx1_ASAP7_75t_L --out $@
-
-eco-reference: $(BUILD)/eco/reference.v
-
-# Slack of every new path, through the used spares, at SS and FF
-new-paths: SHELL := /bin/bash
-new-paths: .SHELLFLAGS := -o pipefail -c
-new-paths:
-	$(call signoff_timing,new_paths_slow,eco/new_paths.tcl,FLOW_CORNER=slow ECO_USED=$(BUILD)/eco/spares_used.txt)
-	$(call signoff_timing,new_paths_fast,eco/new_paths.tcl,FLOW_CORNER=fast ECO_USED=$(BUILD)/eco/spares_used.txt)
-	cat $(FLOW_BUILD)/new_paths_SS.rpt $(FLOW_BUILD)/new_paths_FF.rpt
-
-# The layout's inputs must be those of release 2.0's commit, so that the
-# change starts from release 2.0's layout. The same check against an older
-# commit must fail.
-START_RELEASE := 77cf606
-START_INPUTS := rtl constraints flow tools/synth.tcl tools/hooks Makefile.flow tools/flow.mk tools/backend.mk
-
-start-check:
-	@git cat-file -e $(START_RELEASE)^{commit} || { echo "START this checkout lacks commit $(START_RELEASE)"; exit 1; }
-	@git diff --quiet $(START_RELEASE) HEAD -- $(START_INPUTS) || \
-	  { echo "START the release 2.0 layout inputs differ from commit $(START_RELEASE):"; \
-	    git diff --stat $(START_RELEASE) HEAD -- $(START_INPUTS); exit 1; }
-	@echo "START the release 2.0 layout inputs equal those of commit $(START_RELEASE)"
-
-start-check-bad:
-	@mkdir -p $(BUILD)
-	@if $(MAKE) --no-print-directory start-check START_RELEASE=abfc044 > $(BUILD)/start-check-bad.log 2>&1; then \
-	  echo "START the check passed against commit abfc044, whose layout inputs differ"; exit 1; \
-	fi
-	@grep -q 'differ from commit abfc044' $(BUILD)/start-check-bad.log
-	@echo "START the check failed against commit abfc044, as it must"
-
-# Regenerate the patched vectors in a second copy and compare them with the patch's
+# Regenerate the vectors in a copy and compare them with the committed ones
 vectors-check:
-	python3 eco/sources.py --patch $(ECO_PATCH) --out $(BUILD)/eco/vectors-check
-	python3 $(BUILD)/eco/vectors-check/tests/cases/make_vectors.py
-	$(MAKE) eco-sources
-	diff -r $(ECO_SOURCES)/tb/vectors $(BUILD)/eco/vectors-check/tb/vectors
+	rm -rf $(BUILD)/vectors-check
+	mkdir -p $(BUILD)/vectors-check/tests/cases $(BUILD)/vectors-check/tb
+	cp -r model $(BUILD)/vectors-check/
+	cp tests/cases/*.py tests/cases/*.json $(BUILD)/vectors-check/tests/cases/
+	python3 $(BUILD)/vectors-check/tests/cases/make_vectors.py
+	diff -r tb/vectors $(BUILD)/vectors-check/tb/vectors
 
 # Run sign-off's sampled DRC with one seed after another until every window of
 # the die has been checked, one run at a time. DRC_GDS replaces the

@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=clear"
     ]
   },
   "spec": "doc/specification.rst",

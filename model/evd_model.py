@@ -458,3 +458,42 @@ def unpack(word):
 def solution_beats(matrix, iterations=ITER_RESET):
     eigenvalues, eigenvectors, _ = solve(matrix, iterations)
     return [pack(eigenvalues)] + [pack(vector) for vector in eigenvectors]
+
+
+# ring counters
+
+COUNT_STOP = 0xFFFF
+COUNT_WRAP = 0x10000
+COUNTERS = ("DROP_COUNT", "SAT_COUNT", "SOLVED_COUNT")
+COUNTER_OF_EVENT = {"drop": "DROP_COUNT", "sat": "SAT_COUNT", "solved": "SOLVED_COUNT"}
+
+
+def counter_values(events, clears=(), resets=(), at=None):
+    """DROP_COUNT, SAT_COUNT and SOLVED_COUNT at clk edge at, or after every event.
+
+    Times are clk edges. An event (edge, name), with name "drop", "sat" or
+    "solved", is taken by its counter at that edge, so it happened in the
+    cycle that ends there. A flagged solution is a "sat" and a "solved" at
+    one edge. A clear or a core reset at edge C sets all three counters to 0,
+    and an event at C itself is lost. DROP_COUNT and SAT_COUNT stop at 0xFFFF
+    and SOLVED_COUNT wraps.
+    """
+    zeros = [edge for edge in list(clears) + list(resets) if at is None or edge <= at]
+    start = max(zeros) if zeros else None
+    counts = dict.fromkeys(COUNTERS, 0)
+    for edge, name in events:
+        if start is not None and edge <= start:
+            continue
+        if at is not None and edge > at:
+            continue
+        counts[COUNTER_OF_EVENT[name]] += 1
+    return {
+        "DROP_COUNT": min(counts["DROP_COUNT"], COUNT_STOP),
+        "SAT_COUNT": min(counts["SAT_COUNT"], COUNT_STOP),
+        "SOLVED_COUNT": counts["SOLVED_COUNT"] % COUNT_WRAP,
+    }
+
+
+def pack_counters(values):
+    """The three counters in one word: DROP_COUNT in bits 15:0, SAT_COUNT 31:16, SOLVED_COUNT 47:32."""
+    return values["DROP_COUNT"] | values["SAT_COUNT"] << 16 | values["SOLVED_COUNT"] << 32

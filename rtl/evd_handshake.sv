@@ -9,7 +9,13 @@ module evd_handshake #(
   input  logic [WIDTH-1:0] source_data,
   input  logic             dest_clk,
   input  logic             dest_rst_n,
-  output logic [WIDTH-1:0] dest_data
+  output logic [WIDTH-1:0] dest_data,
+
+  // Strobes for a bit carried beside the held word
+  output logic             source_load,
+  output logic             source_request,
+  output logic             dest_request,
+  output logic             dest_capture
 );
 
   logic             request_q;
@@ -38,6 +44,9 @@ module evd_handshake #(
     end
   end
 
+  assign source_load = source_rst_n & source_free;
+  assign source_request = request_q;
+
   // The held word has no reset and only loads outside reset, so a reset of the
   // source alone never changes it while the other side may be capturing it.
   always_ff @(posedge source_clk) begin
@@ -54,6 +63,9 @@ module evd_handshake #(
     .d(request_q),
     .q(request_seen)
   );
+
+  assign dest_request = request_seen;
+  assign dest_capture = dest_rst_n & (request_seen != acknowledge_q);
 
   always_ff @(posedge dest_clk) begin
     if (!dest_rst_n) begin

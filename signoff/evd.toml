@@ -1,6 +1,11 @@
 include = "signoff/evd.limits.toml"
 design = "design.json"
 
+# Release 3.0 draws at least 10% less than release 2.1's 54.3 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 48.9
+
 # The synthesized netlist carries the spare flops that the layout adds after global placement, so that
 # equiv compares them register by register; their D is tied low and the flop on a gated branch holds its
 # state while the gate is closed, which the check cannot decide against a netlist without them
@@ -29,7 +34,8 @@ files = ["tb/evd_tb_vectors.sv", "tb/evd_tb_reset_window.sv", "tb/evd_tb_source.
 defines = ["FEEDBACK_READS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=iterations", "+test=directed", "+test=backpressure", "+test=core_reset",
-            "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2", "+test=saturation"]
+            "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2", "+test=saturation",
+            "+test=clear"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -96,3 +102,10 @@ reason = "registered on clk and passed to the ring only through u_core_alive_syn
 scheme = "qualified"
 from = ["u_ring.u_iter_handshake.held_q*", "u_ring.u_status_handshake.held_q*"]
 reason = "each word is loaded only while no request is open and is captured under the synchronized request"
+
+# The counter clear bit beside the iteration word
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_clear_q*"]
+reason = """held_clear_q is loaded with the iteration word's held bits and only then, and the core's clear_q takes it
+only at a capture of the synchronized request"""

@@ -17,6 +17,7 @@ module evd_tb;
   localparam logic [7:0] ADDR_DROP = 8'h03;
   localparam logic [7:0] ADDR_SAT = 8'h04;
   localparam logic [7:0] ADDR_SOLVED = 8'h05;
+  localparam logic [7:0] ADDR_CLEAR = 8'h06;
   localparam logic [15:0] ID_VALUE = 16'h0E7D;
 
   localparam logic [15:0] STATUS_UP = 16'h0001;
@@ -186,6 +187,8 @@ module evd_tb;
   bit background_done = 1'b1;
   int drops_expected = 0;
   int kept_since_reset = 0;
+  bit drop_record = 1'b0;
+  realtime drop_times [$];
 
   task automatic note(string text);
     $display("%t %s: %s", $realtime, test_name, text);
@@ -264,6 +267,9 @@ module evd_tb;
           error("bench framing: a kept frame does not hold one case in order");
         end else begin
           drops_expected++;
+          if (drop_record) begin
+            drop_times.push_back($realtime);
+          end
         end
         frame_rows = 0;
         frame_long = 1'b0;
@@ -1104,6 +1110,639 @@ module evd_tb;
     check_idle();
   endtask
 
+  // Steps of the clear run, as tests/cases/make_vectors.py writes them
+  localparam int STEP_POWER_UP = 1;
+  localparam int STEP_QUIET_CLEAR = 2;
+  localparam int STEP_WINDOW_CLEAR = 3;
+  localparam int STEP_TWO_WRITES = 4;
+  localparam int STEP_RING_RESET = 5;
+  localparam int STEP_RING_RESET_CLEAR = 6;
+  localparam int STEP_WRITE_IN_RESET = 7;
+  localparam int STEP_RESET_CLEAR = 8;
+  localparam int STEP_RING_RESET_LANDED = 9;
+  localparam int STEP_ZERO_FIRST = 1;
+  localparam int STEP_CARRIED = 2;
+  localparam int STEP_HEAD_WORDS = 7;
+
+  // Clear timing of the interface, in ring_clk and clk edges after the write
+  localparam int READ_BOUND = 19;
+  localparam int CLEAR_LATEST_RING = 6;
+  localparam int CLEAR_LATEST_CLK = 5;
+  localparam int WRITE_AFTER_DROPS = 40;
+
+  // The interface gives no delay from a dropped frame's last row to DROP_COUNT.
+  // The bench allows up to four clk edges when it places a clear edge from the
+  // drops that the clear took, which widens only the early side of the check.
+  localparam int DROP_LATENCY_MAX = 4;
+
+  typedef struct {
+    int kind;
+    int flags;
+    int drops;
+    int flagged;
+    int clean;
+    int window;
+    int setting;
+    int expected;
+  } clear_step_t;
+
+  int clear_word_next = 1;
+  int flagged_next = 0;
+  int clean_next = 0;
+  int clears_placed = 0;
+  real placed_earliest = 1.0e9;
+  real placed_latest = -1.0e9;
+  int ring_clears_landed = 0;
+  int ring_clears_dropped = 0;
+
+  function automatic clear_step_t read_clear_step();
+    clear_step_t step;
+    int first = clear_word_next;
+    step.kind = int'(vectors.clear_word(first));
+    step.flags = int'(vectors.clear_word(first + 1));
+    step.drops = int'(vectors.clear_word(first + 2));
+    step.flagged = int'(vectors.clear_word(first + 3));
+    step.clean = int'(vectors.clear_word(first + 4));
+    step.window = int'(vectors.clear_word(first + 5));
+    step.setting = int'(vectors.clear_word(first + 6));
+    step.expected = first + STEP_HEAD_WORDS;
+    clear_word_next = step.expected + step.window + 4;
+    return step;
+  endfunction
+
+  // Model counters: at a clear with no later event, after the step's first
+  // events, with a clear after window drop j (0 to N), and with no clear
+  function automatic logic [47:0] counters_zero(clear_step_t step);
+    return 48'(vectors.clear_word(step.expected));
+  endfunction
+
+  function automatic logic [47:0] counters_before(clear_step_t step);
+    return 48'(vectors.clear_word(step.expected + 1));
+  endfunction
+
+  function automatic logic [47:0] counters_cleared(clear_step_t step, int lost);
+    return 48'(vectors.clear_word(step.expected + 2 + lost));
+  endfunction
+
+  function automatic logic [47:0] counters_kept(clear_step_t step);
+    return 48'(vectors.clear_word(step.expected + step.window + 3));
+  endfunction
+
+  function automatic string counters_text(logic [47:0] value);
+    return $sformatf("DROP_COUNT 0x%04h SAT_COUNT 0x%04h SOLVED_COUNT 0x%04h",
+                     value[15:0], value[31:16], value[47:32]);
+  endfunction
+
+  function automatic string step_name(int kind);
+    case (kind)
+      STEP_POWER_UP: return "power-up";
+      STEP_QUIET_CLEAR: return "quiet clear";
+      STEP_WINDOW_CLEAR: return "clear across drops";
+      STEP_TWO_WRITES: return "two writes";
+      STEP_RING_RESET: return "ring reset alone";
+      STEP_RING_RESET_CLEAR: return "ring reset across a clear";
+      STEP_WRITE_IN_RESET: return "write during rst_n";
+      STEP_RESET_CLEAR: return "rst_n across a clear";
+      STEP_RING_RESET_LANDED: return "ring reset after a landed clear";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  function automatic string counter_name(int which);
+    case (which)
+      0: return "DROP_COUNT";
+      1: return "SAT_COUNT";
+      default: return "SOLVED_COUNT";
+    endcase
+  endfunction
+
+  // Window drops that a clear took away, or -1 when no single clear fits
+  function automatic int lost_drops(clear_step_t step, logic [47:0] value);
+    for (int lost = 0; lost <= step.window; lost++) begin
+      if (counters_cleared(step, lost) === value) begin
+        return lost;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Find the rising clk edge count edges after a moment
+  function automatic realtime clk_edge_after(realtime moment, int count);
+    int index = int'($floor(moment / period_ns - 0.5)) + count;
+    return (real'(index) + 0.5) * period_ns;
+  endfunction
+
+  task automatic read_counters(output logic [47:0] value);
+    logic [15:0] word;
+    for (int which = 0; which < 3; which++) begin
+      read_register(ADDR_DROP + 8'(which), word);
+      value[16*which +: 16] = word;
+    end
+  endtask
+
+  task automatic expect_counters(logic [47:0] value, string label);
+    logic [47:0] got;
+    read_counters(got);
+    if (got !== value) begin
+      error($sformatf("%s: read %s, the model gives %s", label, counters_text(got), counters_text(value)));
+    end
+  endtask
+
+  task automatic write_clear(string label);
+    ring.expect_write(ADDR_CLEAR, 16'($urandom), 16'd0, label);
+  endtask
+
+  task automatic background_clear();
+    background_done = 1'b0;
+    fork
+      begin
+        write_clear("CLEAR");
+        background_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_status_up(bit up);
+    logic [15:0] status;
+    for (int poll = 0; poll < 50; poll++) begin
+      read_register(ADDR_STATUS, status);
+      if (status[0] == up) begin
+        return;
+      end
+      wait_ring(2);
+    end
+    error($sformatf("STATUS bit 0 never read %0d", up));
+  endtask
+
+  // Find the next case that the model flags at the current count
+  function automatic int next_flagged();
+    for (int n = 0; n < vectors.cases; n++) begin
+      int index = (flagged_next + n) % vectors.cases;
+      if (vectors.saturated(iterations_now, index)) begin
+        flagged_next = index + 1;
+        return index;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic push_drops(int count);
+    for (int n = 0; n < count; n++) begin
+      source.push_frame(1, 1);
+    end
+  endtask
+
+  // Send the step's first events and let them reach the counters' snapshot
+  task automatic drive_events(clear_step_t step);
+    if ((step.flags & STEP_CARRIED) == 0) begin
+      for (int n = 0; n < step.flagged; n++) begin
+        source.push_matrix(next_flagged());
+      end
+      for (int n = 0; n < step.clean; n++) begin
+        source.push_matrix(random_case(clean_next++));
+      end
+      push_drops(step.drops);
+    end
+    wait_checked(20000);
+    wait_ring(CROSSING);
+`ifdef FEEDBACK_READS
+    if (step.flagged + step.clean > 0) begin
+      reads.check(sink.checked_since_reset, sink.iterations_low, sink.iterations_high);
+    end
+`endif
+  endtask
+
+  task automatic start_window(int count);
+    drop_times.delete();
+    drop_record = 1'b1;
+    push_drops(count);
+  endtask
+
+  task automatic wait_drops(int count);
+    while (drop_times.size() < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic end_window(clear_step_t step);
+    wait_source_idle();
+    wait_clk(DROP_LATENCY_MAX);
+    drop_record = 1'b0;
+    if (drop_times.size() != step.window) begin
+      error($sformatf("bench: %0d of %0d window drops were taken", drop_times.size(), step.window));
+    end
+    wait_ring(CROSSING);
+  endtask
+
+  // Place the clear edge C between the last drop it took and the first one
+  // counted, and hold it to the interval that the write allows
+  task automatic check_clear_edge(realtime write_time, int lost, string label);
+    realtime first_allowed = clk_edge_after(write_time + RING_PERIOD, 1);
+    realtime last_allowed = clk_edge_after(write_time + CLEAR_LATEST_RING * RING_PERIOD, CLEAR_LATEST_CLK);
+    bit open_start = (lost == 0);
+    bit open_end = (lost >= drop_times.size());
+    realtime earliest = open_start ? 0.0 : drop_times[lost - 1];
+    realtime latest = open_end ? $realtime : drop_times[lost] + (DROP_LATENCY_MAX - 1) * period_ns;
+    string text;
+    text = $sformatf("%s: %0d drops lost, C from %s to %s after the write, allowed %0.2f to %0.2f ns", label, lost,
+                     open_start ? "before the window" : $sformatf("%0.2f", earliest - write_time),
+                     open_end ? "after the window" : $sformatf("%0.2f ns", latest - write_time),
+                     first_allowed - write_time, last_allowed - write_time);
+    if ((!open_start && earliest > last_allowed) || (!open_end && latest < first_allowed)) begin
+      error(text);
+      return;
+    end
+    note(text);
+    clears_placed++;
+    if (!open_start && earliest - write_time < placed_earliest) begin
+      placed_earliest = earliest - write_time;
+    end
+    if (!open_end && latest - write_time > placed_latest) begin
+      placed_latest = latest - write_time;
+    end
+  endtask
+
+  // Judge a window's counters against a clear after the write
+  task automatic expect_window_clear(clear_step_t step, realtime write_time, string label);
+    logic [47:0] got;
+    int lost;
+    read_counters(got);
+    lost = lost_drops(step, got);
+    if (lost < 0) begin
+      error($sformatf("%s: read %s, which no clear in the window gives (no clear: %s)", label,
+                      counters_text(got), counters_text(counters_kept(step))));
+    end else begin
+      check_clear_edge(write_time, lost, label);
+    end
+  endtask
+
+  task automatic zero_counters(clear_step_t step);
+    wait_status_up(1'b1);
+    write_clear("CLEAR");
+    wait_ring(READ_BOUND);
+    expect_counters(counters_zero(step), "counters after the clear that starts the step");
+  endtask
+
+  // Both resets from time 0, then bad frames from the core's first ready cycle
+  task automatic clear_power_up(clear_step_t step);
+    wait_ring(3);
+    release_ring_reset();
+    wait_clk(6);
+    start_window(step.window);
+    release_core_reset();
+    end_window(step);
+    ring.expect_read(ADDR_STATUS, STATUS_UP, "STATUS after power-up", STATUS_UP);
+    expect_counters(counters_kept(step), "counters after power-up");
+    note($sformatf("%0d drops from the core's first ready cycle, all counted", drop_times.size()));
+  endtask
+
+  // Read one counter and judge it by how long after the write its data flit was taken
+  task automatic read_after_clear(int which, int write_cycle, logic [47:0] old_counters, logic [47:0] new_counters,
+                                  inout string log, output int call_cycle);
+    logic [15:0] value;
+    int offset;
+    bit late;
+    call_cycle = ring.cycle;
+    read_register(ADDR_DROP + 8'(which), value);
+    offset = ring.data_cycle - write_cycle;
+    late = (offset >= READ_BOUND);
+    log = {log, $sformatf(" %0d:%s=0x%04h", offset, counter_name(which), value)};
+    if (late && value !== new_counters[16*which +: 16]) begin
+      error($sformatf("%s read 0x%04h %0d ring_clk cycles after the write, the model gives 0x%04h",
+                      counter_name(which), value, offset, new_counters[16*which +: 16]));
+    end
+    if (!late && value !== new_counters[16*which +: 16] && value !== old_counters[16*which +: 16]) begin
+      error($sformatf("%s read 0x%04h %0d ring_clk cycles after the write, the model gives 0x%04h before the clear and 0x%04h after",
+                      counter_name(which), value, offset, old_counters[16*which +: 16], new_counters[16*which +: 16]));
+    end
+  endtask
+
+  // Clear with no event in flight, reading back to back before the read bound
+  // and then each counter from exactly the bound on
+  task automatic clear_quiet(clear_step_t step);
+    logic [47:0] old_counters = counters_before(step);
+    logic [47:0] new_counters = counters_cleared(step, 0);
+    int write_cycle;
+    int call_cycle;
+    int lead = 0;
+    int duration = 0;
+    int reads = 0;
+    int aligned;
+    string log = "";
+    drive_events(step);
+    expect_counters(old_counters, "counters before the clear");
+    write_clear("CLEAR");
+    write_cycle = ring.data_cycle;
+    repeat (2 * step.setting) @(posedge ring_clk);
+
+    // Read while the next read still leaves room for one taken at the bound
+    forever begin
+      @(negedge ring_clk);
+      if (reads == 1 && duration == 0) begin
+        duration = ring.cycle - call_cycle;
+      end
+      if (reads > 0 && ring.cycle + lead - write_cycle >= READ_BOUND) begin
+        break;
+      end
+      if (reads > 0 && ring.cycle + duration + lead - write_cycle > READ_BOUND) begin
+        continue;
+      end
+      read_after_clear((step.setting + reads) % 3, write_cycle, old_counters, new_counters, log, call_cycle);
+      lead = ring.data_cycle - call_cycle;
+      reads++;
+    end
+
+    aligned = ring.cycle + lead - write_cycle;
+    for (int n = 0; n < 3; n++) begin
+      read_after_clear((step.setting + n) % 3, write_cycle, old_counters, new_counters, log, call_cycle);
+    end
+    note($sformatf("reads after the clear (ring_clk cycles after the write):%s", log));
+    if (aligned != READ_BOUND) begin
+      error($sformatf("bench: the first read at the bound was taken %0d ring_clk cycles after the write", aligned));
+    end
+  endtask
+
+  // Drops in every clk cycle across the clear
+  task automatic clear_window(clear_step_t step);
+    realtime write_time;
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before the window");
+    start_window(step.window);
+    wait_drops(step.setting);
+    write_clear("CLEAR");
+    write_time = ring.data_time;
+    end_window(step);
+    expect_window_clear(step, write_time, "clear across drops");
+  endtask
+
+  // Two writes closer together than the clear's bound, with drops throughout
+  task automatic clear_twice(clear_step_t step);
+    logic [15:0] first_header = ring.header(4'd3, 2'd1, ADDR_CLEAR);
+    logic [15:0] reply_header = ring.header(4'd0, 2'd2, ADDR_CLEAR);
+    int first;
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before the writes");
+    start_window(step.window);
+    wait_drops(WRITE_AFTER_DROPS);
+    @(negedge ring_clk);
+    first = ring.data_times.size();
+    ring.post(first_header, 16'($urandom), reply_header, 16'd0);
+    if (step.setting > 0) begin
+      while (ring.data_times.size() == first) begin
+        @(negedge ring_clk);
+      end
+      repeat (step.setting) @(negedge ring_clk);
+    end
+    ring.post(first_header, 16'($urandom), reply_header, 16'd0);
+    ring.wait_replies();
+    end_window(step);
+    note($sformatf("two writes %0d ring_clk cycles apart",
+                   ring.data_cycles[first + 1] - ring.data_cycles[first]));
+    expect_window_clear(step, ring.data_times[first + 1], "two writes, after the later one");
+  endtask
+
+  // ring_rst_n alone, quiet or with drops, with no clear in flight
+  task automatic clear_ring_reset(clear_step_t step);
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before the ring reset");
+    if (step.window > 0) begin
+      start_window(step.window);
+      wait_drops(step.setting);
+    end
+    assert_ring_reset();
+    wait_ring(4);
+    release_ring_reset();
+    if (step.window > 0) begin
+      end_window(step);
+    end else begin
+      wait_ring(CROSSING);
+    end
+    ring.expect_read(ADDR_ITER, 16'd16, "ITER_COUNT after the ring reset");
+    expect_counters(counters_kept(step), "counters after the ring reset");
+    note($sformatf("counters kept through the ring reset, %0d drops during it", step.window));
+  endtask
+
+  // ring_rst_n acting at the given ring_clk edge after the write
+  task automatic clear_ring_reset_in_flight(clear_step_t step);
+    logic [47:0] got;
+    realtime write_time;
+    realtime pin_time;
+    int acting;
+    int lost;
+    int first;
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before the write");
+    start_window(step.window);
+    wait_drops(WRITE_AFTER_DROPS);
+    first = ring.data_times.size();
+    background_clear();
+
+    // The reset takes effect at the second ring_clk edge after the pin falls
+    if (step.setting == 1) begin
+      do @(negedge ring_clk); while (!(ring.in_flits == 1 && ring_in_valid));
+    end else begin
+      while (ring.data_times.size() == first) begin
+        @(negedge ring_clk);
+      end
+      repeat (step.setting - 2) @(posedge ring_clk);
+      #(phase() * RING_PERIOD / 2.0);
+    end
+    pin_time = $realtime;
+    ring_rst_n = 1'b0;
+    wait (ring.data_times.size() > first || background_done);
+    if (ring.data_times.size() == first) begin
+      error("bench: the write to CLEAR was not taken before the ring reset");
+      return;
+    end
+    wait_ring(2);
+    write_time = ring.data_times[first];
+    acting = int'($ceil((pin_time - write_time) / RING_PERIOD)) + 1;
+    wait_ring(3);
+    release_ring_reset();
+    wait (background_done);
+    end_window(step);
+
+    read_counters(got);
+    lost = lost_drops(step, got);
+    if (got === counters_kept(step)) begin
+      ring_clears_dropped++;
+      note($sformatf("ring reset at ring_clk edge %0d after the write: clear dropped", acting));
+      if (acting > CLEAR_LATEST_RING) begin
+        error($sformatf("the ring reset acted %0d ring_clk edges after the write, after the clear was sent, and the clear was lost",
+                        acting));
+      end
+    end else if (lost < 0) begin
+      error($sformatf("ring reset at ring_clk edge %0d after the write: read %s, which neither one clear nor none gives",
+                      acting, counters_text(got)));
+    end else begin
+      ring_clears_landed++;
+      check_clear_edge(write_time, lost, $sformatf("ring reset at ring_clk edge %0d after the write: clear landed", acting));
+    end
+  endtask
+
+  // The iteration-count handshake sends a word every three ring_clk cycles
+  // and every second word rises, so a write taken on the edge of a rising
+  // word waits six edges for the next one. A ring reset seven or eight edges
+  // after such a write meets the word that carried the clear while it is
+  // still held, which must not clear the counters a second time.
+  task automatic clear_ring_reset_landed(clear_step_t step);
+    logic [47:0] got;
+    realtime write_time;
+    realtime pin_time;
+    realtime middle;
+    int call_cycle;
+    int lead;
+    int lost;
+    int rising;
+    int target;
+    int first;
+    int acting;
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before the first write");
+
+    // Find a rising word from the edge of a first clear
+    start_window(step.window);
+    wait_drops(WRITE_AFTER_DROPS);
+    @(negedge ring_clk);
+    call_cycle = ring.cycle;
+    write_clear("CLEAR");
+    lead = ring.data_cycle - call_cycle;
+    write_time = ring.data_time;
+    rising = ring.data_cycle;
+    end_window(step);
+    read_counters(got);
+    lost = lost_drops(step, got);
+    if (lost <= 0 || lost >= drop_times.size()) begin
+      error($sformatf("first clear: read %s, which no clear inside the window gives", counters_text(got)));
+      return;
+    end
+    check_clear_edge(write_time, lost, "first clear");
+    middle = (drop_times[lost - 1] + drop_times[lost] + (DROP_LATENCY_MAX - 1) * period_ns) / 2.0;
+    rising += int'($floor((middle - write_time) / RING_PERIOD));
+
+    // Take a second write on a later rising word
+    start_window(step.window);
+    wait_drops(WRITE_AFTER_DROPS);
+    @(negedge ring_clk);
+    target = ring.cycle + lead;
+    target += (6 - (target - rising) % 6) % 6;
+    while (ring.cycle + lead < target) begin
+      @(negedge ring_clk);
+    end
+    first = ring.data_times.size();
+    background_clear();
+    while (ring.data_times.size() == first) begin
+      @(negedge ring_clk);
+    end
+    if (ring.data_cycles[first] != target) begin
+      error($sformatf("bench: the second write was taken %0d ring_clk edges after a rising word",
+                      ring.data_cycles[first] - target + 6));
+    end
+    write_time = ring.data_times[first];
+
+    // Reset the ring node while the clear's word is held
+    repeat (step.setting - 2) @(posedge ring_clk);
+    #(phase() * RING_PERIOD / 2.0);
+    pin_time = $realtime;
+    ring_rst_n = 1'b0;
+    acting = int'($ceil((pin_time - write_time) / RING_PERIOD)) + 1;
+    wait_ring(4);
+    release_ring_reset();
+    wait (background_done);
+    end_window(step);
+    read_counters(got);
+    lost = lost_drops(step, got);
+    if (lost < 0) begin
+      error($sformatf("ring reset at ring_clk edge %0d after a write on a rising word: read %s, which no single clear gives",
+                      acting, counters_text(got)));
+    end else begin
+      check_clear_edge(write_time, lost, $sformatf("ring reset at ring_clk edge %0d after a write on a rising word",
+                                                   acting));
+    end
+  endtask
+
+  // A write while rst_n is asserted is dropped, and drops from the release count
+  task automatic clear_in_core_reset(clear_step_t step);
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before rst_n");
+    #(phase() * period_ns);
+    rst_n = 1'b0;
+    do @(posedge clk); while (!core_discard);
+    @(posedge clk);
+    start_window(step.window);
+    wait_status_up(1'b0);
+    wait_ring(CROSSING);
+    expect_counters(counters_zero(step), "counters during rst_n");
+    write_clear("CLEAR while rst_n is asserted");
+    wait_ring(step.setting);
+    release_core_reset();
+    end_window(step);
+    expect_counters(counters_kept(step), "counters after the release");
+    note($sformatf("write dropped, %0d drops after the release counted", drop_times.size()));
+  endtask
+
+  // rst_n falling the given ns after the write, low for five ring_clk cycles
+  task automatic clear_core_reset_in_flight(clear_step_t step);
+    realtime write_time;
+    int first;
+    drive_events(step);
+    expect_counters(counters_before(step), "counters before the write");
+    first = ring.data_times.size();
+    background_clear();
+    while (ring.data_times.size() == first) begin
+      #(0.1);
+    end
+    write_time = ring.data_times[first];
+    if (write_time + real'(step.setting) > $realtime) begin
+      #(write_time + real'(step.setting) - $realtime);
+    end
+    rst_n = 1'b0;
+    do @(posedge clk); while (!core_discard);
+    @(posedge clk);
+    start_window(step.window);
+    wait_ring(5);
+    release_core_reset();
+    wait (background_done);
+    end_window(step);
+    expect_counters(counters_kept(step), $sformatf("counters after rst_n %0d ns after the write", step.setting));
+    note($sformatf("rst_n %0d ns after the write, %0d drops after the release counted", step.setting,
+                   drop_times.size()));
+  endtask
+
+  // Writes to CLEAR: quiet, across drops, in pairs, with either reset and at power-up
+  task automatic run_clear();
+    int steps;
+    clear_step_t step;
+    watchdog = 600000;
+    sink.set_ready(READY_HIGH);
+    wait_clk(1);
+    steps = int'(vectors.clear_word(0));
+    note($sformatf("%0d steps", steps));
+    for (int number = 1; number <= steps; number++) begin
+      step = read_clear_step();
+      note($sformatf("step %0d of %0d, %s: %0d drops, %0d flagged and %0d clean solutions, %0d window drops, setting %0d",
+                     number, steps, step_name(step.kind), step.drops, step.flagged, step.clean, step.window,
+                     step.setting));
+      if ((step.flags & STEP_ZERO_FIRST) != 0) begin
+        zero_counters(step);
+      end
+      case (step.kind)
+        STEP_POWER_UP: clear_power_up(step);
+        STEP_QUIET_CLEAR: clear_quiet(step);
+        STEP_WINDOW_CLEAR: clear_window(step);
+        STEP_TWO_WRITES: clear_twice(step);
+        STEP_RING_RESET: clear_ring_reset(step);
+        STEP_RING_RESET_CLEAR: clear_ring_reset_in_flight(step);
+        STEP_WRITE_IN_RESET: clear_in_core_reset(step);
+        STEP_RESET_CLEAR: clear_core_reset_in_flight(step);
+        STEP_RING_RESET_LANDED: clear_ring_reset_landed(step);
+        default: error($sformatf("bench: step %0d has unknown kind %0d", number, step.kind));
+      endcase
+    end
+    note($sformatf("%0d clears placed from %0.2f to %0.2f ns after their writes; ring reset in flight: %0d landed, %0d dropped",
+                   clears_placed, placed_earliest, placed_latest, ring_clears_landed, ring_clears_dropped));
+  endtask
+
   initial begin
     int seed;
     $timeformat(-9, 2, " ns", 12);
@@ -1124,6 +1763,7 @@ module evd_tb;
       "ring": run_ring();
       "random": run_random();
       "saturation": run_saturation();
+      "clear": run_clear();
       default: error($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -40,6 +40,13 @@ module evd_tb_ring (
   int messages = 0;
   int ready_percent = 100;
 
+  // Edges that took each data flit, and that of the last message sent
+  int cycle = 0;
+  int data_cycles [$];
+  realtime data_times [$];
+  int data_cycle = 0;
+  realtime data_time = 0.0;
+
   logic        stalled = 1'b0;
   logic [15:0] held_data = '0;
 
@@ -56,6 +63,8 @@ module evd_tb_ring (
 
   // Drive the incoming link and check both links at every edge
   always @(posedge clock) begin
+    cycle <= cycle + 1;
+
     if (hold_low && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
       error($sformatf("ring_in_ready %b ring_out_valid %b while the ring node is in reset",
                       ring_in_ready, ring_out_valid));
@@ -82,6 +91,8 @@ module evd_tb_ring (
         if (in_flits == 2) begin
           in_flits = 0;
           owed_flits += 2;
+          data_cycles.push_back(cycle);
+          data_times.push_back($realtime);
         end
       end
 
@@ -169,6 +180,10 @@ module evd_tb_ring (
     send_flit(head, taken);
     if (taken && generation == start) begin
       send_flit(data, taken);
+    end
+    if (taken && generation == start) begin
+      data_cycle = data_cycles[$];
+      data_time = data_times[$];
     end
     for (int n = 0; n < TIMEOUT && taken && generation == start && replies < target; n++) begin
       @(posedge clock);

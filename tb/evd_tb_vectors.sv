@@ -5,12 +5,14 @@ module evd_tb_vectors;
   localparam int MAX_CASES = 256;
   localparam int BEATS = 5;
   localparam int RECORD = 6;
+  localparam int MAX_CLEAR_WORDS = 16384;
 
   logic [63:0] layout [0:3];
   logic [63:0] matrices [0:4*MAX_CASES-1];
   logic [63:0] expected_08 [0:RECORD*MAX_CASES-1];
   logic [63:0] expected_16 [0:RECORD*MAX_CASES-1];
   logic [63:0] expected_32 [0:RECORD*MAX_CASES-1];
+  logic [63:0] clear_steps [0:MAX_CLEAR_WORDS-1];
 
   int directed_cases = 0;
   int cases = 0;
@@ -23,6 +25,7 @@ module evd_tb_vectors;
     $readmemh("tb/vectors/expected_08.hex", expected_08);
     $readmemh("tb/vectors/expected_16.hex", expected_16);
     $readmemh("tb/vectors/expected_32.hex", expected_32);
+    $readmemh("tb/vectors/clear.hex", clear_steps);
     directed_cases = int'(layout[0]);
     cases = int'(layout[1]);
     saturation_first = int'(layout[2]);
@@ -44,6 +47,10 @@ module evd_tb_vectors;
 
   function automatic logic [63:0] beat(int iterations, int index, int number);
     return word(iterations, index, number);
+  endfunction
+
+  function automatic logic [63:0] clear_word(int index);
+    return clear_steps[index];
   endfunction
 
   function automatic bit saturated(int iterations, int index);

@@ -23,11 +23,7 @@ step() {
   fi
 }
 
-# The release 2.0 database is rebuilt from the unchanged layout inputs of commit 77cf606
-step start make start-check
-step start-bad make start-check-bad
-
-# Check that the patched vectors are what the patched model gives
+# Check that the vectors are what the model gives
 step vectors make vectors-check
 
 step function make function
@@ -38,9 +34,8 @@ step feedback-reads-bad make feedback-reads-bad
 step mutants make mutants SIGNOFF_CORES=12
 step coverage make coverage SIGNOFF_CORES=12
 step flow make ci-flow
-step eco make eco-sources eco-synth eco-equivalence-synth RTL_FILES=build/eco/src/files.f
 step scan make check-scan
-step reset make check-reset RTL_FILES=build/eco/src/files.f
+step reset make check-reset
 step checks-bad make checks-bad
 
 echo "failed steps:${failures:- none}"

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import edge_search  # noqa: E402
 import evd_model  # noqa: E402
+from evd_model import COUNT_STOP  # noqa: E402
 
 OUT_DIR = os.path.join(ROOT, "tb", "vectors")
 SATURATION_FILE = os.path.join(ROOT, "tests", "cases", "saturation_cases.json")
@@ -310,6 +311,93 @@ def check_covariance_cases(cases):
         sys.exit("a covariance case saturates, and the specification states that none of the bench's random covariances does")
 
 
+# clear run
+
+# Step kinds and flags, as tb/evd_tb.sv numbers them
+POWER_UP = 1
+QUIET_CLEAR = 2
+WINDOW_CLEAR = 3
+TWO_WRITES = 4
+RING_RESET = 5
+RING_RESET_CLEAR = 6
+WRITE_IN_RESET = 7
+RESET_CLEAR = 8
+RING_RESET_LANDED = 9
+ZERO_FIRST = 1
+CARRIED = 2
+CORE_RESET_KINDS = (WRITE_IN_RESET, RESET_CLEAR)
+
+
+def clear_plan():
+    """Steps of +test=clear as (kind, flags, pre drops, pre flagged, pre clean, window drops, parameter).
+
+    The parameter is the first counter read at 19 ring_clk cycles (quiet clear), the drops taken
+    before the write or the ring reset (window, ring reset), the extra ring_clk cycles between two
+    writes, the ring_clk edge after the write at which ring_rst_n acts, the ring_clk cycles from
+    the write to the release of rst_n, or the ns from the write to rst_n. A ring reset after a
+    landed clear runs its window twice, the second time with ring_rst_n.
+    """
+    steps = [(POWER_UP, 0, 0, 0, 0, 300, 0)]
+
+    # Alternating bits, then DROP_COUNT stopped with a drop in every cycle across the clear
+    steps += [(QUIET_CLEAR, ZERO_FIRST, 0x5555, 10, 11, 0, 0),
+              (QUIET_CLEAR, ZERO_FIRST, 0xAAAA, 5, 5, 0, 1),
+              (QUIET_CLEAR, ZERO_FIRST, 0x0123, 3, 3, 0, 2),
+              (WINDOW_CLEAR, ZERO_FIRST, COUNT_STOP + 16, 0, 0, 200, 40)]
+    steps += [(WINDOW_CLEAR, ZERO_FIRST, 50, 0, 0, 200, before) for before in range(20, 80, 10)]
+    steps += [(TWO_WRITES, ZERO_FIRST, 50, 0, 0, 250, gap) for gap in (0, 2, 3)]
+
+    # Ring reset alone, quiet and with drops, then across a clear
+    steps += [(RING_RESET, ZERO_FIRST, 300, 2, 5, 0, 0),
+              (RING_RESET, ZERO_FIRST, 300, 0, 0, 200, 50)]
+    # The second set starts 30 ns later, which moves the write by half the handshake's rising period
+    steps += [(RING_RESET_CLEAR, ZERO_FIRST, drops, 0, 0, 250, edge) for drops in (50, 80) for edge in range(1, 11)]
+    steps += [(RING_RESET_LANDED, ZERO_FIRST, 50, 0, 0, 300, edge) for edge in (7, 8)]
+
+    # Writes during rst_n, then the first write after the release
+    steps += [(WRITE_IN_RESET, ZERO_FIRST, 100, 1, 1, 300, 0),
+              (WRITE_IN_RESET, ZERO_FIRST, 100, 0, 0, 300, 2),
+              (WRITE_IN_RESET, ZERO_FIRST, 100, 0, 0, 300, 6),
+              (WINDOW_CLEAR, CARRIED, 300, 0, 0, 200, 40)]
+
+    # rst_n while a clear is in flight
+    steps += [(RESET_CLEAR, ZERO_FIRST, 100, int(delay < 8), int(delay < 8), 300, delay)
+              for delay in range(0, 76, 4)]
+    return steps
+
+
+def clear_step_words(step):
+    """The model's counters for one step, each packed as evd_model.pack_counters gives them.
+
+    Events since the zeroing clear stand at their own edges, the pre events first. A core reset
+    of the step falls after them, and window drop j (1 to N) at edge base + j. A clear at base + j
+    then loses drops 1 to j, drop j at the clear's own edge.
+    """
+    kind, flags, drops, flagged, clean, window, parameter = step
+    events = []
+    edge = 1
+    for _ in range(drops):
+        events.append((edge, "drop"))
+        edge += 1
+    for _ in range(flagged):
+        events += [(edge, "sat"), (edge, "solved")]
+        edge += 1
+    for _ in range(clean):
+        events.append((edge, "solved"))
+        edge += 1
+    resets = [edge] if kind in CORE_RESET_KINDS else []
+    base = edge + 1
+    events += [(base + j, "drop") for j in range(1, window + 1)]
+
+    words = [kind, flags, drops, flagged, clean, window, parameter]
+    words.append(evd_model.pack_counters(evd_model.counter_values(events, clears=[0], at=0)))
+    words.append(evd_model.pack_counters(evd_model.counter_values(events, resets=resets, at=edge - 1)))
+    for j in range(window + 1):
+        words.append(evd_model.pack_counters(evd_model.counter_values(events, clears=[base + j], resets=resets)))
+    words.append(evd_model.pack_counters(evd_model.counter_values(events, resets=resets)))
+    return words
+
+
 # hex files
 
 def write_hex(name, words, description):
@@ -359,6 +447,15 @@ def main():
         print("%d iterations: %d of %d solutions saturate" % (count, saturated, len(cases)))
         write_hex("expected_%02d.hex" % count, words,
                   "five beats and the saturation flag per case, %d iterations" % count)
+
+    plan = clear_plan()
+    words = [len(plan)]
+    for step in plan:
+        words += clear_step_words(step)
+    write_hex("clear.hex", words, "steps of the clear run and the model's counters")
+    print("clear run: %d steps, %d drops, %d solutions" % (
+        len(plan), sum(step[2] + step[5] for step in plan if not step[1] & CARRIED),
+        sum(step[3] + step[4] for step in plan)))
 
 
 if __name__ == "__main__":
