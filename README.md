@@ -34,6 +34,10 @@ at 1.0 GHz in both modes at every corner, and passed the project's own
 checks and equivalence chain (runs/release_2.0.rst). Both fixed latencies
 hold, and the testbench measures 384 cycles per solution.
 
+The tree now holds release 2.1's RTL, model and bench in `rtl/`, `model/`
+and `tb/` (release 2.1's patch folded in), and `make signoff` lays it out
+from scratch. Release 2.1 is built from its own commit.
+
 Releases 2.0, 1.1 (commit abfc044, release 1.0's layout with the saturation
 change patched in by a functional ECO) and 1.0 (commit 0f993d7) are built
 from their own commits: check out the commit and run its own
@@ -90,15 +94,12 @@ views and are estimates.
 | `make ci-flow` | synthesis through scan stitching, the floorplan check, equivalence and the early sign-off |
 | `make finish gds views picture` | the rest of the layout, the GDS and the hand-off views in `build/flow/handoff/`, listed in its `MANIFEST.rst` |
 | `make views-readback` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (runs/views.rst) |
-| `make layout` | release 2.0's layout from the tree's RTL to the ECO stage, its GDS and picture, and the sign-off netlist with the spare flops (`build/flow`) |
-| `make release-layout` | the start check, release 2.0's layout and its DEF check, the patched sources (`make eco-sources`, `build/eco/src`), their synthesis, the metal-only patch on spares, the reference netlist, the GDS and picture (`build/eco`) |
-| `make signoff` | release 2.1: the release layout, the whole sign-off run of `signoff/evd_eco.toml`, the stage and clock tables, the slack of the new paths, the hand-off views and their read-back, and the project's checks and equivalence chain |
-| `make start-check`, `make base-check` | the layout's inputs against commit 77cf606, and the rebuilt release 2.0 DEF against its hash |
-| `make new-paths` | setup and hold slack through every used spare at SS and FF, from a sign-off run |
+| `make layout` | the layout of the tree's RTL to the ECO stage, its GDS and picture, and the sign-off netlist with the spare flops (`build/flow`) |
+| `make signoff` | the layout, the whole sign-off run of `signoff/evd.toml`, the stage and clock tables, the hand-off views and their read-back, and the project's checks and equivalence chain |
 | `make equivalence` | the equivalence chain from the RTL to the routed netlist |
 | `make drc-coverage` | sign-off's sampled DRC with further seeds until every window is checked (runs/drc_coverage.rst) |
 | `make decap-cells` | the decap and logic cell capacitance and leakage table from ngspice (doc/decap_cells.rst) |
-| `make eco-layout ECO_CHANGED=...` | a functional ECO of a changed RTL on the routed database, outside the default build (tools/eco.mk) |
+| `make eco-layout ECO_CHANGED=...` | a functional ECO of a changed RTL on a routed database, outside the default build (tools/eco.mk, eco/) |
 | `make random-start` | every bench run from random two-state starts, in Verilator and the simulator |
 | `make feedback-reads` | every bench run with the count of the feedback buffers' reads against the schedule's (tb/README.rst) |
 | `make stage-slack`, `make macro-slack` | the stage table and the macro slack, from the sign-off run in `build/signoff/evd` |
@@ -174,7 +175,7 @@ Changed in release 2.0 from release 1.1:
 - Setup slack is 1.8 ps below release 1.1's, on the same internal cell
   multiply-add; runs/spares_closure.rst traces it.
 
-Nothing is listed in `signoff/pending`. Limits of this release, which
+The open items are listed in `tb/pending`. Limits of this release, which
 doc/integration.rst gives in full: DRC has checked 145 of the die's 260
 windows of the release 2.1 GDS, and runs/release_2.1.rst lists the 115
 unchecked; CI took about 37 minutes on a clean clone beside a release run,
