@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
-  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells
+  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells power-split power-split-bad
 
 all: function flow
 
@@ -187,6 +187,27 @@ clock-tree:
 	$(call signoff_timing,clock_tree_fast,flow/clock_tree.tcl,FLOW_CORNER=fast)
 	python3 flow/clock_table.py --target "make clock-tree SIGNOFF_OUT=$(SIGNOFF_OUT)" --out doc/clock_tree.rst \
 	  $(FLOW_BUILD)/clock_tree_SS.tsv $(FLOW_BUILD)/clock_tree_TT.tsv $(FLOW_BUILD)/clock_tree_FF.tsv
+
+# Split a sign-off run's power by unit and class (runs/power_split_RELEASE.rst)
+POWER_RELEASE ?= 3.0
+POWER_NETLIST ?= $(BUILD)/flow/eco.v
+SIGNOFF_OUT ?= $(BUILD)/signoff/evd
+
+power-split:
+	python3 flow/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --netlist $(POWER_NETLIST) --activity $(SIGNOFF_OUT)/activity/activity.tcl --config $(SIGNOFF_CONFIG) \
+	  --release $(POWER_RELEASE) --commit $$(git rev-parse --short HEAD) --out runs/power_split_$(POWER_RELEASE).rst
+
+# Split the same run with the instance table cut short, which must fail
+power-split-bad:
+	@mkdir -p $(BUILD)/power-split-bad
+	head -n 200000 $(SIGNOFF_OUT)/power/instances.tsv > $(BUILD)/power-split-bad/instances.tsv
+	@if python3 flow/power_split.py --instances $(BUILD)/power-split-bad/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	    --netlist $(POWER_NETLIST) --activity $(SIGNOFF_OUT)/activity/activity.tcl --config $(SIGNOFF_CONFIG) \
+	    --release bad --commit bad --out $(BUILD)/power-split-bad/split.rst > $(BUILD)/power-split-bad/log 2>&1; then \
+	  echo "POWER SPLIT passed a cut instance table"; exit 1; \
+	fi
+	grep '^POWER SPLIT FAIL .* is not in ' $(BUILD)/power-split-bad/log
 
 # Check the capacitance deck on a known capacitor, then regenerate the decap table
 decap-cells:
