@@ -150,6 +150,7 @@ module evd_rescale
   evd_rsqrt u_rsqrt (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (diag_any),
     .in_value     (diag_value),
     .in_target    (diag_target),
@@ -162,8 +163,17 @@ module evd_rescale
 
   logic [3:0][3:0][15:0] factor_q_mantissa;
   logic [3:0][3:0][3:0]  factor_q_exponent;
+  logic                  factor_clk;
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_rescale.factor_q_mantissa 256 flops 0.288 mW
+  evd_clock_gate u_factor_gate (
+    .clk(clk),
+    .enable(root_valid),
+    .test_enable(scan_en),
+    .gated_clk(factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
     if (root_valid) begin
       factor_q_mantissa[root_target[1:0]][root_target[3:2]] <= root_mantissa;
       factor_q_exponent[root_target[1:0]][root_target[3:2]] <= root_exponent;
@@ -179,6 +189,8 @@ module evd_rescale
   logic [4:0]       g_valid;
   logic [4:0][3:0]  g_target;
   logic [3:0][15:0] g_mantissa;
+  logic [4:0]       g_stage_clk;
+  logic             g_shift_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,7 +200,36 @@ module evd_rescale
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_rescale.check_full, check_low, check_high and more, 259 flops 0.41 mW
+  // Each stage loads only behind its valid and otherwise keeps its last value. Only the
+  // q_factor_q write under g_valid[4] reads the end of the chain, so no used value changes.
+  evd_clock_gate u_square_gate (
+    .clk(clk),
+    .enable(root_valid),
+    .test_enable(scan_en),
+    .gated_clk(g_stage_clk[0])
+  );
+
+  for (genvar stage = 1; stage < 5; stage++) begin : gen_g_stage
+    evd_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(g_valid[stage - 1]),
+      .test_enable(scan_en),
+      .gated_clk(g_stage_clk[stage])
+    );
+  end
+
+  // Gate: 2.1 power, u_rescale.g_mantissa 64 flops 0.098 mW
+  // The shift registers run whenever valid data is anywhere in them, so their used entries
+  // move exactly as on the free clock.
+  evd_clock_gate u_g_shift_gate (
+    .clk(clk),
+    .enable(root_valid | (|g_valid[3:0])),
+    .test_enable(scan_en),
+    .gated_clk(g_shift_clk)
+  );
+
+  always_ff @(posedge g_shift_clk) begin
     g_target <= {g_target[3:0], root_target};
     g_mantissa <= {g_mantissa[2:0], root_mantissa};
   end
@@ -197,7 +238,7 @@ module evd_rescale
   logic [31:0] factor_square;
   logic [22:0] square_normal;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage_clk[0]) begin
     factor_square <= root_mantissa * root_mantissa;
     square_normal <= root_normal;
   end
@@ -206,14 +247,14 @@ module evd_rescale
   logic [42:0] check_low;
   logic [42:0] check_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage_clk[1]) begin
     check_low <= square_normal[11:0] * factor_square;
     check_high <= square_normal[22:12] * factor_square;
   end
 
   logic [54:0] check_full;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage_clk[2]) begin
     check_full <= 55'(check_low) + (55'(check_high) << 12);
   end
 
@@ -225,7 +266,7 @@ module evd_rescale
   assign check_up = check_full[27] && (check_full[26:0] != '0 || check_full[28]);
   assign check_rounded = check_full[54:28] + 27'(check_up);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage_clk[3]) begin
     correction <= 26'(27'd1 << 24) - 26'(check_rounded);
   end
 
@@ -234,7 +275,7 @@ module evd_rescale
   logic        corrected_up;
   logic [23:0] corrected;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g_stage_clk[4]) begin
     corrected_full <= g_mantissa[3] * correction;
   end
 
@@ -242,8 +283,17 @@ module evd_rescale
   assign corrected = 24'(corrected_full[41:15]) + 24'(corrected_up);
 
   logic [3:0][3:0][23:0] q_factor_q;
+  logic                  q_factor_clk;
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_rescale.q_factor_q 384 flops 0.431 mW
+  evd_clock_gate u_q_factor_gate (
+    .clk(clk),
+    .enable(g_valid[4]),
+    .test_enable(scan_en),
+    .gated_clk(q_factor_clk)
+  );
+
+  always_ff @(posedge q_factor_clk) begin
     if (g_valid[4]) begin
       q_factor_q[g_target[4][1:0]][g_target[4][3:2]] <= corrected;
     end
@@ -266,7 +316,19 @@ module evd_rescale
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_rescale.q_hold 384 flops 0.437 mW
+  // The gate opens on any q_valid, because the row decode behind each load is too deep for
+  // the gate's enable. The same gate clocks the Q buffer's write register.
+  logic q_clk;
+
+  evd_clock_gate u_q_gate (
+    .clk(clk),
+    .enable(|q_valid),
+    .test_enable(scan_en),
+    .gated_clk(q_clk)
+  );
+
+  always_ff @(posedge q_clk) begin
     for (int m = 0; m < 4; m++) begin
       if (q_valid[m] && q_row[m] != 2'd3) begin
         q_hold[m][q_slot[m][0]][q_row[m]] <= q_out[m];
@@ -289,7 +351,7 @@ module evd_rescale
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge q_clk) begin
     for (int m = 0; m < 4; m++) begin
       if (q_valid[m] && q_row[m] == 2'd3) begin
         q_write_address <= {2'b00, q_slot[m], 2'(m)};
@@ -315,6 +377,7 @@ module evd_rescale
     evd_column_multiplier u_column (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .in_valid      (sum_valid[m]),
       .in_sum        (sum_out[m]),
       .in_mantissa   (factor_q_mantissa[m][slot]),
@@ -362,10 +425,20 @@ module evd_rescale
   logic [1:0]      hold_group;
   logic            hold_now;
 
+  logic            held_clk;
+
   assign hold_now = phase == 7'(16 * WINDOW_G1_Q - 2) || phase == 7'(16 * WINDOW_G0_Q - 2);
   assign hold_group = phase == 7'(16 * WINDOW_G1_Q - 2) ? 2'b01 : 2'b10;
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_rescale.held_tag 24 flops 0.027 mW
+  evd_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(hold_now | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (!rst_n) begin
       held_active <= '0;
     end else if (hold_now) begin
@@ -377,7 +450,7 @@ module evd_rescale
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (hold_now) begin
       for (int s = 0; s < 4; s++) begin
         if (hold_group[s / 2]) begin
@@ -575,7 +648,20 @@ module evd_rescale
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fin_clk;
+
+  // Gate: 2.1 power, u_rescale.fin_data 64 flops 0.104 mW
+  // The output unit reads the fin fields only with fin_valid, and every output register that
+  // takes them while fin_valid is low is read only behind write_valid_q, so they keep their
+  // last value between read-out beats.
+  evd_clock_gate u_fin_gate (
+    .clk(clk),
+    .enable(read_out_return),
+    .test_enable(scan_en),
+    .gated_clk(fin_clk)
+  );
+
+  always_ff @(posedge fin_clk) begin
     fin_tag <= held_tag[return_slot];
     fin_index <= return_index;
     fin_data <= return_vector ? v_read_data : rbuf_rd_data;

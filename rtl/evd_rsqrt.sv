@@ -3,6 +3,7 @@
 module evd_rsqrt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [23:0] in_value,
@@ -56,16 +57,43 @@ module evd_rsqrt (
     end
   end
 
+  // Gate: 2.1 power, u_rescale.u_rsqrt 465 flops 0.713 mW
+  // Each stage loads only behind the valid of its data. The rescale unit takes the outputs
+  // only with out_valid, so the stages can keep their last value in between.
+  logic [8:0] stage_load;
+  logic [8:0] stage_clk;
+  logic       target_clk;
+
+  assign stage_load = {stage_valid[7:0], in_valid};
+
+  for (genvar stage = 0; stage < 9; stage++) begin : gen_stage
+    evd_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(stage_load[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
+  // Gate: 2.1 power, u_rescale.u_rsqrt.target 36 flops 0.053 mW
+  // Run the target shift register whenever valid data is anywhere in it
+  evd_clock_gate u_target_gate (
+    .clk(clk),
+    .enable(in_valid | (|stage_valid[7:0])),
+    .test_enable(scan_en),
+    .gated_clk(target_clk)
+  );
+
   // Capture the input
 
   logic [23:0] value;
   logic [3:0]  target [9];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     value <= in_value;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge target_clk) begin
     target[0] <= in_target;
     for (int s = 1; s < 9; s++) begin
       target[s] <= target[s - 1];
@@ -88,7 +116,7 @@ module evd_rsqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     normal <= value[22:0] << {pair_shift, 1'b0};
     normal_zero <= value[23] || value[22:0] == '0;
     normal_exponent <= pair_shift + 4'd1;
@@ -101,7 +129,7 @@ module evd_rsqrt (
   logic        seed_zero;
   logic [3:0]  seed_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     seed <= SEED_TABLE[normal[22:15]];
     seed_normal <= normal;
     seed_zero <= normal_zero;
@@ -116,7 +144,7 @@ module evd_rsqrt (
   logic        square_zero;
   logic [3:0]  square_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     square_full <= seed * seed;
     square_seed <= seed;
     square_normal <= seed_normal;
@@ -135,7 +163,7 @@ module evd_rsqrt (
 
   assign square_round = square_full[14] & (square_full[15] | |square_full[13:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     square <= {1'b0, square_full[29:15]} + 16'(square_round);
     rounded_seed <= square_seed;
     rounded_normal <= square_normal;
@@ -151,7 +179,7 @@ module evd_rsqrt (
   logic        scaled_zero;
   logic [3:0]  scaled_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     scaled_full <= rounded_normal[22:8] * square;
     scaled_seed <= rounded_seed;
     scaled_normal <= rounded_normal;
@@ -172,7 +200,7 @@ module evd_rsqrt (
   assign scaled_round = scaled_full[12] & (scaled_full[13] | |scaled_full[11:0]);
   assign scaled = scaled_full[30:13] + 18'(scaled_round);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     newton <= 17'(18'd98304 - scaled);
     newton_seed <= scaled_seed;
     newton_normal <= scaled_normal;
@@ -187,7 +215,7 @@ module evd_rsqrt (
   logic        refined_zero;
   logic [3:0]  refined_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     refined_full <= newton_seed * newton;
     refined_normal <= newton_normal;
     refined_zero <= newton_zero;
@@ -202,7 +230,7 @@ module evd_rsqrt (
   assign refined_round = refined_full[15] & (refined_full[16] | |refined_full[14:0]);
   assign refined = {1'b0, refined_full[31:16]} + 17'(refined_round);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     out_normal <= refined_normal;
     if (refined_zero) begin
       out_mantissa <= '0;
