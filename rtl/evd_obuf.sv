@@ -154,17 +154,38 @@ module evd_obuf
   assign fin_vector = fin_valid & fin_index[2];
   assign fin_lane = fin_data[16*fin_index[1:0] +: 16];
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_obuf.rows_q 256 flops 0.286 mW
+  // Both gates also open in reset, because the synchronous reset clears these registers.
+  logic eigen_clk;
+  logic rows_clk;
+
+  evd_clock_gate u_eigen_gate (
+    .clk(clk),
+    .enable(fin_eigen | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(eigen_clk)
+  );
+
+  evd_clock_gate u_rows_gate (
+    .clk(clk),
+    .enable(fin_vector | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(rows_clk)
+  );
+
+  always_ff @(posedge eigen_clk) begin
     if (!rst_n) begin
       eigen_q <= '0;
+    end else if (fin_eigen & (fin_index[1:0] != 2'd3)) begin
+      eigen_q[fin_index[1:0]] <= eigenvalue(fin_lane);
+    end
+  end
+
+  always_ff @(posedge rows_clk) begin
+    if (!rst_n) begin
       rows_q <= '0;
-    end else begin
-      if (fin_eigen & (fin_index[1:0] != 2'd3)) begin
-        eigen_q[fin_index[1:0]] <= eigenvalue(fin_lane);
-      end
-      if (fin_vector) begin
-        rows_q[fin_index[1:0]] <= fin_data;
-      end
+    end else if (fin_vector) begin
+      rows_q[fin_index[1:0]] <= fin_data;
     end
   end
 
@@ -218,7 +239,6 @@ module evd_obuf
       write_valid_q <= 1'b0;
       write_bank_q <= 1'b0;
       write_address_q <= '0;
-      write_data_q <= '0;
       write_final_q <= 1'b0;
       write_tag_q <= '0;
       write_saturated_q <= 1'b0;
@@ -226,10 +246,29 @@ module evd_obuf
       write_valid_q <= write_load;
       write_bank_q <= write_tag[0];
       write_address_q <= write_address;
-      write_data_q <= write_data;
       write_final_q <= write_final;
       write_tag_q <= write_tag;
       write_saturated_q <= write_saturated;
+    end
+  end
+
+  // Gate: 2.1 power, u_obuf.write_data_q 64 flops 0.079 mW
+  // The banks take write_data_q only with write_valid_q, which follows write_load, so the
+  // register keeps its last value between writes instead of loading zero.
+  logic write_data_clk;
+
+  evd_clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(write_load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (!rst_n) begin
+      write_data_q <= '0;
+    end else begin
+      write_data_q <= write_data;
     end
   end
 
@@ -273,7 +312,19 @@ module evd_obuf
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_obuf.complete_q 64 flops 0.078 mW
+  // The gate opens on the last beat's count rather than on read_entry_done, which waits on
+  // the 64-way select of complete_q and is too deep for the gate's enable.
+  logic complete_clk;
+
+  evd_clock_gate u_complete_gate (
+    .clk(clk),
+    .enable(solution_done | (read_beat_q == 3'd4) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(complete_clk)
+  );
+
+  always_ff @(posedge complete_clk) begin
     if (!rst_n) begin
       complete_q <= '0;
     end else begin
@@ -339,14 +390,32 @@ module evd_obuf
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate: 2.1 power, u_obuf.queue_data_q 192 flops 0.234 mW
+  // The gate opens while the queue holds a beat rather than on pop, because out_ready arrives
+  // late from the port.
+  logic queue_clk;
+
+  evd_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable((queue_count_q != 2'd0) | inflight_q | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       queue_data_q <= '0;
       queue_last_q <= '0;
-      queue_count_q <= 2'd0;
     end else begin
       queue_data_q <= queue_next_data;
       queue_last_q <= queue_next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count_q <= 2'd0;
+    end else begin
       queue_count_q <= queue_count_q + 2'(inflight_q) - 2'(pop);
     end
   end
