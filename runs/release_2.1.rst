@@ -191,6 +191,40 @@ script numbers them:
 The metal-only change touched 44 nets near the ring node and the rescale
 clusters, so release 2.0's checked windows do not carry over to this GDS.
 
+Four of the unchecked windows, 5, 30, 31 and 67, hold nets that the
+metal-only change rewired (at the ring node's spare cluster and the
+counters). Sign-off draws a seed's windows from a hash of the design's
+name, the seed and the window, weighted by the window's signal wires, so
+the seeds that rank those four windows first could be chosen ahead: seed
+1151 ranks windows 5, 30 and 31 among its first dozen, and seed 1263 ranks
+window 67 third. Run later on the same copy (``make drc-coverage
+SIGNOFF_CONFIG=build/drc21/evd.toml DRC_SIGNOFF_OUT=build/drc21/record
+DRC_COVERAGE=build/drc21/5b4be70fd2ad/coverage DRC_JOBS=3 DRC_SEEDS="1 2 3
+1151 1263 372"``, the recorded run's drc folder copied to
+``build/drc21/record``):
+
+.. code-block:: text
+
+   DRC COVERAGE seed-1151: 52 windows, 0 judged markers, 28910 stock markers; 164 windows checked so far
+   DRC COVERAGE seed-1263: 52 windows, 0 judged markers, 27426 stock markers; 176 windows checked so far
+   DRC COVERAGE seed-372: 52 windows, 0 judged markers, 27198 stock markers; 186 windows checked so far
+   DRC COVERAGE FAIL 74 of 260 windows unchecked
+
+Seed 1151 checked windows 5, 30 and 31, and seed 1263 window 67, each
+with no judged marker, so every window that the change rewired is now
+checked. 186 of the 260 windows are checked with no judged marker; 74 are
+not, most of them over the macros, whose few wires make the draw pick
+them rarely:
+
+.. code-block:: text
+
+   0 1 2 13 14 21 25 26 27 28 38 40 43 52 53 59 64 65 66 75 78 79 85 91 92 93 100 104 105 118 124 125 132
+   141 152 154 155 156 157 167 168 169 170 173 175 180 181 182 183 187 189 194 195 196 205 207 208 213 217
+   218 220 221 222 223 232 233 234 235 236 246 247 248 257 259
+
+A seventh seed (832) was stopped unfinished once the four windows were
+checked, to free the machine for release 3.0.
+
 The coverage script now reads the four seed runs of release 2.0 that it
 refused (seeds 7, 10, 11 and 18 on a copy of release 2.0's GDS, 0d18ee4fc579,
 whose DEF is f2bd1702b85f): each cut over a macro holds a few hundred
