@@ -16,10 +16,11 @@ sections, and rows 42 to 46 from a review of the release 2.0 plan (spare
 cells, decoupling capacitance and the exact count). Rows 47 to 56 came
 from a review of the ``CLEAR`` register of release 2.1 by a reviewer who
 had only the requirements, the changed sections and the ring node's
-release 2.0 RTL, and rows 57 to 65 from a review of the release 2.1 plan. A run named in
+release 2.0 RTL, rows 57 to 65 from a review of the release 2.1 plan, and rows
+66 to 70 from a review of the release 3.0 plan (clock gating for power). A run named in
 the last column is a run of the testbench (``+test=NAME``), a check of
 the flow or a sign-off check. Where the last column says "open", the case
-is not yet answered by the design and stands in ``signoff/pending``.
+is not yet answered by the design and stands in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -630,3 +631,44 @@ is not yet answered by the design and stands in ``signoff/pending``.
        constraints, ``flow/``, the synthesis script and hooks, and the flow's
        make files).
      - ``make start-check`` and ``make start-check-bad``
+   * - 66
+     - A fold that breaks the build: on a tree that already holds release
+       2.1's patch, the copy that applies it again stops (the patch reports
+       it as applied), so every bench target fails, and the ECO
+       configuration's ``frozen`` table and zero-cell goals fail a respin.
+     - high
+     - The patch is folded into ``rtl/``, ``model/``, ``tb/`` and
+       ``tests/``, every target runs on the tree's ``design.json``, and
+       sign-off reads ``signoff/evd.toml`` again.
+     - CI on a clean clone of the fold
+   * - 67
+     - A gate that drops a reset or a clear: with the enable on the load
+       alone, ``u_obuf.rows_q`` keeps its rows through a core reset in
+       mid-traffic, and a counter gated on its event misses a clear.
+     - high
+     - Each gate's enable is the group's load OR every synchronous reset
+       that acts on it. The counters are not gated.
+     - bench ``core_reset`` and ``clear``, ``make check-reset``, the
+       equivalence chain from the RTL to the routed netlist
+   * - 68
+     - A release that cannot pass with a missed goal: a failing item under
+       a pending row gives SIGNOFF OPEN, never PASS.
+     - medium
+     - The power goal stands in ``signoff/evd.toml``, and the release
+       record quotes the verdict that its run printed.
+     - the release run
+   * - 69
+     - Figures from defaulted activity: a trial judged with release 2.1's
+       activity leaves every new net at the default.
+     - medium
+     - Every trial is judged by sign-off's own power check on a routed
+       layout, which simulates that layout's netlist for its activity.
+     - runs/power_3.0.rst (each figure names its run)
+   * - 70
+     - Savings looked for where none are: leakage is 1.07 mW and mostly the
+       macros', the group state is already gated (0.16 mW), and the
+       feedback reads are fixed by the bench.
+     - medium
+     - The split by unit and class comes first, and each change is chosen
+       from it, with its estimate beside its measured saving.
+     - runs/power_split_2.1.rst, runs/power_3.0.rst

@@ -622,10 +622,133 @@ and 7 pins active low, 14 active high). The change gives each net's pins a
 gate of their own that also takes ``clear_q``, so no gate drives more than
 31 pins, and every bit of every counter is cleared.
 
-Clock gating. Each group's state in every cell is clocked through its own
-``evd_clock_gate``, enabled only in the cycles in which that group's A pass
-writes valid data there. Each macro's clock is gated by its own access
-enables. ``scan_en`` drives every gate's test enable.
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``evd_clock_gate`` instances (the kit's ICG cell), whose
+test enable is ``scan_en``, so every gate is open in scan shift. Each
+group's state in every cell is clocked through its own gate, enabled only in the cycles in
+which that group's A pass writes valid data there, and each macro's clock
+is gated by its own access enables.
+
+Release 3.0 gates the rescale unit's and the output buffer's registers
+with an enable and the rescale unit's pipeline stages that hold valid data
+in only a part of the cycles, about 2,500 flip-flops behind 42 new gates
+(release 2.1's sign-off power split, runs/power_split_2.1.rst). The array
+cells' other enabled registers stay on the free-running clock in this
+release (runs/power_3.0.rst). The rules are:
+
+- A gated register keeps its ``if`` on its load inside the gated block, so
+  it holds exactly what it held in release 2.1 whatever the gate does.
+- A gate's enable is the OR of the register group's load and every
+  synchronous reset that acts on the group (``rst_n``, the core's
+  synchronized reset, in the output buffer and the rescale unit's held
+  tags). A gate on the load alone would keep the group's contents through
+  a core reset.
+- Where the exact load is too deep for a gate's enable, a wider enable
+  that covers every cycle of the load is used.
+- A pipeline stage without an enable is gated by the valid that travels
+  with its data. It then holds its last value where it loaded don't-care
+  data before, and nothing reads it outside its valid cycles.
+- Registers that load in every cycle (phase, select copies, valid and slot
+  flags) and groups under 8 flip-flops are not gated.
+
+The gates and their enables, with the share of the workload's cycles
+(``+test=workload``, 25,200 cycles) in which each enable is asserted:
+
+.. list-table:: Clock gates of the rescale unit and the output buffer
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - flip-flops
+     - enabled
+   * - ``u_rescale.u_factor_gate``
+     - ``root_valid``
+     - ``factor_q_mantissa``, ``factor_q_exponent``
+     - 320
+     - 16.2%
+   * - ``u_rescale.u_q_factor_gate``
+     - ``g_valid[4]``
+     - ``q_factor_q``
+     - 384
+     - 16.2%
+   * - ``u_rescale.u_q_gate``
+     - any ``q_valid``
+     - ``q_hold``, ``q_write_data``, ``q_write_address``
+     - 454
+     - 28.4%
+   * - ``u_rescale.u_held_gate``
+     - ``hold_now`` or not ``rst_n``
+     - ``held_first``, ``held_parity``, ``held_last``, ``held_tag``, ``held_active``
+     - 40
+     - 2.1%
+   * - ``u_rescale.u_square_gate``
+     - ``root_valid``
+     - ``factor_square``, ``square_normal``
+     - 55
+     - 16.2%
+   * - ``u_rescale.gen_g_stage[1..4].u_stage_gate``
+     - ``g_valid[0..3]``
+     - ``check_low``, ``check_high``, ``check_full``, ``correction``, ``corrected_full`` (one stage each)
+     - 26 to 85
+     - 16.2%
+   * - ``u_rescale.u_g_shift_gate``
+     - ``root_valid`` or any ``g_valid[3:0]``
+     - ``g_mantissa``, ``g_target``
+     - 84
+     - 38.6%
+   * - ``u_rescale.u_fin_gate``
+     - ``read_out_return``
+     - ``fin_data``, ``fin_tag``, ``fin_index``, ``fin_saturated``
+     - 74
+     - 2.0%
+   * - ``u_rescale.gen_column[0..3].u_column.gen_stage[0..3].u_stage_gate``
+     - ``in_valid``, ``stage_valid[0..2]``
+     - the column multiplier's stages (``short_*``, ``product_*``, ``scaled_*``, ``out_*``)
+     - 144 a multiplier
+     - 16.2%
+   * - ``u_rescale.u_rsqrt.gen_stage[0..8].u_stage_gate``
+     - ``in_valid``, ``stage_valid[0..7]``
+     - the square root's stages
+     - 465 in all
+     - 16.2%
+   * - ``u_rescale.u_rsqrt.u_target_gate``
+     - ``in_valid`` or any ``stage_valid``
+     - ``target``
+     - 36
+     - 46.7%
+   * - ``u_obuf.u_rows_gate``
+     - ``fin_vector`` or not ``rst_n``
+     - ``rows_q``
+     - 256
+     - 1.0%
+   * - ``u_obuf.u_eigen_gate``
+     - ``fin_eigen`` or not ``rst_n``
+     - ``eigen_q``
+     - 48
+     - 1.0%
+   * - ``u_obuf.u_write_data_gate``
+     - ``write_load`` or not ``rst_n``
+     - ``write_data_q``
+     - 64
+     - 1.3%
+   * - ``u_obuf.u_complete_gate``
+     - ``solution_done``, the fifth read beat, or not ``rst_n``
+     - ``complete_q``
+     - 64
+     - 0.5%
+   * - ``u_obuf.u_queue_gate``
+     - queue not empty, a read in flight, or not ``rst_n``
+     - ``queue_data_q``, ``queue_last_q``
+     - 195
+     - 1.5%
+
+Not gated: the vector accumulator (its input is valid in 65% of the
+cycles), the rescale unit's deskew delay lines (one shift register each,
+valid in 35 to 47% of the cycles), and in the array cells every register
+outside the group state.
 
 Scan. Sixteen chains on ``clk`` and one on ``ring_clk``, each under 1,000
 flip-flops, are inserted and stitched by the flow.
