@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
-  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells power-split power-split-bad
+  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells power-split power-split-bad power-ss
 
 all: function flow
 
@@ -104,7 +104,7 @@ layout:
 # table, their read-back, and the project's own checks and equivalence chain
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/evd
-	$(MAKE) stage-slack clock-tree SIGNOFF_OUT=$(BUILD)/signoff/evd
+	$(MAKE) stage-slack clock-tree power-split SIGNOFF_OUT=$(BUILD)/signoff/evd
 	$(MAKE) views views-readback
 	$(MAKE) signoff-checks
 
@@ -197,6 +197,18 @@ power-split:
 	python3 flow/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
 	  --netlist $(POWER_NETLIST) --activity $(SIGNOFF_OUT)/activity/activity.tcl --config $(SIGNOFF_CONFIG) \
 	  --release $(POWER_RELEASE) --commit $$(git rev-parse --short HEAD) --out runs/power_split_$(POWER_RELEASE).rst
+
+# Sign-off's power check on the same layout at SS, for leakage at the corner where it matters, through a copy
+# of the configuration with the power corner set
+POWER_SS_OUT := $(BUILD)/power-ss
+
+power-ss:
+	@mkdir -p $(BUILD)/cfg
+	cp $(SIGNOFF_CONFIG) $(BUILD)/cfg/evd_ss.toml
+	printf '\n[power]\ncorner = "SS"\n' >> $(BUILD)/cfg/evd_ss.toml
+	signoff run $(BUILD)/cfg/evd_ss.toml --only power -j 4 --out $(POWER_SS_OUT)
+	python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	  print("POWER SS total %.2f mW, leakage %.2f mW" % (f["power_mw"], f["leakage_power_mw"]))' $(POWER_SS_OUT)/report.json
 
 # Split the same run with the instance table cut short, which must fail
 power-split-bad:
