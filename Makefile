@@ -109,6 +109,7 @@ signoff: layout
 	$(MAKE) signoff-checks
 
 signoff-checks:
+	$(MAKE) random-start random-start-bad feedback-reads feedback-reads-bad RANDOM_START_JOBS=8
 	$(MAKE) checks CHECK_NETLIST=build/flow/eco.v CHECK_DEF=build/flow/eco.def CHECK_SCAN_REPORT=build/flow/scan_chains.rpt
 	$(MAKE) check-layout-decap-bad CHECK_DEF=build/flow/eco.def
 	$(MAKE) equivalence

@@ -27,10 +27,8 @@ step() {
 step vectors make vectors-check
 
 step function make function
-step random-start make random-start RANDOM_START_JOBS=8
-step random-start-bad make random-start-bad
-step feedback-reads make feedback-reads RANDOM_START_JOBS=8
-step feedback-reads-bad make feedback-reads-bad
+
+# The random starts and the read counts (about 18 minutes beside a sign-off run) run in make signoff
 step mutants make mutants SIGNOFF_CORES=12
 step coverage make coverage SIGNOFF_CORES=12
 step flow make ci-flow
