@@ -263,20 +263,24 @@ The kit's Liberty has no decap cell, so the capacitance and leakage of the
 kit's decap and logic cells come from ngspice runs on its cell netlists,
 in doc/decap_cells.rst (``make decap-cells``).
 
-The sign-off power of release 1.1, 54.0 mW at 1.0 GHz, is 85.7 pC per
-cycle. The macros draw their 20.2 mW (an estimate) at their own supply
-pins, which leaves 53.7 pC for the standard cells, 8.05 pC of it in the
-clock tree and the register clock pins. Local capacitance must supply
-what is drawn in the first 100 ps after the clock edge: all of the clock
-charge and a fifth of the data logic's, taken as spread over the first
-500 ps, together 17.2 pC. For a droop of 5% of the supply (31.5 mV, the
-block's own choice, since the specification sets no dynamic limit) that
-needs 545 pF. The cells that do not switch in a cycle give about 49 pF
-(0.72 fF per cell for the smallest gates, 85% of about 80,000 cells), and
-the grid about 2.5 pF by a rough plate and fringe estimate. The 494 pF
-left would take 33,600 um2 of DECAPx10, five times the free area of the
-rows, so decap alone cannot hold the droop to 5%, and the grid and the
-package must carry most of the burst. No dynamic drop analysis was run.
+The sign-off power of release 3.0, 48.3 mW at 1.0 GHz (its recorded run,
+runs/release_3.0.rst), is 76.7 pC per cycle at 0.63 V. The macros draw
+their 20.2 mW (an estimate) at their own supply pins, which leaves 44.6 pC
+for the standard cells, 6.55 pC of it in the clock tree (4.13 mW). Local
+capacitance must supply what is drawn in the first 100 ps after the clock
+edge: all of the clock charge and a fifth of the data logic's, taken as
+spread over the first 500 ps, together 14.2 pC. For a droop of 5% of the
+supply (31.5 mV, the block's own choice, since the specification sets no
+dynamic limit) that needs 450 pF. The cells that do not switch in a cycle
+give about 49 pF (0.72 fF per cell for the smallest gates, 85% of about
+80,000 cells), and the grid about 2.5 pF by a rough plate and fringe
+estimate. The 398 pF left would take 27,000 um2 of DECAPx10, four times
+the free area of the rows, and the placed decap's 17.2 pF at SS is 4% of
+the 450 pF, so decap alone cannot hold the droop to 5%, and the grid and
+the package must carry most of the burst. No dynamic drop analysis was
+run. Release 2.1's 54.3 mW gave 86.2 pC per cycle and needed 571 pF by the
+same reckoning, so the clock gates of release 3.0 take a fifth off the
+burst.
 
 The decap is therefore placed where the burst is drawn, and the rest of
 the free sites is kept for repair. The route stage, after its repair and
@@ -297,22 +301,27 @@ taps, and the power netlist ``evd_pg.v`` keeps it.
      - value
      - source
    * - decap cells
-     - 6,281 (1,525 DECAPx10, 2,276 DECAPx6, 2,480 DECAPx4)
+     - 6,092 (1,298 DECAPx10, 2,239 DECAPx6, 2,555 DECAPx4); release 2.0 and 2.1: 6,281 (1,525, 2,276, 2,480)
      - ``build/flow/decap.rpt`` of the release build
    * - area
-     - 1,315 um2, 5.6% of the core
-     - the same, 90,214 sites of 0.0146 um2
+     - 1,248 um2, 5.3% of the core (release 2.0: 1,315 um2)
+     - the same, 85,452 sites of 0.0146 um2
    * - free sites left empty
-     - 306,307 of 396,521 (77%)
+     - 305,125 of 390,577 (78%)
      - the same
    * - capacitance
-     - 18.2 pF at SS, 21.0 pF at TT
+     - 17.2 pF at SS, 19.8 pF at TT (release 2.0: 18.2 and 21.0 pF)
      - counts times doc/decap_cells.rst
    * - leakage
-     - 77 nW at SS, 65 nW at TT
+     - 73 nW at SS, 61 nW at TT
      - counts times doc/decap_cells.rst
 
-With the placed decap the burst would drop the rails by about 250 mV if
+The rebuilt layout of release 3.0 has fewer and shorter gaps beside the
+clock tree, the registers and the macros, so the same rule placed 189
+fewer cells and 1.0 pF less than release 2.0, against the release plan's
+target of no less capacitance. That target is open (``tb/pending``).
+
+With the placed decap the burst would drop the rails by about 210 mV if
 the local capacitance had to supply it alone, so the figure that matters
 is the package's and the grid's, which a dynamic analysis must give.
 Sign-off's power figure leaves out the decap's leakage, under 0.1 uW,
