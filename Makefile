@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: all vectors study function mutants coverage ci signoff signoff-checks layout \
   random-start random-start-bad random-start-verilator random-start-verilator-bad \
   feedback-reads feedback-reads-bad feedback-reads-verilator feedback-reads-verilator-bad \
-  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells power-split power-split-bad power-ss
+  vectors-check drc-coverage drc-coverage-bad drc-cut-bad clock-tree decap-cells power-split power-split-bad power-ss clock-extremes
 
 all: function flow
 
@@ -221,6 +221,12 @@ power-split-bad:
 	  echo "POWER SPLIT passed a cut instance table"; exit 1; \
 	fi
 	grep '^POWER SPLIT FAIL .* is not in ' $(BUILD)/power-split-bad/log
+
+# The five earliest and latest register clock pins at SS, with the cells that drive them
+clock-extremes: SHELL := /bin/bash
+clock-extremes: .SHELLFLAGS := -o pipefail -c
+clock-extremes:
+	$(call signoff_timing,clock_extremes_slow,flow/clock_extremes.tcl,FLOW_CORNER=slow)
 
 # Check the capacitance deck on a known capacitor, then regenerate the decap table
 decap-cells:
