@@ -220,11 +220,11 @@ figures before you budget.
    * - figure
      - value
    * - power on the testbench's sustained workload
-     - 54.3 mW, of which 20.2 mW in the SRAM macros (estimate)
+     - 48.3 mW, of which 20.2 mW in the SRAM macros (estimate); release 2.1: 54.3 mW
    * - static IR drop, worst rail
      - 2.86% (20.0 mV), against the block's limit of 3%
    * - decap placed
-     - 18.2 pF at SS in 6,281 cells, leaking 77 nW (not in the power figure)
+     - 17.2 pF at SS in 6,092 cells, leaking 73 nW (not in the power figure)
 
 The macros are counted at 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
 for each ``fakeregfile_64x64`` on top of their Liberty power, and their
@@ -383,24 +383,13 @@ region. To make a change:
    chain and a full sign-off run, with a ``[frozen]`` table that keeps
    the placement and the clock tree.
 
-Release 2.1 (the ``CLEAR`` register) was made this way, from
-``eco/release-2.1.tcl`` and ``make signoff``. It took 21 spares: 11 in the
-ring node's cluster ``spare_ring_2_0`` (both of its ``ring_clk`` flops, both
-AND2, the AND4, OR2, OA22, AO22, NAND2 and two inverters), 8 in
-``spare_rescale_2_1`` (its free-running flop, both NOR2, the AND4, OA22, an
-AND2 and two inverters) and 2 in ``spare_rescale_3_0`` (its free-running
-flop and an AND2). Each lies within 22.3 um of the logic it joins. No cell
-was added, moved or resized, and only wires on M1 to M7 changed
-(runs/release_2.1.rst).
-
-What is left for a next change: 1,223 spare gates, 120 spare flops and all
-62 spare clock gates. The ring node now has no spare flop on ``ring_clk``,
-so a further change to the ring protocol side needs a new flop and cannot
-be made in metal alone. Its cluster keeps 11 gates (two inverters, a NAND2,
-both NOR2, an OR2, the OR4, AOI22, XOR2, MAJ and BUF), and the two rescale
-clusters next to it keep 13 and 19 gates and each a flop on a gated
-branch. ``evd_spares.txt`` in the hand-off lists only the unused
-spares, with the count used by kind and by cluster in its header.
+Release 2.1 (the ``CLEAR`` register) was made this way on release 2.0's
+layout, from ``eco/release-2.1.tcl``, taking 21 spares (runs/release_2.1.rst).
+Release 3.0 is laid out afresh with that logic in the RTL, so every spare
+of its layout is unused: 61 clusters with 1,220 gates, 122 flops (two per
+cluster) and 61 clock gates, each cluster within 30.2 um of
+its unit's registers (the release plan asked for 62 clusters, listed in
+``tb/pending``).
 
 A new sink can go on any clock leaf, since every leaf drives at most 30
 pins against the fanout limit of 32. A change that needs more of one cell
@@ -470,8 +459,8 @@ What was not checked
 * No dynamic drop analysis was run, and the decap placed covers a small
   part of the charge of a clock edge. Sign-off's static drop does not
   depend on decap.
-* One metal-only change was made on the spares (release 2.1). The ring
-  node has no spare flop on ``ring_clk`` left.
+* Release 3.0's decap is 1.0 pF below release 2.0's, and its spare stage
+  placed 61 clusters where the release plan asked for 62.
 * The GDS holds no metal fill and no layout for the SRAM macros. Timing
   and power through the macros rest on their typical-only views and are
   estimates.

@@ -1,0 +1,709 @@
+Power split of release 3.0
+==========================
+
+This file is generated from the per-instance power of release 3.0's sign-off run on commit c0a49a7,
+whose report gives ``power_mw`` 48.3 at the typical corner with the workload's activity. It was
+written by the command below and should not be edited by hand.
+
+.. code-block:: text
+
+   python3 flow/power_split.py \
+       --instances build/signoff/evd/power/instances.tsv \
+       --report build/signoff/evd/report.json \
+       --netlist build/flow/eco.v \
+       --activity build/signoff/evd/activity/activity.tcl \
+       --config signoff/evd.toml \
+       --release 3.0 \
+       --commit c0a49a7 \
+       --out runs/power_split_3.0.rst
+
+The classes are those of the sign-off, and each total below is held to the report within 0.05 mW. A
+buffer, inverter or clock gate is counted as clock when its output is on a clock network traced from
+``clk`` or ``ring_clk``. The spare clock gates have no output net, so they are combinational, as in
+the sign-off. The macro class adds the fixed SRAM current of ``power.macro_mw`` in the configuration
+(4 x 2 mW for ``fakeram_256x64`` and 3 x 1.2 mW for ``fakeregfile_64x64``, 11.60 mW in all) to the
+8.60 mW from the macros' typical-only Liberty views, so the macro figures are estimates.
+
+.. list-table:: Power by class (mW)
+   :header-rows: 1
+
+   * - class
+     - this split
+     - report
+   * - macro
+     - 20.20
+     - 20.20
+   * - clock
+     - 4.13
+     - 4.13
+   * - sequential
+     - 9.72
+     - 9.72
+   * - combinational
+     - 14.27
+     - 14.27
+   * - total
+     - 48.32
+     - 48.32
+
+By unit
+-------
+
+Registers, macros, clock gates and the few other cells with a hierarchical name belong to the unit
+of their name. A generated gate belongs to the unit that owns more than half of the registers and
+macro pins that its output reaches through combinational logic, and to ``shared`` when no unit does.
+A gate that reaches none takes the unit of its drivers. A clock buffer belongs to the unit that owns
+more than half of the registers and macros behind it, and to the root of its clock otherwise. The
+macro column includes the fixed SRAM current. A blank cell holds no instance.
+
+.. list-table:: Power by unit and class (mW)
+   :header-rows: 1
+
+   * - unit
+     - macro
+     - clock
+     - sequential
+     - combinational
+     - total
+   * - u_ibuf
+     -
+     -
+     - 0.04
+     - 0.00
+     - 0.04
+   * - u_ibuf SRAM banks
+     - 4.34
+     - 0.00
+     -
+     - 0.01
+     - 4.35
+   * - u_sched
+     -
+     - 0.07
+     - 0.69
+     - 0.20
+     - 0.97
+   * - u_array.u_bc1
+     -
+     - 0.31
+     - 0.74
+     - 1.29
+     - 2.34
+   * - u_array.u_bc2
+     -
+     - 0.30
+     - 0.73
+     - 1.26
+     - 2.29
+   * - u_array.u_bc3
+     -
+     - 0.28
+     - 0.72
+     - 1.12
+     - 2.12
+   * - u_array.u_bc4
+     -
+     - 0.23
+     - 0.52
+     - 0.80
+     - 1.56
+   * - u_array.u_ic12
+     -
+     - 0.15
+     - 0.68
+     - 1.19
+     - 2.02
+   * - u_array.u_ic13
+     -
+     - 0.19
+     - 0.67
+     - 1.23
+     - 2.10
+   * - u_array.u_ic14
+     -
+     - 0.18
+     - 0.61
+     - 1.11
+     - 1.90
+   * - u_array.u_ic23
+     -
+     - 0.16
+     - 0.68
+     - 1.20
+     - 2.04
+   * - u_array.u_ic24
+     -
+     - 0.16
+     - 0.61
+     - 1.22
+     - 1.99
+   * - u_array.u_ic34
+     -
+     - 0.18
+     - 0.60
+     - 1.62
+     - 2.41
+   * - u_array, own registers
+     -
+     -
+     -
+     -
+     - 0.00
+   * - u_rescale
+     -
+     - 1.00
+     - 2.07
+     - 1.69
+     - 4.77
+   * - u_rescale.u_rbuf
+     - 2.65
+     - 0.01
+     -
+     - 0.04
+     - 2.70
+   * - u_rescale.u_qbuf
+     - 4.03
+     - 0.03
+     -
+     - 0.02
+     - 4.07
+   * - u_rescale.u_vbuf
+     - 4.86
+     - 0.03
+     -
+     - 0.10
+     - 5.00
+   * - u_obuf
+     -
+     - 0.02
+     - 0.08
+     - 0.02
+     - 0.12
+   * - u_obuf SRAM banks
+     - 4.33
+     - 0.00
+     -
+     - 0.00
+     - 4.33
+   * - u_ring
+     -
+     - 0.09
+     - 0.18
+     - 0.00
+     - 0.28
+   * - resets and top level
+     -
+     -
+     - 0.00
+     - 0.00
+     - 0.00
+   * - shared
+     -
+     -
+     -
+     - 0.12
+     - 0.12
+   * - clock root clk
+     -
+     - 0.71
+     -
+     -
+     - 0.71
+   * - clock root ring_clk
+     -
+     -
+     -
+     -
+     - 0.00
+   * - spares
+     -
+     - 0.00
+     - 0.08
+     - 0.02
+     - 0.10
+   * - total
+     - 20.20
+     - 4.13
+     - 9.72
+     - 14.27
+     - 48.32
+
+Clock tree
+----------
+
+The root of each clock holds the buffers between its port and the clock gates or registers. Each
+gated branch holds its gate and the buffers behind it. The pins are the clock pins of registers and
+macros that the root or branch drives directly.
+
+.. list-table:: Clock tree power by branch
+   :header-rows: 1
+
+   * - branch
+     - cells
+     - pins
+     - mW
+   * - root of ``clk``
+     - 210
+     - 4619
+     - 3.533
+   * - root of ``ring_clk``
+     - 7
+     - 117
+     - 0.010
+   * - ``u_array.u_bc1.g_group[0].u_state_gate.u_icg``
+     - 5
+     - 97
+     - 0.007
+   * - ``u_array.u_bc1.g_group[1].u_state_gate.u_icg``
+     - 5
+     - 98
+     - 0.007
+   * - ``u_array.u_bc2.g_group[0].u_state_gate.u_icg``
+     - 5
+     - 97
+     - 0.007
+   * - ``u_array.u_bc2.g_group[1].u_state_gate.u_icg``
+     - 5
+     - 94
+     - 0.007
+   * - ``u_array.u_bc3.g_group[0].u_state_gate.u_icg``
+     - 5
+     - 98
+     - 0.007
+   * - ``u_array.u_bc3.g_group[1].u_state_gate.u_icg``
+     - 5
+     - 97
+     - 0.008
+   * - ``u_array.u_bc4.g_group[0].u_state_gate.u_icg``
+     - 5
+     - 88
+     - 0.007
+   * - ``u_array.u_bc4.g_group[1].u_state_gate.u_icg``
+     - 10
+     - 88
+     - 0.010
+   * - ``u_array.u_ic12.g_group[0].u_state_gate.u_icg``
+     - 3
+     - 51
+     - 0.004
+   * - ``u_array.u_ic12.g_group[1].u_state_gate.u_icg``
+     - 3
+     - 51
+     - 0.004
+   * - ``u_array.u_ic13.g_group[0].u_state_gate.u_icg``
+     - 4
+     - 50
+     - 0.004
+   * - ``u_array.u_ic13.g_group[1].u_state_gate.u_icg``
+     - 4
+     - 49
+     - 0.004
+   * - ``u_array.u_ic14.g_group[0].u_state_gate.u_icg``
+     - 3
+     - 50
+     - 0.003
+   * - ``u_array.u_ic14.g_group[1].u_state_gate.u_icg``
+     - 3
+     - 49
+     - 0.003
+   * - ``u_array.u_ic23.g_group[0].u_state_gate.u_icg``
+     - 4
+     - 51
+     - 0.005
+   * - ``u_array.u_ic23.g_group[1].u_state_gate.u_icg``
+     - 4
+     - 49
+     - 0.004
+   * - ``u_array.u_ic24.g_group[0].u_state_gate.u_icg``
+     - 4
+     - 52
+     - 0.005
+   * - ``u_array.u_ic24.g_group[1].u_state_gate.u_icg``
+     - 4
+     - 53
+     - 0.005
+   * - ``u_array.u_ic34.g_group[0].u_state_gate.u_icg``
+     - 4
+     - 51
+     - 0.005
+   * - ``u_array.u_ic34.g_group[1].u_state_gate.u_icg``
+     - 4
+     - 54
+     - 0.005
+   * - ``u_ibuf.u_bank0.u_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.001
+   * - ``u_ibuf.u_bank1.u_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.001
+   * - ``u_obuf.u_bank0.u_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.001
+   * - ``u_obuf.u_bank1.u_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.001
+   * - ``u_obuf.u_complete_gate.u_icg``
+     - 4
+     - 64
+     - 0.001
+   * - ``u_obuf.u_eigen_gate.u_icg``
+     - 3
+     - 48
+     - 0.001
+   * - ``u_obuf.u_queue_gate.u_icg``
+     - 9
+     - 195
+     - 0.003
+   * - ``u_obuf.u_rows_gate.u_icg``
+     - 12
+     - 256
+     - 0.003
+   * - ``u_obuf.u_write_data_gate.u_icg``
+     - 4
+     - 64
+     - 0.001
+   * - ``u_rescale.gen_column[0].u_column.gen_stage[0].u_stage_gate.u_icg``
+     - 3
+     - 45
+     - 0.006
+   * - ``u_rescale.gen_column[0].u_column.gen_stage[1].u_stage_gate.u_icg``
+     - 3
+     - 46
+     - 0.005
+   * - ``u_rescale.gen_column[0].u_column.gen_stage[2].u_stage_gate.u_icg``
+     - 3
+     - 36
+     - 0.005
+   * - ``u_rescale.gen_column[0].u_column.gen_stage[3].u_stage_gate.u_icg``
+     - 1
+     - 17
+     - 0.002
+   * - ``u_rescale.gen_column[1].u_column.gen_stage[0].u_stage_gate.u_icg``
+     - 3
+     - 45
+     - 0.007
+   * - ``u_rescale.gen_column[1].u_column.gen_stage[1].u_stage_gate.u_icg``
+     - 3
+     - 46
+     - 0.005
+   * - ``u_rescale.gen_column[1].u_column.gen_stage[2].u_stage_gate.u_icg``
+     - 3
+     - 36
+     - 0.005
+   * - ``u_rescale.gen_column[1].u_column.gen_stage[3].u_stage_gate.u_icg``
+     - 1
+     - 17
+     - 0.002
+   * - ``u_rescale.gen_column[2].u_column.gen_stage[0].u_stage_gate.u_icg``
+     - 4
+     - 45
+     - 0.008
+   * - ``u_rescale.gen_column[2].u_column.gen_stage[1].u_stage_gate.u_icg``
+     - 3
+     - 46
+     - 0.005
+   * - ``u_rescale.gen_column[2].u_column.gen_stage[2].u_stage_gate.u_icg``
+     - 3
+     - 36
+     - 0.005
+   * - ``u_rescale.gen_column[2].u_column.gen_stage[3].u_stage_gate.u_icg``
+     - 1
+     - 17
+     - 0.002
+   * - ``u_rescale.gen_column[3].u_column.gen_stage[0].u_stage_gate.u_icg``
+     - 4
+     - 45
+     - 0.008
+   * - ``u_rescale.gen_column[3].u_column.gen_stage[1].u_stage_gate.u_icg``
+     - 3
+     - 46
+     - 0.005
+   * - ``u_rescale.gen_column[3].u_column.gen_stage[2].u_stage_gate.u_icg``
+     - 3
+     - 36
+     - 0.005
+   * - ``u_rescale.gen_column[3].u_column.gen_stage[3].u_stage_gate.u_icg``
+     - 1
+     - 17
+     - 0.003
+   * - ``u_rescale.gen_g_stage[1].u_stage_gate.u_icg``
+     - 5
+     - 85
+     - 0.011
+   * - ``u_rescale.gen_g_stage[2].u_stage_gate.u_icg``
+     - 5
+     - 54
+     - 0.009
+   * - ``u_rescale.gen_g_stage[3].u_stage_gate.u_icg``
+     - 1
+     - 26
+     - 0.003
+   * - ``u_rescale.gen_g_stage[4].u_stage_gate.u_icg``
+     - 4
+     - 39
+     - 0.007
+   * - ``u_rescale.u_factor_gate.u_icg``
+     - 15
+     - 320
+     - 0.035
+   * - ``u_rescale.u_fin_gate.u_icg``
+     - 5
+     - 74
+     - 0.002
+   * - ``u_rescale.u_g_shift_gate.u_icg``
+     - 7
+     - 84
+     - 0.032
+   * - ``u_rescale.u_held_gate.u_icg``
+     - 3
+     - 40
+     - 0.002
+   * - ``u_rescale.u_q_factor_gate.u_icg``
+     - 17
+     - 384
+     - 0.041
+   * - ``u_rescale.u_q_gate.u_icg``
+     - 21
+     - 454
+     - 0.082
+   * - ``u_rescale.u_qbuf.u_read_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.022
+   * - ``u_rescale.u_qbuf.u_write_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.005
+   * - ``u_rescale.u_rbuf.u_read_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.009
+   * - ``u_rescale.u_rbuf.u_write_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.005
+   * - ``u_rescale.u_rsqrt.gen_stage[0].u_stage_gate.u_icg``
+     - 1
+     - 24
+     - 0.003
+   * - ``u_rescale.u_rsqrt.gen_stage[1].u_stage_gate.u_icg``
+     - 1
+     - 28
+     - 0.003
+   * - ``u_rescale.u_rsqrt.gen_stage[2].u_stage_gate.u_icg``
+     - 3
+     - 43
+     - 0.005
+   * - ``u_rescale.u_rsqrt.gen_stage[3].u_stage_gate.u_icg``
+     - 4
+     - 73
+     - 0.009
+   * - ``u_rescale.u_rsqrt.gen_stage[4].u_stage_gate.u_icg``
+     - 4
+     - 59
+     - 0.009
+   * - ``u_rescale.u_rsqrt.gen_stage[5].u_stage_gate.u_icg``
+     - 5
+     - 73
+     - 0.011
+   * - ``u_rescale.u_rsqrt.gen_stage[6].u_stage_gate.u_icg``
+     - 4
+     - 60
+     - 0.009
+   * - ``u_rescale.u_rsqrt.gen_stage[7].u_stage_gate.u_icg``
+     - 4
+     - 60
+     - 0.009
+   * - ``u_rescale.u_rsqrt.gen_stage[8].u_stage_gate.u_icg``
+     - 3
+     - 43
+     - 0.007
+   * - ``u_rescale.u_rsqrt.u_target_gate.u_icg``
+     - 3
+     - 36
+     - 0.013
+   * - ``u_rescale.u_square_gate.u_icg``
+     - 4
+     - 55
+     - 0.008
+   * - ``u_rescale.u_vbuf.u_read_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.018
+   * - ``u_rescale.u_vbuf.u_write_clock_gate.u_icg``
+     - 2
+     - 1
+     - 0.017
+   * - total
+     - 519
+     - 9430
+     - 4.129
+
+Registers
+---------
+
+Registers with an enable on the free-running clock (``$_DFFE_`` and ``$_SDFFE_`` names) are counted
+apart from plain ones (``$_DFF_`` and ``$_SDFF_``) and from those whose clock pin is behind a clock
+gate. The spare flops have no enable and count as plain or gated. The toggle rate is the mean over
+the enabled registers of their data output's toggles per ``clk`` cycle (1 ns). The power is that of
+the registers alone.
+
+.. list-table:: Registers by unit and kind
+   :header-rows: 1
+
+   * - unit
+     - enabled
+     - mW
+     - toggles per cycle
+     - plain
+     - mW
+     - gated
+     - mW
+   * - u_ibuf
+     - 11
+     - 0.01
+     - 0.001
+     - 24
+     - 0.03
+     - 0
+     -
+   * - u_sched
+     - 100
+     - 0.12
+     - 0.001
+     - 241
+     - 0.58
+     - 0
+     -
+   * - u_array.u_bc1
+     - 416
+     - 0.69
+     - 0.075
+     - 15
+     - 0.03
+     - 188
+     - 0.02
+   * - u_array.u_bc2
+     - 416
+     - 0.68
+     - 0.069
+     - 15
+     - 0.03
+     - 188
+     - 0.02
+   * - u_array.u_bc3
+     - 416
+     - 0.66
+     - 0.053
+     - 15
+     - 0.03
+     - 188
+     - 0.02
+   * - u_array.u_bc4
+     - 305
+     - 0.47
+     - 0.049
+     - 15
+     - 0.03
+     - 168
+     - 0.02
+   * - u_array.u_ic12
+     - 213
+     - 0.43
+     - 0.129
+     - 77
+     - 0.24
+     - 96
+     - 0.01
+   * - u_array.u_ic13
+     - 213
+     - 0.43
+     - 0.127
+     - 77
+     - 0.23
+     - 96
+     - 0.01
+   * - u_array.u_ic14
+     - 181
+     - 0.36
+     - 0.136
+     - 79
+     - 0.24
+     - 96
+     - 0.01
+   * - u_array.u_ic23
+     - 213
+     - 0.43
+     - 0.125
+     - 77
+     - 0.24
+     - 96
+     - 0.01
+   * - u_array.u_ic24
+     - 181
+     - 0.36
+     - 0.141
+     - 79
+     - 0.24
+     - 96
+     - 0.01
+   * - u_array.u_ic34
+     - 181
+     - 0.36
+     - 0.139
+     - 79
+     - 0.23
+     - 96
+     - 0.01
+   * - u_rescale
+     - 4
+     - 0.00
+     - 0.000
+     - 738
+     - 1.17
+     - 2690
+     - 0.90
+   * - u_obuf
+     - 27
+     - 0.03
+     - 0.002
+     - 32
+     - 0.04
+     - 627
+     - 0.01
+   * - u_ring
+     - 199
+     - 0.15
+     - 0.001
+     - 30
+     - 0.03
+     - 0
+     -
+   * - resets and top level
+     - 0
+     -
+     -
+     - 4
+     - 0.00
+     - 0
+     -
+   * - spares
+     - 0
+     -
+     -
+     - 63
+     - 0.07
+     - 59
+     - 0.01
+   * - total
+     - 3076
+     - 5.19
+     - 0.082
+     - 1660
+     - 3.45
+     - 4684
+     - 1.08
