@@ -1,10 +1,10 @@
 EVD engine interface
 ====================
 
-This page describes release 2.1, whose RTL is release 2.0's ``rtl/`` with
-the patch ``eco/release-2.1.patch`` applied (``make eco-sources`` writes
-the patched copy to ``build/eco/src``). Release 2.1 adds the ``CLEAR``
-register and nothing else.
+This page describes release 3.0, whose RTL is the tree's ``rtl/``. It is
+seen at the ports exactly as release 2.1, which added the ``CLEAR``
+register to release 2.0; release 3.0 changes only the clock gating
+inside.
 
 The block ``evd`` takes real symmetric 4x4 matrices on an input stream and
 returns their eigenvalues and eigenvectors on an output stream. A ring node

@@ -574,10 +574,10 @@ Counter clear
 ~~~~~~~~~~~~~
 
 Release 2.1 adds the ``CLEAR`` register (interface, Clearing the
-counters). Its RTL is release 2.0's with ``eco/release-2.1.patch``
-applied, and it is built into release 2.0's layout by a change in the
-metal layers alone, from the spare cells that release 2.0 placed. The
-scheme is therefore held to four registers without a reset pin (a reset
+counters). Its RTL was release 2.0's with ``eco/release-2.1.patch``
+applied, and it was built into release 2.0's layout by a change in the
+metal layers alone, from the spare cells that release 2.0 placed; release
+3.0 holds the same RTL in ``rtl/``. The scheme is therefore held to four registers without a reset pin (a reset
 is a gate on D) and a few two- and three-input gates:
 
 - Ring domain, two registers. ``clear_request_q`` is set by the write's
