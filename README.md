@@ -63,7 +63,7 @@ rest on their typical-only views and are estimates.
 | clock tree |  | skew 25.3 ps, worst slew 26.1 ps (TT); register spread 43.1 ps at SS (release 2.0: 37.7 ps), latest behind the new gates, which put an ICG and a leaf buffer below a leaf (`make clock-extremes`) | skew 22.5 ps, worst slew 25.2 ps (TT) | `clocks`, `make clock-tree` |
 | clock gates |  | 72 ICG cells, 42 new in the rescale unit and the output buffer, each with `scan_en` as test enable | 30 | `equiv`, `make check-scan` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | no signal wire on M8 or M9 | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 179 of the die's 260 windows (the recorded run's 52 and seeds 2902, 1673, 2291 and 78 on a copy of its GDS); 81 windows unchecked (runs/release_3.0.rst); LVS traced (no ASAP7 LVS deck) | 0 judged markers in 186 of 260 windows, every window that the metal change rewired among them; LVS traced | `drc`, `lvs`, `make drc-coverage` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 193 of the die's 260 windows (the recorded run's 52 and seeds 2902, 1673, 2291, 78 and 2330 on a copy of its GDS); 67 windows unchecked (runs/release_3.0.rst); LVS traced (no ASAP7 LVS deck) | 0 judged markers in 186 of 260 windows, every window that the metal change rewired among them; LVS traced | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 chains of 581 or 582 flops, one of 117, the 122 spare flops included; shift passes through all 17 | chain table unchanged; shift passes through all 17 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the RTL and the routed netlist, every control output known 2,999 cycles after release | passes on the patched RTL and netlist | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.1% branches | 98.9% lines, 97.9% branches | `coverage` |
@@ -142,8 +142,8 @@ Changed from release 2.1:
   Power fell from 54.3 to 48.3 mW, 4.99 mW of it in the rescale unit and
   1.23 mW in the output buffer (runs/power_split_3.0.rst).
 - CI runs the random starts and the read counts no longer; `make signoff`
-  does. CI took 22 minutes of steps on a clean clone beside the record
-  run (runs/release_3.0.rst).
+  does. CI took 18.5 minutes on a clean clone beside DRC seeds
+  (runs/release_3.0.rst).
 
 Open, in `tb/pending` where sign-off could list them: the decap holds
 17.2 pF at SS, 1.0 pF below release 2.0's, because the rebuilt layout has
@@ -152,8 +152,8 @@ stage placed 61 clusters, not 62, because one fewer tile holds 40
 registers; hold slack at FF is +6.2 ps, 0.8 ps below release 2.1's, on a
 scan link between two leaves of the rebuilt tree. Gating the array cells'
 enabled registers measured 44.6 mW on a trial layout but missed setup by
-2.5 ps in the flow, and is not in this release. DRC has checked 179 of the
-260 windows of the release 3.0 GDS, with no judged marker; 81 are
+2.5 ps in the flow, and is not in this release. DRC has checked 193 of the
+260 windows of the release 3.0 GDS, with no judged marker; 67 are
 unchecked. The vector
 accumulator and the deskew lines are not gated. LVS was traced without an
 ASAP7 deck; the SRAMs have typical-only views, so their paths and power
