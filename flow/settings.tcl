@@ -44,7 +44,7 @@ set clone_late_fanout 6
 
 # Spare cells, one cluster in each tile that holds enough registers
 set spare_tile 18.0
-set spare_min_registers 40
+set spare_clusters 62
 set spare_gates {INVx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 2
   OR2x2_ASAP7_75t_L 2 AND4x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 OA22x2_ASAP7_75t_L 1
   AOI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 MAJx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1}
@@ -71,7 +71,7 @@ set hold_margin 0
 # Decap, placed before detailed routing
 set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
 set decap_reach 4.0
-set decap_free_share 0.5
+set decap_free_share 0.45
 
 # Routing
 set min_routing_layer M2

@@ -72,11 +72,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each tile that holds enough registers one cluster, named by its leading unit
+# Give each of the tiles that hold the most registers one cluster, named by its leading unit, so that the count
+# of clusters does not follow the placement
+set ranked [lsort -integer -decreasing -index 1 [lmap key [dict keys $tiles] {
+  list $key [llength [dict get $tiles $key points]]
+}]]
 set clusters {}
-dict for {key entry} $tiles {
-  set points [dict get $entry points]
-  if {[llength $points] < $spare_min_registers} continue
+foreach pair [lrange $ranked 0 [expr {$spare_clusters - 1}]] {
+  set key [lindex $pair 0]
+  set entry [dict get $tiles $key]
   set leading ""
   set most 0
   dict for {unit count} $entry {
