@@ -290,6 +290,49 @@ def spare_data_on_logic(options):
     print(f"BAD moved {pin.group(1)}/D onto {net.group(1)}")
 
 
+def drop_components(text, doomed):
+    """Remove components from a DEF, with their pins on its nets"""
+    nets = text.find("\nNETS ")
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS")
+    if min(nets, start, end) < 0:
+        raise Fault("no COMPONENTS or NETS section")
+    lines = text[start:end].split("\n")
+    kept = [line for line in lines if not (line.startswith("    - ") and line.split()[1] in doomed)]
+    if len(lines) - len(kept) != len(doomed):
+        raise Fault(f"found {len(lines) - len(kept)} of {len(doomed)} components")
+    count = int(kept[1].split()[1]) - len(doomed)
+    kept[1] = f"COMPONENTS {count} ;"
+    tail = text[end:]
+    pins = re.compile(r" \( (\S+) \S+ \)")
+    tail = pins.sub(lambda pin: "" if pin.group(1) in doomed else pin.group(0), tail)
+    return text[:start] + "\n".join(kept) + tail
+
+
+def drop_cluster(options):
+    """Remove the first spare cluster of a DEF, every cell of it"""
+    text = options.def_file.read_text()
+    gate = re.search(r"^    - (spare_[a-z]+_\d+_\d+_)clock_gate ICG", text, re.M)
+    if not gate:
+        raise Fault(f"no spare clock gate in {options.def_file}")
+    prefix = gate.group(1)
+    components = text[text.find("\nCOMPONENTS "):text.find("\nEND COMPONENTS")]
+    doomed = set(re.findall(rf"^    - ({prefix}\S+) ", components, re.M))
+    options.out.write_text(drop_components(text, doomed))
+    print(f"BAD removed spare cluster {prefix[:-1]}, {len(doomed)} cells")
+
+
+def drop_decaps(options):
+    """Remove the decaps of one master from a DEF"""
+    text = options.def_file.read_text()
+    components = text[text.find("\nCOMPONENTS "):text.find("\nEND COMPONENTS")]
+    doomed = set(re.findall(rf"^    - (\S+) {options.master} ", components, re.M))
+    if not doomed:
+        raise Fault(f"no {options.master} in {options.def_file}")
+    options.out.write_text(drop_components(text, doomed))
+    print(f"BAD removed {len(doomed)} {options.master}")
+
+
 def half_used_spare(options):
     """Put one data input of the first used spare of a kind back on its cluster's tie"""
     netlist = spare_use.Netlist(options.netlist)
@@ -365,6 +408,17 @@ def main():
     command.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
     command.add_argument("--out", required=True, type=pathlib.Path)
     command.set_defaults(run=spare_data_on_logic)
+
+    command = commands.add_parser("drop-cluster")
+    command.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=drop_cluster)
+
+    command = commands.add_parser("drop-decaps")
+    command.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
+    command.add_argument("--master", required=True)
+    command.add_argument("--out", required=True, type=pathlib.Path)
+    command.set_defaults(run=drop_decaps)
 
     command = commands.add_parser("half-used-spare")
     command.add_argument("--netlist", required=True, type=pathlib.Path)

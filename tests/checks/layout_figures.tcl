@@ -5,6 +5,11 @@ source tests/checks/spare_rule.tcl
 
 set slvt_limit 0.25
 set leaf_loads 31
+# Release plan targets: a spare cluster in each of 62 tiles, and no less decap than release 2.0's 6,281 cells
+# (1,525 DECAPx10, 2,276 DECAPx6 and 2,480 DECAPx4: 18.24 pF at SS by the rail capacitance table)
+set spare_clusters_min 62
+set decap_min_pf 18.24
+set decap_table doc/decap_cells.rst
 set mode_sdc constraints/evd_func.sdc
 
 proc fail {message} {
@@ -187,6 +192,14 @@ foreach {use found} [list unused $spares used $used] {
 puts "LAYOUT spares by structure: [join $totals {; }]"
 foreach message [spare_name_problems $block $spares $used $faults] { problem "spare rule: $message" }
 
+# Count the clusters by their clock gates, each cluster holding one, used or not
+set clusters 0
+foreach found [list $spares $used] {
+  incr clusters [llength [lsearch -all -exact [dict values $found] clock_gate]]
+}
+puts "LAYOUT $clusters spare clusters (at least $spare_clusters_min)"
+if {$clusters < $spare_clusters_min} { problem "$clusters spare clusters, below $spare_clusters_min" }
+
 # Require every spare flop on a clock net and on the scan enable tree
 set clock_nets {}
 set leaf_nets {}
@@ -273,6 +286,34 @@ if {$gds_file eq "" && $decap_report eq ""} {
   puts "LAYOUT decaps: $in_def in the DEF, $in_report in $decap_report, $in_gds in $gds_file"
   if {$in_gds != $in_report || $in_gds != $in_def} {
     problem "decap count differs: DEF $in_def, report $in_report, GDS $in_gds"
+  }
+
+  # Sum the DEF's decap capacitance at SS from the rail capacitance table (its fourth column)
+  if {[catch {open $decap_table} handle]} { fail "cannot read the rail capacitance table: $handle" }
+  set rows {}
+  set cell ""
+  set column 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*\* - ``(\S+)``\s*$} $line -> cell]} {
+      set column 1
+    } elseif {$cell ne "" && [regexp {^\s+- (\S+)\s*$} $line -> value]} {
+      incr column
+      if {$column == 4} { dict set rows $cell $value }
+    }
+  }
+  close $handle
+  set decap_ff 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DECAP* $master]} continue
+    if {![dict exists $rows $master] || ![string is double -strict [dict get $rows $master]]} {
+      fail "no capacitance at SS for $master in $decap_table"
+    }
+    set decap_ff [expr {$decap_ff + [dict get $rows $master]}]
+  }
+  puts [format "LAYOUT decap %.2f pF at SS (at least %.2f)" [expr {$decap_ff / 1000.0}] $decap_min_pf]
+  if {$decap_ff < 1000.0 * $decap_min_pf} {
+    problem [format "decap %.2f pF at SS is below %.2f pF" [expr {$decap_ff / 1000.0}] $decap_min_pf]
   }
 }
 
