@@ -17,6 +17,7 @@ CHECK_USED_SCAN_REPORT ?= build/eco/scan_chains.rpt
 CELL_MODELS := $(CHECKS_BUILD)/cells/cells.f
 MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v
 SCAN_PACKAGE := $(CHECKS_BUILD)/scan/$(CHECK_NAME)/scan_chains_pkg.sv
+comma := ,
 BAD_INPUTS := python3 tests/cases/bad_inputs.py
 CHECKS_BAD := $(CHECKS_BUILD)/bad
 
@@ -104,7 +105,8 @@ check-layout:
 	  tee $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log | grep --line-buffered -E '^LAYOUT|Error|ERROR'
 	@grep -q '^LAYOUT PASS' $(CHECKS_BUILD)/layout/$(CHECK_DEF_NAME).log
 
-# Layouts checked without decaps: too many SLVT cells, a clock leaf at 32 loads, and a spare flop's D on a logic net
+# Layouts checked without decaps: too many SLVT cells, a clock leaf at 32 loads, a spare flop's D on a logic
+# net, and one spare cluster removed
 CHECK_NO_DECAPS := CHECK_GDS= CHECK_DECAP_REPORT=
 
 check-layout-bad:
@@ -112,6 +114,8 @@ check-layout-bad:
 	$(call checks_expect_failure,check-layout CHECK_DEF=tests/cases/clock_leaf_bad.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/clock_leaf_bad.log,LAYOUT FAIL clock leaf clk_leaf_0 drives 32 loads)
 	$(BAD_INPUTS) spare-data-on-logic --def $(CHECK_BAD_DEF) --out $(CHECKS_BAD)/spare_data.def
 	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/spare_data.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/spare_data.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but is half used: D on logic)
+	$(BAD_INPUTS) drop-cluster --def $(CHECK_BAD_DEF) --out $(CHECKS_BAD)/cluster_missing.def
+	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/cluster_missing.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/cluster_missing.log,LAYOUT FAIL 61 spare clusters$(comma) below 62)
 
 # Put a used spare gate's input and a used spare flop's D back on a tie, in the netlist and the layout of a
 # metal-only change, which each check must refuse
@@ -129,9 +133,12 @@ check-used-bad: $(CELL_MODELS)
 	$(BAD_INPUTS) half-used-spare --netlist $(CHECK_USED_NETLIST) --def $(CHECK_USED_DEF) --kind flop --out $(CHECKS_BAD)/half_flop.def
 	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/half_flop.def $(CHECK_NO_DECAPS),$(CHECKS_BUILD)/layout/half_flop.log,LAYOUT FAIL spare rule: spare_.* is named spare_ but is half used: D on a tie)
 
-# The routed layout against a copy of its GDS with one decap removed
+# The routed layout against a copy of its GDS with one decap removed, and a copy of its DEF without the
+# largest decaps, below the decap target
 check-layout-decap-bad:
 	$(call checks_need,$(CHECK_GDS))
 	@mkdir -p $(CHECKS_BAD)
 	$${PYTHON_EXE:-python3} tests/checks/gds_decaps.py --gds $(CHECK_GDS) --drop 1 --out $(CHECKS_BAD)/decap_missing.gds
 	$(call checks_expect_failure,check-layout CHECK_GDS=$(CHECKS_BAD)/decap_missing.gds CHECK_DEF_NAME=decap_missing,$(CHECKS_BUILD)/layout/decap_missing.log,LAYOUT FAIL decap count differs)
+	$(BAD_INPUTS) drop-decaps --def $(CHECK_DEF) --master DECAPx10_ASAP7_75t_R --out $(CHECKS_BAD)/decap_short.def
+	$(call checks_expect_failure,check-layout CHECK_DEF=$(CHECKS_BAD)/decap_short.def,$(CHECKS_BUILD)/layout/decap_short.log,LAYOUT FAIL decap [0-9.]* pF at SS is below 18.24 pF)
