@@ -181,9 +181,12 @@ made in the metal layers alone. They are sized from the change of release
 AND and 160 OR gates of two to five inputs, 67 NAND and NOR gates, 74
 AND-OR and OR-AND gates) and 80 flops, and needed 11 new clock leaves.
 
-The core is cut into tiles of 18 x 18 um (7 columns by 11 rows), and
-every tile that holds at least 40 registers after global placement gets
-one cluster at the centroid of those registers. Each cluster is named by
+The core is cut into tiles of 18 x 18 um (7 columns by 11 rows), and the
+62 tiles that hold the most registers after global placement get one
+cluster each, at the centroid of those registers. The count is fixed, so
+that it does not follow the placement: releases 2.0 and 2.1 gave a
+cluster to every tile with 40 registers or more, and the rebuilt placement
+of release 3.0's earlier layout (commit c0a49a7) had only 61 such tiles. Each cluster is named by
 the unit whose registers lead its tile (``spare_<unit>_<column>_<row>``)
 and holds:
 
@@ -223,13 +226,14 @@ at most 28 sinks, and the clock tree stage moves any sink that repair
 adds beyond 30 to a sibling leaf of the same parent, so every leaf has a
 free pin for a new sink below the fanout limit of 32.
 
-The layout of this release holds 62 clusters: 1,240 gates (1.5% of the
-81,352 synthesized cells), 124 flops (1.3% of the 9,244 registers), 62
+The layout of release 3.0 holds 62 clusters: 1,240 gates, 124 flops, 62
 clock gates and 124 tie cells, about 190 um2 (figures of the spare stage,
-``build/flow/spares.rpt``). The gates cover release 1.1's count but not
-its mix (it would have needed 389 inverters against 248). The distance
-from any register of a unit to the nearest cluster, measured centre to
-centre in x plus y, is at most:
+``build/flow/spares.rpt``, and of ``make check-layout``, which fails below
+62 clusters). They lie in the 61 tiles of release 3.0's earlier layout
+(commit c0a49a7) and in ``spare_boundary_4_3``. The gates cover release
+1.1's count but not its mix (it would have needed 389 inverters against
+248). The distance from any register of a unit to the nearest cluster,
+measured centre to centre in x plus y, is at most:
 
 .. list-table::
    :header-rows: 1
@@ -237,19 +241,19 @@ centre in x plus y, is at most:
    * - unit
      - distance (um)
    * - input buffer
-     - 14.0
+     - 12.5
    * - scheduler
-     - 17.9
-   * - boundary cells
-     - 32.4
-   * - internal cells
-     - 18.9
-   * - rescale
      - 20.6
+   * - boundary cells
+     - 30.2
+   * - internal cells
+     - 26.7
+   * - rescale
+     - 20.4
    * - output buffer
-     - 17.4
+     - 20.9
    * - ring node
-     - 14.8
+     - 14.5
 
 The spare stage fails if any unit lies farther than 40 um. The hand-off
 carries the table of every spare (``evd_spares.txt``) with its cell, kind,
@@ -263,10 +267,10 @@ The kit's Liberty has no decap cell, so the capacitance and leakage of the
 kit's decap and logic cells come from ngspice runs on its cell netlists,
 in doc/decap_cells.rst (``make decap-cells``).
 
-The sign-off power of release 3.0, 48.3 mW at 1.0 GHz (its recorded run,
-runs/release_3.0.rst), is 76.7 pC per cycle at 0.63 V. The macros draw
-their 20.2 mW (an estimate) at their own supply pins, which leaves 44.6 pC
-for the standard cells, 6.55 pC of it in the clock tree (4.13 mW). Local
+The sign-off power of release 3.0, 48.1 mW at 1.0 GHz (its recorded run,
+runs/release_3.0.rst), is 76.3 pC per cycle at 0.63 V. The macros draw
+their 20.2 mW (an estimate) at their own supply pins, which leaves 44.3 pC
+for the standard cells, 6.64 pC of it in the clock tree (4.18 mW). Local
 capacitance must supply what is drawn in the first 100 ps after the clock
 edge: all of the clock charge and a fifth of the data logic's, taken as
 spread over the first 500 ps, together 14.2 pC. For a droop of 5% of the
@@ -275,7 +279,7 @@ dynamic limit) that needs 450 pF. The cells that do not switch in a cycle
 give about 49 pF (0.72 fF per cell for the smallest gates, 85% of about
 80,000 cells), and the grid about 2.5 pF by a rough plate and fringe
 estimate. The 398 pF left would take 27,000 um2 of DECAPx10, four times
-the free area of the rows, and the placed decap's 17.2 pF at SS is 4% of
+the free area of the rows, and the placed decap's 19.9 pF at SS is 4% of
 the 450 pF, so decap alone cannot hold the droop to 5%, and the grid and
 the package must carry most of the burst. No dynamic drop analysis was
 run. Release 2.1's 54.3 mW gave 86.2 pC per cycle and needed 571 pF by the
@@ -287,7 +291,7 @@ the free sites is kept for repair. The route stage, after its repair and
 before detailed routing, looks at each gap in the rows within 4 um of a
 clock tree buffer or clock gate, a register of the array (whose
 multiply-adds fill the space between them) or a macro, and fills at most
-half of it, from its west end, with DECAPx10, DECAPx6 and DECAPx4 cells
+55% of it, from its west end, with DECAPx10, DECAPx6 and DECAPx4 cells
 (R flavour, which the kit's empty cell models name). Gaps narrower than a
 DECAPx4 stay empty. The cells are locked, because they are of the
 fillers' class, and the ECO stage and the ECO script remove fillers by
@@ -301,27 +305,30 @@ taps, and the power netlist ``evd_pg.v`` keeps it.
      - value
      - source
    * - decap cells
-     - 6,092 (1,298 DECAPx10, 2,239 DECAPx6, 2,555 DECAPx4); release 2.0 and 2.1: 6,281 (1,525, 2,276, 2,480)
+     - 6,618 (1,852 DECAPx10, 2,369 DECAPx6, 2,397 DECAPx4); release 2.0 and 2.1: 6,281 (1,525, 2,276, 2,480)
      - ``build/flow/decap.rpt`` of the release build
    * - area
-     - 1,248 um2, 5.3% of the core (release 2.0: 1,315 um2)
-     - the same, 85,452 sites of 0.0146 um2
+     - 1,429 um2, 6.0% of the core (release 2.0: 1,315 um2)
+     - the same, 97,880 sites of 0.0146 um2
    * - free sites left empty
-     - 305,125 of 390,577 (78%)
+     - 287,860 of 385,740 (75%)
      - the same
    * - capacitance
-     - 17.2 pF at SS, 19.8 pF at TT (release 2.0: 18.2 and 21.0 pF)
+     - 19.9 pF at SS, 22.9 pF at TT (release 2.0: 18.2 and 21.0 pF)
      - counts times doc/decap_cells.rst
    * - leakage
-     - 73 nW at SS, 61 nW at TT
+     - 84 nW at SS, 70 nW at TT
      - counts times doc/decap_cells.rst
 
 The rebuilt layout of release 3.0 has fewer and shorter gaps beside the
-clock tree, the registers and the macros, so the same rule placed 189
-fewer cells and 1.0 pF less than release 2.0, against the release plan's
-target of no less capacitance. That target is open (``tb/pending``).
+clock tree, the registers and the macros: release 3.0's earlier layout
+(commit c0a49a7), filling half of each gap as releases 2.0 and 2.1 did,
+placed 6,092 cells and 17.2 pF, 1.0 pF short of release 2.0's. Filling 55%
+of each gap gives 1.6 pF more than release 2.0 and keeps three quarters of
+the free sites empty for repair. ``make check-layout`` fails below
+18.24 pF at SS, release 2.0's figure by the same table.
 
-With the placed decap the burst would drop the rails by about 210 mV if
+With the placed decap the burst would drop the rails by about 200 mV if
 the local capacitance had to supply it alone, so the figure that matters
 is the package's and the grid's, which a dynamic analysis must give.
 Sign-off's power figure leaves out the decap's leakage, under 0.1 uW,

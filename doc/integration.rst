@@ -220,11 +220,11 @@ figures before you budget.
    * - figure
      - value
    * - power on the testbench's sustained workload
-     - 48.3 mW, of which 20.2 mW in the SRAM macros (estimate); release 2.1: 54.3 mW
+     - 48.1 mW, of which 20.2 mW in the SRAM macros (estimate); release 2.1: 54.3 mW
    * - static IR drop, worst rail
-     - 2.86% (20.0 mV), against the block's limit of 3%
+     - 2.82% (19.7 mV), against the block's limit of 3%
    * - decap placed
-     - 17.2 pF at SS in 6,092 cells, leaking 73 nW (not in the power figure)
+     - 19.9 pF at SS in 6,618 cells, leaking 84 nW (not in the power figure)
 
 The macros are counted at 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
 for each ``fakeregfile_64x64`` on top of their Liberty power, and their
@@ -386,10 +386,9 @@ region. To make a change:
 Release 2.1 (the ``CLEAR`` register) was made this way on release 2.0's
 layout, from ``eco/release-2.1.tcl``, taking 21 spares (runs/release_2.1.rst).
 Release 3.0 is laid out afresh with that logic in the RTL, so every spare
-of its layout is unused: 61 clusters with 1,220 gates, 122 flops (two per
-cluster) and 61 clock gates, each cluster within 30.2 um of
-its unit's registers (the release plan asked for 62 clusters, listed in
-``tb/pending``).
+of its layout is unused: 62 clusters with 1,240 gates, 124 flops (two per
+cluster) and 62 clock gates, each cluster within 30.2 um of
+its unit's registers.
 
 A new sink can go on any clock leaf, since every leaf drives at most 30
 pins against the fanout limit of 32. A change that needs more of one cell
@@ -459,8 +458,6 @@ What was not checked
 * No dynamic drop analysis was run, and the decap placed covers a small
   part of the charge of a clock edge. Sign-off's static drop does not
   depend on decap.
-* Release 3.0's decap is 1.0 pF below release 2.0's, and its spare stage
-  placed 61 clusters where the release plan asked for 62.
 * The GDS holds no metal fill and no layout for the SRAM macros. Timing
   and power through the macros rest on their typical-only views and are
   estimates.

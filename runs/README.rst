@@ -212,7 +212,7 @@ estimates. The records beside this table say what each run decided.
      - 0
      - 0
      - 99,239; 13,799 um2
-   * - release 3.0 (record run on c0a49a7)
+   * - release 3.0's earlier layout (record run on c0a49a7): 61 spare clusters, 17.2 pF decap
      - 07a2a58
      - SIGNOFF PASS (sign-off figures)
      - +11.3
@@ -221,6 +221,15 @@ estimates. The records beside this table say what each run decided.
      - 0
      - 0
      - 98,665 placed; 13,820 um2
+   * - release 3.0 (record run on 83b7535): 62 spare clusters, 19.9 pF decap, 48.08 mW
+     - 07a2a58
+     - SIGNOFF PASS (sign-off figures)
+     - +8.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 100,591 placed; 13,890 um2
 
 Records
 -------

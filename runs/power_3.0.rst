@@ -64,6 +64,13 @@ Attempts
      - 14.27
      - 1.07
      - 48.32
+   * - release 3.0 (83b7535): attempt 1's RTL, 62 spare clusters and 55% decap fill, recorded run
+     - 20.20
+     - 4.18
+     - 9.67
+     - 14.02
+     - 1.06
+     - 48.08
    * - 2: also the array cells (trial, not taken)
      - 20.25
      - 3.42
@@ -88,6 +95,10 @@ larger than the estimate because the gated stages no longer load
 don't-care data, so the logic behind them stops switching, and their
 leaf buffers go quiet. Sign-off slack on that layout was +11.3 ps setup
 and +6.2 ps hold (``--only slack``), so it was taken for the release.
+
+Release 3.0 is attempt 1's RTL laid out again with the spare and decap
+stages changed (runs/release_3.0.rst); its recorded run measured 48.08
+mW, 0.24 mW below attempt 1's layout, from a different tree and repair.
 
 Attempt 2 adds 69 gates on the array cells' enabled registers (about
 2,700 flops). Four of the new gated nets had 32 sinks, which the tree
@@ -118,15 +129,21 @@ The same check at SS (a copy of the configuration with ``[power] corner =
      - 1.07
      - 2.22
      - recorded layout (5b4be70fd2ad), ``--only power`` at SS
-   * - 3.0
+   * - 3.0, earlier layout (c0a49a7)
      - 1.07
      - 2.24
-     - record layout (DEF f73994f636b1), ``make power-ss``
+     - its record layout (DEF f73994f636b1), ``make power-ss``
+   * - 3.0 (83b7535)
+     - 1.06
+     - 2.14
+     - record layout (DEF e049b8f71622), ``make power-ss``
 
-At SS the whole block draws 49.29 mW in release 2.1 and 44.54 mW in
-release 3.0, since the dynamic power falls with the supply. Leakage is
-20 uW higher at SS; no cell changed flavour for power. The release layout's SLVT share is 9.4% of the cells (the
-flow's report).
+At SS the whole block draws 49.29 mW in release 2.1, 44.54 mW in release
+3.0's earlier layout and 44.16 mW in release 3.0, since the dynamic power
+falls with the supply. No cell changed flavour for power; the leakage at
+SS follows the repair's SLVT cells, 9.4% of the cells in the earlier
+layout and 8.3% in release 3.0 (the flow's report), which gives release
+3.0 80 uW less than release 2.1 at SS.
 
 Not done
 --------

@@ -1,8 +1,8 @@
 Power split of release 3.0
 ==========================
 
-This file is generated from the per-instance power of release 3.0's sign-off run on commit c0a49a7,
-whose report gives ``power_mw`` 48.3 at the typical corner with the workload's activity. It was
+This file is generated from the per-instance power of release 3.0's sign-off run on commit 83b7535,
+whose report gives ``power_mw`` 48.1 at the typical corner with the workload's activity. It was
 written by the command below and should not be edited by hand.
 
 .. code-block:: text
@@ -14,7 +14,7 @@ written by the command below and should not be edited by hand.
        --activity build/signoff/evd/activity/activity.tcl \
        --config signoff/evd.toml \
        --release 3.0 \
-       --commit c0a49a7 \
+       --commit 83b7535 \
        --out runs/power_split_3.0.rst
 
 The classes are those of the sign-off, and each total below is held to the report within 0.05 mW. A
@@ -34,17 +34,17 @@ the sign-off. The macro class adds the fixed SRAM current of ``power.macro_mw`` 
      - 20.20
      - 20.20
    * - clock
-     - 4.13
-     - 4.13
+     - 4.18
+     - 4.18
    * - sequential
-     - 9.72
-     - 9.72
+     - 9.67
+     - 9.67
    * - combinational
-     - 14.27
-     - 14.27
+     - 14.02
+     - 14.02
    * - total
-     - 48.32
-     - 48.32
+     - 48.08
+     - 48.08
 
 By unit
 -------
@@ -79,70 +79,70 @@ macro column includes the fixed SRAM current. A blank cell holds no instance.
      - 4.35
    * - u_sched
      -
-     - 0.07
+     - 0.06
      - 0.69
      - 0.20
-     - 0.97
+     - 0.95
    * - u_array.u_bc1
      -
-     - 0.31
+     - 0.32
      - 0.74
-     - 1.29
-     - 2.34
+     - 1.25
+     - 2.30
    * - u_array.u_bc2
      -
-     - 0.30
+     - 0.29
      - 0.73
-     - 1.26
-     - 2.29
+     - 1.24
+     - 2.26
    * - u_array.u_bc3
      -
-     - 0.28
-     - 0.72
+     - 0.30
+     - 0.71
      - 1.12
-     - 2.12
+     - 2.13
    * - u_array.u_bc4
      -
-     - 0.23
+     - 0.24
      - 0.52
      - 0.80
-     - 1.56
+     - 1.57
    * - u_array.u_ic12
      -
      - 0.15
-     - 0.68
-     - 1.19
-     - 2.02
-   * - u_array.u_ic13
-     -
-     - 0.19
-     - 0.67
-     - 1.23
-     - 2.10
-   * - u_array.u_ic14
-     -
-     - 0.18
-     - 0.61
-     - 1.11
-     - 1.90
-   * - u_array.u_ic23
-     -
-     - 0.16
-     - 0.68
+     - 0.69
      - 1.20
      - 2.04
-   * - u_array.u_ic24
+   * - u_array.u_ic13
      -
      - 0.16
+     - 0.68
+     - 1.15
+     - 1.98
+   * - u_array.u_ic14
+     -
+     - 0.17
      - 0.61
-     - 1.22
-     - 1.99
+     - 1.13
+     - 1.91
+   * - u_array.u_ic23
+     -
+     - 0.17
+     - 0.68
+     - 1.18
+     - 2.03
+   * - u_array.u_ic24
+     -
+     - 0.14
+     - 0.61
+     - 1.06
+     - 1.80
    * - u_array.u_ic34
      -
      - 0.18
-     - 0.60
-     - 1.62
-     - 2.41
+     - 0.59
+     - 1.64
+     - 2.42
    * - u_array, own registers
      -
      -
@@ -151,33 +151,33 @@ macro column includes the fixed SRAM current. A blank cell holds no instance.
      - 0.00
    * - u_rescale
      -
-     - 1.00
-     - 2.07
-     - 1.69
-     - 4.77
+     - 1.05
+     - 2.05
+     - 1.72
+     - 4.82
    * - u_rescale.u_rbuf
      - 2.65
      - 0.01
      -
-     - 0.04
-     - 2.70
-   * - u_rescale.u_qbuf
-     - 4.03
      - 0.03
+     - 2.69
+   * - u_rescale.u_qbuf
+     - 4.02
+     - 0.02
      -
      - 0.02
-     - 4.07
+     - 4.06
    * - u_rescale.u_vbuf
      - 4.86
-     - 0.03
+     - 0.02
      -
-     - 0.10
-     - 5.00
+     - 0.09
+     - 4.98
    * - u_obuf
      -
      - 0.02
      - 0.08
-     - 0.02
+     - 0.01
      - 0.12
    * - u_obuf SRAM banks
      - 4.33
@@ -205,10 +205,10 @@ macro column includes the fixed SRAM current. A blank cell holds no instance.
      - 0.12
    * - clock root clk
      -
-     - 0.71
+     - 0.79
      -
      -
-     - 0.71
+     - 0.79
    * - clock root ring_clk
      -
      -
@@ -223,10 +223,10 @@ macro column includes the fixed SRAM current. A blank cell holds no instance.
      - 0.10
    * - total
      - 20.20
-     - 4.13
-     - 9.72
-     - 14.27
-     - 48.32
+     - 4.18
+     - 9.67
+     - 14.02
+     - 48.08
 
 Clock tree
 ----------
@@ -243,9 +243,9 @@ macros that the root or branch drives directly.
      - pins
      - mW
    * - root of ``clk``
-     - 210
-     - 4619
-     - 3.533
+     - 220
+     - 4620
+     - 3.608
    * - root of ``ring_clk``
      - 7
      - 117
@@ -269,19 +269,19 @@ macros that the root or branch drives directly.
    * - ``u_array.u_bc3.g_group[0].u_state_gate.u_icg``
      - 5
      - 98
-     - 0.007
+     - 0.008
    * - ``u_array.u_bc3.g_group[1].u_state_gate.u_icg``
      - 5
-     - 97
-     - 0.008
+     - 98
+     - 0.007
    * - ``u_array.u_bc4.g_group[0].u_state_gate.u_icg``
      - 5
      - 88
      - 0.007
    * - ``u_array.u_bc4.g_group[1].u_state_gate.u_icg``
-     - 10
+     - 8
      - 88
-     - 0.010
+     - 0.009
    * - ``u_array.u_ic12.g_group[0].u_state_gate.u_icg``
      - 3
      - 51
@@ -299,9 +299,9 @@ macros that the root or branch drives directly.
      - 49
      - 0.004
    * - ``u_array.u_ic14.g_group[0].u_state_gate.u_icg``
-     - 3
+     - 4
      - 50
-     - 0.003
+     - 0.004
    * - ``u_array.u_ic14.g_group[1].u_state_gate.u_icg``
      - 3
      - 49
@@ -309,7 +309,7 @@ macros that the root or branch drives directly.
    * - ``u_array.u_ic23.g_group[0].u_state_gate.u_icg``
      - 4
      - 51
-     - 0.005
+     - 0.004
    * - ``u_array.u_ic23.g_group[1].u_state_gate.u_icg``
      - 4
      - 49
@@ -319,9 +319,9 @@ macros that the root or branch drives directly.
      - 52
      - 0.005
    * - ``u_array.u_ic24.g_group[1].u_state_gate.u_icg``
-     - 4
+     - 3
      - 53
-     - 0.005
+     - 0.004
    * - ``u_array.u_ic34.g_group[0].u_state_gate.u_icg``
      - 4
      - 51
@@ -329,21 +329,21 @@ macros that the root or branch drives directly.
    * - ``u_array.u_ic34.g_group[1].u_state_gate.u_icg``
      - 4
      - 54
-     - 0.005
+     - 0.006
    * - ``u_ibuf.u_bank0.u_clock_gate.u_icg``
      - 2
      - 1
      - 0.001
    * - ``u_ibuf.u_bank1.u_clock_gate.u_icg``
-     - 2
+     - 1
      - 1
      - 0.001
    * - ``u_obuf.u_bank0.u_clock_gate.u_icg``
-     - 2
+     - 1
      - 1
      - 0.001
    * - ``u_obuf.u_bank1.u_clock_gate.u_icg``
-     - 2
+     - 1
      - 1
      - 0.001
    * - ``u_obuf.u_complete_gate.u_icg``
@@ -361,15 +361,15 @@ macros that the root or branch drives directly.
    * - ``u_obuf.u_rows_gate.u_icg``
      - 12
      - 256
-     - 0.003
+     - 0.002
    * - ``u_obuf.u_write_data_gate.u_icg``
      - 4
      - 64
      - 0.001
    * - ``u_rescale.gen_column[0].u_column.gen_stage[0].u_stage_gate.u_icg``
-     - 3
+     - 4
      - 45
-     - 0.006
+     - 0.008
    * - ``u_rescale.gen_column[0].u_column.gen_stage[1].u_stage_gate.u_icg``
      - 3
      - 46
@@ -383,9 +383,9 @@ macros that the root or branch drives directly.
      - 17
      - 0.002
    * - ``u_rescale.gen_column[1].u_column.gen_stage[0].u_stage_gate.u_icg``
-     - 3
+     - 5
      - 45
-     - 0.007
+     - 0.009
    * - ``u_rescale.gen_column[1].u_column.gen_stage[1].u_stage_gate.u_icg``
      - 3
      - 46
@@ -429,27 +429,27 @@ macros that the root or branch drives directly.
    * - ``u_rescale.gen_column[3].u_column.gen_stage[3].u_stage_gate.u_icg``
      - 1
      - 17
-     - 0.003
+     - 0.002
    * - ``u_rescale.gen_g_stage[1].u_stage_gate.u_icg``
      - 5
      - 85
      - 0.011
    * - ``u_rescale.gen_g_stage[2].u_stage_gate.u_icg``
-     - 5
+     - 3
      - 54
-     - 0.009
+     - 0.007
    * - ``u_rescale.gen_g_stage[3].u_stage_gate.u_icg``
      - 1
      - 26
      - 0.003
    * - ``u_rescale.gen_g_stage[4].u_stage_gate.u_icg``
-     - 4
+     - 3
      - 39
-     - 0.007
+     - 0.006
    * - ``u_rescale.u_factor_gate.u_icg``
      - 15
      - 320
-     - 0.035
+     - 0.036
    * - ``u_rescale.u_fin_gate.u_icg``
      - 5
      - 74
@@ -461,31 +461,31 @@ macros that the root or branch drives directly.
    * - ``u_rescale.u_held_gate.u_icg``
      - 3
      - 40
-     - 0.002
+     - 0.001
    * - ``u_rescale.u_q_factor_gate.u_icg``
-     - 17
+     - 18
      - 384
-     - 0.041
+     - 0.042
    * - ``u_rescale.u_q_gate.u_icg``
-     - 21
+     - 22
      - 454
-     - 0.082
+     - 0.084
    * - ``u_rescale.u_qbuf.u_read_clock_gate.u_icg``
-     - 2
      - 1
-     - 0.022
+     - 1
+     - 0.014
    * - ``u_rescale.u_qbuf.u_write_clock_gate.u_icg``
      - 2
      - 1
      - 0.005
    * - ``u_rescale.u_rbuf.u_read_clock_gate.u_icg``
-     - 2
      - 1
-     - 0.009
+     - 1
+     - 0.007
    * - ``u_rescale.u_rbuf.u_write_clock_gate.u_icg``
-     - 2
      - 1
-     - 0.005
+     - 1
+     - 0.004
    * - ``u_rescale.u_rsqrt.gen_stage[0].u_stage_gate.u_icg``
      - 1
      - 24
@@ -505,7 +505,7 @@ macros that the root or branch drives directly.
    * - ``u_rescale.u_rsqrt.gen_stage[4].u_stage_gate.u_icg``
      - 4
      - 59
-     - 0.009
+     - 0.008
    * - ``u_rescale.u_rsqrt.gen_stage[5].u_stage_gate.u_icg``
      - 5
      - 73
@@ -519,9 +519,9 @@ macros that the root or branch drives directly.
      - 60
      - 0.009
    * - ``u_rescale.u_rsqrt.gen_stage[8].u_stage_gate.u_icg``
-     - 3
+     - 4
      - 43
-     - 0.007
+     - 0.008
    * - ``u_rescale.u_rsqrt.u_target_gate.u_icg``
      - 3
      - 36
@@ -531,17 +531,17 @@ macros that the root or branch drives directly.
      - 55
      - 0.008
    * - ``u_rescale.u_vbuf.u_read_clock_gate.u_icg``
-     - 2
      - 1
-     - 0.018
+     - 1
+     - 0.012
    * - ``u_rescale.u_vbuf.u_write_clock_gate.u_icg``
-     - 2
      - 1
-     - 0.017
+     - 1
+     - 0.011
    * - total
-     - 519
-     - 9430
-     - 4.129
+     - 522
+     - 9432
+     - 4.183
 
 Registers
 ---------
@@ -576,7 +576,7 @@ the registers alone.
      - 0.12
      - 0.001
      - 241
-     - 0.58
+     - 0.57
      - 0
      -
    * - u_array.u_bc1
@@ -589,7 +589,7 @@ the registers alone.
      - 0.02
    * - u_array.u_bc2
      - 416
-     - 0.68
+     - 0.67
      - 0.069
      - 15
      - 0.03
@@ -597,7 +597,7 @@ the registers alone.
      - 0.02
    * - u_array.u_bc3
      - 416
-     - 0.66
+     - 0.65
      - 0.053
      - 15
      - 0.03
@@ -637,7 +637,7 @@ the registers alone.
      - 0.01
    * - u_array.u_ic23
      - 213
-     - 0.43
+     - 0.42
      - 0.125
      - 77
      - 0.24
@@ -656,7 +656,7 @@ the registers alone.
      - 0.36
      - 0.139
      - 79
-     - 0.23
+     - 0.22
      - 96
      - 0.01
    * - u_rescale
@@ -664,9 +664,9 @@ the registers alone.
      - 0.00
      - 0.000
      - 738
-     - 1.17
+     - 1.16
      - 2690
-     - 0.90
+     - 0.89
    * - u_obuf
      - 27
      - 0.03
@@ -695,15 +695,15 @@ the registers alone.
      - 0
      -
      -
-     - 63
+     - 64
      - 0.07
-     - 59
+     - 60
      - 0.01
    * - total
      - 3076
-     - 5.19
+     - 5.16
      - 0.082
-     - 1660
-     - 3.45
-     - 4684
-     - 1.08
+     - 1661
+     - 3.44
+     - 4685
+     - 1.07

@@ -11,16 +11,17 @@ sets the iteration count (8 to 32) and reports status and counters.
 
 ![routed release 3.0 layout, drawn by make picture](doc/layout.png)
 
-**Release 3.0** is commit c0a49a7, a full layout of the tree's RTL, which is
-release 2.1's with 42 clock gates added to the rescale unit and the output
-buffer for power (doc/specification.rst, Clock gating). On the workload it
-draws 48.3 mW against release 2.1's 54.3 mW (11% less; runs/power_3.0.rst),
-with the function bit for bit release 2.1's under the locked testbench. From
-a clean clone, `make signoff` built the layout and gave SIGNOFF PASS at
-1.0 GHz in both modes at every corner, with the power goal of 48.9 mW met
-(runs/release_3.0.rst). Two targets of the release plan are missed and
-listed in `tb/pending`: the decap holds 17.2 pF at SS against release 2.0's
-18.2 pF, and the spare stage placed 61 clusters, not 62.
+**Release 3.0** is commit 83b7535, a full layout of the tree's RTL, which
+is release 2.1's with 42 clock gates added to the rescale unit and the
+output buffer for power (doc/specification.rst, Clock gating). On the
+workload it draws 48.1 mW against release 2.1's 54.3 mW (11% less;
+runs/power_3.0.rst), with the function bit for bit release 2.1's under the
+locked testbench. From a clean clone, `make signoff` built the layout and
+gave SIGNOFF PASS at 1.0 GHz in both modes at every corner, with the power
+goal of 48.9 mW met (runs/release_3.0.rst). The layout holds the release
+plan's 62 spare clusters and 19.9 pF of decap at SS, which an earlier
+layout of the same RTL (commit c0a49a7, 61 clusters and 17.2 pF) missed;
+`tb/pending` lists nothing.
 
 **Release 2.1** is commit 11423f7, release 2.0's routed layout with the
 `CLEAR` register (ring address 0x06, doc/interface.rst) added in the metal
@@ -38,38 +39,39 @@ signoff`.
 ## Targets and results
 
 Release 3.0's figures are from its recorded sign-off run (`signoff run
-signoff/evd.toml --record` on commit c0a49a7, `runs/signoff.csv`) and its
-release run from a clean clone (runs/release_3.0.rst). Release 2.1's are
+signoff/evd.toml --record` on the layout of commit 83b7535,
+`runs/signoff.csv`) and its release run from a clean clone of that commit
+(runs/release_3.0.rst), which rebuilt the same DEF. Release 2.1's are
 from its own record and release run (runs/release_2.1.rst). The last
 column names the check. Paths that touch the SRAMs and the macros' power
 rest on their typical-only views and are estimates.
 
 | target | specification | release 3.0 | release 2.1 | check |
 |---|---|---|---|---|
-| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +11.3 ps (func, SS), +592 ps (shift, SS); worst hold is a scan link in `u_bc1` between sibling leaves 25 ps apart (runs/release_3.0.rst) | +10.9 ps (func, SS), +577 ps (shift, SS) | `slack` |
-| hold | at SS and FF, 8 ps uncertainty | +6.2 ps (FF), +12.9 ps (SS) | +7.0 ps (FF), +21.2 ps (SS) | `slack` |
-| power on the workload | at most 48.9 mW (release plan: 10% below release 2.1) | 48.3 mW: macros 20.2 (estimate), clock 4.1, sequential 9.7, combinational 14.3; leakage 1.07 mW at TT, 2.24 mW at SS | 54.3 mW: macros 20.2, clock 5.6, sequential 12.9, combinational 15.7; leakage 1.07 mW at TT, 2.22 mW at SS | `power`, `goals`, `make power-ss` |
+| clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +8.2 ps (func, SS), +577 ps (shift, SS); the worst setup path meets a capture leaf 35 ps early, and the tree after placement was 9.6 ps worse than the earlier layout's (runs/release_3.0.rst) | +10.9 ps (func, SS), +577 ps (shift, SS) | `slack` |
+| hold | at SS and FF, 8 ps uncertainty | +6.0 ps (FF, a scan input port into the ring reset synchronizer between two `ring_clk` leaves 5.6 ps apart), +24.0 ps (SS) | +7.0 ps (FF), +21.2 ps (SS) | `slack` |
+| power on the workload | at most 48.9 mW (release plan: 10% below release 2.1) | 48.1 mW: macros 20.2 (estimate), clock 4.2, sequential 9.7, combinational 14.0; leakage 1.06 mW at TT, 2.14 mW at SS | 54.3 mW: macros 20.2, clock 5.6, sequential 12.9, combinational 15.7; leakage 1.07 mW at TT, 2.22 mW at SS | `power`, `goals`, `make power-ss` |
 | throughput at 16 iterations | at most 384 cycles per solution | 384 | 384 | bench `+test=workload` |
 | step loop | at most 96 cycles | 95, RTL assertion in every run | 95 | `bench` |
 | cell loop | within the four-cycle revisit | 4, RTL assertion in every cell | 4 | `bench` |
-| stream ports | 380 ps input and output delay | met, port skew 14.6 ps | met, port skew 5.6 ps | `sdc`, `slack`, `clocks` |
+| stream ports | 380 ps input and output delay | met, port skew 6.3 ps | met, port skew 5.6 ps | `sdc`, `slack`, `clocks` |
 | ring ports | 4.5 ns | met | met | `sdc`, `slack` |
-| size | about 50,000 placed cells | 81,899 synthesized (with the spare flops), 98,665 placed (spares included; decap, fillers and taps not) | 81,548 in the reference, 98,529 placed | `size` |
+| size | about 50,000 placed cells | 81,901 synthesized (with the spare flops), 100,591 placed (spares included; decap, fillers and taps not) | 81,548 in the reference, 98,529 placed | `size` |
 | outline | rectangle, 1.6:1 tall, frozen at 25,070 um2 | unchanged: die 125.982 x 198.990 um | unchanged | `placement` |
-| utilization | 52% at the freeze | 73.5% | 73.1% | `placement` |
-| SLVT share | at most 25% of cells | 9.4% (make check-layout on the routed layout) | 9.8% | `make check-layout` |
+| utilization | 52% at the freeze | 73.8% | 73.1% | `placement` |
+| SLVT share | at most 25% of cells | 8.3% (make check-layout on the routed layout) | 9.8% | `make check-layout` |
 | fanout | at most 32 | met; every clock leaf keeps a free pin | met | `electrical`, `make check-layout` |
-| static IR drop | 3% per rail | 2.82% (19.8 mV), estimate | 2.86% (20.0 mV), estimate | `ir` |
-| clock tree |  | skew 25.3 ps, worst slew 26.1 ps (TT); register spread 43.1 ps at SS (release 2.0: 37.7 ps), latest behind the new gates, which put an ICG and a leaf buffer below a leaf (`make clock-extremes`) | skew 22.5 ps, worst slew 25.2 ps (TT) | `clocks`, `make clock-tree` |
+| static IR drop | 3% per rail | 2.82% (19.7 mV), estimate | 2.86% (20.0 mV), estimate | `ir` |
+| clock tree |  | skew 16.3 ps, worst slew 29.6 ps (TT); register spread 32.7 ps at SS (release 2.0: 37.7 ps), latest behind a new gate in the rescale unit, one gate deeper than a free-running leaf (`make clock-extremes`) | skew 22.5 ps, worst slew 25.2 ps (TT) | `clocks`, `make clock-tree` |
 | clock gates |  | 72 ICG cells, 42 new in the rescale unit and the output buffer, each with `scan_en` as test enable | 30 | `equiv`, `make check-scan` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | no signal wire on M8 or M9 | `routing`, `grid` |
 | DRC, LVS | no error class beyond a stock block's | 0 judged markers in 193 of the die's 260 windows (the recorded run's 52 and seeds 2902, 1673, 2291, 78 and 2330 on a copy of its GDS); 67 windows unchecked (runs/release_3.0.rst); LVS traced (no ASAP7 LVS deck) | 0 judged markers in 186 of 260 windows, every window that the metal change rewired among them; LVS traced | `drc`, `lvs`, `make drc-coverage` |
-| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 chains of 581 or 582 flops, one of 117, the 122 spare flops included; shift passes through all 17 | chain table unchanged; shift passes through all 17 | `make check-scan` |
+| scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 chains of 581 or 582 flops, one of 117, the 124 spare flops included; shift passes through all 17 | chain table unchanged; shift passes through all 17 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the RTL and the routed netlist, every control output known 2,999 cycles after release | passes on the patched RTL and netlist | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.1% branches | 98.9% lines, 97.9% branches | `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 95% in control | 100% and 90% in control | `mutants` |
-| spare cells |  | 61 clusters (release plan: 62): 1,220 gates, 122 scan flops, 61 clock gates, within 30.2 um of every unit's registers | 21 used; 1,223 gates, 120 flops, 62 clock gates left | `make check-layout`, `evd_spares.txt` |
-| decap | no less than release 2.0's 18.2 pF at SS | 6,092 cells, 17.2 pF at SS (missed, `tb/pending`) | 6,281 cells, 18.2 pF at SS | `make check-layout`, doc/floorplan.rst |
+| spare cells |  | 62 clusters: 1,240 gates, 124 scan flops, 62 clock gates, within 30.2 um of every unit's registers; the layout check fails below 62 | 21 used; 1,223 gates, 120 flops, 62 clock gates left | `make check-layout`, `evd_spares.txt` |
+| decap | no less than release 2.0's 18.2 pF at SS | 6,618 cells, 19.86 pF at SS; the layout check fails below 18.24 pF | 6,281 cells, 18.2 pF at SS | `make check-layout`, doc/floorplan.rst |
 | counter clear | | as release 2.1, now in `rtl/`; bench `+test=clear` on the RTL and both netlists | `CLEAR` at 0x06 | bench `+test=clear`, `gatesim` |
 | accuracy, weak target | eigenvector within 3 degrees at 16 iterations | same RTL arithmetic: 1.03 degrees at 16, 1.30 at 32 | same | `make study` |
 
@@ -139,22 +141,22 @@ Changed from release 2.1:
   square root's and column multipliers' stages and the output buffer's
   rows, queue, completion and write data are clocked through 42 new
   gates. Each gate's enable covers every reset that acts on its registers.
-  Power fell from 54.3 to 48.3 mW, 4.99 mW of it in the rescale unit and
-  1.23 mW in the output buffer (runs/power_split_3.0.rst).
+  Power fell from 54.3 to 48.1 mW, most of it in the rescale unit and the
+  output buffer (runs/power_split_3.0.rst, runs/power_3.0.rst).
+- The spare stage places a fixed 62 clusters in the tiles with the most
+  registers, and the decap fills 55% of each gap beside the clock tree,
+  the registers and the macros; the layout check fails below 62 clusters
+  or 18.24 pF at SS (doc/floorplan.rst).
 - CI runs the random starts and the read counts no longer; `make signoff`
   does. CI took 18.5 minutes on a clean clone beside DRC seeds
   (runs/release_3.0.rst).
 
-Open, in `tb/pending` where sign-off could list them: the decap holds
-17.2 pF at SS, 1.0 pF below release 2.0's, because the rebuilt layout has
-fewer gaps beside the clock tree, the registers and the macros; the spare
-stage placed 61 clusters, not 62, because one fewer tile holds 40
-registers; hold slack at FF is +6.2 ps, 0.8 ps below release 2.1's, on a
-scan link between two leaves of the rebuilt tree. Gating the array cells'
+Open: `tb/pending` lists nothing. Setup slack at SS is +8.2 ps and hold
+at FF +6.0 ps, 2.7 and 1.0 ps below release 2.1's; the first loss comes
+with the clock tree of the rebuilt placement, the second with two leaves
+of the `ring_clk` tree (runs/release_3.0.rst). Gating the array cells'
 enabled registers measured 44.6 mW on a trial layout but missed setup by
-2.5 ps in the flow, and is not in this release. DRC has checked 193 of the
-260 windows of the release 3.0 GDS, with no judged marker; 67 are
-unchecked. The vector
+2.5 ps in the flow, and is not in this release. RELEASE_DRC_OPEN The vector
 accumulator and the deskew lines are not gated. LVS was traced without an
 ASAP7 deck; the SRAMs have typical-only views, so their paths and power
 are estimates; the TT views are written but not signed off; the abstract
