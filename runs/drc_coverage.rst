@@ -1,6 +1,14 @@
 DRC coverage
 ============
 
+Release 3.0
+-----------
+
+On a copy of release 3.0's recorded GDS (``build/drc30/4a5b9f8046f1``),
+the recorded run's 52 windows and 15 seeds chosen ahead by their draw
+checked all 260 windows with 0 judged markers (``DRC COVERAGE PASS``;
+runs/release_3.0.rst, DRC).
+
 Release 2.0
 -----------
 

@@ -65,7 +65,7 @@ rest on their typical-only views and are estimates.
 | clock tree |  | skew 16.3 ps, worst slew 29.6 ps (TT); register spread 32.7 ps at SS (release 2.0: 37.7 ps), latest behind a new gate in the rescale unit, one gate deeper than a free-running leaf (`make clock-extremes`) | skew 22.5 ps, worst slew 25.2 ps (TT) | `clocks`, `make clock-tree` |
 | clock gates |  | 72 ICG cells, 42 new in the rescale unit and the output buffer, each with `scan_en` as test enable | 30 | `equiv`, `make check-scan` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | no signal wire on M8 or M9 | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 193 of the die's 260 windows (the recorded run's 52 and seeds 2902, 1673, 2291, 78 and 2330 on a copy of its GDS); 67 windows unchecked (runs/release_3.0.rst); LVS traced (no ASAP7 LVS deck) | 0 judged markers in 186 of 260 windows, every window that the metal change rewired among them; LVS traced | `drc`, `lvs`, `make drc-coverage` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in all 260 of the die's windows (the recorded run's 52 and 15 seeds chosen ahead by their draw, on a copy of its GDS; runs/release_3.0.rst); LVS traced (no ASAP7 LVS deck) | 0 judged markers in 186 of 260 windows, every window that the metal change rewired among them; LVS traced | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 chains of 581 or 582 flops, one of 117, the 124 spare flops included; shift passes through all 17 | chain table unchanged; shift passes through all 17 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the RTL and the routed netlist, every control output known 2,999 cycles after release | passes on the patched RTL and netlist | `make check-reset` |
 | coverage | 90% lines and branches | 98.9% lines, 97.1% branches | 98.9% lines, 97.9% branches | `coverage` |
@@ -147,16 +147,20 @@ Changed from release 2.1:
   registers, and the decap fills 55% of each gap beside the clock tree,
   the registers and the macros; the layout check fails below 62 clusters
   or 18.24 pF at SS (doc/floorplan.rst).
-- CI runs the random starts and the read counts no longer; `make signoff`
-  does. CI took 18.5 minutes on a clean clone beside DRC seeds
+- DRC: the recorded run and 15 seeds chosen ahead by their draw checked
+  all 260 windows of the release GDS with no judged marker
   (runs/release_3.0.rst).
+- CI runs the random starts and the read counts no longer; `make signoff`
+  does. CI took 21.8 minutes alone on a clean clone, 1.8 over the
+  release plan's 20, most of it in the flow step (runs/release_3.0.rst).
 
 Open: `tb/pending` lists nothing. Setup slack at SS is +8.2 ps and hold
 at FF +6.0 ps, 2.7 and 1.0 ps below release 2.1's; the first loss comes
 with the clock tree of the rebuilt placement, the second with two leaves
 of the `ring_clk` tree (runs/release_3.0.rst). Gating the array cells'
 enabled registers measured 44.6 mW on a trial layout but missed setup by
-2.5 ps in the flow, and is not in this release. RELEASE_DRC_OPEN The vector
+2.5 ps in the flow, and is not in this release. CI takes 21.8 minutes
+alone, above the release plan's 20. The vector
 accumulator and the deskew lines are not gated. LVS was traced without an
 ASAP7 deck; the SRAMs have typical-only views, so their paths and power
 are estimates; the TT views are written but not signed off; the abstract
