@@ -153,6 +153,14 @@ banks of 64 matrices. ``in_ready`` stays high while the bank being
 written has room, so a sender can place up to 64 matrices, and up to 128
 when the engine has emptied the other bank.
 
+A matrix can be admitted from the cycle after its fourth row is taken,
+whatever the stream does next. The sender may pause between any two rows
+for as long as it likes, and neither a pause inside the next matrix nor a
+bad frame that is still open holds back a whole matrix in the buffer. With
+a slot free, the matrix is admitted at the slot's next admission point,
+within one 96-cycle frame, and its solution follows about 96 N cycles
+later for N iterations.
+
 Output stream
 -------------
 
@@ -412,8 +420,11 @@ Ordering where requests meet
      - the read returns the snapshot, before or after the increment;
        which one is free
    * - input stream write and scheduler read of the input buffer
-     - never on one bank: the scheduler reads only the bank that is not
-       being written
+     - never on one memory: the scheduler reads the memory of the bank
+       that is not being written, and the first matrix of each bank from
+       registers. Whole matrices in the bank being written are admitted
+       once the other bank has none left to admit, also while a frame is
+       open on the stream.
    * - output buffer write of a finished solution and stream read on one
        bank
      - the write goes first and the stream read waits one cycle

@@ -23,7 +23,8 @@ Units
      - contents
    * - input buffer
      - ``u_ibuf``
-     - two ``fakeram_256x64`` banks, framing check, bank swap
+     - two ``fakeram_256x64`` banks, head and frame registers, framing
+       check, bank swap
    * - scheduler and skew
      - ``u_sched``
      - frame timer, slot table, admission, iteration counters, buffer
@@ -439,7 +440,8 @@ Memories
      - words
    * - input
      - 2 x ``fakeram_256x64``
-     - bank of 64 matrices, word 4n + r holds row r of matrix n
+     - bank of 64 matrices, word 4n + r holds row r of matrix n for n of 1
+       to 63, and matrix 0 is held in the bank's head rows
    * - R feedback
      - ``fakeregfile_64x64``
      - word 4s + r holds row r of B_k+1 of slot s
@@ -452,6 +454,22 @@ Memories
    * - output
      - 2 x ``fakeram_256x64``
      - solution t in bank t mod 2, words 8 (t div 2) to 8 (t div 2) + 4
+
+Input buffer. The stream writes one bank while the scheduler admits
+matrices from the other, the read bank. The banks swap as soon as the
+read bank is empty and the write bank holds a whole matrix, also in the
+middle of a frame. The rows of matrix 0 of each bank are kept in
+registers (the head rows), and every read of a matrix 0 is served from
+them, never from the memory. The first three rows of every frame are also
+kept in frame registers, so a frame that is open at a swap continues as
+matrix 0 of the new write bank and its earlier rows are copied into that
+bank's head rows. Once the read bank has no matrix left to admit but
+still holds some that are being read, admission takes the whole matrices
+of the write bank in order. The first of them is read from its head rows
+while the stream goes on writing that bank, and the later ones are first
+read after the swap, because every matrix leaves the input buffer within
+48 cycles of its admission. The RTL asserts that no memory read meets the
+bank being written.
 
 Iteration 0 reads B_0 from the input buffer, converting it on the way, for
 both its A and Q passes, and later iterations read the R buffer. A matrix

@@ -37,10 +37,10 @@ module evd
 
   // Input buffer
   logic        ibuf_avail;
-  logic [7:0]  ibuf_next_base;
+  logic [8:0]  ibuf_next_base;
   logic        ibuf_admit;
   logic        ibuf_rd_en;
-  logic [7:0]  ibuf_rd_addr;
+  logic [8:0]  ibuf_rd_addr;
   logic [63:0] ibuf_rd_data;
   logic        ibuf_release;
   logic        ibuf_has_matrix;

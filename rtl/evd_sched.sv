@@ -9,10 +9,10 @@ module evd_sched
   output logic [6:0]           phase,
 
   input  logic                 ibuf_avail,
-  input  logic [7:0]           ibuf_next_base,
+  input  logic [8:0]           ibuf_next_base,
   output logic                 ibuf_admit,
   output logic                 ibuf_rd_en,
-  output logic [7:0]           ibuf_rd_addr,
+  output logic [8:0]           ibuf_rd_addr,
   input  logic [63:0]          ibuf_rd_data,
   output logic                 ibuf_release,
 
@@ -67,7 +67,7 @@ module evd_sched
 
   logic [3:0][5:0] slot_iteration;
   logic [3:0][5:0] slot_count;
-  logic [3:0][5:0] slot_base;
+  logic [3:0][6:0] slot_base;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -123,7 +123,7 @@ module evd_sched
         slot_iteration[admission_slot] <= '0;
         slot_count[admission_slot] <= iter_count;
         slot_tag[admission_slot] <= obuf_tag;
-        slot_base[admission_slot] <= ibuf_next_base[7:2];
+        slot_base[admission_slot] <= ibuf_next_base[8:2];
       end else if (slot_active[admission_slot]) begin
         slot_iteration[admission_slot] <= slot_iteration[admission_slot] + 6'd1;
       end
