@@ -71,7 +71,7 @@ set hold_margin 0
 # Decap, placed before detailed routing
 set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
 set decap_reach 4.0
-set decap_free_share 0.45
+set decap_free_share 0.35
 
 # Routing
 set min_routing_layer M2
