@@ -14,6 +14,7 @@ all: function flow
 # Regenerate the bench's expected results from the model
 vectors:
 	python3 tests/cases/make_vectors.py
+	python3 tests/cases/make_pause_vectors.py
 
 # Run the model study of the number formats
 study:
@@ -121,7 +122,9 @@ vectors-check:
 	cp -r model $(BUILD)/vectors-check/
 	cp tests/cases/*.py tests/cases/*.json $(BUILD)/vectors-check/tests/cases/
 	python3 $(BUILD)/vectors-check/tests/cases/make_vectors.py
+	python3 $(BUILD)/vectors-check/tests/cases/make_pause_vectors.py
 	diff -r tb/vectors $(BUILD)/vectors-check/tb/vectors
+	diff -r tests/cases/input_pause $(BUILD)/vectors-check/tests/cases/input_pause
 
 # Run sign-off's sampled DRC with one seed after another until every window of
 # the die has been checked, one run at a time. DRC_GDS replaces the

@@ -58,7 +58,8 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tb/vectors",
+      "tests/cases/input_pause"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -73,7 +74,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=saturation",
-      "+test=clear"
+      "+test=clear",
+      "+test=input_pause"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,7 @@ defines = ["FEEDBACK_READS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=iterations", "+test=directed", "+test=backpressure", "+test=core_reset",
             "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2", "+test=saturation",
-            "+test=clear"]
+            "+test=clear", "+test=input_pause"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -189,6 +189,7 @@ module evd_tb;
   int kept_since_reset = 0;
   bit drop_record = 1'b0;
   realtime drop_times [$];
+  int kept_cycles [$];
 
   task automatic note(string text);
     $display("%t %s: %s", $realtime, test_name, text);
@@ -262,6 +263,7 @@ module evd_tb;
                                  (cycle <= old_until && old_budget > 0) ? iterations_old : 0, cycle);
             old_budget--;
             kept_since_reset++;
+            kept_cycles.push_back(cycle);
           end
         end else if (frame_rows == 4 && !frame_long) begin
           error("bench framing: a kept frame does not hold one case in order");
@@ -285,6 +287,7 @@ module evd_tb;
       frame_good = 1'b1;
       drops_expected = 0;
       kept_since_reset = 0;
+      kept_cycles.delete();
     end
   end
 
@@ -1743,6 +1746,153 @@ module evd_tb;
                    clears_placed, placed_earliest, placed_latest, ring_clears_landed, ring_clears_dropped));
   endtask
 
+  // Wait for the first cycle of in_ready after a core reset
+  task automatic wait_in_ready();
+    int start = cycle;
+    while (in_ready !== 1'b1 && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    if (in_ready !== 1'b1) begin
+      error("in_ready still low 100 cycles after the core reset");
+    end
+  endtask
+
+  // Pause the sender with a frame open behind two whole matrices, and time the
+  // second matrix's solution from its in_last while the pause lasts
+  task automatic pause_behind(int base, string opened, int open_rows, output int measured);
+    int bound = 96 * (iterations_now + 2);
+    int accepted;
+    wait_source_idle();
+    measured = -1;
+    if (kept_cycles.size() != 2) begin
+      error($sformatf("%0d matrices kept before the pause after %s, expected 2", kept_cycles.size(), opened));
+      return;
+    end
+    accepted = kept_cycles[1];
+    if (kept_cycles[1] - kept_cycles[0] != 4 || source.last_accept_cycle - accepted != open_rows) begin
+      error($sformatf("rows not taken back to back: in_last in cycles %0d and %0d, last open row in cycle %0d",
+                      kept_cycles[0], accepted, source.last_accept_cycle));
+    end
+    note($sformatf("sender paused after %s, matrix 2 taken in cycle %0d", opened, accepted));
+
+    // Allow two cycles for the scoreboard to close the solution
+    while (sink.checked < base + 2 && cycle <= accepted + bound + 2) begin
+      @(posedge clk);
+    end
+    if (sink.checked < base + 2) begin
+      error($sformatf("matrix 2 has no solution %0d cycles after its in_last while the sender pauses after %s, the bound is %0d",
+                      cycle - accepted, opened, bound));
+      return;
+    end
+    measured = sink.stamps[base + 1] - accepted;
+    if (measured > bound) begin
+      error($sformatf("matrix 2's solution left %0d cycles after its in_last while the sender paused after %s, the bound is %0d",
+                      measured, opened, bound));
+    end else begin
+      note($sformatf("matrix 2's solution left %0d cycles after its in_last during the pause, the bound is %0d",
+                     measured, bound));
+    end
+  endtask
+
+  // Print the latency of matrix 2 once everything has drained
+  task automatic report_late(int base, int measured, int resumed);
+    if (measured >= 0 || sink.checked < base + 2 || kept_cycles.size() < 2) begin
+      return;
+    end
+    note($sformatf("matrix 2's solution left %0d cycles after its in_last, %0d cycles after the sender resumed",
+                   sink.stamps[base + 1] - kept_cycles[1], sink.stamps[base + 1] - resumed));
+  endtask
+
+  // Check the spans of four solutions in a stream offered at full rate
+  task automatic check_spans(int first, int count);
+    int bound = 96 * iterations_now + 8;
+    int largest = 0;
+    int largest_at = 0;
+    int over = 0;
+    int span;
+    for (int number = 0; number + 4 < count; number++) begin
+      span = sink.stamps[first + number + 4] - sink.stamps[first + number];
+      if (span > largest) begin
+        largest = span;
+        largest_at = number + 1;
+      end
+      if (span > bound) begin
+        over++;
+        if (over <= 8) begin
+          note($sformatf("solutions %0d to %0d took %0d cycles", number + 1, number + 5, span));
+        end
+      end
+    end
+    note($sformatf("largest span of four solutions %0d cycles, from solution %0d to %0d",
+                   largest, largest_at, largest_at + 4));
+    $display("FIGURE four_solution_span %0d", largest);
+    if (over > 0) begin
+      error($sformatf("%0d of %0d spans of four solutions exceed %0d cycles, the largest is %0d from solution %0d to %0d",
+                      over, count - 4, bound, largest, largest_at, largest_at + 4));
+    end
+  endtask
+
+  // Frames left open behind whole matrices, then a stream at full rate
+  task automatic run_input_pause();
+    int count = 128;
+    int base;
+    int measured;
+    int resumed;
+    int first;
+    watchdog = 100000;
+    power_up(16);
+    sink.set_ready(READY_HIGH);
+    if (vectors.pause_cases == 0) begin
+      error("the input pause table holds no cases");
+    end
+
+    // Open matrix 3 with its first row
+    note("part 1: two matrices and row 1 of a third");
+    base = sink.checked;
+    wait_in_ready();
+    source.push_matrix(vectors.pause_case(0));
+    source.push_matrix(vectors.pause_case(1));
+    source.push_rows(vectors.pause_case(2), 0, 0);
+    pause_behind(base, "row 1 of matrix 3", 1, measured);
+    resumed = cycle;
+    source.push_rows(vectors.pause_case(2), 1, 3);
+    wait_checked(6000);
+    report_late(base, measured, resumed);
+    check_idle();
+
+    // Open a bad frame of five rows without in_last
+    reset_core("before part 2");
+    note("part 2: two matrices and five rows of a bad frame");
+    base = sink.checked;
+    wait_in_ready();
+    source.push_matrix(vectors.pause_case(3));
+    source.push_matrix(vectors.pause_case(4));
+    source.push_frame(5, 0);
+    pause_behind(base, "five rows of a bad frame", 5, measured);
+    resumed = cycle;
+    source.push_frame(1, 1);
+    wait_source_idle();
+    wait_ring(CROSSING);
+    ring.expect_read(ADDR_DROP, 16'd1, "DROP_COUNT after the bad frame");
+    wait_checked(6000);
+    report_late(base, measured, resumed);
+    check_idle();
+
+    // Offer every row as soon as the engine takes it
+    reset_core("before part 3");
+    note($sformatf("part 3: %0d matrices back to back", count));
+    first = sink.checked;
+    wait_in_ready();
+    for (int n = 0; n < count; n++) begin
+      source.push_matrix(vectors.pause_case(5 + n));
+    end
+    wait_checked(70000);
+    if (sink.checked - first == count) begin
+      check_spans(first, count);
+    end
+    check_idle();
+  endtask
+
   initial begin
     int seed;
     $timeformat(-9, 2, " ns", 12);
@@ -1764,6 +1914,7 @@ module evd_tb;
       "random": run_random();
       "saturation": run_saturation();
       "clear": run_clear();
+      "input_pause": run_input_pause();
       default: error($sformatf("no test named %s", test_name));
     endcase
     finish_run();

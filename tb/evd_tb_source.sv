@@ -101,7 +101,20 @@ module evd_tb_source (
     end
   endtask
 
-  // Queue a frame with in_last only on row last_row (1 to rows)
+  // Queue rows first to last (0 to 3) of one matrix, with in_last on row 3
+  task automatic push_rows(int index, int first, int last);
+    beat_t entry;
+    for (int number = first; number <= last; number++) begin
+      entry.data = vectors.row(index, number);
+      entry.last = (number == 3);
+      entry.tag = 16'(index);
+      entry.row = 3'(number);
+      entry.gap = draw_gap();
+      queue.push_back(entry);
+    end
+  endtask
+
+  // Queue a frame with in_last only on row last_row (1 to rows, 0 for none)
   task automatic push_frame(int rows, int last_row);
     beat_t entry;
     for (int number = 0; number < rows; number++) begin

@@ -6,6 +6,8 @@ module evd_tb_vectors;
   localparam int BEATS = 5;
   localparam int RECORD = 6;
   localparam int MAX_CLEAR_WORDS = 16384;
+  localparam int PAUSE_FIRST = MAX_CASES;
+  localparam int MAX_PAUSE_CASES = 64;
 
   logic [63:0] layout [0:3];
   logic [63:0] matrices [0:4*MAX_CASES-1];
@@ -13,11 +15,15 @@ module evd_tb_vectors;
   logic [63:0] expected_16 [0:RECORD*MAX_CASES-1];
   logic [63:0] expected_32 [0:RECORD*MAX_CASES-1];
   logic [63:0] clear_steps [0:MAX_CLEAR_WORDS-1];
+  logic [63:0] pause_layout [0:0];
+  logic [63:0] pause_matrices [0:4*MAX_PAUSE_CASES-1];
+  logic [63:0] pause_expected [0:RECORD*MAX_PAUSE_CASES-1];
 
   int directed_cases = 0;
   int cases = 0;
   int saturation_first = 0;
   int edge_first = 0;
+  int pause_cases = 0;
 
   initial begin
     $readmemh("tb/vectors/layout.hex", layout);
@@ -30,13 +36,26 @@ module evd_tb_vectors;
     cases = int'(layout[1]);
     saturation_first = int'(layout[2]);
     edge_first = int'(layout[3]);
+
+    // Read the input pause run's own table
+    $readmemh("tests/cases/input_pause/layout.hex", pause_layout);
+    $readmemh("tests/cases/input_pause/matrices.hex", pause_matrices);
+    $readmemh("tests/cases/input_pause/expected_16.hex", pause_expected);
+    pause_cases = int'(pause_layout[0]);
   end
 
   function automatic logic [63:0] row(int index, int number);
+    if (index >= PAUSE_FIRST) begin
+      return pause_matrices[4*(index - PAUSE_FIRST) + number];
+    end
     return matrices[4*index + number];
   endfunction
 
+  // The pause table holds results at 16 iterations only
   function automatic logic [63:0] word(int iterations, int index, int offset);
+    if (index >= PAUSE_FIRST) begin
+      return (iterations == 16) ? pause_expected[RECORD*(index - PAUSE_FIRST) + offset] : 'x;
+    end
     case (iterations)
       8: return expected_08[RECORD*index + offset];
       16: return expected_16[RECORD*index + offset];
@@ -47,6 +66,10 @@ module evd_tb_vectors;
 
   function automatic logic [63:0] beat(int iterations, int index, int number);
     return word(iterations, index, number);
+  endfunction
+
+  function automatic int pause_case(int number);
+    return PAUSE_FIRST + ((pause_cases > 0) ? number % pause_cases : 0);
   endfunction
 
   function automatic logic [63:0] clear_word(int index);
