@@ -108,8 +108,9 @@ acts at the second rising edge of its own clock after the pin changes.
      - every matrix in the input buffer, the array and the output buffer,
        the counters and ``STATUS``, and the framing count
      - the ring node, which goes on answering; ``ITER_COUNT`` keeps its
-       value and the core takes its copy again within 12 ``ring_clk``
-       cycles
+       value, and the core's copy follows it again before the first
+       admission after the release, so every matrix takes the count as
+       the interface's Crossing timing says
    * - ``ring_rst_n`` alone
      - any message in the ring node; ``ITER_COUNT`` returns to 16
      - the core; matrices already admitted keep their own count
@@ -123,7 +124,8 @@ is discarded with the rest of the state. In the first ``clk`` cycle in
 which ``in_ready`` is high again, a row is accepted as row 1 of a matrix.
 In the first ``ring_clk`` cycle in which ``ring_in_ready`` is high again, a
 flit is accepted as a header. With ``test_mode`` high the synchronizers
-are bypassed, and each reset acts at the next rising edge.
+are bypassed, each reset acts at the next rising edge, and the handshake
+outputs follow the reset pins at once.
 
 Streams and ring
 ----------------

@@ -147,6 +147,10 @@ is dropped whole and counted once in ``DROP_COUNT``:
 * a frame whose fourth row lacks ``in_last``. That row and every row up
   to and including the next ``in_last`` are dropped as one frame.
 
+A frame is counted in the cycle after the row that makes it bad:
+``in_last`` on its first, second or third row, or a fourth row without
+``in_last``. A long frame is therefore counted while it is still open.
+
 ``in_ready`` is low while the input buffer has no room for another row
 and while the core is in reset (see Resets). The input buffer holds two
 banks of 64 matrices. ``in_ready`` stays high while the bank being
@@ -220,6 +224,8 @@ written, after clamping). The data flit of a read request is ignored.
 The node handles one message at a time. It takes both flits, then sends
 the two flits of the forwarded message or the response, and only then
 takes the next message, so ``ring_in_ready`` is low while it sends.
+``ring_out_valid`` stays high and ``ring_out_data`` holds until the flit
+is taken.
 
 Registers
 ~~~~~~~~~
@@ -243,14 +249,16 @@ Registers
      - RW
      - 16
      - QR iterations per matrix. A written value below 8 is stored as 8,
-       above 32 as 32.
+       above 32 as 32. The written value is unsigned, so 0x8000 to 0xFFFF
+       are stored as 32.
    * - 0x02
      - ``STATUS``
      - RO
      - 0
      - bit 0 core out of reset, bit 1 a matrix is in the array, bit 2 the
        input buffer holds a whole matrix, bit 3 the output buffer holds a
-       solution, bits 7:4 one bit for each busy matrix slot
+       solution whose fifth beat has not been taken, bits 7:4 one bit for
+       each busy matrix slot
    * - 0x03
      - ``DROP_COUNT``
      - RO
@@ -360,7 +368,8 @@ Both resets are active low and may be asserted at any time, without
 regard to the clocks. ``rst_n`` must stay low for at least 5 ``ring_clk``
 cycles (50 ns) with both clocks running, so that the ring node sees the
 core reset. A shorter pulse of ``rst_n`` can leave the status snapshot and
-a clear in flight undefined. Each is synchronized in its own domain, for
+a clear in flight undefined. ``ring_rst_n`` acts when it is low at one
+rising edge of ``ring_clk``. Each is synchronized in its own domain, for
 assertion and for release, by two flip-flops, so it takes effect at the
 second rising edge of its clock after the pin changes. In that same cycle
 the handshake outputs of the domain (``in_ready`` and ``out_valid`` for the
@@ -368,14 +377,15 @@ core, ``ring_in_ready`` and ``ring_out_valid`` for the ring) fall, and they
 stay low until the reset has been released and synchronized. A transfer
 that a port takes before that edge is taken by logic that is still
 running, and the reset then discards it with the rest of the state. With
-``test_mode`` high the synchronizers are bypassed and each reset acts at
-the next edge.
+``test_mode`` high the synchronizers are bypassed, each reset acts at the
+next edge, and the handshake outputs follow the reset pins at once.
 
 ``rst_n`` alone. Every matrix in the input buffer, the array and the
 output buffer is lost, the counters and ``STATUS`` return to 0, and the
 framing count restarts, so the first row after release is row 1. The ring
-node goes on answering. ``ITER_COUNT`` keeps its value, and the core
-picks up its copy again within the crossing time above. While the core
+node goes on answering. ``ITER_COUNT`` keeps its value, and the core's
+copy follows it again before the first admission after the release, so
+every matrix takes the count as Crossing timing says. While the core
 is in reset ``STATUS`` reads with bit 0 low, and the counters read 0 once
 the snapshot has followed the reset.
 

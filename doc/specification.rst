@@ -577,8 +577,8 @@ Clocks and resets
 ``evd_sync`` in its own domain, and every flip-flop uses it as a
 synchronous reset, because ASAP7's scan flip-flops have no asynchronous
 reset. The same synchronized reset gates the domain's handshake outputs,
-so no asynchronous path reaches a port. ``test_mode`` bypasses both
-synchronizers.
+so no asynchronous path reaches a port in functional mode. ``test_mode``
+bypasses both synchronizers.
 
 Crossings. The iteration count goes from the ring domain to the core by a
 toggle handshake whose data is held stable while it crosses. The status
