@@ -193,7 +193,7 @@ clock-tree:
 	  $(FLOW_BUILD)/clock_tree_SS.tsv $(FLOW_BUILD)/clock_tree_TT.tsv $(FLOW_BUILD)/clock_tree_FF.tsv
 
 # Split a sign-off run's power by unit and class (runs/power_split_RELEASE.rst)
-POWER_RELEASE ?= 3.0
+POWER_RELEASE ?= 3.1
 POWER_NETLIST ?= $(BUILD)/flow/eco.v
 SIGNOFF_OUT ?= $(BUILD)/signoff/evd
 
