@@ -226,11 +226,10 @@ at most 28 sinks, and the clock tree stage moves any sink that repair
 adds beyond 30 to a sibling leaf of the same parent, so every leaf has a
 free pin for a new sink below the fanout limit of 32.
 
-The layout of release 3.0 holds 62 clusters: 1,240 gates, 124 flops, 62
+The layout of release 3.1 holds 62 clusters: 1,240 gates, 124 flops, 62
 clock gates and 124 tie cells, about 190 um2 (figures of the spare stage,
 ``build/flow/spares.rpt``, and of ``make check-layout``, which fails below
-62 clusters). They lie in the 61 tiles of release 3.0's earlier layout
-(commit c0a49a7) and in ``spare_boundary_4_3``. The gates cover release
+62 clusters), in 62 of the 68 tiles that hold registers. The gates cover release
 1.1's count but not its mix (it would have needed 389 inverters against
 248). The distance from any register of a unit to the nearest cluster,
 measured centre to centre in x plus y, is at most:
@@ -241,19 +240,19 @@ measured centre to centre in x plus y, is at most:
    * - unit
      - distance (um)
    * - input buffer
-     - 12.5
+     - 21.0
    * - scheduler
-     - 20.6
+     - 21.0
    * - boundary cells
-     - 30.2
+     - 30.8
    * - internal cells
-     - 26.7
+     - 23.3
    * - rescale
-     - 20.4
+     - 25.2
    * - output buffer
-     - 20.9
+     - 17.7
    * - ring node
-     - 14.5
+     - 19.6
 
 The spare stage fails if any unit lies farther than 40 um. The hand-off
 carries the table of every spare (``evd_spares.txt``) with its cell, kind,
@@ -267,23 +266,23 @@ The kit's Liberty has no decap cell, so the capacitance and leakage of the
 kit's decap and logic cells come from ngspice runs on its cell netlists,
 in doc/decap_cells.rst (``make decap-cells``).
 
-The sign-off power of release 3.0, 48.1 mW at 1.0 GHz (its recorded run,
-runs/release_3.0.rst), is 76.3 pC per cycle at 0.63 V. The macros draw
-their 20.2 mW (an estimate) at their own supply pins, which leaves 44.3 pC
-for the standard cells, 6.64 pC of it in the clock tree (4.18 mW). Local
+The sign-off power of release 3.1, 48.5 mW at 1.0 GHz (its recorded run,
+runs/release_3.1.rst), is 76.9 pC per cycle at 0.63 V. The macros draw
+their 20.3 mW (an estimate) at their own supply pins, which leaves 44.7 pC
+for the standard cells, 6.81 pC of it in the clock tree (4.29 mW). Local
 capacitance must supply what is drawn in the first 100 ps after the clock
 edge: all of the clock charge and a fifth of the data logic's, taken as
-spread over the first 500 ps, together 14.2 pC. For a droop of 5% of the
+spread over the first 500 ps, together 14.4 pC. For a droop of 5% of the
 supply (31.5 mV, the block's own choice, since the specification sets no
-dynamic limit) that needs 450 pF. The cells that do not switch in a cycle
+dynamic limit) that needs 457 pF. The cells that do not switch in a cycle
 give about 49 pF (0.72 fF per cell for the smallest gates, 85% of about
 80,000 cells), and the grid about 2.5 pF by a rough plate and fringe
-estimate. The 398 pF left would take 27,000 um2 of DECAPx10, four times
-the free area of the rows, and the placed decap's 19.9 pF at SS is 4% of
-the 450 pF, so decap alone cannot hold the droop to 5%, and the grid and
+estimate. The 405 pF left would take 28,000 um2 of DECAPx10, four times
+the free area of the rows, and the placed decap's 20.9 pF at SS is 5% of
+the 457 pF, so decap alone cannot hold the droop to 5%, and the grid and
 the package must carry most of the burst. No dynamic drop analysis was
 run. Release 2.1's 54.3 mW gave 86.2 pC per cycle and needed 571 pF by the
-same reckoning, so the clock gates of release 3.0 take a fifth off the
+same reckoning, so the clock gates of release 3.0 took a fifth off the
 burst.
 
 The decap is therefore placed where the burst is drawn, and the rest of
@@ -291,7 +290,7 @@ the free sites is kept for repair. The route stage, after its repair and
 before detailed routing, looks at each gap in the rows within 4 um of a
 clock tree buffer or clock gate, a register of the array (whose
 multiply-adds fill the space between them) or a macro, and fills at most
-55% of it, from its west end, with DECAPx10, DECAPx6 and DECAPx4 cells
+65% of it, from its west end, with DECAPx10, DECAPx6 and DECAPx4 cells
 (R flavour, which the kit's empty cell models name). Gaps narrower than a
 DECAPx4 stay empty. The cells are locked, because they are of the
 fillers' class, and the ECO stage and the ECO script remove fillers by
@@ -305,27 +304,27 @@ taps, and the power netlist ``evd_pg.v`` keeps it.
      - value
      - source
    * - decap cells
-     - 6,618 (1,852 DECAPx10, 2,369 DECAPx6, 2,397 DECAPx4); release 2.0 and 2.1: 6,281 (1,525, 2,276, 2,480)
-     - ``build/flow/decap.rpt`` of the release build
+     - 7,584 (1,400 DECAPx10, 2,886 DECAPx6, 3,298 DECAPx4); release 3.0: 6,618; release 2.0 and 2.1: 6,281 (1,525, 2,276, 2,480)
+     - ``build/flow/decap.rpt`` of the record run's layout
    * - area
-     - 1,429 um2, 6.0% of the core (release 2.0: 1,315 um2)
-     - the same, 97,880 sites of 0.0146 um2
+     - 1,521 um2, 6.4% of the core (release 2.0: 1,315 um2)
+     - the same, 104,184 sites of 0.0146 um2
    * - free sites left empty
-     - 287,860 of 385,740 (75%)
+     - 293,958 of 398,142 (74%)
      - the same
    * - capacitance
-     - 19.9 pF at SS, 22.9 pF at TT (release 2.0: 18.2 and 21.0 pF)
+     - 20.9 pF at SS, 24.1 pF at TT (release 2.0: 18.2 and 21.0 pF)
      - counts times doc/decap_cells.rst
    * - leakage
-     - 84 nW at SS, 70 nW at TT
+     - 89 nW at SS, 74 nW at TT
      - counts times doc/decap_cells.rst
 
-The rebuilt layout of release 3.0 has fewer and shorter gaps beside the
-clock tree, the registers and the macros: release 3.0's earlier layout
-(commit c0a49a7), filling half of each gap as releases 2.0 and 2.1 did,
-placed 6,092 cells and 17.2 pF, 1.0 pF short of release 2.0's. Filling 55%
-of each gap gives 1.6 pF more than release 2.0 and keeps three quarters of
-the free sites empty for repair. ``make check-layout`` fails below
+The input buffer's head and frame registers of release 3.1 take 4.4% more
+cell area, and at the same placement density the gaps beside the clock
+tree, the registers and the macros are shorter. Filling 55% of each gap,
+as release 3.0 did, placed 5,577 cells and 14.69 pF. Filling 65% gives
+2.7 pF more than release 2.0 and keeps three quarters of the free sites
+empty for repair. ``make check-layout`` fails below
 18.24 pF at SS, release 2.0's figure by the same table.
 
 With the placed decap the burst would drop the rails by about 200 mV if

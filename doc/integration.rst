@@ -73,19 +73,19 @@ constraints bound those paths to 1 ns without clock latency and drop their
 hold checks.
 
 Each clock port feeds the block's own tree, and the timing models carry
-its insertion delay as clock tree arcs on the clock pins. In the layout
-of runs/views.rst, with a sharp edge at the port, ``clk`` arrives 175 ps
-early and 205 ps late at SS and 108 and 129 ps at FF, and ``ring_clk``
-48 and 53 ps at SS. Balance your tree against those arcs.
+its insertion delay as clock tree arcs on the clock pins. In release
+3.1's views, with a sharp rising edge at the port, ``clk`` arrives 195 ps
+early and 237 ps late at SS and 121 and 146 ps at FF, and ``ring_clk``
+51 and 56 ps at SS. Balance your tree against those arcs.
 
-The table below gives the arrival inside the release 2.0 layout, timed on
-the sign-off run's own netlist and extracted parasitics, one corner at a
-time, without the 5% derates and without clock uncertainty. The arrival is
+The table below gives the arrival inside the layout of release 3.1's
+recorded sign-off run, timed on that run's own netlist and extracted
+parasitics, one corner at a time, without the 5% derates and without clock uncertainty. The arrival is
 that of the rising edge, counted from the edge at the clock port. The skew
 is the latest arrival less the earliest over every pin of the row, so it
 bounds the skew between any two of them. Sign-off's ``clocks`` check gives
-a figure of its own (22.5 ps on this run, 19.5 ps on release 1.1), which
-this table does not reproduce. Every clock leaf drives at most 30 pins,
+a figure of its own (21.2 ps at TT on the same run), which this table does
+not reproduce. Every clock leaf drives at most 30 pins,
 so each has room for a new sink below the fanout limit of 32 (doc/floorplan.rst, spare cells).
 
 .. include:: clock_tree.rst
@@ -212,8 +212,8 @@ there.
 Power
 -----
 
-The figures below are from the release run of release 2.0
-(runs/release_2.0.rst). They follow the layout, so take the current run's
+The figures below are from the recorded sign-off run of release 3.1
+(runs/release_3.1.rst). They follow the layout, so take the current run's
 figures before you budget.
 
 .. list-table::
@@ -222,11 +222,11 @@ figures before you budget.
    * - figure
      - value
    * - power on the testbench's sustained workload
-     - 48.1 mW, of which 20.2 mW in the SRAM macros (estimate); release 2.1: 54.3 mW
+     - 48.5 mW, of which 20.3 mW in the SRAM macros (estimate)
    * - static IR drop, worst rail
-     - 2.82% (19.7 mV), against the block's limit of 3%
+     - 2.85% (19.9 mV), against the block's limit of 3%
    * - decap placed
-     - 19.9 pF at SS in 6,618 cells, leaking 84 nW (not in the power figure)
+     - 20.9 pF at SS in 7,584 cells, leaking 89 nW (not in the power figure)
 
 The macros are counted at 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
 for each ``fakeregfile_64x64`` on top of their Liberty power, and their
@@ -240,8 +240,9 @@ Scan
 ----
 
 The block is full scan. Sixteen chains run on ``clk``
-(``scan_in[15:0]`` to ``scan_out[15:0]``, 578 or 579 flip-flops each) and
-one on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 113 flip-flops).
+(``scan_in[15:0]`` to ``scan_out[15:0]``, 625 or 626 flip-flops each) and
+one on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 117 flip-flops),
+by the chain table of release 3.1's layout (``evd_scan_chains.txt``).
 The chains include the 124 spare flops, which hold whatever is shifted in.
 
 .. list-table::
@@ -387,10 +388,9 @@ region. To make a change:
 
 Release 2.1 (the ``CLEAR`` register) was made this way on release 2.0's
 layout, from ``eco/release-2.1.tcl``, taking 21 spares (runs/release_2.1.rst).
-Release 3.0 is laid out afresh with that logic in the RTL, so every spare
-of its layout is unused: 62 clusters with 1,240 gates, 124 flops (two per
-cluster) and 62 clock gates, each cluster within 30.2 um of
-its unit's registers.
+Release 3.1 is laid out afresh, so every spare of its layout is unused:
+62 clusters with 1,240 gates, 124 flops (two per cluster) and 62 clock
+gates, each cluster within 30.8 um of its unit's registers.
 
 A new sink can go on any clock leaf, since every leaf drives at most 30
 pins against the fanout limit of 32. A change that needs more of one cell
