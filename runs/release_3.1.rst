@@ -99,9 +99,8 @@ The ``power_mw`` goal of 48.9 mW passed (``goals``, 48.47). The ``rtl``
 check noted that 10,058 of its 30,993 compare points rest on 20,000 random
 cycles rather than a proof; the equivalence chain below covers the RTL to
 the routed netlist. The sampled ``drc`` check ran its 52 windows with no
-judged marker. No other seed was run on this GDS, so 208 of the 260
-windows are unchecked (release 3.0's coverage of all 260 was for its own
-GDS).
+judged marker. Four more seeds brought the count to 160 of the 260
+windows, each with no judged marker (DRC below).
 
 .. list-table:: Release 3.1 against release 3.0
    :header-rows: 1
@@ -162,8 +161,9 @@ GDS).
      - 100%, 95%
 
 The power split (runs/power_split_3.1.rst) puts 0.14 mW of the 0.39 mW
-rise in the input buffer, most of it the clock of the new gates, and the
-rest spread over the array's combinational logic. Leakage at SS comes from
+rise in the input buffer, most of it the clock of the new gates. Of the
+rest, 0.21 mW is combinational logic outside it and 0.09 mW the macros
+(an estimate); the split was not traced further. Leakage at SS comes from
 ``make power-ss`` (44.95 mW in all at SS). The flow placed 3,900 fewer
 cells than for release 3.0 but swapped more of them to SLVT (12.8% against
 8.3%, at most 25% by the specification).
@@ -211,7 +211,53 @@ without its DECAPx10 cells (14.43 pF), as each must. The scan chains are
 16 of 625 or 626 flip-flops on ``clk`` and one of 117 on ``ring_clk``,
 the 124 spare flops included.
 
-What was not run: a release run of ``make signoff`` from a clean clone
-(the layout, record and checks above ran in the working tree, whose flow
-inputs equal commit 799ec24), DRC seeds beyond the record run's 52
-windows, and any dynamic drop analysis.
+Release run
+-----------
+
+A clean clone of commit 7511b6c (the flow's inputs equal to 799ec24's) ran
+``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8`` beside one stream of DRC
+seeds. It exited 0 in 97 minutes and rebuilt the same DEF byte for byte
+(4f5ec7e0696e):
+
+.. code-block:: text
+
+   figures: bench_cycles_per_solution=384 bench_four_solution_span=1536 synth_cells=84969 die_area_um2=25069 core_area_um2=23684 cell_area_um2=13709 wire_length_um=4.6742e+05 power_mw=48.47 period_ns=1 setup_slack_ns=0.011088 hold_slack_ns=0.006236 timed_endpoints=41808 exceptions=8 excepted_endpoints=268 max_delays_ns=1
+   SIGNOFF PASS evd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   READBACK PASS: the GDS matches the abstract, the chain table the netlist, and every view reads and times
+   SCAN PASS 17 chains
+   RESET PASS 2999 cycles after release with every control output known
+   LAYOUT PASS
+   EQCHECK build/flow/place.v: equivalent
+   SEC PASS build/flow/stitch.v is equivalent to build/flow/place.v (147 s)
+   EQCHECK build/flow/eco.v: equivalent
+
+``record`` held the run within 2% of the recorded figures. The stage,
+clock tree and power tables it regenerated equal the committed ones but
+for the commit named in the power split's header.
+
+CI on a clean clone of commit 05b8192 (the code of the release) passed its
+8 steps in 25.0 minutes alone, the flow step taking 852 s and the mutants
+364 s, 5 minutes over the release plan's 20.
+
+DRC
+---
+
+On a copy of the record run's GDS (``build/drc31/e4132aaa6d20``, equal to
+the release run's in the DEF), ``tests/checks/drc_coverage.py`` ran the
+``drc`` check alone with seeds 1, 2, 3 and 4 at ``-j 3``, one after
+another, beside the release run:
+
+.. code-block:: text
+
+   DRC COVERAGE sign-off: 52 windows, 0 judged markers, 28320 stock markers; 52 windows checked so far
+   DRC COVERAGE seed-1: 52 windows, 0 judged markers, 28255 stock markers; 88 windows checked so far
+   DRC COVERAGE seed-2: 52 windows, 0 judged markers, 28437 stock markers; 122 windows checked so far
+   DRC COVERAGE seed-3: 52 windows, 0 judged markers, 29510 stock markers; 147 windows checked so far
+   DRC COVERAGE seed-4: 52 windows, 0 judged markers, 30752 stock markers; 160 windows checked so far
+   DRC COVERAGE FAIL stopped by SIGTERM before the die was covered
+   DRC COVERAGE FAIL 100 of 260 windows unchecked
+
+The stream was stopped during seed 5, so 100 of the 260 windows stay
+unchecked on this GDS. The item stays open.
+
+What was not run: further DRC seeds and any dynamic drop analysis.

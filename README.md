@@ -20,8 +20,9 @@ sender paused, and at full rate a slot now and then missed its admission
 point. The bench run `+test=input_pause` fails on release 3.0's RTL and
 passes on this one. `signoff run signoff/evd.toml --record` on the layout
 gave SIGNOFF PASS at 1.0 GHz in both modes at every corner, with the power
-goal of 48.9 mW met at 48.47 mW (runs/release_3.1.rst). `tb/pending`
-lists nothing.
+goal of 48.9 mW met at 48.47 mW, and from a clean clone `make signoff`
+rebuilt the same DEF and gave SIGNOFF PASS again with every project check
+passing (runs/release_3.1.rst). `tb/pending` lists nothing.
 
 **Release 3.0** is commit 83b7535, release 2.1's RTL with 42 clock gates
 for power, laid out from scratch (runs/release_3.0.rst).
@@ -71,7 +72,7 @@ are estimates.
 | clock tree |  | skew 21.2 ps, worst slew 28.3 ps (TT); register spread 38.1 ps at SS, latest in the first boundary cell behind its state gate (`make clock-extremes`) | skew 16.3 ps, worst slew 29.6 ps (TT); register spread 32.7 ps at SS | `clocks`, `make clock-tree` |
 | clock gates |  | 83 ICG cells, 11 new in the input buffer, each with `scan_en` as test enable | 72 | `equiv`, `make check-scan` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal wire on M8 or M9 | no signal wire on M8 or M9 | `routing`, `grid` |
-| DRC, LVS | no error class beyond a stock block's | 0 judged markers in the recorded run's 52 of 260 windows; the other 208 unchecked on this GDS; LVS traced (no ASAP7 LVS deck) | 0 judged markers in all 260 windows; LVS traced | `drc`, `lvs`, `make drc-coverage` |
+| DRC, LVS | no error class beyond a stock block's | 0 judged markers in 160 of 260 windows (the recorded run's 52 and seeds 1 to 4 on a copy of its GDS); the other 100 unchecked; LVS traced (no ASAP7 LVS deck) | 0 judged markers in all 260 windows; LVS traced | `drc`, `lvs`, `make drc-coverage` |
 | scan | 16 chains on clk, one on ring_clk, under 1,000 flops | 16 chains of 625 or 626 flops, one of 117, the 124 spare flops included; shift passes through all 17 | 16 chains of 581 or 582, one of 117 | `make check-scan` |
 | reset | no control output unknown after reset | passes on the RTL and the routed netlist, every control output known 2,999 cycles after release | passes | `make check-reset` |
 | coverage | 90% lines and branches | 99.0% lines, 97.1% branches | 98.9% lines, 97.1% branches | `coverage` |
@@ -157,10 +158,10 @@ Changed from release 3.0:
   `ring_out`, the handshake outputs in test mode, and the width of
   `ring_rst_n`.
 
-Open: `tb/pending` lists nothing. The layout was built and signed off in
-the working tree, and no release run of `make signoff` from a clean clone
-was made for release 3.1. DRC ran on the recorded run's 52 of the 260
-windows of this GDS, with no judged marker; the other 208 are unchecked.
+Open: `tb/pending` lists nothing. DRC ran on 160 of the 260 windows of
+this GDS, with no judged marker; the other 100 are unchecked. CI takes
+25.0 minutes alone on a clean clone, 5 over the release plan's 20, most of
+it in the flow step (852 s).
 Gating the array cells' enabled registers measured 44.6 mW on a trial
 layout of release 3.0 but missed setup by 2.5 ps in the flow, and is not
 in this release. The vector accumulator and the deskew lines are not
